@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed independently. The readers got only the requirements and
+the plan, worked concrete cases through them step by step, and reported only
+faults that they could show with a failing case. We then fixed the plan for
+each finding. Findings R1 to R9 come from a first review before any design
+work, and C1 to C5 from a second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 9 30 15
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1 Banks on high address bits
+     - Groups 0 to 399 and the first 1,500 labels of the window sit in bank
+       0. With both lanes full, bank 0 is busy in both copies in each cycle,
+       so walks issue no read and writes do not complete.
+     - High
+     - Interleave on the low bits (label bank ``o[1:0]``, group bank
+       ``g[0]`` and half ``g[1]``). Table reads use either copy.
+     - ``test=workload``
+   * - R2 Hot bank holds walks and writes
+     - One LSP whose entries share a bank, carried in both lanes each
+       cycle, holds that bank in both copies for as long as it lasts.
+     - High (stated limit)
+     - None in the design, because lookups must always win. The
+       specification states the limit, and the bench measures a skewed
+       workload.
+     - ``test=skew``
+   * - R3 Copies written in different cycles
+     - The engine writes copy 0 while lane 1 holds the bank in copy 1, so
+       the lanes give different results for one label.
+     - Medium
+     - A write commits to both copies in one cycle. The read half of a group
+       write may come from either copy.
+     - ``test=coherence``
+   * - R4 Revert on a port that failed again (final revision)
+     - Port 7 fails again while its revert runs. The down walk sets its
+       groups to backup, and the resumed revert sets them back to primary on
+       a dead port.
+     - High
+     - A down event cancels the port's timer and any queued, running or
+       preempted revert. A revert writes a selector only while its port is
+       up, and a preempted revert resumes at its saved group.
+     - Final-revision bench runs with revert cases (planned, patch in
+       ``eco/``)
+   * - R5 Looped or damaged list holds the walker
+     - A list edited in two writes is briefly A, B, C, A, and a walk started
+       then does not end. A double-bit error in the last entry, or a link
+       beyond ``NUM_GROUPS``, does the same.
+     - High
+     - End the walk with an error on an out-of-range link or after
+       ``NUM_GROUPS`` reads. Read an uncorrectable entry again from the
+       other copy, and end the walk if that fails too.
+     - ``test=lists``
+   * - R6 One side of the clock handshake reset alone
+     - ``axi_rst_n`` alone clears the AXI side while the core still holds a
+       read answer, so the next read returns old data. ``rst_n`` alone can
+       leave a group write in one copy, and a one-cycle ``rst_n`` can fall
+       between ``axi_clk`` edges.
+     - High
+     - Either reset clears the handshake registers. AXI ready stays low
+       until both domains are out of reset. A transaction cut by ``rst_n``
+       gets SLVERR, commits are all or nothing, and resets last 4 ``clk``
+       cycles or more.
+     - ``test=reset_core``, ``test=reset_axi``
+   * - R7 Reset behind closed clock gates
+     - With ``rst_n`` low and no writes, the gates of the configuration
+       registers and selector words stay closed. The window and selectors
+       stay unknown, and the first lookup gives an unknown operation.
+     - Medium
+     - ``rst_n`` is ORed into the enable of every gate whose registers have
+       a reset value. Stage valid bits are on ungated clocks.
+     - Four-state reset simulation (``tests/reset_x``), gate-level bench
+       runs from random starts (sign-off gatesim)
+   * - R8 More than 1,024 groups does not fit
+     - A first count about 1,500 cells short would choose 1,280 or 1,536
+       groups. That needs three group macros a copy, 14 in all, and three
+       stacked are 252 um tall in a 186 um core.
+     - High
+     - ``NUM_GROUPS`` stays within 768 to 1,024, which keeps 12 macros. A
+       shortfall at 1,024 corrects the planned size.
+     - First synthesis record in ``runs/``
+   * - R9 Utilization counted over halos
+     - The free area of 13,700 um2 included halos and back gaps. With 2 um
+       halos the rows are about 7,400 um2, so 6,500 um2 of cells is 87% and
+       the final 7,020 um2 is 94%, which cannot be placed.
+     - High for the final revision
+     - Count utilization over the row area, state the halos (about 1 um on
+       pin edges, backs abutted), and size the outline from the rows (about
+       260 x 186 um).
+     - Row utilization check (``scripts/check_floorplan``) on the placed base
+       and final layouts
+   * - C1 No way back to the primary next hop
+     - Group 20 has primary port 5 and backup port 9. Port 5 fails and the
+       walk sets backup. Port 5 is repaired, but the base has no revert and
+       no selector write. When port 9 fails later, group 20 is only on port
+       5's list, so its traffic is lost though port 5 is up. Whether a group
+       write keeps or clears its selector was also open.
+     - High
+     - A group commit sets the selector from the new primary port's state in
+       the same cycle (up gives primary, down gives backup), overriding a
+       walker write. Software restores primaries by writing the groups again.
+     - ``test=events``
+   * - C2 Group linked in around a port failure stays on primary
+     - Software writes group N with a link to A, then points the list head at
+       N. The port fails between the two writes, the walk starts from the old
+       head, and N stays on primary on a dead port. Another down event does
+       nothing, since the port is already down.
+     - High
+     - A group write whose primary port is down, or a list-head write for a
+       down port, sets that port's pending bit again. The bit is cleared when
+       a walk starts, not when it ends.
+     - ``test=events``
+   * - C3 One hot lane blocks table writes forever
+     - A commit needs the bank free in both copies in one cycle. Lane 0 on
+       one bank each cycle blocks writes to it, and lane 0 on even groups
+       with lane 1 on odd groups blocks every group write. The AXI port
+       hangs, along with the window write that could stop the traffic.
+     - High
+     - Every table access is limited to 1,024 ``clk`` cycles, then cancelled
+       with nothing committed and answered with SLVERR. The specification
+       states that one lane alone can block a write.
+     - ``test=skew``
+   * - C4 Skew between the two clock ports is unchecked
+     - An ``axi_clk`` 40 ps late breaks ``clk`` to ``axi_clk`` hold paths
+       that closed with 8 ps of uncertainty. Block sign-off has ideal ports,
+       and chip timing on the Liberty model has no path between the two
+       clock ports, so neither sees it.
+     - Medium to high
+     - A limit of 20 ps on the skew between the two clock ports, added to
+       the setup and hold uncertainty between the clocks in the SDC, and a
+       chip-level check that the integration notes require.
+     - SDC inter-clock uncertainty and the integration notes' skew check
+   * - C5 Group write copies an uncorrectable error
+     - Groups 0 and 2 share word 0 of bank 0. Group 2 is bad in copy 0 and
+       good in copy 1. A write to group 0 reads the word from copy 0 and
+       commits the merged word to both, so the good copy of group 2 is lost,
+       and new check bits can make the bad data look valid.
+     - High
+     - The engine checks the kept half and reads the other copy if it is
+       uncorrectable. If both are bad, the kept half is written back with its
+       check bits unchanged.
+     - ``test=ecc``
+
+The review also recomputed the plan's budgets. These hold on its figures:
+
+* Port budgets of all interfaces
+* Macro read paths, about 240 ps in the macro and 216 ps after it, of 943 ps
+* The walker's correction stage, about 720 ps at RVT
+* The C7 to C8 stage, about 790 ps at RVT and the tightest in the block
+* The header vector's crossing between its two stages, about 330 ps
+* Early macro clocking for the 50 ps of macro hold, which costs about 100 ps
+  of setup on the macro inputs, where there is slack
+* The walk rate with random traffic, 3.3 cycles a group
+* Pin counts per edge (205 north, 337 south, 1,024 west, 1,024 east)
+
+M6 over the macro row is about 82% used by the header vector and the other
+east-west nets after the router's derating. That is tight but was not shown to
+fail. IR drop could not be judged before the M8 strap pitch and the feed points
+were fixed.

@@ -1,0 +1,562 @@
+Interface
+=========
+
+The block looks up MPLS labels for one packet pipeline. Two lanes each take a
+32-bit label shim and a 64-bit context per cycle and return, 8 cycles later,
+the operation, the outgoing label, a 12-bit next-hop index and the context.
+Labels index a label table through a programmed window. Each label entry
+names a protection group, whose selector bit picks its primary or backup next
+hop. A fast-reroute walker flips the selectors of every group on a failed
+port's list. Software programs the block over AXI4-Lite.
+
+This note is the reference for the testbench and the reference model. Every
+behaviour that can be seen at the ports or in the registers is given here.
+Where two requests meet on one address or resource, the outcome is given, or
+the order is stated to be free.
+
+Ports
+-----
+
+All inputs are sampled, and all outputs change, on the rising edge of the
+port's clock. Every functional output is driven by a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 62
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - Core clock, 1.06 GHz (0.943 ns)
+   * - ``rst_n``
+     - in
+     - ``clk``
+     - Core reset, synchronous, active low
+   * - ``axi_clk``
+     - in
+     -
+     - AXI4-Lite clock, ``clk`` divided by 2, rising edges on every other
+       ``clk`` rising edge
+   * - ``axi_rst_n``
+     - in
+     - ``axi_clk``
+     - AXI4-Lite reset, synchronous, active low
+   * - ``req0_valid``, ``req1_valid``
+     - in
+     - ``clk``
+     - Lookup request on lane 0 or 1. There is no ready.
+   * - ``req0_shim[31:0]``, ``req1_shim[31:0]``
+     - in
+     - ``clk``
+     - Top label stack entry. The label is ``shim[31:12]``. The other bits
+       are ignored.
+   * - ``req0_ctx[63:0]``, ``req1_ctx[63:0]``
+     - in
+     - ``clk``
+     - Packet context, returned unchanged
+   * - ``rsp0_valid``, ``rsp1_valid``
+     - out
+     - ``clk``
+     - Result of the lane's request of 8 cycles earlier
+   * - ``rsp0_op[1:0]``, ``rsp1_op[1:0]``
+     - out
+     - ``clk``
+     - Operation: 0 SWAP, 1 POP, 2 PUNT, 3 DROP
+   * - ``rsp0_label[19:0]``, ``rsp1_label[19:0]``
+     - out
+     - ``clk``
+     - Outgoing label
+   * - ``rsp0_nhop[11:0]``, ``rsp1_nhop[11:0]``
+     - out
+     - ``clk``
+     - Next-hop index
+   * - ``rsp0_ctx[63:0]``, ``rsp1_ctx[63:0]``
+     - out
+     - ``clk``
+     - The request's context
+   * - ``evt_valid``
+     - in
+     - ``clk``
+     - Port event offered
+   * - ``evt_ready``
+     - out
+     - ``clk``
+     - Port event accepted. High in every cycle except during reset and
+       the first cycle after it.
+   * - ``evt_port[5:0]``
+     - in
+     - ``clk``
+     - Port number, 0 to 63
+   * - ``evt_up``
+     - in
+     - ``clk``
+     - 1 the port is up, 0 the port is down
+   * - ``hv_in[1023:0]``
+     - in
+     - ``clk``
+     - Header vector from the ingress pipeline
+   * - ``hv_out[1023:0]``
+     - out
+     - ``clk``
+     - ``hv_in`` delayed by exactly 2 cycles
+   * - ``s_axi_*``
+     - in/out
+     - ``axi_clk``
+     - AXI4-Lite slave, 16-bit byte address, 32-bit data: ``awvalid``,
+       ``awready``, ``awaddr[15:0]``, ``awprot[2:0]``, ``wvalid``,
+       ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bvalid``, ``bready``,
+       ``bresp[1:0]``, ``arvalid``, ``arready``, ``araddr[15:0]``,
+       ``arprot[2:0]``, ``rvalid``, ``rready``, ``rdata[31:0]``,
+       ``rresp[1:0]``
+   * - ``scan_en``
+     - in
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in[7:0]``
+     - in
+     -
+     - Scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     -
+     - Scan chain outputs, 0 in the RTL
+
+The clock relation is fixed. Every rising edge of ``axi_clk`` coincides with a
+rising edge of ``clk``, and the skew between the two clock ports must stay
+within 20 ps at the block's boundary. Paths between the two clocks are timed
+as synchronous with this skew added to their uncertainty.
+
+Lookup
+------
+
+A request is accepted in every cycle in which ``reqN_valid`` is 1 and
+``rst_n`` is 1. Its result appears on the same lane exactly 8 cycles later:
+a request presented in cycle n gives ``rspN_valid`` = 1 in cycle n + 8.
+Results come in request order and are never dropped or stalled. While
+``rspN_valid`` is 0, ``rspN_op``, ``rspN_label``, ``rspN_nhop`` and
+``rspN_ctx`` are 0.
+
+The label is ``shim[31:12]``. The result is decided in this order:
+
+#. PUNT if the label is below 16 (reserved labels).
+#. PUNT if the label is outside the window, that is below ``WIN_BASE``, or
+   ``label - WIN_BASE`` not below ``WIN_SIZE``, or not below 8,192.
+#. The offset ``label - WIN_BASE`` indexes the lane's copy of the label
+   table. DROP if the entry has an uncorrectable error, its valid bit is 0,
+   its reserved bit is 1, or its group index is not below ``NUM_GROUPS``.
+#. The group index reads the lane's copy of the group table. DROP if the
+   group entry has an uncorrectable error or its valid bit is 0.
+#. Otherwise POP if the outgoing label is 3 (implicit null), else SWAP. The
+   next hop is the group's primary next hop if its selector bit is 0, and
+   its backup next hop if the bit is 1.
+
+For PUNT and DROP, ``rspN_label`` and ``rspN_nhop`` are 0. For POP and SWAP,
+``rspN_label`` is the entry's outgoing label (3 for POP). ``rspN_ctx`` is the
+request's context in every case. Single-bit errors in either entry are
+corrected and the result is as for the corrected entry.
+
+Label entry (32 data bits, 7 check bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - valid
+   * - 30:11
+     - outgoing label
+   * - 10
+     - reserved, must be 0
+   * - 9:0
+     - group index
+
+Group entry (57 data bits, 7 check bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - primary next hop
+   * - 23:12
+     - backup next hop
+   * - 29:24
+     - primary port
+   * - 35:30
+     - backup port
+   * - 45:36
+     - list link, the next group on the same port's list
+   * - 46
+     - last in list
+   * - 47
+     - valid
+   * - 56:48
+     - reserved, stored and returned, otherwise unused
+
+Both tables store a SEC-DED codeword: the data bits at codeword bits
+[31:0] (label) or [56:0] (group), and the check bits above them, at [38:32]
+or [63:57]. Any single flipped codeword bit is corrected. Any two flipped
+codeword bits are detected as uncorrectable.
+
+Lookups never wait for table writes, walks or register accesses.
+
+Selectors, port state and walks
+-------------------------------
+
+Every group has one selector bit (0 primary, 1 backup), reset to 0. Each
+group belongs to exactly one list, that of its primary port, and software
+builds the lists through the group entries' links and the list heads. The
+block keeps a state (up or down) and a pending-walk bit for each of the 64
+ports. After ``rst_n`` every port is up and no walk is pending.
+
+A port event is accepted in every cycle in which ``evt_valid`` and
+``evt_ready`` are 1. Its effect is visible in ``PORT_STATE`` and ``PENDING``
+from the next cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Port state before
+     - Effect
+   * - down
+     - up
+     - Port becomes down, its pending bit is set
+   * - down
+     - down
+     - None
+   * - up
+     - down
+     - Port becomes up, its pending bit is cleared. A walk of that port that
+       has already started runs to its end.
+   * - up
+     - up
+     - None
+
+The walker serves pending ports one at a time, lowest port number first.
+Starting a walk clears the port's pending bit. A walk reads the port's list
+head. If the list is empty the walk ends at once. Otherwise it reads the head
+group and then each linked group in turn. For each group read whose valid bit
+is 1 and whose primary port is the walked port, it sets the selector to
+backup. The walk ends normally after the group whose last flag is 1.
+
+A walk ends early with an error (``WALK_STATUS``) in these cases, so that a
+damaged list cannot hold the walker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause code
+     - Condition
+   * - 1
+     - The link of a group whose last flag is 0 is not below ``NUM_GROUPS``
+   * - 2
+     - ``NUM_GROUPS`` groups were read and none had its last flag set
+   * - 3
+     - The group entry is uncorrectable in both copies
+
+Each group read goes to the lane-0 copy when lane 0 does not read that bank
+in that cycle, else to the lane-1 copy when lane 1 does not, else it waits.
+A read that finds an uncorrectable entry is repeated in the other copy. With
+the banks free, each read is issued 3 cycles after the previous one, and a
+walk that waits never waits longer than the lanes hold the bank in both
+copies. Traffic that reads one group bank in both lanes in every cycle holds
+walks for as long as it lasts.
+
+Two rules keep the selectors right when software edits a list around a port
+failure:
+
+* A group write sets the group's selector, in the cycle it commits, from the
+  state of the new entry's primary port: 0 if the port is up, 1 if it is
+  down. This overrides a walker write to the same selector in that cycle.
+  Software returns a group to its primary next hop by writing the group again
+  once the port is up.
+* A group write whose new primary port is down, and a list-head write for a
+  port that is down, set that port's pending bit, so that a new walk covers
+  the changed list.
+
+If a group write commits while the walker has read that group but not yet
+set its selector, the walker reads the group again, so a walk always acts on
+the entry as committed.
+
+Lookups and selector flips meet on the selector array. A lookup reads its
+selector bit once, in its sixth cycle. While a walk is running, whether a
+given lookup sees the old or the new value is free. A lookup presented after ``WALK_STATUS.busy`` has been read as 0
+for the walk sees every selector that the walk set.
+
+Table access
+------------
+
+Software reaches both tables through the register map. Every write goes to
+both lane copies. Priority at each macro is lane first, then walker, then the
+table access engine. The engine handles one access at a time.
+
+* A label write commits to both copies in the same cycle, in the first cycle
+  in which neither lane reads that bank in its own copy. Note that one lane
+  alone, reading one bank in every cycle, holds a label write to that bank
+  until the traffic stops or the access is cancelled (below).
+* A group write first reads the 128-bit word that holds the entry, from a
+  copy whose bank is free of lookups and the walker. The other entry in the
+  word (the kept half) is checked. If it is uncorrectable, the word is read
+  again from the other copy. If the kept half is uncorrectable in both, it
+  is written back with its check bits unchanged, so that the error stays
+  visible. The new word then commits to both copies in one cycle in which
+  neither lane nor the walker uses that bank in either copy.
+* A table read returns the corrected entry from a free copy, reading the
+  other copy if the first is uncorrectable.
+
+Because both copies commit in one cycle, both lanes always see the same
+table. A lookup whose label read falls in or before the commit cycle sees the
+old entry, and one after it the new. From the ports, a request presented
+after the write's B response sees the new entry, and the two lanes give the
+same result for the same label in every cycle.
+
+An access that has not finished 1,024 ``clk`` cycles after it started is
+cancelled, commits nothing, and is answered with SLVERR. This keeps the
+register interface usable under traffic that holds a bank.
+
+Error injection
+---------------
+
+``ERR_INJECT`` flips chosen codeword bits of the next table write, so that the
+testbench can make single- and double-bit errors through the ports. Each of
+the two positions, when enabled, flips that bit of the written codeword in
+the copies that the copy mask selects. For a group write the positions count
+within the written entry's 64-bit codeword. Positions 39 to 63 flip nothing on
+a label write. The register clears itself when the write commits, and keeps
+its value when the write is cancelled.
+
+Error counters count lookups. Each lane's lookup that corrects a single-bit
+error adds 1 to the table's corrected count, and each lookup that finds an
+uncorrectable entry adds 1 to the uncorrectable count and captures the table
+index and lane in the error address register. When both lanes capture in one
+cycle, lane 0's is kept. Counters saturate at 65,535. Errors found by the
+walker and by table reads are reported in ``WALK_STATUS`` and in the AXI
+response instead.
+
+Registers
+---------
+
+Byte addresses. Bits [1:0] of the address are ignored. Unlisted bits read 0
+and are ignored on writes. Reset values are set by ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 8 14 40
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4C46_4942
+     - Block identifier
+   * - 0x0004
+     - ``REVISION``
+     - RO
+     - 1
+     - 1 base, 2 final (revertive switchback)
+   * - 0x0008
+     - ``WIN_BASE``
+     - RW
+     - 0
+     - [19:0] lowest label of the window
+   * - 0x000C
+     - ``WIN_SIZE``
+     - RW
+     - 0
+     - [13:0] number of labels in the window. Values above 8,192 act as
+       8,192.
+   * - 0x0010
+     - ``ERR_INJECT``
+     - RW
+     - 0
+     - [5:0] position A, [6] enable A, [13:8] position B, [14] enable B,
+       [17:16] copy mask (bit 0 lane-0 copy, bit 1 lane-1 copy, 0 means both)
+   * - 0x0014
+     - ``WALK_STATUS``
+     - RO, W1C
+     - 0
+     - [0] busy (a walk is running or pending), [1] error, sticky, write 1
+       to clear, [3:2] cause of the last error, [9:4] its port, [25:16] the
+       group being read when it ended
+   * - 0x0018
+     - ``WALK_COUNT``
+     - RO
+     - 0
+     - [15:0] walks ended, wrapping
+   * - 0x0020
+     - ``LABEL_CORRECTED``
+     - RO, write clears
+     - 0
+     - [15:0] count
+   * - 0x0024
+     - ``LABEL_UNCORRECTABLE``
+     - RO, write clears
+     - 0
+     - [15:0] count
+   * - 0x0028
+     - ``LABEL_ERROR_ADDR``
+     - RO, write clears
+     - 0
+     - [12:0] table index, [16] lane, [31] valid
+   * - 0x0030
+     - ``GROUP_CORRECTED``
+     - RO, write clears
+     - 0
+     - [15:0] count
+   * - 0x0034
+     - ``GROUP_UNCORRECTABLE``
+     - RO, write clears
+     - 0
+     - [15:0] count
+   * - 0x0038
+     - ``GROUP_ERROR_ADDR``
+     - RO, write clears
+     - 0
+     - [9:0] group, [16] lane, [31] valid
+   * - 0x0040, 0x0044
+     - ``PORT_STATE``
+     - RO
+     - all 1
+     - one bit a port, ports 0 to 31 then 32 to 63, 1 up
+   * - 0x0048, 0x004C
+     - ``PENDING``
+     - RO
+     - 0
+     - pending-walk bit a port, same order
+   * - 0x0050
+     - ``NUM_GROUPS``
+     - RO
+     - ``NUM_GROUPS``
+     - [11:0] size of the group table, 1,024 in this design
+   * - 0x0400 + 4p
+     - ``LIST_HEAD[p]``
+     - RW
+     - 0x0001_0000
+     - [9:0] first group of port p's list, [16] list empty
+   * - 0x0600 + 4w
+     - ``SELECTOR[w]``
+     - RO
+     - 0
+     - selectors of groups 32w to 32w + 31, bit i for group 32w + i, for w
+       below ``NUM_GROUPS`` / 32
+   * - 0x0800 + 4p
+     - ``HOLDOFF[p]``
+     - RW
+     - 0
+     - final revision only, see below. The base revision reads 0 and ignores
+       writes.
+   * - 0x4000 + 8g
+     - ``GROUP[g]`` low
+     - RW
+     - table
+     - write: stage entry bits [31:0]. read: corrected bits [31:0]
+   * - 0x4004 + 8g
+     - ``GROUP[g]`` high
+     - RW
+     - table
+     - write: entry bits [56:32] from [24:0], commit with the staged low
+       word. read: corrected bits [56:32] in [24:0]
+   * - 0x8000 + 4i
+     - ``LABEL[i]``
+     - RW
+     - table
+     - label entry i, i = label - ``WIN_BASE``
+
+The staged low word is one register, shared by every group. A high-word
+write to group g commits it with whatever low word was staged last. The
+tables are not cleared by any reset.
+
+AXI4-Lite behaviour
+-------------------
+
+The slave holds one write address, one write data and one read address.
+``awready``, ``wready`` and ``arready`` are high while the slave holds none of
+that kind and both domains are out of reset. Write address and data may come
+in either order. A write is answered on B and a read on R, and each response
+is held until its ready. When a write and a read are both waiting, they are
+served in turn, so neither waits behind more than one access of the other
+kind. The order between a write and a read that are outstanding together is
+therefore free, and software must wait for the B response before it reads
+what it wrote.
+
+SLVERR is returned, with nothing written and ``rdata`` 0, for:
+
+* an address that the map does not list;
+* a write whose ``wstrb`` is not 4'b1111;
+* a write to a read-only register (``ID``, ``REVISION``, ``PORT_STATE``,
+  ``PENDING``, ``NUM_GROUPS``, ``SELECTOR``, ``WALK_COUNT``);
+* a group access with g not below ``NUM_GROUPS``;
+* a table access cancelled after 1,024 cycles;
+* a table read that is uncorrectable in both copies;
+* a transaction cut off by ``rst_n``.
+
+``awprot`` and ``arprot`` are ignored.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each must be held for at
+least 4 ``clk`` cycles (2 ``axi_clk`` cycles). No port accepts a transfer
+while the logic behind it is in reset.
+
+``rst_n`` alone:
+
+* clears the lanes. Results of requests accepted before the reset are never
+  returned, ``rspN_valid`` is 0 during the reset, and a request presented in
+  the first cycle with ``rst_n`` at 1 is accepted normally;
+* returns every register to its reset value. The window is empty after it, so
+  every lookup punts until software programs ``WIN_SIZE``;
+* ends any walk and clears the port state and pending bits;
+* cancels a table access in progress without committing it. The transaction
+  that started it is answered with SLVERR;
+* holds ``evt_ready`` at 0 during the reset and for the first cycle after it;
+* holds the AXI ready outputs at 0 until the AXI side has seen ``rst_n``
+  return to 1, that is for up to 2 ``clk`` cycles after it.
+
+``axi_rst_n`` alone:
+
+* returns the AXI slave to idle. A response that has not been taken is
+  dropped. Ready outputs are 0 during the reset;
+* cancels a table access in progress without committing it;
+* leaves lookups, walks, the tables and every register unchanged.
+
+``hv_out`` follows ``hv_in`` through both resets.
+
+Header vector
+-------------
+
+``hv_out`` in cycle n + 2 equals ``hv_in`` in cycle n, in every cycle. The
+vector carries no valid and is not reset.
+
+Revertive switchback (final revision)
+-------------------------------------
+
+The final revision adds a hold-off time for each port, in ``HOLDOFF[p]`` [15:0],
+in units of 64 ``clk`` cycles. ``REVISION`` reads 2.
+
+* An up event on a down port starts the port's hold-off timer. If
+  ``HOLDOFF[p]`` is 0 the timer expires at once.
+* A down event on the port cancels its timer and any revert of that port,
+  whether queued, running or preempted.
+* When the timer expires, a revert walk of the port is queued. It walks the
+  port's list like a down walk and sets each selector back to 0 for groups
+  whose primary port is the walked port, but only while the port is still
+  up.
+* Down walks take priority. A down walk that becomes pending while a revert
+  walk runs preempts it at the next group boundary. The revert resumes at
+  its saved group once no down walk is pending, so a port that keeps flapping
+  elsewhere delays a revert but cannot cancel it.
+* Pending reverts are served lowest port first, after every pending down
+  walk. ``WALK_STATUS.busy`` covers revert walks, pending or running, as well
+  as down walks.

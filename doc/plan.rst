@@ -1,0 +1,549 @@
+Block plan
+==========
+
+The ``lfib`` block is the MPLS label forwarding table of one packet pipeline,
+and the chip holds eight of them. Each of its two lanes takes a label shim and
+a 64-bit packet context each cycle and returns, 8 cycles later, the
+operation, the outgoing label, a 12-bit next-hop index and the context. The
+label picks an entry of the label table through a programmed window, and the
+entry names a protection group. A selector bit for each group chooses the
+group's primary or backup next hop. When a port fails, a fast-reroute walker
+follows that port's list of groups and switches them to backup. Software
+programs the tables over AXI4-Lite. The block is flat, in ASAP7 at 1.06 GHz
+(0.943 ns), with 12 SRAM macros. What is seen at the ports and in the
+registers is given in the interface specification (Interface), and this note
+does not repeat it.
+
+Lookup pipeline
+---------------
+
+Each lane is a fixed pipeline of eight register stages. It does not stall, and
+the C8 register drives the result pins 8 cycles after the request. The
+requirements allow 9 cycles, and we keep the ninth in reserve for one repeater
+stage in case placement needs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - C1
+     - Capture shim, context and valid from the pins
+   * - C2
+     - Label = ``shim[31:12]``, reserved check (label below 16), offset =
+       label - ``WIN_BASE``, window check, and the macro address registered
+       as bank ``offset[1:0]`` and word ``offset[12:2]``
+   * - C3
+     - Label macro read in the lane's copy
+   * - C4
+     - 4:1 bank mux, raw 39-bit codeword registered
+   * - C5
+     - SEC-DED (39,32) correction, group index and entry flags registered
+   * - C6
+     - Group macro read in the lane's copy, and the 32-bit selector word
+       (by ``group[9:5]``) registered
+   * - C7
+     - Bank and half select, raw 64-bit codeword registered, selector bit
+       (by ``group[4:0]``) registered
+   * - C8
+     - SEC-DED (64,57) correction, next hop chosen by the selector, operation
+       decided, result registered on the pins
+
+The context follows in a delay line beside the stages. Stage valid bits have
+a reset and run on ungated clocks. Data registers and the context line have no
+reset and sit behind clock gates that the stage valid opens.
+
+C7 to C8 is the tightest stage, because it holds the 64-bit correction, the
+next-hop select and the operation decode. Whatever C8 needs that does not
+depend on the corrected bits is computed in C7.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 24 8 8 24
+
+   * - Table
+     - Contents
+     - Storage
+     - Per copy
+     - Total
+     - Interleaving
+   * - Label
+     - 8,192 x (32 + 7 check bits)
+     - ``fakeram7_2048x39``, 20.33 x 166.6 um
+     - 4
+     - 8
+     - bank ``o[1:0]``, word ``o[12:2]`` (offset o)
+   * - Group
+     - ``NUM_GROUPS`` x (57 + 7), two entries a 128-bit word
+     - ``fakeram_256x128``, 16.72 x 84.0 um
+     - 2
+     - 4
+     - bank ``g[0]``, word ``g[9:2]``, half ``g[1]`` (group g)
+   * - Selector
+     - ``NUM_GROUPS`` bits, 32 words of 32
+     - flip-flops, read by both lanes
+     -
+     -
+     -
+   * - List heads
+     - 64 x (10-bit head + empty flag)
+     - flip-flops
+     -
+     -
+     -
+   * - Port state
+     - 64 state bits and 64 pending bits
+     - flip-flops
+     -
+     -
+     -
+
+Four label macros of 2,048 words hold the 8,192 labels of one copy, and two
+group macros of 256 words, at two entries a word, hold 1,024 groups. Each lane
+reads only its copy, so the two lanes do not compete for a macro.
+
+The banks are interleaved on the low index bits, so that a table filled from
+index 0 upwards spreads over all banks. With the high bits, the first 2,048
+labels of a window and the first 512 groups would all sit in bank 0, and full
+traffic on both lanes would hold that bank in both copies (Design review, R1).
+
+The macros have no write mask, so a group write is a read-modify-write of the
+128-bit word. Each macro sits behind a wrapper (``lfib_sram_label``,
+``lfib_sram_group``, with the macro as ``u_macro``). Simulation uses our
+macro models in ``models/``, because the kit's model ORs a written word into
+the old one.
+
+The time to read a banked array is set more by the wires that carry the
+address out to the banks and the data back than by the banks themselves. Tsai
+et al. show this for cache arrays. In their model the address wiring from the
+predecoder to the subarray decoders and the data wiring to the array edge take
+most of the access time, and the delay saved by a partitioning comes mainly
+from shortening them (Tsai et al., "Three-Dimensional Cache Design Exploration
+Using 3DCacti", sections on the cache structure and on the delay model, and
+the results on partitioning for performance). We therefore keep the four label
+banks of each lane side by side, with the bank mux at their centre, and we put
+the group banks of both copies together in one central pair. The walker and
+the table access engine then reach both group copies over short wires.
+
+Fast-reroute walker
+-------------------
+
+Port state and pending bits are flip-flops, so an event is taken in the cycle
+it arrives and ``evt_ready`` is low only around reset. The walker serves
+pending ports lowest number first. A walk reads the port's list head from the
+list-head registers and then runs a three-cycle loop:
+
+* W0 issues the group read to a copy whose bank is free.
+* W1 captures the 64-bit entry and selects its half of the word.
+* W2 corrects the entry, sets the selector to backup if the entry is valid and
+  its primary port is the walked port, and computes the next link and its
+  bank.
+
+The next address depends on the corrected link of the entry just read, so the
+loop cannot be pipelined further. With its bank free, a read issues every 3
+cycles, within the 4 cycles that the requirements allow.
+
+A read goes to the lane-0 copy if lane 0 does not read that group bank in that
+cycle, else to the lane-1 copy if lane 1 does not, else it waits a cycle.
+Lookups always win the banks.
+
+With both lanes full of random traffic, each lane reads one of its two group
+banks in a cycle, each with a probability of 1/2. A walker read is held only
+when both lanes read its bank, which happens with a probability of 1/4. The
+expected wait per read is then 1/4 + 1/16 + ... = 1/3 cycle, so a group takes
+about 3 + 1/3 = 3.3 cycles. The requirement is one group per 6 cycles with both
+lanes full, that is 6 x 1,024 = 6,144 cycles or 5.8 us for 1,024 groups at
+1.06 GHz. At 3.3 cycles the same walk takes about 3,400 cycles (3.2 us).
+
+Traffic that reads one group bank in both lanes each cycle holds walks to
+that bank for as long as it lasts. This follows from lookups always winning.
+The interface specification states it, and the bench measures a skewed
+workload beside the random one.
+
+A walk ends with an error on a link that is out of range, after
+``NUM_GROUPS`` reads without a last flag, or on an entry that is uncorrectable
+in both copies. A looped or damaged list therefore cannot hold the walker. An
+uncorrectable entry is first read again from the other copy.
+
+Two rules keep the selectors right while software edits lists around a port
+failure:
+
+* A group commit sets the group's selector from the state of its new primary
+  port, overriding a walker write in the same cycle. In the base revision this
+  is how software returns a group to its primary next hop (Design review, C1).
+* A group write with a down primary port, and a list-head write for a down
+  port, set that port's pending bit again. The bit is cleared when a walk
+  starts, not when it ends, so that an edit made during a walk gets a further
+  walk (Design review, C2).
+
+Table writes
+------------
+
+A software write goes to both copies and commits to both in the same
+cycle, so the two lanes always see the same table. Each macro serves its lane
+first, then the walker, then the table access engine, which handles one access
+at a time.
+
+* A label write commits in the first cycle in which neither lane reads that
+  bank in its copy. With random traffic each lane reads a given bank one
+  cycle in four, so (3/4)^2 = 9 cycles in 16 are free.
+* A group write reads the 128-bit word from a copy that is free of lookups and
+  the walker, and checks the kept half. An uncorrectable kept half is read
+  again from the other copy. If it is bad in both, it is written back with its
+  check bits unchanged, so that the error stays visible (Design review, C5).
+  The merged word commits to both copies in a cycle in which neither lane nor
+  the walker uses the bank in either copy, about one cycle in four with random
+  traffic.
+* A table read returns the corrected entry from a free copy, or from the other
+  copy if the first is uncorrectable.
+
+One lane alone that reads one bank each cycle holds a write to that bank.
+To keep the register interface usable, a table access that has not finished
+1,024 ``clk`` cycles after it started is cancelled with nothing committed and
+answered with SLVERR (Design review, C3).
+
+The error-injection register flips chosen codeword bits of the next table
+write in chosen copies. It lets the bench make single- and double-bit errors
+through the ports.
+
+Configuration
+-------------
+
+The AXI4-Lite slave (prefix ``s_axi_``, 32-bit data, 16-bit byte address)
+runs on ``axi_clk``. The register file and the table access engine run on
+``clk``. The slave hands each access to the core over a four-phase request and
+acknowledge, and both sides drive it from registers. A signal from ``clk`` to
+``axi_clk`` is held until it is acknowledged, because a one-cycle pulse can
+fall between two ``axi_clk`` edges.
+
+The register map is in the interface specification (Interface, section
+Registers). Its ``HOLDOFF`` range at 0x0800 reads 0 in the base revision and
+holds the hold-off times of the final revision.
+
+Header vector
+-------------
+
+``hv_in[1023:0]`` enters on the west edge and leaves on the east edge as
+``hv_out`` after two register stages, as the neighbouring block's latency
+budget requires. ``u_hv_stage1`` is a column of 1,024 flip-flops along the
+west edge and ``u_hv_stage2`` a column along the east edge. The wires between
+them cross the macro row on M6, with repeaters in the channels. The vector has
+no valid, no reset and no clock gate, and it passes through both resets.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 26 50
+
+   * - Clock
+     - Port
+     - Period
+     - Drives
+   * - ``clk``
+     - ``clk``
+     - 0.943 ns (1.06 GHz)
+     - Lanes, tables, walker, register file, table access engine, header
+       vector
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 1.886 ns (530 MHz)
+     - AXI4-Lite slave
+
+``axi_clk`` is ``clk`` divided by 2 outside the block. It enters on a separate
+port with its rising edges on every other rising edge of ``clk``. The SDC
+declares it as a clock generated from ``clk``, so the paths between the two
+are timed as synchronous and there is no asynchronous crossing. The two trees
+are balanced to each other inside the block.
+
+The skew between the two clock ports at the block edge must stay within
+20 ps. The SDC adds these 20 ps to the uncertainty of paths between the two
+clocks, which gives 48 ps for setup and 28 ps for hold. Neither block sign-off
+nor chip timing on the block's Liberty model can see this skew, so the chip
+checks it (Integration notes, section Clocks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 56
+
+   * - Reset
+     - Clock
+     - Held low for
+     - Alone, it
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles or more
+     - clears the lanes, registers, port state and walks, cancels a table
+       access, and keeps the AXI ready outputs low until the AXI side has
+       seen it released
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 2 ``axi_clk`` cycles or more
+     - returns the AXI slave to idle and cancels a table access, and leaves
+       lookups, walks, tables and registers as they are
+
+Both resets are synchronous and active low. Flip-flops have a synchronous
+reset or none, since the ASAP7 scan flip-flops have no asynchronous reset.
+``rst_n`` reaches the AXI side as a registered level. The minimum length makes
+sure that the AXI side samples ``rst_n`` at least once. The handshake
+registers between the two domains are cleared by either reset, so that
+neither side keeps a request or an answer that the other has forgotten
+(Design review, R6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Mode
+     - Clocks
+     - Held
+   * - ``func``
+     - ``clk`` 0.943 ns, ``axi_clk`` 1.886 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - both clock ports at 10 ns (100 MHz)
+     - ``scan_en`` = 1
+
+Scan and clock gating
+---------------------
+
+All flip-flops are scan flip-flops. Synthesis maps to flip-flops that have a
+scan twin, and the flow swaps them for SDFH cells after the floorplan. They
+are stitched into eight chains of equal length (``scan_in[7:0]`` to
+``scan_out[7:0]``), ordered by location after the first global placement. A
+lockup latch (DLLx1) is placed wherever a chain passes from one clock to the
+other. ASAP7's SDFH has only a QN output, so each stage inverts the shifted
+data. The scan ports are declared in the RTL, where ``scan_out`` is tied to 0
+until stitching connects it to the chain ends. ``scan_en`` is driven through
+a buffer tree.
+
+Clock gates are ICG cells behind the wrapper ``lfib_clock_gate``, with the
+test enable on ``scan_en``. They gate the lane stage data registers, the
+context delay lines, the selector words and the configuration registers.
+Where the registers behind a gate have a reset value, ``rst_n`` is ORed into
+the gate's enable, because a synchronous reset cannot reach a register whose
+clock is stopped (Design review, R7).
+
+Floorplan
+---------
+
+The label macros are 166.6 um tall, and a 1.4:1 outline at the required
+utilization is about 186 um tall. Two label macros cannot stand one above the
+other, so the twelve macros stand as one row of columns across the core. Pairs
+of columns face each other across a pin channel (FN on the west side, N on the
+east side), because all macro pins lie on one edge (M4). Neighbouring pairs
+abut at their backs with only the power and halo gap between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - West to east
+     - Orientation
+     - Contents
+   * - ``u_hv_stage1`` column
+     -
+     - First header vector stage
+   * - ``u_label_l0_b0``, channel, ``u_label_l0_b1``
+     - FN, N
+     - Lane-0 label banks 0 and 1
+   * - ``u_label_l0_b2``, channel, ``u_label_l0_b3``
+     - FN, N
+     - Lane-0 label banks 2 and 3
+   * - ``u_group_l0_b0`` and ``_b1`` stacked, centre channel,
+       ``u_group_l1_b0`` and ``_b1`` stacked
+     - FN, N
+     - Group banks, lane-0 copy stacked, lane-1 copy stacked
+   * - ``u_label_l1_b0``, channel, ``u_label_l1_b1``
+     - FN, N
+     - Lane-1 label banks 0 and 1
+   * - ``u_label_l1_b2``, channel, ``u_label_l1_b3``
+     - FN, N
+     - Lane-1 label banks 2 and 3
+   * - ``u_hv_stage2`` column
+     -
+     - Second header vector stage
+
+The macro instances are ``u_core.<wrapper>.u_macro``.
+
+* Each label channel holds its pair's address and write-data drivers and its
+  half of the bank mux. The macros' address and control pins lie near their
+  top edge and the read data near the bottom, which suits the north-to-south
+  flow of a lookup.
+* The centre channel holds the group read muxes, the selector array with its
+  two read paths, and the walker.
+* A band along the north edge holds lane capture and the window logic. A band
+  along the south edge holds the result registers, the context delay lines,
+  the AXI slave and the register file.
+* Vertical traffic (lanes, context) uses M5 and M7 over the macros, and the
+  header vector uses M6. Signals route on M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Edge
+     - Pins
+     - Ports
+   * - North
+     - 205
+     - ``req0_*`` (west half), ``req1_*`` (east half), ``evt_*``, ``clk`` and
+       ``rst_n`` (centre)
+   * - South
+     - 337
+     - ``rsp0_*`` (west half), ``rsp1_*`` (east half), ``s_axi_*``,
+       ``axi_clk``, ``axi_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+       (centre)
+   * - West
+     - 1,024
+     - ``hv_in``
+   * - East
+     - 1,024
+     - ``hv_out``
+
+On a 186 um edge, 1,024 pins are one pin every 0.18 um, which is about every
+fourth track of M4 (48 nm pitch).
+
+The outline is derived from the cell area and the macros:
+
+* Cells: about 47,000 placed cells at about 0.14 um2 each on average give
+  6,500 um2. For scale, a scan flip-flop (SDFHx1) is 0.36 um2 and a two-input
+  gate 0.06 um2 in the kit's cell LEF.
+* Rows: at 50% utilization the cells need 6,500 / 0.5 = 13,000 um2 of rows.
+* Macros: 8 x 20.33 x 166.6 + 4 x 16.72 x 84.0 = 32,700 um2.
+* Halos: 1 um on the pin, top and bottom edges of each column take about
+  2,100 um2, and gaps of about 0.5 um at the six macro backs take 500 um2
+  more, about 2,600 um2 in all.
+* Core: 13,000 + 32,700 + 2,600 = 48,300 um2. At 1.4:1 the height is
+  sqrt(48,300 / 1.4) = 186 um and the width 260 um.
+
+The label columns with their halos are 168.6 um tall, which leaves 17.4 um (64
+rows of 0.27 um) for the north and south bands together. The macro columns
+take 8 x 20.33 + 2 x 16.72 = 196 um of the width, and the remaining 64 um hold
+the two stage columns, the five channels, the halos and the backs. The final
+revision adds about 8% of cells, and 7,020 um2 over the same 13,000 um2 of
+rows is 54%, the final target.
+
+These figures are estimates. The outline is measured at the first full layout
+and frozen at RTL freeze, and it does not grow after that.
+
+Utilization, as the project defines it, is the standard-cell area (taps
+included, fill and decap excluded) over the row area. The row area is the core
+less the macros, their halos and any placement blockage. Our floorplan check
+(``scripts/check_floorplan``) measures this figure on the placed layouts. The
+sign-off command reports ``utilisation_pct``, which counts the macros as well,
+over the whole core. It reads about (6,500 + 32,700) / 48,300 = 81% for the
+base and is not the target.
+
+Power grid
+----------
+
+* M1 and M2 rails along the rows.
+* M5 and M6 straps, dense enough over the macros to reach their M4 supply
+  pins, which run across the full width of each macro. At least two straps of
+  each net cross the narrowest macro (16.72 um).
+* M7 straps over the whole core.
+* M8 straps, which carry the block's supply pins.
+
+The chip feeds the block from its M9 grid, which runs across our M8 straps.
+The pitches are set in the power grid script.
+
+The specification's limit is a static drop of 3% per rail at SS (0.63 V),
+18.9 mV, assuming 7 mW for each label macro and 10 mW for each group macro.
+The macros alone draw 8 x 7 + 4 x 10 = 96 mW, about 150 mA at 0.63 V. We feed
+the grid in the drop analysis only at the points where the chip's M9 straps
+would cross our M8 straps, not along the whole M8 strap, which would hide the
+drop along M8 between crossings.
+
+The drop inside the block and the drop in the chip grid up to those points
+add. The 3% is therefore split between the two levels, and the integration
+notes give the chip the part that the block leaves.
+
+Timing plan
+-----------
+
+Setup is timed at SS (0.63 V, 100 C) with 5% OCV and 28 ps of uncertainty,
+and hold at SS and FF with 8 ps. The fakeram macros have a typical view only,
+so they carry a 10% derate and their timing figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Path
+     - Budget inside the block
+   * - ``req*`` pins to C1
+     - 943 - 380 - 28 = 535 ps
+   * - ``evt_*`` pins to their first register, and back to ``evt_ready``
+     - 943 - 470 - 28 = 445 ps
+   * - ``hv_in`` to ``u_hv_stage1``, ``u_hv_stage2`` to ``hv_out``
+     - 943 - 510 - 28 = 405 ps each
+   * - C8 to ``rsp*`` pins
+     - 943 - 470 - 28 = 445 ps
+   * - ``s_axi_*`` pins to and from their registers (``axi_clk``)
+     - 1,886 - 940 - 28 = 918 ps
+
+Each budget is the period less the specification's port delay and the setup
+uncertainty, and it must hold the flip-flop's clock-to-output or setup and
+the port buffer. A scan flip-flop's clock-to-output is about 90 ps at SS with a
+light load.
+
+The macros' clock-to-output is 218 ps, or 240 ps with the derate. A read path
+into C4, C7 or W1 then has 943 - 240 - 28 = 675 ps, which leaves about 620 ps
+of wire and mux after the capturing flip-flop's setup.
+
+The macros need 50 ps of hold on each of their 968 inputs (52 on a label
+macro, 138 on a group macro). Rather than add a chain of hold buffers to each
+input, we clock the macros ahead of the registers that feed them, by taking
+their clock early from the tree. This costs setup on the macro inputs, which
+are driven from registers through short muxes and have slack, and the read
+paths gain the same time.
+
+RVT is the base flavour for flip-flops, the clock tree and most logic, and the
+port drivers in the specification's limits are RVT cells. LVT and SLVT are
+used where a path needs them, with SLVT held to the specification's cap of 25%
+of cells.
+
+Sizing
+------
+
+``NUM_GROUPS`` sets the block's size more than anything else. It is planned at
+1,024. The requirements accept 768 to 1,536 at one group macro per 512 groups
+and copy, and they also fix 12 macros. We therefore keep ``NUM_GROUPS`` within
+768 to 1,024, two group macros a copy. 1,280 groups or more would need three a
+copy, 14 in all, and three stacked are 252 um tall in a 186 um core (Design
+review, R8).
+
+``NUM_GROUPS`` is set once, after the first synthesis, to the value in that
+range whose placed cell count comes nearest 47,000. If 1,024 still falls short,
+the planned size is corrected, and nothing is added to reach it.
+
+**The first synthesis gave <first-synthesis cell count> cells.**
+
+Final revision
+--------------
+
+The final revision adds revertive switchback. Each port gets a hold-off timer,
+programmed at the spare register range (``HOLDOFF[p]``), and ``REVISION``
+reads 2. Once a repaired port has stayed up for its hold-off time, the walker
+walks its list again and restores the primaries. Down walks take priority. A
+new down walk preempts a revert at the next group boundary, and the revert
+resumes at its saved group later. A down event on the port cancels its timer
+and any revert of that port (Design review, R4). The interface specification
+gives the full rules (Interface, section Revertive switchback).
+
+The change adds about 8% of cells, which the outline already allows for at
+54%. It keeps the outline, all pin positions and the macro placement of the
+base. It is delivered as an ECO on the frozen base:
+
+* The RTL change is a patch in ``eco/`` that is applied to a copy of the
+  frozen RTL, so the base still rebuilds from its sources.
+* The layout change is a script on the frozen database.
+* The revision is signed off by a separate configuration
+  (``signoff/lfib_revert.toml``) with the same limits and a ``[frozen]`` table
+  on pins, pin order and outline.

@@ -1,0 +1,225 @@
+Verification plan
+=================
+
+We check the block against the interface specification (Interface), not
+against its RTL. A reference model and a self-checking testbench are written
+from the specification alone, by someone other than the RTL's author, and they
+touch the design only through its ports. The sign-off command then runs the
+bench on the RTL and on both netlists, measures coverage and mutants, and
+proves the netlists equal to the RTL. A few project checks cover what it does
+not.
+
+.. note::
+
+   Results are recorded in ``runs/`` and in the README, not here. This note
+   says what is run and against which limit.
+
+Reference model
+---------------
+
+``tb/lfib_model_pkg.sv`` holds the model as a SystemVerilog class. It holds
+the state that the specification defines (both table copies as codewords,
+selectors, port state, pending bits, list heads and registers), and it
+predicts each lookup result, register read and AXI response. Where the
+specification leaves an outcome free (a lookup during a walk, a write and a
+read outstanding together), the bench accepts every allowed outcome and checks
+what is fixed.
+
+Testbench
+---------
+
+``tb/lfib_tb.sv`` (top ``lfib_tb``, design instance ``dut``) drives lane
+requests, port events, AXI4-Lite transactions and the header vector, and it
+checks each result against the model. It programs the tables over AXI, as
+software would. It does not reach inside the design, override parameters or
+write files, and it has a watchdog. ``clk`` runs at the period that sign-off
+passes in (``+period_ns``), and ``axi_clk`` at twice that, with aligned rising
+edges. A run passes when its last line is ``BENCH PASS``. The header vector
+checker is on in every run.
+
+We run the bench in Verilator, as sign-off builds it, and in the four-state
+simulator. All twelve runs together stay under 40 seconds, because the
+gate-level and mutant checks repeat them many times.
+
+Runs
+----
+
+Each run is one plusargs entry and prints ``FIGURE latency_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 36 16
+
+   * - Run
+     - Drives
+     - Checks
+     - Figures
+   * - ``test=workload``
+     - Random traffic on both lanes each cycle over a partly filled table
+       (from index 0, over all banks), and a 1,024-group port-down walk
+       during the traffic
+     - All results, the walk's selectors and its end. This run also gives
+       the activity for the power check.
+     - ``lookups_per_cycle``, ``walk_cycles_per_group``
+   * - ``test=walk_idle``
+     - A walk with both lanes idle
+     - At most 4 cycles a group plus a fixed overhead
+     - ``walk_idle_cycles_per_group``
+   * - ``test=skew``
+     - Traffic that holds one group bank and one label bank in both lanes,
+       then a label write under hot traffic on one lane alone
+     - Walks resume and finish once the traffic stops. The write is cancelled
+       with SLVERR after about 1,024 cycles, and the next register read
+       succeeds.
+     - ``walk_skew_cycles_per_group``
+   * - ``test=coherence``
+     - Label and group writes under traffic on both lanes
+     - Both lanes give the same result for the same label in the same cycle.
+       Requests after the B response see the new entry.
+     -
+   * - ``test=lists``
+     - A looped list, an out-of-range link, and double-bit errors in list
+       entries (one copy, both copies)
+     - Cause, port and group in ``WALK_STATUS``, recovery from the other
+       copy, and other pending walks still run
+     -
+   * - ``test=ecc``
+     - Single- and double-bit errors in both tables by injection (data and
+       check bits, each copy and both), and group writes beside a bad kept
+       half
+     - Corrected results or DROP, counters and error addresses. The kept half
+       is good after the write, or still uncorrectable if it was bad in both
+       copies.
+     -
+   * - ``test=punt``
+     - Reserved labels, window edges, invalid entries, the reserved bit, group
+       index range, invalid groups, POP and SWAP
+     - Operation, label and next hop
+     -
+   * - ``test=axi``
+     - Back-pressure on all channels, AW and W in both orders, unmapped
+       addresses, partial ``wstrb``, writes to read-only registers, group
+       index out of range
+     - SLVERR rules, read-back of all RW registers, ``WALK_STATUS`` write 1
+       to clear, counters cleared on write
+     -
+   * - ``test=reset_core``
+     - ``rst_n`` alone in mid-traffic, with a walk and a table write in
+       flight
+     - No result from before the reset, ``evt_ready`` and AXI ready timing,
+       SLVERR for the cut transaction, the write in both copies or in
+       neither, reset values, and a request and an AXI access in the first
+       cycle after
+     -
+   * - ``test=reset_axi``
+     - ``axi_rst_n`` alone in mid-traffic
+     - Lookups and walks go on, registers keep their values, the slave is
+       idle, and an access in the first ``axi_clk`` cycle after completes
+     -
+   * - ``test=events``
+     - Two events for one port, events during a walk, and list edits around
+       a port failure
+     - ``PORT_STATE``, ``PENDING``, lowest port first, ``evt_ready``, and the
+       two list-editing rules
+     -
+   * - ``test=hv``
+     - Random header vector each cycle, through both resets
+     - ``hv_out`` equals ``hv_in`` of two cycles earlier
+     -
+
+Figures
+-------
+
+Sign-off turns each printed figure into ``bench_<name>``, taken from the
+workload run or else the first run that prints it, and adds
+``bench_min_<name>`` and ``bench_max_<name>`` over all runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 28 20 20
+
+   * - Printed
+     - Judged as
+     - Limit
+     - Planned
+   * - ``latency_cycles``
+     - ``bench_max_latency_cycles``
+     - 9 or less
+     - 8
+   * - ``lookups_per_cycle``
+     - ``bench_lookups_per_cycle``
+     - 2.0 or more
+     - 2.0
+   * - ``walk_cycles_per_group``
+     - ``bench_walk_cycles_per_group``
+     - 6.0 or less
+     - about 3.3
+   * - ``walk_idle_cycles_per_group``
+     - ``bench_walk_idle_cycles_per_group``
+     - none in sign-off, the bench fails above 4 plus overhead
+     - 3
+   * - ``walk_skew_cycles_per_group``
+     - ``bench_walk_skew_cycles_per_group``
+     - none
+     - large, traffic-bound
+
+The limits are the specification's. The walk figure runs from the accepted
+down event to ``WALK_STATUS`` showing the walk done, divided by 1,024. The
+bench sees the end by polling over AXI, so the polling interval can only make
+the figure larger.
+
+Sign-off checks on function
+---------------------------
+
+* Bench: all runs pass on the RTL.
+* Gate-level: all runs pass on the synthesized and on the final netlist,
+  from three random start states and from all ones.
+* Coverage: all runs together reach 90% of the RTL's lines and branches.
+* Mutants: the runs catch 26 of 30 mutants drawn over all modules, and 14 of
+  20 in control logic. A survivor is answered with a better test.
+
+CI runs the bench at every landing, with mutants from the first landing whose
+bench passes and coverage from RTL freeze on.
+
+Project checks
+--------------
+
+A check that cannot run, for a missing tool, file or netlist, fails.
+
+Four-state reset check (``tests/reset_x``)
+   Starts all inputs and registers at X, drives both clocks, holds both resets
+   low for 4 ``clk`` cycles with ``scan_en`` and the other inputs at 0, and
+   releases them. It fails if any control output (``rsp0_valid``,
+   ``rsp1_valid``, ``rsp0_op``, ``rsp1_op``, ``evt_ready``, the AXI ready
+   outputs, ``s_axi_bvalid``, ``s_axi_rvalid``) is X or Z in any cycle after
+   the reset. It runs on the RTL and on a netlist.
+
+Scan shift simulation (planned)
+   Runs the final netlist in shift mode (``scan_en`` at 1, both clocks at
+   10 ns), shifts a pattern through each of the eight chains, and checks that
+   it appears at ``scan_out[i]`` after the chain's length, with the inversions
+   that the chain list predicts. It is not written yet. Until it runs, only
+   the floorplan check's chain count and balance cover scan.
+
+Equivalence
+   The synthesized netlist is proved equal to the RTL by our equivalence
+   checker (``make eq``), with both clocks listed, ``scan_en`` held at 0 and
+   the scan outputs left out. With two clocks the checker's clock-domain
+   rules are off, so glitches and crossings are left to the crossing check
+   of sign-off. Only a completed proof passes. Sign-off then proves the
+   final netlist equal to the synthesized one and matches it against the RTL.
+
+Final revision
+--------------
+
+The final revision's bench changes come as a patch in ``eco/``, with the
+revert cases (down, up, expiry, a down event during a revert, and a flapping
+port during another port's revert) and the same figures, revert walks
+included. They are planned and not written yet.
+
+Review findings
+---------------
+
+Each finding of the design review names the run or check that covers it, in
+the last column of its table (Design review). That table is the list, and it
+is not repeated here.
