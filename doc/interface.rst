@@ -18,7 +18,9 @@ Ports
 -----
 
 All inputs are sampled, and all outputs change, on the rising edge of the
-port's clock. Every functional output is driven by a register.
+port's clock. Every functional output is driven by a register, except
+``evt_ready``, which is also gated by ``rst_n`` so that no event is taken in
+the cycle in which the reset starts.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +87,8 @@ port's clock. Every functional output is driven by a register.
    * - ``evt_ready``
      - out
      - ``clk``
-     - Port event accepted. High in every cycle except during reset and
-       the first cycle after it.
+     - Port event accepted. High in every cycle except while ``rst_n`` is
+       0 and in the first cycle after it.
    * - ``evt_port[5:0]``
      - in
      - ``clk``
@@ -522,7 +524,10 @@ while the logic behind it is in reset.
   that started it is answered with SLVERR;
 * holds ``evt_ready`` at 0 during the reset and for the first cycle after it;
 * holds the AXI ready outputs at 0 until the AXI side has seen ``rst_n``
-  return to 1, that is for up to 2 ``clk`` cycles after it.
+  return to 1, that is for up to 2 ``clk`` cycles after it. Because the
+  ready outputs are registers on ``axi_clk``, a transfer can still be taken
+  at the ``axi_clk`` edge at which ``rst_n`` is first seen at 0. It is
+  answered with SLVERR and has no effect.
 
 ``axi_rst_n`` alone:
 

@@ -1,0 +1,30 @@
+// Behavioural model of the 2048x39 label macro.
+module fakeram7_2048x39 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [38:0] rd_out;
+  input      [10:0] addr_in;
+  input             we_in;
+  input      [38:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  reg [38:0] mem [0:2047];
+
+  // A write cycle returns the old word, as the read samples the array before
+  // the nonblocking write lands.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
