@@ -19,7 +19,7 @@ work, and C1 to C5 from a second review of the plan.
    * - R1 Banks on high address bits
      - Groups 0 to 399 and the first 1,500 labels of the window sit in bank
        0. With both lanes full, bank 0 is busy in both copies in each cycle,
-       so walks issue no read and writes do not complete.
+       so walks start no read and writes do not complete.
      - High
      - Interleave on the low bits (label bank ``o[1:0]``, group bank
        ``g[0]`` and half ``g[1]``). Table reads use either copy.

@@ -219,7 +219,7 @@ ports. After ``rst_n`` every port is up and no walk is pending.
 
 A port event is accepted in every cycle in which ``evt_valid`` and
 ``evt_ready`` are 1. Its effect is visible in ``PORT_STATE`` and ``PENDING``
-from the next cycle.
+at most 2 cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +266,7 @@ damaged list cannot hold the walker:
 Each group read goes to the lane-0 copy when lane 0 does not read that bank
 in that cycle, else to the lane-1 copy when lane 1 does not, else it waits.
 A read that finds an uncorrectable entry is repeated in the other copy. With
-the banks free, each read is issued 3 cycles after the previous one, and a
+the banks free, each read starts 3 cycles after the previous one, and a
 walk that waits never waits longer than the lanes hold the bank in both
 copies. Traffic that reads one group bank in both lanes in every cycle holds
 walks for as long as it lasts.
@@ -515,8 +515,10 @@ while the logic behind it is in reset.
 ``rst_n`` alone:
 
 * clears the lanes. Results of requests accepted before the reset are never
-  returned, ``rspN_valid`` is 0 during the reset, and a request presented in
-  the first cycle with ``rst_n`` at 1 is accepted normally;
+  returned after the first edge at which ``rst_n`` is sampled at 0, and
+  ``rspN_valid`` stays 0 until requests accepted after the reset come out. A
+  request presented in the first cycle with ``rst_n`` at 1 is accepted
+  normally;
 * returns every register to its reset value. The window is empty after it, so
   every lookup punts until software programs ``WIN_SIZE``;
 * ends any walk and clears the port state and pending bits;
@@ -533,7 +535,9 @@ while the logic behind it is in reset.
 
 * returns the AXI slave to idle. A response that has not been taken is
   dropped. Ready outputs are 0 during the reset;
-* cancels a table access in progress without committing it;
+* cancels a table access in progress. An access whose commit falls in the
+  first ``clk`` cycle of the reset may still commit to both copies. Either
+  way no answer is given, and a write is never left in one copy only;
 * leaves lookups, walks, the tables and every register unchanged.
 
 ``hv_out`` follows ``hv_in`` through both resets.

@@ -137,14 +137,14 @@ it arrives and ``evt_ready`` is low only around reset. The walker serves
 pending ports lowest number first. A walk reads the port's list head from the
 list-head registers and then runs a three-cycle loop:
 
-* W0 issues the group read to a copy whose bank is free.
+* W0 sends the group read to a copy whose bank is free.
 * W1 captures the 64-bit entry and selects its half of the word.
 * W2 corrects the entry, sets the selector to backup if the entry is valid and
   its primary port is the walked port, and computes the next link and its
   bank.
 
 The next address depends on the corrected link of the entry just read, so the
-loop cannot be pipelined further. With its bank free, a read issues every 3
+loop cannot be pipelined further. With its bank free, a read starts every 3
 cycles, within the 4 cycles that the requirements allow.
 
 A read goes to the lane-0 copy if lane 0 does not read that group bank in that

@@ -66,22 +66,22 @@ module lfib_axi (
   assign w_take  = s_axi_wvalid & s_axi_wready;
   assign ar_take = s_axi_arvalid & s_axi_arready;
 
-  // ISSUE CHOICE
+  // NEXT ACCESS
   // A new request also waits for cfg_ack to fall, because a request raised
   // over the previous answer would be taken as answered at once.
   logic write_waiting;
   logic read_waiting;
-  logic issue_free;
+  logic access_free;
   logic take_write;
   logic take_read;
-  logic issue;
+  logic start_access;
 
   assign write_waiting = aw_full & w_full & ~s_axi_bvalid;
   assign read_waiting  = ar_full & ~s_axi_rvalid;
-  assign issue_free    = ~cfg_req & ~cfg_ack;
-  assign take_read     = issue_free & read_waiting & (read_first | ~write_waiting);
-  assign take_write    = issue_free & write_waiting & ~take_read;
-  assign issue         = (take_write | take_read) & core_rst_n_seen;
+  assign access_free   = ~cfg_req & ~cfg_ack;
+  assign take_read     = access_free & read_waiting & (read_first | ~write_waiting);
+  assign take_write    = access_free & write_waiting & ~take_read;
+  assign start_access  = (take_write | take_read) & core_rst_n_seen;
 
   // COMPLETION
   // While the core is seen in reset, a request in flight is dropped and a
@@ -159,7 +159,7 @@ module lfib_axi (
       cfg_addr  <= '0;
       cfg_wdata <= '0;
       cfg_wstrb <= '0;
-    end else if (issue) begin
+    end else if (start_access) begin
       cfg_req   <= 1'b1;
       cfg_write <= take_write;
       cfg_addr  <= take_write ? aw_addr : ar_addr;

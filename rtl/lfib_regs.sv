@@ -1,0 +1,501 @@
+// Register file, error counters and the register access handshake.
+module lfib_regs #(
+  parameter int NUM_GROUPS = 1024
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             axi_rst_n,
+  input  logic             scan_en,
+
+  // REGISTER ACCESS
+  input  logic             cfg_req,
+  input  logic             cfg_write,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [15:0]      cfg_addr,          // bits 1:0 are ignored
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [31:0]      cfg_wdata,
+  input  logic [3:0]       cfg_wstrb,
+  output logic             cfg_ack,
+  output logic [31:0]      cfg_rdata,
+  output logic             cfg_error,
+
+  // WINDOW
+  output logic [19:0]      win_base,
+  output logic [20:0]      win_end,
+
+  // TABLE ACCESS ENGINE
+  output logic             engine_start,
+  output logic             engine_group,
+  output logic             engine_write,
+  output logic [12:0]      engine_index,
+  output logic [56:0]      engine_data,
+  output logic [15:0]      inject,
+  input  logic             engine_done,
+  input  logic             engine_error,
+  input  logic [56:0]      engine_read_data,
+  input  logic             engine_committed,
+
+  // WALKER
+  output logic             head_write,
+  output logic [5:0]       head_port,
+  output logic [10:0]      head_data,
+  output logic [63:0]      head_read_select,  // one-hot port of a LIST_HEAD read
+  input  logic [10:0]      head_read_data,
+  output logic             clear_walk_error,
+  input  logic             walk_busy,
+  input  logic             walk_error,
+  input  logic [1:0]       walk_cause,
+  input  logic [5:0]       walk_error_port,
+  input  logic [9:0]       walk_error_group,
+  input  logic [15:0]      walk_count,
+  input  logic [63:0]      port_up,
+  input  logic [63:0]      pending,
+
+  // SELECTOR
+  output logic [31:0]      selector_select,   // one-hot word of a SELECTOR read
+  input  logic [31:0]      selector_data,
+
+  // LOOKUP ERROR EVENTS
+  input  logic [1:0]       label_corrected,
+  input  logic [1:0]       label_uncorrectable,
+  input  logic [1:0][12:0] label_error_index,
+  input  logic [1:0]       group_corrected,
+  input  logic [1:0]       group_uncorrectable,
+  input  logic [1:0][9:0]  group_error_index
+);
+
+  localparam logic [31:0] BLOCK_ID       = 32'h4C46_4942;
+  localparam logic [31:0] BLOCK_REVISION = 32'd1;
+  localparam logic [10:0] GROUP_LIMIT    = 11'(NUM_GROUPS);
+
+  typedef enum logic [4:0] {
+    SELECT_NONE,
+    SELECT_ID,
+    SELECT_REVISION,
+    SELECT_WIN_BASE,
+    SELECT_WIN_SIZE,
+    SELECT_ERR_INJECT,
+    SELECT_WALK_STATUS,
+    SELECT_WALK_COUNT,
+    SELECT_LABEL_CORRECTED,
+    SELECT_LABEL_UNCORRECTABLE,
+    SELECT_LABEL_ERROR_ADDR,
+    SELECT_GROUP_CORRECTED,
+    SELECT_GROUP_UNCORRECTABLE,
+    SELECT_GROUP_ERROR_ADDR,
+    SELECT_PORT_STATE_LOW,
+    SELECT_PORT_STATE_HIGH,
+    SELECT_PENDING_LOW,
+    SELECT_PENDING_HIGH,
+    SELECT_NUM_GROUPS,
+    SELECT_LIST_HEAD,
+    SELECT_SELECTOR,
+    SELECT_HOLDOFF,
+    SELECT_GROUP_LOW,
+    SELECT_GROUP_HIGH,
+    SELECT_LABEL
+  } register_select_t;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DECODE,
+    ACCESS,
+    TABLE,
+    HOLD
+  } access_state_t;
+
+  access_state_t    state;
+  register_select_t decoded;
+  register_select_t target;
+  logic             read_only;
+  logic             rejected;
+  logic             alive;
+
+  assign alive = rst_n & axi_rst_n;
+
+  // ADDRESS DECODE
+  always_comb begin
+    decoded   = SELECT_NONE;
+    read_only = 1'b0;
+    if (cfg_addr[15]) begin
+      decoded = SELECT_LABEL;
+    end else if (cfg_addr[15:13] == 3'b010) begin
+      if ({1'b0, cfg_addr[12:3]} < GROUP_LIMIT) begin
+        decoded = cfg_addr[2] ? SELECT_GROUP_HIGH : SELECT_GROUP_LOW;
+      end
+    end else if (cfg_addr[15:8] == 8'h04) begin
+      decoded = SELECT_LIST_HEAD;
+    end else if (cfg_addr[15:7] == 9'h00C) begin
+      decoded   = SELECT_SELECTOR;
+      read_only = 1'b1;
+    end else if (cfg_addr[15:8] == 8'h08) begin
+      decoded = SELECT_HOLDOFF;
+    end else if (cfg_addr[15:7] == 9'h000) begin
+      case (cfg_addr[6:2])
+        5'd0: begin
+          decoded   = SELECT_ID;
+          read_only = 1'b1;
+        end
+        5'd1: begin
+          decoded   = SELECT_REVISION;
+          read_only = 1'b1;
+        end
+        5'd2:  decoded = SELECT_WIN_BASE;
+        5'd3:  decoded = SELECT_WIN_SIZE;
+        5'd4:  decoded = SELECT_ERR_INJECT;
+        5'd5:  decoded = SELECT_WALK_STATUS;
+        5'd6: begin
+          decoded   = SELECT_WALK_COUNT;
+          read_only = 1'b1;
+        end
+        5'd8:  decoded = SELECT_LABEL_CORRECTED;
+        5'd9:  decoded = SELECT_LABEL_UNCORRECTABLE;
+        5'd10: decoded = SELECT_LABEL_ERROR_ADDR;
+        5'd12: decoded = SELECT_GROUP_CORRECTED;
+        5'd13: decoded = SELECT_GROUP_UNCORRECTABLE;
+        5'd14: decoded = SELECT_GROUP_ERROR_ADDR;
+        5'd16: begin
+          decoded   = SELECT_PORT_STATE_LOW;
+          read_only = 1'b1;
+        end
+        5'd17: begin
+          decoded   = SELECT_PORT_STATE_HIGH;
+          read_only = 1'b1;
+        end
+        5'd18: begin
+          decoded   = SELECT_PENDING_LOW;
+          read_only = 1'b1;
+        end
+        5'd19: begin
+          decoded   = SELECT_PENDING_HIGH;
+          read_only = 1'b1;
+        end
+        5'd20: begin
+          decoded   = SELECT_NUM_GROUPS;
+          read_only = 1'b1;
+        end
+        default: decoded = SELECT_NONE;
+      endcase
+    end
+  end
+
+  // ACCESS SEQUENCE
+  logic write_access;
+  logic table_access;
+  logic respond;
+  logic [31:0] register_rdata;
+
+  assign write_access = (state == ACCESS) & ~rejected & cfg_write & alive;
+  assign table_access = (target == SELECT_LABEL)
+                      | (target == SELECT_GROUP_HIGH)
+                      | ((target == SELECT_GROUP_LOW) & ~cfg_write);
+  assign respond      = ((state == ACCESS) & (rejected | ~table_access))
+                      | ((state == TABLE) & engine_done);
+
+  // The engine start is a flop, set as the access enters ACCESS, because it
+  // loads every request register of the engine.
+  always_ff @(posedge clk) begin
+    if (!alive) begin
+      engine_start <= 1'b0;
+    end else begin
+      engine_start <= (state == DECODE) & ~rejected & table_access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!alive) begin
+      state     <= IDLE;
+      target    <= SELECT_NONE;
+      rejected  <= 1'b0;
+      cfg_ack   <= 1'b0;
+      cfg_rdata <= 32'd0;
+      cfg_error <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (cfg_req && !cfg_ack) begin
+            target   <= decoded;
+            rejected <= (decoded == SELECT_NONE)
+                      | (cfg_write & (cfg_wstrb != 4'b1111))
+                      | (cfg_write & read_only);
+            state    <= DECODE;
+          end
+        end
+        DECODE: begin
+          state <= ACCESS;
+        end
+        ACCESS: begin
+          if (engine_start) begin
+            state <= TABLE;
+          end
+        end
+        TABLE: begin
+        end
+        HOLD: begin
+          if (!cfg_req) begin
+            cfg_ack <= 1'b0;
+            state   <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+      if (respond) begin
+        cfg_ack <= 1'b1;
+        state   <= HOLD;
+        if (state == TABLE) begin
+          cfg_error <= engine_error;
+          cfg_rdata <= (engine_error || cfg_write) ? 32'd0 : register_rdata;
+        end else begin
+          cfg_error <= rejected;
+          cfg_rdata <= (rejected || cfg_write) ? 32'd0 : register_rdata;
+        end
+      end
+    end
+  end
+
+  // TABLE REQUESTS
+  logic [31:0] staged_low;
+
+  assign engine_group = (target != SELECT_LABEL);
+  assign engine_write = cfg_write;
+  assign engine_index = (target == SELECT_LABEL) ? cfg_addr[14:2] : {3'd0, cfg_addr[12:3]};
+  assign engine_data  = (target == SELECT_LABEL) ? {25'd0, cfg_wdata} : {cfg_wdata[24:0], staged_low};
+
+  // CONFIGURATION REGISTERS
+  logic        win_base_write;
+  logic        win_size_write;
+  logic        inject_write;
+  logic        staged_write;
+  logic        win_base_clk;
+  logic        win_size_clk;
+  logic        inject_clk;
+  logic        staged_clk;
+  logic [13:0] win_size;
+
+  assign win_base_write = write_access & (target == SELECT_WIN_BASE);
+  assign win_size_write = write_access & (target == SELECT_WIN_SIZE);
+  assign inject_write   = write_access & (target == SELECT_ERR_INJECT);
+  assign staged_write   = write_access & (target == SELECT_GROUP_LOW);
+
+  lfib_clock_gate u_gate_win_base (
+    .clk         (clk),
+    .enable      (win_base_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (win_base_clk)
+  );
+
+  lfib_clock_gate u_gate_win_size (
+    .clk         (clk),
+    .enable      (win_size_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (win_size_clk)
+  );
+
+  lfib_clock_gate u_gate_inject (
+    .clk         (clk),
+    .enable      (inject_write | engine_committed | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (inject_clk)
+  );
+
+  lfib_clock_gate u_gate_staged (
+    .clk         (clk),
+    .enable      (staged_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge win_base_clk) begin
+    if (!rst_n) begin
+      win_base <= 20'd0;
+    end else begin
+      win_base <= cfg_wdata[19:0];
+    end
+  end
+
+  always_ff @(posedge win_size_clk) begin
+    if (!rst_n) begin
+      win_size <= 14'd0;
+    end else begin
+      win_size <= cfg_wdata[13:0];
+    end
+  end
+
+  // The injection register clears on a commit, which never meets a write to
+  // it because the register file runs one access at a time.
+  always_ff @(posedge inject_clk) begin
+    if (!rst_n || engine_committed) begin
+      inject <= 16'd0;
+    end else begin
+      inject <= {cfg_wdata[17:16], cfg_wdata[14:8], cfg_wdata[6:0]};
+    end
+  end
+
+  always_ff @(posedge staged_clk) begin
+    if (!rst_n) begin
+      staged_low <= 32'd0;
+    end else begin
+      staged_low <= cfg_wdata;
+    end
+  end
+
+  // The window end is kept in flops so that the lanes compare against a
+  // register. It follows a write within two cycles, long before the write
+  // response reaches the AXI pins.
+  logic [13:0] win_limit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      win_limit <= 14'd0;
+      win_end   <= 21'd0;
+    end else begin
+      win_limit <= (win_size > 14'd8192) ? 14'd8192 : win_size;
+      win_end   <= {1'b0, win_base} + {7'd0, win_limit};
+    end
+  end
+
+  // WALKER AND LIST HEADS
+  // A list-head write reaches the walker one cycle after the access, so the
+  // port decode there starts from flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_write <= 1'b0;
+    end else begin
+      head_write <= write_access & (target == SELECT_LIST_HEAD);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_port <= cfg_addr[7:2];
+    head_data <= {cfg_wdata[16], cfg_wdata[9:0]};
+  end
+
+  assign clear_walk_error = write_access & (target == SELECT_WALK_STATUS) & cfg_wdata[1];
+
+  // ERROR COUNTERS
+  logic [15:0] label_corrected_count;
+  logic [15:0] label_uncorrectable_count;
+  logic [15:0] group_corrected_count;
+  logic [15:0] group_uncorrectable_count;
+  logic [14:0] label_error_address;   // valid, lane, index
+  logic [11:0] group_error_address;   // valid, lane, group
+
+  function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [1:0] events);
+    logic [16:0] sum;
+    sum = {1'b0, count} + {15'd0, events[0]} + {15'd0, events[1]};
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  // Lookup events are registered here first, because they come from the
+  // far ends of both lanes.
+  logic [1:0]       label_corrected_event;
+  logic [1:0]       label_uncorrectable_event;
+  logic [1:0]       group_corrected_event;
+  logic [1:0]       group_uncorrectable_event;
+  logic [1:0][12:0] label_event_index;
+  logic [1:0][9:0]  group_event_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      label_corrected_event     <= 2'd0;
+      label_uncorrectable_event <= 2'd0;
+      group_corrected_event     <= 2'd0;
+      group_uncorrectable_event <= 2'd0;
+    end else begin
+      label_corrected_event     <= label_corrected;
+      label_uncorrectable_event <= label_uncorrectable;
+      group_corrected_event     <= group_corrected;
+      group_uncorrectable_event <= group_uncorrectable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    label_event_index <= label_error_index;
+    group_event_index <= group_error_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      label_corrected_count     <= 16'd0;
+      label_uncorrectable_count <= 16'd0;
+      group_corrected_count     <= 16'd0;
+      group_uncorrectable_count <= 16'd0;
+      label_error_address       <= 15'd0;
+      group_error_address       <= 12'd0;
+    end else begin
+      label_corrected_count     <= saturating_add(label_corrected_count, label_corrected_event);
+      label_uncorrectable_count <= saturating_add(label_uncorrectable_count, label_uncorrectable_event);
+      group_corrected_count     <= saturating_add(group_corrected_count, group_corrected_event);
+      group_uncorrectable_count <= saturating_add(group_uncorrectable_count, group_uncorrectable_event);
+      if (label_uncorrectable_event[0]) begin
+        label_error_address <= {2'b10, label_event_index[0]};
+      end else if (label_uncorrectable_event[1]) begin
+        label_error_address <= {2'b11, label_event_index[1]};
+      end
+      if (group_uncorrectable_event[0]) begin
+        group_error_address <= {2'b10, group_event_index[0]};
+      end else if (group_uncorrectable_event[1]) begin
+        group_error_address <= {2'b11, group_event_index[1]};
+      end
+      if (write_access) begin
+        case (target)
+          SELECT_LABEL_CORRECTED:     label_corrected_count     <= 16'd0;
+          SELECT_LABEL_UNCORRECTABLE: label_uncorrectable_count <= 16'd0;
+          SELECT_LABEL_ERROR_ADDR:    label_error_address       <= 15'd0;
+          SELECT_GROUP_CORRECTED:     group_corrected_count     <= 16'd0;
+          SELECT_GROUP_UNCORRECTABLE: group_uncorrectable_count <= 16'd0;
+          SELECT_GROUP_ERROR_ADDR:    group_error_address       <= 12'd0;
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // READ DATA
+  // The list-head and selector muxes take two cycles, a one-hot select and
+  // then the data, because their index comes straight from the AXI side.
+  // The address holds while cfg_req is 1, so both load in every cycle.
+  logic [10:0] head_read_registered;
+  logic [31:0] selector_registered;
+
+  always_ff @(posedge clk) begin
+    selector_select      <= 32'd1 << cfg_addr[6:2];
+    head_read_select     <= 64'd1 << cfg_addr[7:2];
+    head_read_registered <= head_read_data;
+    selector_registered  <= selector_data;
+  end
+
+  always_comb begin
+    register_rdata = 32'd0;
+    case (target)
+      SELECT_ID:                  register_rdata = BLOCK_ID;
+      SELECT_REVISION:            register_rdata = BLOCK_REVISION;
+      SELECT_WIN_BASE:            register_rdata = {12'd0, win_base};
+      SELECT_WIN_SIZE:            register_rdata = {18'd0, win_size};
+      SELECT_ERR_INJECT:          register_rdata = {14'd0, inject[15:14], 1'b0, inject[13:7], 1'b0, inject[6:0]};
+      SELECT_WALK_STATUS:         register_rdata = {6'd0, walk_error_group, 6'd0, walk_error_port, walk_cause, walk_error, walk_busy};
+      SELECT_WALK_COUNT:          register_rdata = {16'd0, walk_count};
+      SELECT_LABEL_CORRECTED:     register_rdata = {16'd0, label_corrected_count};
+      SELECT_LABEL_UNCORRECTABLE: register_rdata = {16'd0, label_uncorrectable_count};
+      SELECT_LABEL_ERROR_ADDR:    register_rdata = {label_error_address[14], 14'd0, label_error_address[13], 3'd0, label_error_address[12:0]};
+      SELECT_GROUP_CORRECTED:     register_rdata = {16'd0, group_corrected_count};
+      SELECT_GROUP_UNCORRECTABLE: register_rdata = {16'd0, group_uncorrectable_count};
+      SELECT_GROUP_ERROR_ADDR:    register_rdata = {group_error_address[11], 14'd0, group_error_address[10], 6'd0, group_error_address[9:0]};
+      SELECT_PORT_STATE_LOW:      register_rdata = port_up[31:0];
+      SELECT_PORT_STATE_HIGH:     register_rdata = port_up[63:32];
+      SELECT_PENDING_LOW:         register_rdata = pending[31:0];
+      SELECT_PENDING_HIGH:        register_rdata = pending[63:32];
+      SELECT_NUM_GROUPS:          register_rdata = {20'd0, 12'(NUM_GROUPS)};
+      SELECT_LIST_HEAD:           register_rdata = {15'd0, head_read_registered[10], 6'd0, head_read_registered[9:0]};
+      SELECT_SELECTOR:            register_rdata = selector_registered;
+      SELECT_GROUP_LOW:           register_rdata = engine_read_data[31:0];
+      SELECT_GROUP_HIGH:          register_rdata = {7'd0, engine_read_data[56:32]};
+      SELECT_LABEL:               register_rdata = engine_read_data[31:0];
+      default:                    register_rdata = 32'd0;
+    endcase
+  end
+
+endmodule
