@@ -20,24 +20,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "axi_clk", "period_ns": 1.886, "target_ns": 1.886}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "lfib_tb",
-    "files": ["tb/lfib_model_pkg.sv", "tb/lfib_tb.sv"],
+    "files": [
+      "tb/lfib_model_pkg.sv",
+      "tb/lfib_tb_pkg.sv",
+      "tb/lfib_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=walk_idle",
+      "+test=skew",
+      "+test=coherence",
+      "+test=lists",
+      "+test=ecc",
+      "+test=punt",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=events",
+      "+test=hv"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/lfib_model_pkg.sv",
-  "macros": ["fakeram7_2048x39", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
