@@ -44,9 +44,22 @@ module lfib_core #(
   output logic        cfg_error
 );
 
+  // AXI RESET
+  // axi_rst_n is registered once before the engine and the register file use
+  // it, to keep the port off the commit decode. An access can therefore still
+  // commit in the first clk cycle of the AXI reset, which the AXI side never
+  // answers.
+  logic axi_rst_n_registered;
+
+  always_ff @(posedge clk) begin
+    axi_rst_n_registered <= axi_rst_n;
+  end
+
   // WINDOW
   logic [19:0] win_base;
-  logic [20:0] win_end;
+  logic [7:0]  win_next_high;
+  logic [12:0] win_end_low;
+  logic        win_end_wraps;
 
   // LANE SIDE OF THE TABLES
   logic [1:0]            lane_label_read;
@@ -83,7 +96,9 @@ module lfib_core #(
     .rsp_nhop            (rsp0_nhop),
     .rsp_ctx             (rsp0_ctx),
     .win_base            (win_base),
-    .win_end             (win_end),
+    .win_next_high       (win_next_high),
+    .win_end_low         (win_end_low),
+    .win_end_wraps       (win_end_wraps),
     .label_read          (lane_label_read[0]),
     .label_bank          (lane_label_bank[0]),
     .label_word          (lane_label_word[0]),
@@ -116,7 +131,9 @@ module lfib_core #(
     .rsp_nhop            (rsp1_nhop),
     .rsp_ctx             (rsp1_ctx),
     .win_base            (win_base),
-    .win_end             (win_end),
+    .win_next_high       (win_next_high),
+    .win_end_low         (win_end_low),
+    .win_end_wraps       (win_end_wraps),
     .label_read          (lane_label_read[1]),
     .label_bank          (lane_label_bank[1]),
     .label_word          (lane_label_word[1]),
@@ -187,40 +204,46 @@ module lfib_core #(
   logic [7:0]       engine_group_word;
   logic [1:0][127:0] engine_group_wdata;
   logic             group_commit;
+  logic             commit_armed;
   logic [9:0]       commit_group;
+  logic [31:0]      commit_word_select;
+  logic [31:0]      commit_bit_select;
   logic [5:0]       commit_port;
 
   lfib_engine u_engine (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .axi_rst_n    (axi_rst_n),
-    .start        (engine_start),
-    .start_group  (engine_group),
-    .start_write  (engine_write),
-    .start_index  (engine_index),
-    .start_data   (engine_data),
-    .inject       (inject),
-    .done         (engine_done),
-    .done_error   (engine_error),
-    .done_data    (engine_read_data),
-    .committed    (engine_committed),
-    .label_busy   (lane_label_busy),
-    .group_busy   (group_busy),
-    .label_enable (engine_label_enable),
-    .label_write  (engine_label_write),
-    .label_bank   (engine_label_bank),
-    .label_word   (engine_label_word),
-    .label_wdata  (engine_label_wdata),
-    .label_rdata  (label_rdata),
-    .group_enable (engine_group_enable),
-    .group_write  (engine_group_write),
-    .group_bank   (engine_group_bank),
-    .group_word   (engine_group_word),
-    .group_wdata  (engine_group_wdata),
-    .group_rdata  (group_rdata),
-    .group_commit (group_commit),
-    .commit_group (commit_group),
-    .commit_port  (commit_port)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .axi_rst_n          (axi_rst_n_registered),
+    .start              (engine_start),
+    .start_group        (engine_group),
+    .start_write        (engine_write),
+    .start_index        (engine_index),
+    .start_data         (engine_data),
+    .inject             (inject),
+    .done               (engine_done),
+    .done_error         (engine_error),
+    .done_data          (engine_read_data),
+    .committed          (engine_committed),
+    .label_busy         (lane_label_busy),
+    .group_busy         (group_busy),
+    .label_enable       (engine_label_enable),
+    .label_write        (engine_label_write),
+    .label_bank         (engine_label_bank),
+    .label_word         (engine_label_word),
+    .label_wdata        (engine_label_wdata),
+    .label_rdata        (label_rdata),
+    .group_enable       (engine_group_enable),
+    .group_write        (engine_group_write),
+    .group_bank         (engine_group_bank),
+    .group_word         (engine_group_word),
+    .group_wdata        (engine_group_wdata),
+    .group_rdata        (group_rdata),
+    .group_commit       (group_commit),
+    .commit_armed       (commit_armed),
+    .commit_group       (commit_group),
+    .commit_word_select (commit_word_select),
+    .commit_bit_select  (commit_bit_select),
+    .commit_port        (commit_port)
   );
 
   // LABEL MACRO PORTS
@@ -373,30 +396,33 @@ module lfib_core #(
   );
 
   // SELECTORS
-  logic       selector_write;
-  logic [9:0] selector_group;
-  logic       commit_selector;
+  logic        selector_write;
+  logic [31:0] selector_word_select;
+  logic [31:0] selector_bit_select;
+  logic        commit_selector;
   logic [31:0] register_selector_select;
   logic [31:0] register_selector_data;
 
   lfib_selector #(
     .NUM_GROUPS (NUM_GROUPS)
   ) u_selector (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .read0_word    (lane_selector_index[0]),
-    .read0_data    (lane_selector_word[0]),
-    .read1_word    (lane_selector_index[1]),
-    .read1_data    (lane_selector_word[1]),
-    .register_select (register_selector_select),
-    .register_data (register_selector_data),
-    .walker_write  (selector_write),
-    .walker_group  (selector_group),
-    .walker_value  (1'b1),
-    .commit_write  (group_commit),
-    .commit_group  (commit_group),
-    .commit_value  (commit_selector)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .read0_word         (lane_selector_index[0]),
+    .read0_data         (lane_selector_word[0]),
+    .read1_word         (lane_selector_index[1]),
+    .read1_data         (lane_selector_word[1]),
+    .register_select    (register_selector_select),
+    .register_data      (register_selector_data),
+    .walker_write       (selector_write),
+    .walker_word_select (selector_word_select),
+    .walker_bit_select  (selector_bit_select),
+    .walker_value       (1'b1),
+    .commit_write       (group_commit),
+    .commit_word_select (commit_word_select),
+    .commit_bit_select  (commit_bit_select),
+    .commit_value       (commit_selector)
   );
 
   // WALKER
@@ -418,40 +444,42 @@ module lfib_core #(
   lfib_walker #(
     .NUM_GROUPS (NUM_GROUPS)
   ) u_walker (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .evt_valid        (evt_valid),
-    .evt_port         (evt_port),
-    .evt_up           (evt_up),
-    .evt_ready        (evt_ready),
-    .head_write       (head_write),
-    .head_port        (head_port),
-    .head_data        (head_data),
-    .head_read_select (head_read_select),
-    .head_read_data   (head_read_data),
-    .commit_valid     (group_commit),
-    .commit_group     (commit_group),
-    .commit_port      (commit_port),
-    .commit_selector  (commit_selector),
-    .lane_group_busy  (lane_group_busy),
-    .walk_request     (walk_request),
-    .walk_read        (walk_read),
-    .walk_copy        (walk_copy),
-    .walk_bank        (walk_bank),
-    .walk_word        (walk_word),
-    .group_rdata      (group_rdata),
-    .selector_write   (selector_write),
-    .selector_group   (selector_group),
-    .clear_error      (clear_walk_error),
-    .port_up          (port_up),
-    .pending          (pending),
-    .walk_busy        (walk_busy),
-    .walk_error       (walk_error),
-    .walk_cause       (walk_cause),
-    .walk_error_port  (walk_error_port),
-    .walk_error_group (walk_error_group),
-    .walk_count       (walk_count)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .evt_valid            (evt_valid),
+    .evt_port             (evt_port),
+    .evt_up               (evt_up),
+    .evt_ready            (evt_ready),
+    .head_write           (head_write),
+    .head_port            (head_port),
+    .head_data            (head_data),
+    .head_read_select     (head_read_select),
+    .head_read_data       (head_read_data),
+    .commit_valid         (group_commit),
+    .commit_armed         (commit_armed),
+    .commit_group         (commit_group),
+    .commit_port          (commit_port),
+    .commit_selector      (commit_selector),
+    .lane_group_busy      (lane_group_busy),
+    .walk_request         (walk_request),
+    .walk_read            (walk_read),
+    .walk_copy            (walk_copy),
+    .walk_bank            (walk_bank),
+    .walk_word            (walk_word),
+    .group_rdata          (group_rdata),
+    .selector_write       (selector_write),
+    .selector_word_select (selector_word_select),
+    .selector_bit_select  (selector_bit_select),
+    .clear_error          (clear_walk_error),
+    .port_up              (port_up),
+    .pending              (pending),
+    .walk_busy            (walk_busy),
+    .walk_error           (walk_error),
+    .walk_cause           (walk_cause),
+    .walk_error_port      (walk_error_port),
+    .walk_error_group     (walk_error_group),
+    .walk_count           (walk_count)
   );
 
   // REGISTER FILE
@@ -460,7 +488,7 @@ module lfib_core #(
   ) u_regs (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .axi_rst_n           (axi_rst_n),
+    .axi_rst_n           (axi_rst_n_registered),
     .scan_en             (scan_en),
     .cfg_req             (cfg_req),
     .cfg_write           (cfg_write),
@@ -471,7 +499,9 @@ module lfib_core #(
     .cfg_rdata           (cfg_rdata),
     .cfg_error           (cfg_error),
     .win_base            (win_base),
-    .win_end             (win_end),
+    .win_next_high       (win_next_high),
+    .win_end_low         (win_end_low),
+    .win_end_wraps       (win_end_wraps),
     .engine_start        (engine_start),
     .engine_group        (engine_group),
     .engine_write        (engine_write),

@@ -2,7 +2,7 @@
 module lfib_engine (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   axi_rst_n,
+  input  logic                   axi_rst_n,        // registered on clk in the core
 
   // REQUEST FROM THE REGISTER FILE
   input  logic                   start,
@@ -38,7 +38,10 @@ module lfib_engine (
 
   // GROUP COMMIT
   output logic                   group_commit,
+  output logic                   commit_armed,     // group commit waiting on the banks only
   output logic [9:0]             commit_group,
+  output logic [31:0]            commit_word_select,   // one-hot, group[9:5]
+  output logic [31:0]            commit_bit_select,    // one-hot, group[4:0]
   output logic [5:0]             commit_port
 );
 
@@ -49,6 +52,7 @@ module lfib_engine (
     READ,
     CAPTURE,
     CHECK,
+    VERDICT,
     PREPARE,
     COMMIT
   } engine_state_t;
@@ -86,6 +90,25 @@ module lfib_engine (
     end
   end
 
+  // The bank bits and the table flag are kept twice, so that the bank check
+  // and the group commit do not share them with the wide data muxes.
+  logic [1:0] check_bank;
+  logic       check_group;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      check_bank  <= start_index[1:0];
+      check_group <= start_group;
+    end
+  end
+
+  // The selector write decode follows the index a cycle later, which is long
+  // before any group commit, so a commit only has to qualify it.
+  always_ff @(posedge clk) begin
+    commit_word_select <= 32'd1 << index[9:5];
+    commit_bit_select  <= 32'd1 << index[4:0];
+  end
+
   // BANK AVAILABILITY
   logic [1:0] label_free;
   logic [1:0] group_free;
@@ -95,9 +118,9 @@ module lfib_engine (
   logic       read_grant;
   logic       commit;
 
-  assign label_free  = {~label_busy[1][index[1:0]], ~label_busy[0][index[1:0]]};
-  assign group_free  = {~group_busy[1][index[0]], ~group_busy[0][index[0]]};
-  assign copy_free   = is_group ? group_free : label_free;
+  assign label_free  = {~label_busy[1][check_bank], ~label_busy[0][check_bank]};
+  assign group_free  = {~group_busy[1][check_bank[0]], ~group_busy[0][check_bank[0]]};
+  assign copy_free   = check_group ? group_free : label_free;
   assign commit_free = &copy_free;
 
   always_comb begin
@@ -110,7 +133,10 @@ module lfib_engine (
     end
   end
 
-  assign commit = (state == COMMIT) & commit_free & alive;
+  // rst_n is left out of the commit, because the selectors and pending bits
+  // that it drives are cleared by the reset anyway. The macro write strobes
+  // carry rst_n instead, so no table write lands in a reset cycle.
+  assign commit = (state == COMMIT) & commit_free & axi_rst_n;
 
   // READ CHECK
   logic [38:0]  label_raw;
@@ -162,10 +188,21 @@ module lfib_engine (
   assign corrected     = is_group ? group_corrected : label_corrected;
   assign uncorrectable = is_group ? group_double : label_double;
 
+  // The check result is registered in CHECK and acted on in VERDICT, which
+  // keeps the decoders off the sequence logic. The load enable is a flop set
+  // in CAPTURE, since CHECK always follows it. A timeout in CAPTURE loads kept
+  // once more in IDLE, where it is not read.
+  //
   // The kept half goes back with its own check bits when both copies fail,
   // so the error stays visible to later reads.
+  logic checking;
+
   always_ff @(posedge clk) begin
-    if (state == CHECK) begin
+    checking <= (state == CAPTURE);
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking) begin
       kept               <= corrected;
       kept_uncorrectable <= uncorrectable;
     end
@@ -193,12 +230,11 @@ module lfib_engine (
   assign new_codeword = is_group ? group_codeword : {25'd0, label_codeword};
 
   // Each copy gets its own register, so the injection mask is applied before
-  // the wide fan-out to the macro data pins.
+  // the wide fan-out to the macro data pins. Its sources are all captured at
+  // the start, so it loads in every cycle and is settled long before COMMIT.
   always_ff @(posedge clk) begin
-    if (state == PREPARE) begin
-      for (int copy = 0; copy < 2; copy++) begin
-        written[copy] <= flip_copies[copy] ? (new_codeword ^ flip_mask) : new_codeword;
-      end
+    for (int copy = 0; copy < 2; copy++) begin
+      written[copy] <= flip_copies[copy] ? (new_codeword ^ flip_mask) : new_codeword;
     end
   end
 
@@ -214,31 +250,61 @@ module lfib_engine (
     label_enable = 2'b00;
     group_enable = 2'b00;
     if (read_grant) begin
-      label_enable[next_copy] = ~is_group;
-      group_enable[next_copy] = is_group;
+      label_enable[next_copy] = ~check_group;
+      group_enable[next_copy] = check_group;
     end
     if (commit) begin
-      label_enable = {2{~is_group}};
-      group_enable = {2{is_group}};
+      label_enable = {2{~check_group}};
+      group_enable = {2{check_group}};
     end
   end
 
-  assign label_write = (state == COMMIT);
-  assign group_write = (state == COMMIT);
+  assign label_write = (state == COMMIT) & rst_n;
+  assign group_write = (state == COMMIT) & rst_n;
   assign label_bank  = index[1:0];
   assign label_word  = index[12:2];
   assign group_bank  = index[0];
   assign group_word  = index[9:2];
 
-  assign group_commit = commit & is_group;
+  // The group commit is built from the group banks alone, so that the lanes'
+  // label reads stay off the selector enables.
+  assign group_commit = (state == COMMIT) & check_group & (&group_free) & axi_rst_n;
+  assign commit_armed = (state == COMMIT) & check_group & axi_rst_n;
   assign commit_group = index[9:0];
   assign commit_port  = write_data[29:24];
   assign committed    = commit;
 
   // SEQUENCE
+  // Read data is only taken from an answer without error, since the register
+  // file answers errors and writes with zeros. So it loads in every VERDICT,
+  // and neither the commit, the timeout nor a reset reaches its 57 flops.
+  // The enable is a flop set in CHECK, which VERDICT always follows.
+  logic deciding;
+
+  always_ff @(posedge clk) begin
+    deciding <= (state == CHECK);
+  end
+
+  always_ff @(posedge clk) begin
+    if (deciding) begin
+      done_data <= is_group ? kept[56:0] : {25'd0, kept[31:0]};
+    end
+  end
+
+  // The limit compare is registered a cycle ahead. elapsed only reaches the
+  // limit through a busy cycle, so the flag is set exactly when it equals it.
+  logic at_limit;
   logic timeout;
 
-  assign timeout = (state != IDLE) & (elapsed == ACCESS_LIMIT) & ~commit;
+  always_ff @(posedge clk) begin
+    if (!alive) begin
+      at_limit <= 1'b0;
+    end else begin
+      at_limit <= (state != IDLE) & (elapsed == ACCESS_LIMIT - 11'd1);
+    end
+  end
+
+  assign timeout = (state != IDLE) & at_limit & ~commit;
 
   always_ff @(posedge clk) begin
     if (!alive) begin
@@ -248,7 +314,6 @@ module lfib_engine (
       elapsed    <= 11'd0;
       done       <= 1'b0;
       done_error <= 1'b0;
-      done_data  <= 57'd0;
     end else begin
       done <= 1'b0;
       if (state != IDLE) begin
@@ -258,7 +323,6 @@ module lfib_engine (
         state      <= IDLE;
         done       <= 1'b1;
         done_error <= 1'b1;
-        done_data  <= 57'd0;
       end else begin
         case (state)
           IDLE: begin
@@ -278,7 +342,10 @@ module lfib_engine (
             state <= CHECK;
           end
           CHECK: begin
-            if (uncorrectable && !retry) begin
+            state <= VERDICT;
+          end
+          VERDICT: begin
+            if (kept_uncorrectable && !retry) begin
               retry <= 1'b1;
               state <= READ;
             end else if (is_write) begin
@@ -286,14 +353,7 @@ module lfib_engine (
             end else begin
               state      <= IDLE;
               done       <= 1'b1;
-              done_error <= uncorrectable;
-              if (uncorrectable) begin
-                done_data <= 57'd0;
-              end else if (is_group) begin
-                done_data <= corrected[56:0];
-              end else begin
-                done_data <= {25'd0, corrected[31:0]};
-              end
+              done_error <= kept_uncorrectable;
             end
           end
           PREPARE: begin
@@ -304,7 +364,6 @@ module lfib_engine (
               state      <= IDLE;
               done       <= 1'b1;
               done_error <= 1'b0;
-              done_data  <= 57'd0;
             end
           end
           default: begin

@@ -20,7 +20,9 @@ module lfib_lane #(
 
   // WINDOW
   input  logic [19:0]           win_base,
-  input  logic [20:0]           win_end,    // base plus the size, at most 8,192
+  input  logic [7:0]            win_next_high,   // base[19:13] plus 1
+  input  logic [12:0]           win_end_low,     // base plus limit, bits 12:0
+  input  logic                  win_end_wraps,   // base plus limit carries out of bit 12
 
   // LABEL TABLE COPY
   output logic                  label_read,
@@ -62,6 +64,7 @@ module lfib_lane #(
   logic c5_valid;
   logic c6_valid;
   logic c7_valid;
+  logic c7_context_valid;   // copy of c7_valid for the context bits
   logic c2_label_read;
   logic c3_label_read;
   logic c4_label_read;
@@ -109,15 +112,27 @@ module lfib_lane #(
 
   // C2 WINDOW AND LABEL ADDRESS
   logic        label_reserved;
-  logic        above_base;
-  logic        below_end;
+  logic        high_same;
+  logic        high_next;
+  logic        low_above;
+  logic        low_below;
+  logic        in_window;
   logic [12:0] offset;
   logic [12:0] c2_offset;
   logic [63:0] c2_ctx;
 
+  // The window holds at most 8,192 labels, so a label in it has the upper
+  // bits of the base or of the base plus one. That leaves two 13-bit
+  // compares against registers instead of two full-width ones.
   assign label_reserved = (c1_label[19:4] == 16'd0);
-  assign above_base     = (c1_label >= win_base);
-  assign below_end      = ({1'b0, c1_label} < win_end);
+  assign high_same      = (c1_label[19:13] == win_base[19:13]);
+  assign high_next      = ({1'b0, c1_label[19:13]} == win_next_high);
+  assign low_above      = (c1_label[12:7] > win_base[12:7])
+                        | ((c1_label[12:7] == win_base[12:7]) & (c1_label[6:0] >= win_base[6:0]));
+  assign low_below      = (c1_label[12:7] < win_end_low[12:7])
+                        | ((c1_label[12:7] == win_end_low[12:7]) & (c1_label[6:0] < win_end_low[6:0]));
+  assign in_window      = (high_same & low_above & (win_end_wraps | low_below))
+                        | (high_next & win_end_wraps & low_below);
   assign offset         = c1_label[12:0] - win_base[12:0];
 
   always_ff @(posedge c2_clk) begin
@@ -259,20 +274,28 @@ module lfib_lane #(
   end
 
   // The result registers load zeros whenever no result follows, so the pins
-  // read 0 between results and after reset.
+  // read 0 between results and after reset. The context has its own copy of
+  // the valid flag, which keeps the clear of the late result fields to 34
+  // loads.
   always_ff @(posedge c8_clk) begin
     if (!rst_n || !c7_valid) begin
       rsp_op    <= 2'd0;
       rsp_label <= 20'd0;
       rsp_nhop  <= 12'd0;
-      rsp_ctx   <= 64'd0;
     end else begin
       rsp_op    <= result_op;
       rsp_label <= forward ? c7_out_label : 20'd0;
       rsp_nhop  <= forward ? result_nhop : 12'd0;
-      rsp_ctx   <= c7_ctx;
     end
     c8_group <= c7_group;
+  end
+
+  always_ff @(posedge c8_clk) begin
+    if (!rst_n || !c7_context_valid) begin
+      rsp_ctx <= 64'd0;
+    end else begin
+      rsp_ctx <= c7_ctx;
+    end
   end
 
   assign group_corrected     = c8_group_corrected;
@@ -289,6 +312,7 @@ module lfib_lane #(
       c5_valid               <= 1'b0;
       c6_valid               <= 1'b0;
       c7_valid               <= 1'b0;
+      c7_context_valid       <= 1'b0;
       rsp_valid              <= 1'b0;
       c2_label_read          <= 1'b0;
       c3_label_read          <= 1'b0;
@@ -311,8 +335,9 @@ module lfib_lane #(
       c5_valid               <= c4_valid;
       c6_valid               <= c5_valid;
       c7_valid               <= c6_valid;
+      c7_context_valid       <= c6_valid;
       rsp_valid              <= c7_valid;
-      c2_label_read          <= c1_valid & ~label_reserved & above_base & below_end;
+      c2_label_read          <= c1_valid & ~label_reserved & in_window;
       c3_label_read          <= c2_label_read;
       c4_label_read          <= c3_label_read;
       c5_label_read          <= c4_label_read;

@@ -4,7 +4,7 @@ module lfib_regs #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             axi_rst_n,
+  input  logic             axi_rst_n,         // registered on clk in the core
   input  logic             scan_en,
 
   // REGISTER ACCESS
@@ -21,7 +21,9 @@ module lfib_regs #(
 
   // WINDOW
   output logic [19:0]      win_base,
-  output logic [20:0]      win_end,
+  output logic [7:0]       win_next_high,
+  output logic [12:0]      win_end_low,
+  output logic             win_end_wraps,
 
   // TABLE ACCESS ENGINE
   output logic             engine_start,
@@ -107,6 +109,10 @@ module lfib_regs #(
   access_state_t    state;
   register_select_t decoded;
   register_select_t target;
+  logic             target_label;       // target is SELECT_LABEL, for the wide request muxes
+  logic             target_read_only;
+  logic             answered;           // copy of cfg_ack that holds the answer flops
+  logic             rejecting;
   logic             read_only;
   logic             rejected;
   logic             alive;
@@ -185,44 +191,55 @@ module lfib_regs #(
   logic respond;
   logic [31:0] register_rdata;
 
-  assign write_access = (state == ACCESS) & ~rejected & cfg_write & alive;
+  // Every register that a write reaches has its own rst_n clear, which wins,
+  // so only the AXI reset has to hold writes off here.
+  assign write_access = (state == ACCESS) & ~rejected & cfg_write & axi_rst_n;
   assign table_access = (target == SELECT_LABEL)
                       | (target == SELECT_GROUP_HIGH)
                       | ((target == SELECT_GROUP_LOW) & ~cfg_write);
-  assign respond      = ((state == ACCESS) & (rejected | ~table_access))
+  assign respond      = ((state == ACCESS) & ~engine_start)
                       | ((state == TABLE) & engine_done);
 
+  // The address is decoded on the way into DECODE, and the access checks
+  // follow in DECODE from the registered target. That keeps the decode and
+  // the checks out of one cycle on the path from the AXI side.
+  assign rejecting    = (target == SELECT_NONE)
+                      | (cfg_write & (cfg_wstrb != 4'b1111))
+                      | (cfg_write & target_read_only);
+
   // The engine start is a flop, set as the access enters ACCESS, because it
-  // loads every request register of the engine.
+  // loads every request register of the engine. In ACCESS it is exactly the
+  // table access that is not rejected, so the answer decode uses it too.
   always_ff @(posedge clk) begin
     if (!alive) begin
       engine_start <= 1'b0;
     end else begin
-      engine_start <= (state == DECODE) & ~rejected & table_access;
+      engine_start <= (state == DECODE) & ~rejecting & table_access;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!alive) begin
-      state     <= IDLE;
-      target    <= SELECT_NONE;
-      rejected  <= 1'b0;
-      cfg_ack   <= 1'b0;
-      cfg_rdata <= 32'd0;
-      cfg_error <= 1'b0;
+      state            <= IDLE;
+      target           <= SELECT_NONE;
+      target_label     <= 1'b0;
+      target_read_only <= 1'b0;
+      rejected         <= 1'b0;
+      cfg_ack          <= 1'b0;
+      answered         <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (cfg_req && !cfg_ack) begin
-            target   <= decoded;
-            rejected <= (decoded == SELECT_NONE)
-                      | (cfg_write & (cfg_wstrb != 4'b1111))
-                      | (cfg_write & read_only);
-            state    <= DECODE;
+            target           <= decoded;
+            target_label     <= (decoded == SELECT_LABEL);
+            target_read_only <= read_only;
+            state            <= DECODE;
           end
         end
         DECODE: begin
-          state <= ACCESS;
+          rejected <= rejecting;
+          state    <= ACCESS;
         end
         ACCESS: begin
           if (engine_start) begin
@@ -233,8 +250,9 @@ module lfib_regs #(
         end
         HOLD: begin
           if (!cfg_req) begin
-            cfg_ack <= 1'b0;
-            state   <= IDLE;
+            cfg_ack  <= 1'b0;
+            answered <= 1'b0;
+            state    <= IDLE;
           end
         end
         default: begin
@@ -242,26 +260,37 @@ module lfib_regs #(
         end
       endcase
       if (respond) begin
-        cfg_ack <= 1'b1;
-        state   <= HOLD;
-        if (state == TABLE) begin
-          cfg_error <= engine_error;
-          cfg_rdata <= (engine_error || cfg_write) ? 32'd0 : register_rdata;
-        end else begin
-          cfg_error <= rejected;
-          cfg_rdata <= (rejected || cfg_write) ? 32'd0 : register_rdata;
-        end
+        cfg_ack  <= 1'b1;
+        answered <= 1'b1;
+        state    <= HOLD;
       end
+    end
+  end
+
+  // The answer follows its sources until cfg_ack rises and freezes with it,
+  // because the AXI side only reads it while cfg_ack is 1. So neither the
+  // answer decode nor a reset has to reach these 33 flops. Their enable is a
+  // copy of cfg_ack, which keeps the AXI side's load on cfg_ack small.
+  // engine_done only pulses in TABLE, which tells a table answer from a
+  // direct one.
+  logic answer_error;
+
+  assign answer_error = engine_done ? engine_error : rejected;
+
+  always_ff @(posedge clk) begin
+    if (!answered) begin
+      cfg_error <= answer_error;
+      cfg_rdata <= (answer_error || cfg_write) ? 32'd0 : register_rdata;
     end
   end
 
   // TABLE REQUESTS
   logic [31:0] staged_low;
 
-  assign engine_group = (target != SELECT_LABEL);
+  assign engine_group = ~target_label;
   assign engine_write = cfg_write;
-  assign engine_index = (target == SELECT_LABEL) ? cfg_addr[14:2] : {3'd0, cfg_addr[12:3]};
-  assign engine_data  = (target == SELECT_LABEL) ? {25'd0, cfg_wdata} : {cfg_wdata[24:0], staged_low};
+  assign engine_index = target_label ? cfg_addr[14:2] : {3'd0, cfg_addr[12:3]};
+  assign engine_data  = target_label ? {25'd0, cfg_wdata} : {cfg_wdata[24:0], staged_low};
 
   // CONFIGURATION REGISTERS
   logic        win_base_write;
@@ -341,18 +370,25 @@ module lfib_regs #(
     end
   end
 
-  // The window end is kept in flops so that the lanes compare against a
-  // register. It follows a write within two cycles, long before the write
+  // The window bounds are kept in flops so that the lanes compare against
+  // registers. They follow a write within two cycles, long before the write
   // response reaches the AXI pins.
   logic [13:0] win_limit;
+  logic [13:0] win_end_sum;
+
+  assign win_end_sum = {1'b0, win_base[12:0]} + win_limit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      win_limit <= 14'd0;
-      win_end   <= 21'd0;
+      win_limit     <= 14'd0;
+      win_next_high <= 8'd1;
+      win_end_low   <= 13'd0;
+      win_end_wraps <= 1'b0;
     end else begin
-      win_limit <= (win_size > 14'd8192) ? 14'd8192 : win_size;
-      win_end   <= {1'b0, win_base} + {7'd0, win_limit};
+      win_limit     <= (win_size > 14'd8192) ? 14'd8192 : win_size;
+      win_next_high <= {1'b0, win_base[19:13]} + 8'd1;
+      win_end_low   <= win_end_sum[12:0];
+      win_end_wraps <= win_end_sum[13];
     end
   end
 
@@ -367,9 +403,18 @@ module lfib_regs #(
     end
   end
 
+  // head_data also carries the reset value of the list heads (empty), which
+  // the walker loads while rst_n holds their clock gates open.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_data <= 11'h400;
+    end else begin
+      head_data <= {cfg_wdata[16], cfg_wdata[9:0]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     head_port <= cfg_addr[7:2];
-    head_data <= {cfg_wdata[16], cfg_wdata[9:0]};
   end
 
   assign clear_walk_error = write_access & (target == SELECT_WALK_STATUS) & cfg_wdata[1];
@@ -382,10 +427,20 @@ module lfib_regs #(
   logic [14:0] label_error_address;   // valid, lane, index
   logic [11:0] group_error_address;   // valid, lane, group
 
+  // The upper ten bits are incremented in parallel and chosen by the carry
+  // of the lower six, which keeps the events off a 16-bit carry chain.
   function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [1:0] events);
-    logic [16:0] sum;
-    sum = {1'b0, count} + {15'd0, events[0]} + {15'd0, events[1]};
-    return sum[16] ? 16'hFFFF : sum[15:0];
+    logic [6:0]  low;
+    logic [10:0] high;
+    low  = {1'b0, count[5:0]} + {6'd0, events[0]} + {6'd0, events[1]};
+    high = {1'b0, count[15:6]} + 11'd1;
+    if (!low[6]) begin
+      return {count[15:6], low[5:0]};
+    end else if (high[10]) begin
+      return 16'hFFFF;
+    end else begin
+      return {high[9:0], low[5:0]};
+    end
   endfunction
 
   // Lookup events are registered here first, because they come from the
@@ -468,34 +523,48 @@ module lfib_regs #(
     selector_registered  <= selector_data;
   end
 
+  // The read mux is an AND-OR on a one-hot copy of the target, registered a
+  // cycle after it. The answer is first taken in ACCESS, when the copy is
+  // already valid, and the deep decode of the target stays off cfg_rdata.
+  logic [24:0] read_select;
+  logic [31:0] sources [25];
+
+  always_ff @(posedge clk) begin
+    read_select <= 25'd1 << target;
+  end
+
+  always_comb begin
+    sources = '{default: 32'd0};
+    sources[SELECT_ID]                  = BLOCK_ID;
+    sources[SELECT_REVISION]            = BLOCK_REVISION;
+    sources[SELECT_WIN_BASE]            = {12'd0, win_base};
+    sources[SELECT_WIN_SIZE]            = {18'd0, win_size};
+    sources[SELECT_ERR_INJECT]          = {14'd0, inject[15:14], 1'b0, inject[13:7], 1'b0, inject[6:0]};
+    sources[SELECT_WALK_STATUS]         = {6'd0, walk_error_group, 6'd0, walk_error_port, walk_cause, walk_error, walk_busy};
+    sources[SELECT_WALK_COUNT]          = {16'd0, walk_count};
+    sources[SELECT_LABEL_CORRECTED]     = {16'd0, label_corrected_count};
+    sources[SELECT_LABEL_UNCORRECTABLE] = {16'd0, label_uncorrectable_count};
+    sources[SELECT_LABEL_ERROR_ADDR]    = {label_error_address[14], 14'd0, label_error_address[13], 3'd0, label_error_address[12:0]};
+    sources[SELECT_GROUP_CORRECTED]     = {16'd0, group_corrected_count};
+    sources[SELECT_GROUP_UNCORRECTABLE] = {16'd0, group_uncorrectable_count};
+    sources[SELECT_GROUP_ERROR_ADDR]    = {group_error_address[11], 14'd0, group_error_address[10], 6'd0, group_error_address[9:0]};
+    sources[SELECT_PORT_STATE_LOW]      = port_up[31:0];
+    sources[SELECT_PORT_STATE_HIGH]     = port_up[63:32];
+    sources[SELECT_PENDING_LOW]         = pending[31:0];
+    sources[SELECT_PENDING_HIGH]        = pending[63:32];
+    sources[SELECT_NUM_GROUPS]          = {20'd0, 12'(NUM_GROUPS)};
+    sources[SELECT_LIST_HEAD]           = {15'd0, head_read_registered[10], 6'd0, head_read_registered[9:0]};
+    sources[SELECT_SELECTOR]            = selector_registered;
+    sources[SELECT_GROUP_LOW]           = engine_read_data[31:0];
+    sources[SELECT_GROUP_HIGH]          = {7'd0, engine_read_data[56:32]};
+    sources[SELECT_LABEL]               = engine_read_data[31:0];
+  end
+
   always_comb begin
     register_rdata = 32'd0;
-    case (target)
-      SELECT_ID:                  register_rdata = BLOCK_ID;
-      SELECT_REVISION:            register_rdata = BLOCK_REVISION;
-      SELECT_WIN_BASE:            register_rdata = {12'd0, win_base};
-      SELECT_WIN_SIZE:            register_rdata = {18'd0, win_size};
-      SELECT_ERR_INJECT:          register_rdata = {14'd0, inject[15:14], 1'b0, inject[13:7], 1'b0, inject[6:0]};
-      SELECT_WALK_STATUS:         register_rdata = {6'd0, walk_error_group, 6'd0, walk_error_port, walk_cause, walk_error, walk_busy};
-      SELECT_WALK_COUNT:          register_rdata = {16'd0, walk_count};
-      SELECT_LABEL_CORRECTED:     register_rdata = {16'd0, label_corrected_count};
-      SELECT_LABEL_UNCORRECTABLE: register_rdata = {16'd0, label_uncorrectable_count};
-      SELECT_LABEL_ERROR_ADDR:    register_rdata = {label_error_address[14], 14'd0, label_error_address[13], 3'd0, label_error_address[12:0]};
-      SELECT_GROUP_CORRECTED:     register_rdata = {16'd0, group_corrected_count};
-      SELECT_GROUP_UNCORRECTABLE: register_rdata = {16'd0, group_uncorrectable_count};
-      SELECT_GROUP_ERROR_ADDR:    register_rdata = {group_error_address[11], 14'd0, group_error_address[10], 6'd0, group_error_address[9:0]};
-      SELECT_PORT_STATE_LOW:      register_rdata = port_up[31:0];
-      SELECT_PORT_STATE_HIGH:     register_rdata = port_up[63:32];
-      SELECT_PENDING_LOW:         register_rdata = pending[31:0];
-      SELECT_PENDING_HIGH:        register_rdata = pending[63:32];
-      SELECT_NUM_GROUPS:          register_rdata = {20'd0, 12'(NUM_GROUPS)};
-      SELECT_LIST_HEAD:           register_rdata = {15'd0, head_read_registered[10], 6'd0, head_read_registered[9:0]};
-      SELECT_SELECTOR:            register_rdata = selector_registered;
-      SELECT_GROUP_LOW:           register_rdata = engine_read_data[31:0];
-      SELECT_GROUP_HIGH:          register_rdata = {7'd0, engine_read_data[56:32]};
-      SELECT_LABEL:               register_rdata = engine_read_data[31:0];
-      default:                    register_rdata = 32'd0;
-    endcase
+    for (int select = 0; select < 25; select++) begin
+      register_rdata = register_rdata | (sources[select] & {32{read_select[select]}});
+    end
   end
 
 endmodule

@@ -18,12 +18,14 @@ module lfib_selector #(
 
   // WALKER WRITE
   input  logic        walker_write,
-  input  logic [9:0]  walker_group,
+  input  logic [31:0] walker_word_select,   // one-hot, group[9:5]
+  input  logic [31:0] walker_bit_select,    // one-hot, group[4:0]
   input  logic        walker_value,
 
   // GROUP COMMIT WRITE
   input  logic        commit_write,
-  input  logic [9:0]  commit_group,
+  input  logic [31:0] commit_word_select,
+  input  logic [31:0] commit_bit_select,
   input  logic        commit_value
 );
 
@@ -41,18 +43,20 @@ module lfib_selector #(
       logic [31:0] stored;
       logic [31:0] next_word;
 
-      assign walker_hit = walker_write & (walker_group[9:5] == 5'(word));
-      assign commit_hit = commit_write & (commit_group[9:5] == 5'(word));
+      assign walker_hit = walker_write & walker_word_select[word];
+      assign commit_hit = commit_write & commit_word_select[word];
       assign enable     = walker_hit | commit_hit | ~rst_n;
 
       // A commit is applied after the walker, so it wins on the same bit.
       always_comb begin
-        next_word = stored;
-        if (walker_hit) begin
-          next_word[walker_group[4:0]] = walker_value;
-        end
-        if (commit_hit) begin
-          next_word[commit_group[4:0]] = commit_value;
+        for (int position = 0; position < 32; position++) begin
+          if (commit_hit & commit_bit_select[position]) begin
+            next_word[position] = commit_value;
+          end else if (walker_hit & walker_bit_select[position]) begin
+            next_word[position] = walker_value;
+          end else begin
+            next_word[position] = stored[position];
+          end
         end
       end
 

@@ -15,12 +15,13 @@ module lfib_walker #(
   // LIST HEADS
   input  logic                   head_write,
   input  logic [5:0]             head_port,
-  input  logic [10:0]            head_data,          // empty flag, then the first group
+  input  logic [10:0]            head_data,          // empty flag, then the first group; 0x400 in reset
   input  logic [63:0]            head_read_select,   // one-hot port of a LIST_HEAD read
   output logic [10:0]            head_read_data,
 
   // GROUP COMMITS
   input  logic                   commit_valid,
+  input  logic                   commit_armed,       // commit_valid but for the lanes' bank use
   input  logic [9:0]             commit_group,
   input  logic [5:0]             commit_port,        // primary port of the new entry
   output logic                   commit_selector,    // 1 if that port is down
@@ -36,7 +37,8 @@ module lfib_walker #(
 
   // SELECTOR WRITE
   output logic                   selector_write,
-  output logic [9:0]             selector_group,
+  output logic [31:0]            selector_word_select,   // one-hot, group[9:5]
+  output logic [31:0]            selector_bit_select,    // one-hot, group[4:0]
 
   // STATUS
   input  logic                   clear_error,
@@ -58,6 +60,7 @@ module lfib_walker #(
 
   typedef enum logic [2:0] {
     IDLE,
+    PICK,
     HEAD,
     READ,
     CAPTURE,
@@ -65,6 +68,10 @@ module lfib_walker #(
   } walk_state_t;
 
   walk_state_t state;
+  logic [5:0]  walk_port;
+  logic [63:0] walk_port_select;
+
+  assign walk_port_select = 64'd1 << walk_port;
 
   // LIST HEAD REGISTERS
   logic [10:0] heads [64];
@@ -83,12 +90,11 @@ module lfib_walker #(
       .gated_clk   (head_clk)
     );
 
+    // The reset value comes in on head_data, which the register file holds
+    // at 0x400 during rst_n. The gate is open for the whole reset, so the
+    // heads are empty from its second cycle on, and rst_n has no data load here.
     always_ff @(posedge head_clk) begin
-      if (!rst_n) begin
-        stored <= 11'h400;
-      end else begin
-        stored <= head_data;
-      end
+      stored <= head_data;
     end
 
     assign heads[port] = stored;
@@ -102,52 +108,117 @@ module lfib_walker #(
   end
 
   // PORT STATE AND PENDING WALKS
-  // Events are decoded into flops at the pins and applied in the next cycle,
-  // which keeps the port state update off the input budget.
-  logic [63:0] event_select;
-  logic        event_up;
+  // Events are registered as they come from the pins and decoded in the next
+  // cycle, when they are applied. The ready flop only counts outside reset,
+  // and rst_n itself gates the output.
+  logic        ready;
+  logic        event_down;      // accepted down event
+  logic        event_rise;      // accepted up event
+  logic [5:0]  event_port;
+  logic [7:0]  down_row;        // ports 8r to 8r + 7
+  logic [7:0]  up_row;
+  logic [7:0]  event_column;    // port within the row
+  logic [63:0] down_select;
+  logic [63:0] up_select;
+  logic        commit_late;     // group commit of the last cycle
+  logic [5:0]  commit_late_port;
   logic [63:0] commit_select;
   logic [63:0] head_select;
   logic [63:0] start_select;
   logic        walk_start;
   logic [5:0]  lowest_pending;
 
+  assign evt_ready = ready & rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_select <= 64'd0;
-    end else if (evt_valid && evt_ready) begin
-      event_select <= 64'd1 << evt_port;
+      ready      <= 1'b0;
+      event_down <= 1'b0;
+      event_rise <= 1'b0;
     end else begin
-      event_select <= 64'd0;
+      ready      <= 1'b1;
+      event_down <= evt_valid & ready & ~evt_up;
+      event_rise <= evt_valid & ready & evt_up;
     end
   end
 
   always_ff @(posedge clk) begin
-    event_up <= evt_up;
+    event_port <= evt_port;
   end
 
-  assign commit_select   = commit_valid ? (64'd1 << commit_port) : 64'd0;
-  assign head_select     = head_write ? (64'd1 << head_port) : 64'd0;
-  assign walk_start      = (state == IDLE) & (|pending);
-  assign start_select    = walk_start ? (pending & (~pending + 64'd1)) : 64'd0;
-  assign commit_selector = ~port_up[commit_port];
+  // The port is decoded as eight rows of eight, with the direction folded
+  // into the row select, so that no single flop fans out to all 64 ports.
+  assign down_row     = event_down ? (8'd1 << event_port[5:3]) : 8'd0;
+  assign up_row       = event_rise ? (8'd1 << event_port[5:3]) : 8'd0;
+  assign event_column = 8'd1 << event_port[2:0];
 
   always_comb begin
-    lowest_pending = 6'd0;
-    for (int port = 63; port >= 0; port--) begin
-      if (pending[port]) begin
-        lowest_pending = 6'(port);
+    for (int port = 0; port < 64; port++) begin
+      down_select[port] = down_row[port / 8] & event_column[port % 8];
+      up_select[port]   = up_row[port / 8] & event_column[port % 8];
+    end
+  end
+
+  // A commit sets its pending bit one cycle late, from registers, which keeps
+  // the engine's bank check off the 64 pending flops. The port state is then
+  // read a cycle later too. That gives the same bit, because an up event in
+  // between clears it anyway and a down event sets it by itself.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_late <= 1'b0;
+    end else begin
+      commit_late <= commit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    commit_late_port <= commit_port;
+  end
+
+  assign commit_select   = commit_late ? (64'd1 << commit_late_port) : 64'd0;
+  assign head_select     = head_write ? (64'd1 << head_port) : 64'd0;
+  assign walk_start      = (state == IDLE) & (|pending);
+  assign commit_selector = ~port_up[commit_port];
+
+  // The pending bit of a started walk is cleared in its PICK cycle, from the
+  // registered port, which keeps the priority pick off the pending flops. A
+  // head write or commit in the start cycle is then absorbed by that walk,
+  // which reads the head and every group after it.
+  assign start_select = (state == PICK) ? walk_port_select : 64'd0;
+
+  // The lowest pending port is found per row of eight in parallel, and the
+  // lowest busy row then picks one of them, which is shallower than one
+  // priority chain over 64 ports.
+  logic [7:0]      row_pending;
+  logic [7:0][2:0] row_lowest;
+  logic [2:0]      lowest_row;
+
+  always_comb begin
+    for (int row = 0; row < 8; row++) begin
+      row_pending[row] = |pending[8 * row +: 8];
+      row_lowest[row]  = 3'd0;
+      for (int column = 7; column >= 0; column--) begin
+        if (pending[8 * row + column]) begin
+          row_lowest[row] = 3'(column);
+        end
+      end
+    end
+    lowest_row = 3'd0;
+    for (int row = 7; row >= 0; row--) begin
+      if (row_pending[row]) begin
+        lowest_row = 3'(row);
       end
     end
   end
+
+  assign lowest_pending = {lowest_row, row_lowest[lowest_row]};
 
   // An up event clears the pending bit last, so a commit or list-head write
   // in the same cycle cannot leave a walk pending for a port that is up.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_up   <= '1;
-      pending   <= '0;
-      evt_ready <= 1'b0;
+      port_up <= '1;
+      pending <= '0;
     end else begin
       for (int port = 0; port < 64; port++) begin
         if (start_select[port]) begin
@@ -156,21 +227,19 @@ module lfib_walker #(
         if ((commit_select[port] | head_select[port]) & ~port_up[port]) begin
           pending[port] <= 1'b1;
         end
-        if (event_select[port] & ~event_up & port_up[port]) begin
+        if (down_select[port] & port_up[port]) begin
           port_up[port] <= 1'b0;
           pending[port] <= 1'b1;
         end
-        if (event_select[port] & event_up & ~port_up[port]) begin
+        if (up_select[port] & ~port_up[port]) begin
           port_up[port] <= 1'b1;
           pending[port] <= 1'b0;
         end
       end
-      evt_ready <= 1'b1;
     end
   end
 
   // WALK DATA PATH
-  logic [5:0]   walk_port;
   logic [9:0]   walk_group;
   logic [10:0]  group_count;     // groups read in this walk
   logic         retry;           // the next read must go to the other copy
@@ -190,7 +259,25 @@ module lfib_walker #(
   logic         next_in_range;
   logic         mark;
 
-  assign head_entry = heads[walk_port];
+  // The list head is fetched into a register in PICK, because the 64-way
+  // mux on walk_port is too long to share a cycle with the HEAD decisions.
+  // It is an AND-OR on a decoded port, so that no walk_port bit selects in
+  // hundreds of mux cells.
+  logic [10:0] head_lookup;
+
+  always_comb begin
+    head_lookup = 11'd0;
+    for (int port = 0; port < 64; port++) begin
+      head_lookup = head_lookup | (heads[port] & {11{walk_port_select[port]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == PICK) begin
+      head_entry <= head_lookup;
+    end
+  end
+
   assign copy_free  = {~lane_group_busy[1][walk_group[0]], ~lane_group_busy[0][walk_group[0]]};
 
   // The lane-0 copy is preferred. A retry after an uncorrectable entry is
@@ -205,7 +292,6 @@ module lfib_walker #(
     end
   end
 
-  assign walk_request = (state == READ);
   assign walk_copy    = next_copy;
   assign walk_bank    = walk_group[0];
   assign walk_word    = walk_group[9:2];
@@ -218,7 +304,14 @@ module lfib_walker #(
     .double_error (entry_double)
   );
 
-  assign commit_hit    = commit_valid & (commit_group == walk_group);
+  // Outside READ the walker holds no bank, so a commit of walk_group happens
+  // exactly when the engine is armed and neither lane reads that bank. This
+  // keeps the engine's bank check, which reads the walker state, out of the
+  // walker's own next-state logic.
+  assign commit_hit    = commit_armed
+                       & ~lane_group_busy[0][walk_group[0]]
+                       & ~lane_group_busy[1][walk_group[0]]
+                       & (commit_group == walk_group);
   assign next_in_range = ({1'b0, entry[45:36]} < GROUP_LIMIT);
   assign mark          = entry[47] & (entry[29:24] == walk_port);
 
@@ -233,7 +326,8 @@ module lfib_walker #(
   end
 
   always_ff @(posedge clk) begin
-    selector_group <= walk_group;
+    selector_word_select <= 32'd1 << walk_group[9:5];
+    selector_bit_select  <= 32'd1 << walk_group[4:0];
   end
 
   // WALK SEQUENCE
@@ -271,6 +365,17 @@ module lfib_walker #(
     end
   end
 
+  // walk_request is a flop equal to (state == READ). The engine's commit
+  // check reads it, and from a flop it adds one gate to the selector enables.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_request <= 1'b0;
+    end else begin
+      walk_request <= (walk_request & ~walk_read)
+                    | (((state == HEAD) | (state == DECIDE)) & ~walk_end & ~walk_fail);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= IDLE;
@@ -285,8 +390,11 @@ module lfib_walker #(
         IDLE: begin
           if (walk_start) begin
             walk_port <= lowest_pending;
-            state     <= HEAD;
+            state     <= PICK;
           end
+        end
+        PICK: begin
+          state <= HEAD;
         end
         HEAD: begin
           walk_group  <= head_entry[9:0];
@@ -346,6 +454,38 @@ module lfib_walker #(
   end
 
   // STATUS
+  // The end of a walk is registered before the status registers take it, and
+  // busy covers that cycle. walk_port still holds the ended walk's port then,
+  // since the next walk loads it at that same edge at the earliest.
+  logic        finished;
+  logic        failed;
+  logic [6:0]  count_low;
+  logic [9:0]  count_high;
+  logic [15:0] walk_count_next;
+  logic [1:0]  failed_cause;
+  logic [9:0]  failed_group;
+
+  // The upper ten bits of the count are incremented in parallel and chosen
+  // by the carry of the lower six, which keeps the carry chain short.
+  assign count_low       = {1'b0, walk_count[5:0]} + 7'd1;
+  assign count_high      = walk_count[15:6] + 10'd1;
+  assign walk_count_next = {count_low[6] ? count_high : walk_count[15:6], count_low[5:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finished <= 1'b0;
+      failed   <= 1'b0;
+    end else begin
+      finished <= walk_end | walk_fail;
+      failed   <= walk_fail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    failed_cause <= fail_cause;
+    failed_group <= (state == HEAD) ? head_entry[9:0] : walk_group;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_error       <= 1'b0;
@@ -357,14 +497,14 @@ module lfib_walker #(
       if (clear_error) begin
         walk_error <= 1'b0;
       end
-      if (walk_fail) begin
+      if (failed) begin
         walk_error       <= 1'b1;
-        walk_cause       <= fail_cause;
+        walk_cause       <= failed_cause;
         walk_error_port  <= walk_port;
-        walk_error_group <= (state == HEAD) ? head_entry[9:0] : walk_group;
+        walk_error_group <= failed_group;
       end
-      if (walk_end || walk_fail) begin
-        walk_count <= walk_count + 16'd1;
+      if (finished) begin
+        walk_count <= walk_count_next;
       end
     end
   end
@@ -375,7 +515,7 @@ module lfib_walker #(
     if (!rst_n) begin
       walk_busy <= 1'b0;
     end else begin
-      walk_busy <= (state != IDLE) | (|pending) | ((|event_select) & ~event_up) | selector_write;
+      walk_busy <= (state != IDLE) | (|pending) | event_down | selector_write | finished;
     end
   end
 
