@@ -1,0 +1,138 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set design_top lfib
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach tag {R L SL} {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set macro_lefs [list $platform_dir/lef/fakeram7_2048x39.lef $platform_dir/lef/fakeram_256x128.lef]
+
+# Setup corner only. Sequential cells are RVT, as in synthesis.
+set lib_dir $platform_dir/lib/NLDM
+set liberty_files [list $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib]
+foreach vt {RVT LVT SLVT} {
+    lappend liberty_files $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    foreach group {AO OA SIMPLE} {
+        lappend liberty_files $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+    }
+}
+lappend liberty_files $lib_dir/fakeram7_2048x39.lib $lib_dir/fakeram_256x128.lib
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+
+# OUTLINE
+# Synthesis gives 3,726 um2 of standard cells (23,955 cells, 7,050 flops). The scan swap adds 514
+# (0.073 um2 a flop), the taps 265 and timing-driven placement about 410, so about 4,910 um2 are
+# placed, and 50% needs 9,820 um2 of rows. A core of 251.7 x 179.8 um (1.40:1) holds 32,714 um2 of
+# macros, 2,713 of halos and strips too narrow for rows, and 9,842 of rows. The final revision's 8%
+# more cells fill 54% of the same rows.
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set core_margin 2.16                    ;# 8 rows, 40 sites
+set core_sites 4662                     ;# 251.748 um
+set core_rows 666                       ;# 179.820 um
+
+# MACROS
+# West to east. Pins sit on the west edge in N, so FN turns them east. A pair's pins face each other
+# across a channel, and the backs of neighbouring pairs abut.
+set macro_columns {
+    {label 0 0 FN}
+    {label 0 1 N}
+    {label 0 2 FN}
+    {label 0 3 N}
+    {group 0 * FN}
+    {group 1 * N}
+    {label 1 0 FN}
+    {label 1 1 N}
+    {label 1 2 FN}
+    {label 1 3 N}
+}
+set macro_pattern(label) {u_label_l(\d)_b(\d)}
+set macro_pattern(group) {u_group_l(\d)_b(\d)}
+
+# Macro y must be a multiple of 2.16 um from the core edge, so that the pins sit on M4 tracks (0.048)
+# and the macro edges on row boundaries (0.27).
+set macro_south_band 8.64               ;# core edge to the macro row
+set macro_halo 1.08                     ;# rows kept back from every macro edge
+set label_channel 5.40                  ;# pin edge to pin edge of a label pair
+set hv_column 4.32                      ;# header vector fence at each side
+
+# PINS
+# Each group is spread evenly over the span of the macros its span names, or over the whole core
+# edge, in the order given, bits ascending west to east or south to north, on free tracks clear of
+# the supply straps. The AXI group spans the group pair and the two label banks beside it, which cut
+# the global router's overflow in the south band by about a third against the group pair alone. The
+# final revision keeps every position, so nothing here changes after the outline is frozen.
+set pin_spans {
+    label_l0 {u_label_l0_}
+    label_l1 {u_label_l1_}
+    group {u_group_l}
+    centre {u_label_l0_b3 u_group_l u_label_l1_b0}
+}
+set pin_layer(north) M5
+set pin_layer(south) M5
+set pin_layer(west) M4
+set pin_layer(east) M4
+set pin_groups {
+    {north label_l0 {req0_valid req0_shim req0_ctx}}
+    {north group {evt_valid evt_port evt_up clk rst_n evt_ready}}
+    {north label_l1 {req1_valid req1_shim req1_ctx}}
+    {south label_l0 {rsp0_valid rsp0_op rsp0_label rsp0_nhop rsp0_ctx}}
+    {south centre {axi_clk axi_rst_n s_axi_awvalid s_axi_awready s_axi_awaddr s_axi_awprot
+                  s_axi_wvalid s_axi_wready s_axi_wdata s_axi_wstrb s_axi_bvalid s_axi_bready
+                  s_axi_bresp s_axi_arvalid s_axi_arready s_axi_araddr s_axi_arprot s_axi_rvalid
+                  s_axi_rready s_axi_rdata s_axi_rresp scan_en scan_in scan_out}}
+    {south label_l1 {rsp1_valid rsp1_op rsp1_label rsp1_nhop rsp1_ctx}}
+    {west core {hv_in}}
+    {east core {hv_out}}
+}
+
+# TAPS
+# The kit allows 30 um from a tap along each well, and the stock 25 keeps a margin.
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+# The M5 straps feed the macros' M4 supply bars and the rails. With 126 mW (96 of it in the macros)
+# fed over every M8 strap, the static drop was 4.3% at M5 4.32, M7 10.8 and M8 21.6 um pitch, and
+# 1.9% at the pitches below, which leaves room for feed points at the chip's M9 straps only.
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 2.16
+set m5_offset 1.50
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 10.80                      ;# M6 carries the header vector, so it stays sparse
+set m6_offset 2.16
+set m7_width 0.544
+set m7_spacing 0.096
+set m7_pitch 5.40
+set m7_offset 3.24
+set m8_width 1.60
+set m8_spacing 1.00
+set m8_pitch 10.80
+set m8_offset 5.40
+set via_cut_pitch 0.078                 ;# V6 and V7 need 0.045 between cuts
+
+# SCAN
+set scan_chains 8
+set scan_map {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+              DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+              DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
+set lockup_cell DLLx1_ASAP7_75t_R
+set clock_ports {clk axi_clk}
+
+# PLACEMENT
+set signal_layers M2-M7
+set place_density 0.60
+set route_adjustment 0.25               ;# share of each layer kept from the global router
+
+# CHECKS
+# Utilization is standard-cell area with taps, no fill or decap, over the row area.
+set utilization_target(base) 0.50
+set utilization_target(final) 0.54
+set utilization_tolerance 0.02

@@ -1,0 +1,466 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set layout $::env(CHECK_LAYOUT)
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
+set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : ""}]
+
+# LAYOUT
+if {[file extension $layout] eq ".odb"} {
+    read_db $layout
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_def $layout
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+set passed 0
+set failed 0
+proc verdict {name ok detail} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "PASS  $name: $detail"
+    } else {
+        incr failed
+        puts "FAIL  $name: $detail"
+    }
+}
+
+proc microns {value} {
+    global dbu
+    return [format %.3f [expr {$value / double($dbu)}]]
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+# UTILIZATION
+# Standard cells and taps over the rows, less any hard placement blockage that covers them.
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
+        set cut [$blockage getBBox]
+        set dx [expr {min([$box xMax], [$cut xMax]) - max([$box xMin], [$cut xMin])}]
+        set dy [expr {min([$box yMax], [$cut yMax]) - max([$box yMin], [$cut yMin])}]
+        if {$dx > 0 && $dy > 0} {
+            set row_area [expr {$row_area - double($dx) * $dy}]
+        }
+    }
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set target $utilization_target($revision)
+if {$row_area <= 0} {
+    verdict utilization 0 "no rows"
+} else {
+    set utilization [expr {$cell_area / $row_area}]
+    verdict utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
+        [format "%.1f%% of %.0f um2 of rows (%s target %.0f%% +- %.0f)" [expr {100 * $utilization}] \
+             [expr {$row_area / $dbu / $dbu}] $revision [expr {100 * $target}] [expr {100 * $utilization_tolerance}]]
+}
+
+# MACROS
+# Columns west to east, each with its planned banks and orientation. A column that faces the next
+# across a pin channel leaves at least two halos between them, and abutted backs leave under a site.
+set columns {}
+foreach inst $macros {
+    set x [[$inst getBBox] xMin]
+    dict lappend columns $x $inst
+}
+set column_x [lsort -integer [dict keys $columns]]
+set site [expr {round($site_width * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
+set problems {}
+if {[llength $column_x] != [llength $macro_columns]} {
+    lappend problems "[llength $column_x] columns, planned [llength $macro_columns]"
+}
+foreach spec $macro_columns x $column_x {
+    if {$spec eq "" || $x eq ""} {
+        continue
+    }
+    lassign $spec table lane bank orient
+    foreach inst [dict get $columns $x] {
+        set name [$inst getName]
+        if {![regexp $macro_pattern($table) $name -> inst_lane inst_bank] || $inst_lane != $lane ||
+            ($bank ne "*" && $inst_bank != $bank)} {
+            lappend problems "$name stands where $table lane $lane bank $bank is planned"
+        }
+        set orientation [expr {[$inst getOrient] eq "MY" ? "FN" : [$inst getOrient] eq "R0" ? "N" : [$inst getOrient]}]
+        if {$orientation ne $orient} {
+            lappend problems "$name is $orientation, planned $orient"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend problems "$name is [$inst getPlacementStatus], not fixed"
+        }
+    }
+}
+for {set index 1} {$index < [llength $column_x]} {incr index} {
+    set west [lindex [dict get $columns [lindex $column_x [expr {$index - 1}]]] 0]
+    set east [lindex [dict get $columns [lindex $column_x $index]] 0]
+    set gap [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
+    set facing [expr {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"}]
+    if {$facing && $gap < 2 * $halo} {
+        lappend problems "channel of [microns $gap] um east of [$west getName]"
+    }
+    if {!$facing && $gap >= $site} {
+        lappend problems "backs [microns $gap] um apart east of [$west getName]"
+    }
+}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        lappend problems "[$inst getName] leaves the core"
+    }
+}
+verdict macros [expr {![llength $problems]}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[llength $macros] macros in [llength $column_x] columns as planned"}]
+
+# KEEP-OUTS
+# Every macro carries its halo, and no row reaches into it.
+set problems {}
+foreach inst $macros {
+    set halo_box [$inst getHalo]
+    if {$halo_box eq "NULL"} {
+        lappend problems "[$inst getName] has no halo"
+        continue
+    }
+    foreach side {xMin yMin xMax yMax} {
+        if {[$halo_box $side] < $halo} {
+            lappend problems "[$inst getName] halo [microns [$halo_box $side]] um on $side"
+        }
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo + 1}]
+    set y0 [expr {[$box yMin] - $halo + 1}]
+    set x1 [expr {[$box xMax] + $halo - 1}]
+    set y1 [expr {[$box yMax] + $halo - 1}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < $x1 && [$row_box xMax] > $x0 && [$row_box yMin] < $y1 && [$row_box yMax] > $y0} {
+            lappend problems "row [$row getName] inside the keep-out of [$inst getName]"
+            break
+        }
+    }
+}
+verdict keep-outs [expr {![llength $problems]}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$macro_halo um halos held on [llength $macros] macros"}]
+
+# PINS
+# Each port on its planned edge and layer, within the span of the macros it is planned over.
+proc macro_span {patterns} {
+    global macros
+    set lo ""
+    set hi ""
+    foreach inst $macros {
+        foreach pattern $patterns {
+            if {[regexp $pattern [$inst getName]]} {
+                set box [$inst getBBox]
+                set lo [expr {$lo eq "" ? [$box xMin] : min($lo, [$box xMin])}]
+                set hi [expr {$hi eq "" ? [$box xMax] : max($hi, [$box xMax])}]
+            }
+        }
+    }
+    return [list $lo $hi]
+}
+set spans {}
+dict for {span_name patterns} $pin_spans {
+    dict set spans $span_name [macro_span $patterns]
+}
+
+set planned {}
+foreach group $pin_groups {
+    lassign $group side span_name bases
+    foreach base $bases {
+        dict set planned $base [list $side $span_name]
+    }
+}
+set problems {}
+set checked 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    regsub {\[\d+\]$} $name {} base
+    if {![dict exists $planned $base]} {
+        lappend problems "$name has no planned side"
+        continue
+    }
+    lassign [dict get $planned $base] side span_name
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        lappend problems "$name has no pin"
+        continue
+    }
+    foreach pin $pins {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            switch $side {
+                north { set on_edge [expr {[$box yMax] == [$die yMax]}]; set along [expr {([$box xMin] + [$box xMax]) / 2}] }
+                south { set on_edge [expr {[$box yMin] == [$die yMin]}]; set along [expr {([$box xMin] + [$box xMax]) / 2}] }
+                west  { set on_edge [expr {[$box xMin] == [$die xMin]}]; set along [expr {([$box yMin] + [$box yMax]) / 2}] }
+                east  { set on_edge [expr {[$box xMax] == [$die xMax]}]; set along [expr {([$box yMin] + [$box yMax]) / 2}] }
+            }
+            if {$span_name eq "core"} {
+                set span [expr {$side in {north south} ? [list [$core xMin] [$core xMax]] : [list [$core yMin] [$core yMax]]}]
+            } else {
+                set span [dict get $spans $span_name]
+            }
+            if {!$on_edge} {
+                lappend problems "$name is not on the $side edge"
+            } elseif {$along < [lindex $span 0] || $along > [lindex $span 1]} {
+                lappend problems "$name at [microns $along] um is outside its $span_name span"
+            } elseif {$layer ne $pin_layer($side)} {
+                lappend problems "$name is on $layer, planned $pin_layer($side)"
+            }
+        }
+    }
+    incr checked
+}
+verdict pins [expr {![llength $problems]}] \
+    [expr {[llength $problems] ? "[llength $problems] faults: [join [lrange $problems 0 4] {; }]" : "$checked ports on their planned edges and spans"}]
+
+# SCAN CHAINS
+# Traced through the netlist from each scan_in to its scan_out. A chain continues at the one SI pin,
+# or lockup latch D pin, that its last stage drives.
+proc clock_port {net} {
+    global clock_ports
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in $clock_ports} {
+                return [$bterm getName]
+            }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inputs {}
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    dict set inputs [[$input getMTerm] getName] [$input getNet]
+                }
+            }
+            if {[dict exists $inputs CLK]} {
+                set next [dict get $inputs CLK]
+            } elseif {[dict size $inputs] == 1} {
+                set next [lindex [dict values $inputs] 0]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+proc scan_sink {net} {
+    global lockup_cell
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {([string match SDF* [$master getName]] && $pin eq "SI") ||
+            ([$master getName] eq $lockup_cell && $pin eq "D")} {
+            lappend sinks [$iterm getInst]
+        }
+    }
+    return $sinks
+}
+
+proc reaches_port {net port} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        if {$next eq "NULL"} {
+            return 0
+        }
+        set net $next
+    }
+    return 0
+}
+
+set all_flops {}
+set unswapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match SDF* $name]} {
+        dict set all_flops [$inst getName] 0
+    } elseif {[string match DFF* $name]} {
+        incr unswapped
+    }
+}
+
+set problems {}
+set lengths {}
+set traced {}
+set lockups 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend problems "scan_in\[$chain\] drives nothing"
+        lappend lengths 0
+        continue
+    }
+    set net [$port getNet]
+    set order {}
+    set count 0
+    set previous_clock ""
+    set previous_was_lockup 0
+    while 1 {
+        set sinks [scan_sink $net]
+        if {[llength $sinks] == 0} {
+            break
+        }
+        if {[llength $sinks] > 1} {
+            lappend problems "chain $chain forks at [$net getName]"
+            break
+        }
+        set inst [lindex $sinks 0]
+        if {[[$inst getMaster] getName] eq $lockup_cell} {
+            incr lockups
+            set previous_was_lockup 1
+            lappend order [string map {\\ {}} [$inst getName]]
+            set net [[$inst findITerm Q] getNet]
+        } else {
+            set name [$inst getName]
+            if {![dict exists $all_flops $name]} {
+                lappend problems "chain $chain reaches $name, which is no scan flop of the design"
+                break
+            }
+            if {[dict get $all_flops $name]} {
+                lappend problems "$name sits in two chains"
+                break
+            }
+            dict set all_flops $name 1
+            set clock [clock_port [[$inst findITerm CLK] getNet]]
+            if {$previous_clock ne "" && $clock ne $previous_clock && !$previous_was_lockup} {
+                lappend problems "chain $chain passes from $previous_clock to $clock at $name without a lockup latch"
+            }
+            set previous_clock $clock
+            set previous_was_lockup 0
+            lappend order [string map {\\ {}} $name]
+            incr count
+            set net [[$inst findITerm QN] getNet]
+        }
+        if {$net eq "NULL"} {
+            break
+        }
+    }
+    if {$net eq "NULL" || ![reaches_port $net "scan_out\[$chain\]"]} {
+        lappend problems "chain $chain does not end at scan_out\[$chain\]"
+    }
+    lappend lengths $count
+    lappend traced $order
+}
+set left_out 0
+dict for {name seen} $all_flops {
+    if {!$seen} {
+        incr left_out
+    }
+}
+if {$left_out} {
+    lappend problems "$left_out scan flops in no chain"
+}
+if {$unswapped} {
+    lappend problems "$unswapped flip-flops without scan"
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+if {$longest - $shortest > 1} {
+    lappend problems "lengths $shortest to $longest"
+}
+
+# The chain list that the shift simulation reads must hold the same cells in the same order.
+if {$chain_file eq "" || ![file readable $chain_file]} {
+    lappend problems "no chain list to compare"
+} else {
+    set listed {}
+    set handle [open $chain_file]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^chain (\d+) } $line -> number]} {
+            set current $number
+            dict set listed $current {}
+        } elseif {[llength $line] >= 2} {
+            dict lappend listed $current [lindex $line 1]
+        }
+    }
+    close $handle
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        if {![dict exists $listed $chain] || [dict get $listed $chain] ne [lindex $traced $chain]} {
+            lappend problems "chain $chain differs from [file tail $chain_file]"
+        }
+    }
+}
+verdict scan [expr {![llength $problems]}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[dict size $all_flops] flops in $scan_chains chains of $shortest to $longest, $lockups lockup latches"}]
+
+# ROUTING LAYERS
+# Signals stay within M1 to M7. The layer range is kept in the database, not in a DEF.
+set problems {}
+lassign [split $signal_layers -] low_name high_name
+set low [[$tech findLayer $low_name] getRoutingLevel]
+set high [[$tech findLayer $high_name] getRoutingLevel]
+set m1 [[$tech findLayer M1] getRoutingLevel]
+set m7 [[$tech findLayer M7] getRoutingLevel]
+if {$low < $m1 || $high != $m7} {
+    lappend problems "settings give $signal_layers"
+}
+if {[file extension $layout] eq ".odb"} {
+    set stored_low [$block getMinRoutingLayer]
+    set stored_high [$block getMaxRoutingLayer]
+    if {$stored_low != $low || $stored_high != $high} {
+        lappend problems "database holds levels $stored_low to $stored_high"
+    }
+    set source "database and settings"
+} else {
+    set source "settings and pins (a DEF holds no layer range)"
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $m7} {
+                lappend problems "[$bterm getName] on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+verdict layers [expr {![llength $problems]}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "signals on $signal_layers, from the $source"}]
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]
