@@ -43,15 +43,20 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@cat $(SYNTH_DIR)/summary.txt
 
 # EQUIVALENCE
-# The checker refuses paths through a symbolic link and inputs in its own folder, so it runs in the
-# real folder with every input one level below.
+# The chains are stitched in the layout, so scan_out is taken off the reference and made an internal
+# wire in a copy of the netlist, and scan_en is held at 0 in the job. The checker refuses paths
+# through a symbolic link and inputs in its own folder, so it runs in the real folder with every
+# input one level below.
 eq: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBERTY)) -G NUM_GROUPS=$(NUM_GROUPS) \
-		--threads $(TOOL_THREADS) -o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/in/reference.findings \
+		--threads $(TOOL_THREADS) --remove-port scan_out -o $(EQ_DIR)/in/reference.v \
+		--findings $(EQ_DIR)/in/reference.findings \
 		$(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 || { cat $(EQ_DIR)/reference.log; exit 1; }
-	cp $(EQ_NETLIST) $(EQ_DIR)/in/$(DESIGN).v
+	perl -0pe 's/,\s*scan_out\b//; s/\boutput\s*\[7:0\]\s*scan_out;/wire [7:0] scan_out;/' \
+		$(EQ_NETLIST) > $(EQ_DIR)/in/$(DESIGN).v
+	@grep -q "wire \[7:0\] scan_out;" $(EQ_DIR)/in/$(DESIGN).v || { echo "scan_out not found in $(EQ_NETLIST)"; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed "s|@LIBERTY@|$(shell printf "'%s', " $(SYNTH_LIBERTY) | sed 's/, $$//')|" tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && { /usr/bin/time -f "eqcheck wall %e s" eqcheck --config job.yaml > eqcheck.out 2>&1; \
