@@ -2,12 +2,13 @@ DESIGN := lfib
 BUILD := build
 NUM_GROUPS ?= 1024
 TOOL_THREADS := 4
+CI_THREADS := 8
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
-.PHONY: all early help
+.PHONY: all early help ci
 all: synth
 
 # STAGES
@@ -19,8 +20,54 @@ include tools/synth.mk
 early: $(SYNTH_NETLIST)
 	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --early $< --out $(BUILD)/synth/early
 
+# CONTINUOUS INTEGRATION
+# Every step runs, even after a failure, so that one log shows all that is broken. The flow stops at
+# global placement, and equivalence takes the netlist that placement wrote.
+CI_DIR := $(BUILD)/ci
+CI_STEPS := function synth place check-floorplan equivalence early reset-x
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); verdict=PASS; \
+		else \
+			failed=$$((failed + 1)); verdict=FAIL; tail -15 $(CI_DIR)/$$step.log; \
+		fi; \
+		echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_DIR)/function
+
+ci-synth: synth
+
+ci-place: place
+
+ci-check-floorplan: check-floorplan
+
+ci-equivalence:
+	$(MAKE) --no-print-directory eq EQ_NETLIST=$(BUILD)/pnr/2_place.v
+
+ci-early:
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/pnr/2_place.def -j $(TOOL_THREADS) --out $(CI_DIR)/early
+
+# Four-state from X, then two random two-state starts, on the RTL and on the synthesized netlist.
+ci-reset-x:
+	tests/reset_x/run.sh --work $(CI_DIR)/reset_x/x
+	tests/reset_x/run.sh --work $(CI_DIR)/reset_x/seed1 --seed 1
+	tests/reset_x/run.sh --work $(CI_DIR)/reset_x/seed2 --seed 2
+	tests/reset_x/run.sh --work $(CI_DIR)/reset_x/netlist --netlist $(SYNTH_NETLIST)
+
 help:
 	@echo "make synth        synthesize $(DESIGN) into $(SYNTH_NETLIST) (NUM_GROUPS=$(NUM_GROUPS))"
 	@echo "make eq           prove the synthesized netlist equal to the RTL"
 	@echo "make early        early sign-off of the constraints on the synthesized netlist"
 	@echo "make synth-clean  remove $(BUILD)/synth and $(BUILD)/eq"
+	@echo "make ci           the checks of every landing, through global placement"
