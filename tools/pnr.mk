@@ -5,6 +5,7 @@ PNR_NETLIST ?= $(BUILD)/synth/lfib.v
 PNR_SDC ?= constraints/func.sdc
 PNR_REVISION ?= base
 PNR_TOOL := laypnr -threads $(TOOL_THREADS) -no_splash -exit
+PNR_PRE_RESIZE := tools/pnr_pre_resize.tcl
 
 # STAGE INPUTS
 # Each stage is keyed on the content of its inputs, not on their dates. A stamp holds a hash of every
@@ -12,7 +13,7 @@ PNR_TOOL := laypnr -threads $(TOOL_THREADS) -no_splash -exit
 FLOORPLAN_INPUTS := $(PNR_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/hv_columns.tcl tools/pnr.mk
 PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb $(PNR_SDC) flow/settings.tcl flow/place.tcl \
-	flow/scan_stitch.tcl tools/pnr.mk
+	flow/scan_stitch.tcl $(PNR_PRE_RESIZE) tools/pnr.mk
 CHECK_INPUTS := $(PNR_DIR)/2_place.odb $(PNR_DIR)/scan_chains.txt flow/settings.tcl \
 	scripts/check_floorplan.tcl tools/pnr.mk
 PICTURE_INPUTS := $(PNR_DIR)/2_place.def flow/settings.tcl scripts/layout_picture.tcl tools/pnr.mk
@@ -28,7 +29,7 @@ endef
 
 .PHONY: floorplan place check-floorplan layout-picture pnr-clean pnr-always
 floorplan: $(PNR_DIR)/1_floorplan.odb
-place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/layout.png
+place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/layout.png $(PNR_DIR)/check_floorplan.pass
 check-floorplan: $(PNR_DIR)/check_floorplan.pass
 layout-picture: $(PNR_DIR)/layout.png
 
@@ -53,12 +54,13 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha256
 	@cat $(PNR_DIR)/1_floorplan_area.txt
 
 # GLOBAL PLACEMENT
-# Timing-driven placement, scan stitching by location, timing and a congestion estimate.
+# Timing-driven placement, scan stitching by location, design and setup repair, timing and a
+# congestion estimate.
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/place.sha256
 	rm -f $@ $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v $(PNR_DIR)/scan_chains.txt
-	PNR_DIR=$(PNR_DIR) SDC=$(PNR_SDC) $(PNR_TOOL) flow/place.tcl > $(PNR_DIR)/2_place.log 2>&1 \
+	PNR_DIR=$(PNR_DIR) SDC=$(PNR_SDC) PRE_RESIZE_TCL=$(PNR_PRE_RESIZE) $(PNR_TOOL) flow/place.tcl > $(PNR_DIR)/2_place.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/2_place.log; rm -f $@; exit 1; }
-	@grep -h "chains, \|GRT-9011" $(PNR_DIR)/2_place.log
+	@grep -h "chains, \|RSZ-0038\|RSZ-0040\|RSZ-0059\|GRT-9011" $(PNR_DIR)/2_place.log
 	@cat $(PNR_DIR)/2_place_summary.txt
 
 # The router draws no pictures, so OpenROAD reads the DEF for it.
