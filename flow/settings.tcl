@@ -23,11 +23,15 @@ lappend liberty_files $lib_dir/fakeram7_2048x39.lib $lib_dir/fakeram_256x128.lib
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 
 # OUTLINE
-# Synthesis gives 3,726 um2 of standard cells (23,955 cells, 7,050 flops). The scan swap adds 514
-# (0.073 um2 a flop), the taps 265 and timing-driven placement about 410, so about 4,910 um2 are
-# placed, and 50% needs 9,820 um2 of rows. A core of 251.7 x 179.8 um (1.40:1) holds 32,714 um2 of
-# macros, 2,713 of halos and strips too narrow for rows, and 9,842 of rows. The final revision's 8%
-# more cells fill 54% of the same rows.
+# Measured on make BUILD=build/lay place: synthesis gives 3,721 um2 of standard cells (23,912 cells,
+# 7,075 flops), the scan swap and the taps bring it to 4,502 at the floorplan, and placement with
+# design and timing repair to 4,927 (28,541 cells, and 9,077 taps and end caps). 50% of that needs
+# 9,854 um2 of rows. A core of 251.7 x 179.8 um (1.40:1) holds 32,714 um2 of macros, 2,714 of halos
+# and strips too narrow for rows, and 9,842 of rows, which puts the placed base at 50.1%. The outline
+# therefore stays, since one more site column in the centre channel (9 um2 of rows) would move the
+# figure by 0.05%. The final revision's 8% more cells fill 54.1% of the same rows. The south band
+# holds 1,903 um2 of the rows (filled to 42%), the north band 765 (28%), and the channels and header
+# vector columns 7,174 (55%).
 set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
@@ -128,8 +132,19 @@ set clock_ports {clk axi_clk}
 
 # PLACEMENT
 set signal_layers M2-M7
-set place_density 0.60
+
+# A target density of 0.70, where the platform gives 0.60, keeps the centre-channel logic close to the
+# group banks. Over five placement draws it halved the global router's overflow at the group pin edges
+# (median 663 to 158 tracks) and kept utilization after repair between 49.6 and 50.1%, where 0.60 let
+# repair take it to 53.7% in one draw of five.
+set place_density 0.70
 set route_adjustment 0.25               ;# share of each layer kept from the global router
+
+# REPAIR AFTER PLACEMENT
+set max_wire_length 200                 ;# um
+set slew_margin 10                      ;# percent of each limit
+set cap_margin 10
+set setup_margin 10                     ;# ps
 
 # CHECKS
 # Utilization is standard-cell area with taps, no fill or decap, over the row area.

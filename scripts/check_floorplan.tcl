@@ -33,6 +33,20 @@ proc verdict {name ok detail} {
     }
 }
 
+# PLACEMENT
+# A global placement is not legal yet. It is judged as the legalizer leaves it, on a copy in memory.
+set legalized ""
+if {[catch {check_placement}]} {
+    set legalized " after legalizing a copy"
+    if {[catch {detailed_placement; check_placement} message]} {
+        verdict placement 0 "not legal$legalized ($message)"
+    } else {
+        verdict placement 1 "legal$legalized"
+    }
+} else {
+    verdict placement 1 "legal as placed"
+}
+
 proc microns {value} {
     global dbu
     return [format %.3f [expr {$value / double($dbu)}]]
@@ -128,18 +142,39 @@ for {set index 1} {$index < [llength $column_x]} {incr index} {
         lappend problems "backs [microns $gap] um apart east of [$west getName]"
     }
 }
+set track [expr {round(0.048 * $dbu)}]
+set macro_row_y [expr {[$core yMin] + round($macro_south_band * $dbu)}]
 foreach inst $macros {
     set box [$inst getBBox]
     if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
         lappend problems "[$inst getName] leaves the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site || ([$box yMin] - [$core yMin]) % $track} {
+        lappend problems "[$inst getName] at ([microns [$box xMin]], [microns [$box yMin]]) is off the site and M4 track grid"
+    }
+}
+foreach x $column_x {
+    set bottom [tcl::mathfunc::min {*}[lmap inst [dict get $columns $x] {[$inst getBBox] yMin}]]
+    if {$bottom != $macro_row_y} {
+        lappend problems "column at [microns $x] um starts at [microns $bottom] um, planned [microns $macro_row_y]"
+    }
+}
+for {set first 0} {$first < [llength $macros]} {incr first} {
+    set box [[lindex $macros $first] getBBox]
+    for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+        set other [[lindex $macros $second] getBBox]
+        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+            lappend problems "[[lindex $macros $first] getName] overlaps [[lindex $macros $second] getName]"
+        }
     }
 }
 verdict macros [expr {![llength $problems]}] \
     [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[llength $macros] macros in [llength $column_x] columns as planned"}]
 
 # KEEP-OUTS
-# Every macro carries its halo, and no row reaches into it.
+# Every macro carries its halo, and no row and no standard cell reaches into it.
 set problems {}
+set keep_outs {}
 foreach inst $macros {
     set halo_box [$inst getHalo]
     if {$halo_box eq "NULL"} {
@@ -156,6 +191,7 @@ foreach inst $macros {
     set y0 [expr {[$box yMin] - $halo + 1}]
     set x1 [expr {[$box xMax] + $halo - 1}]
     set y1 [expr {[$box yMax] + $halo - 1}]
+    lappend keep_outs [list $x0 $y0 $x1 $y1 [$inst getName]]
     foreach row [$block getRows] {
         set row_box [$row getBBox]
         if {[$row_box xMin] < $x1 && [$row_box xMax] > $x0 && [$row_box yMin] < $y1 && [$row_box yMax] > $y0} {
@@ -164,8 +200,27 @@ foreach inst $macros {
         }
     }
 }
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach keep_out $keep_outs {
+        lassign $keep_out x0 y0 x1 y1 macro_name
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            if {[incr intruders] <= 3} {
+                lappend problems "[$inst getName] inside the keep-out of $macro_name"
+            }
+            break
+        }
+    }
+}
+if {$intruders > 3} {
+    lappend problems "[expr {$intruders - 3}] more cells inside keep-outs"
+}
 verdict keep-outs [expr {![llength $problems]}] \
-    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$macro_halo um halos held on [llength $macros] macros"}]
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$macro_halo um halos clear of rows and cells on [llength $macros] macros$legalized"}]
 
 # PINS
 # Each port on its planned edge and layer, within the span of the macros it is planned over.
@@ -275,38 +330,64 @@ proc clock_port {net} {
     return ""
 }
 
+# Repairs may put buffers or pairs of inverters into a chain. Each net is followed through BUF and INV
+# cells, every branch searched, and only nets reached through an even number of inverters count.
+proc buffered_nets {net} {
+    set reached [dict create $net 0]
+    set frontier [list $net]
+    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach current $frontier {
+            set parity [dict get $reached $current]
+            foreach iterm [$current getITerms] {
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[[$iterm getMTerm] getName] ne "A" || !([string match BUF* $master] || [string match INV* $master])} {
+                    continue
+                }
+                set output [[[$iterm getInst] findITerm Y] getNet]
+                if {$output ne "NULL" && ![dict exists $reached $output]} {
+                    dict set reached $output [expr {[string match INV* $master] ? 1 - $parity : $parity}]
+                    lappend next $output
+                }
+            }
+        }
+        set frontier $next
+    }
+    set nets {}
+    dict for {reached_net parity} $reached {
+        if {!$parity} {
+            lappend nets $reached_net
+        }
+    }
+    return $nets
+}
+
+# Repairs may resize a lockup latch, so any drive strength of its cell counts.
+set lockup_pattern "[lindex [split $lockup_cell x] 0]x*"
+
 proc scan_sink {net} {
-    global lockup_cell
+    global lockup_pattern
     set sinks {}
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        set pin [[$iterm getMTerm] getName]
-        if {([string match SDF* [$master getName]] && $pin eq "SI") ||
-            ([$master getName] eq $lockup_cell && $pin eq "D")} {
-            lappend sinks [$iterm getInst]
+    foreach reached [buffered_nets $net] {
+        foreach iterm [$reached getITerms] {
+            set master [[$iterm getInst] getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {([string match SDF* [$master getName]] && $pin eq "SI") ||
+                ([string match $lockup_pattern [$master getName]] && $pin eq "D")} {
+                lappend sinks [$iterm getInst]
+            }
         }
     }
     return $sinks
 }
 
 proc reaches_port {net port} {
-    for {set depth 0} {$depth < 8} {incr depth} {
-        foreach bterm [$net getBTerms] {
+    foreach reached [buffered_nets $net] {
+        foreach bterm [$reached getBTerms] {
             if {[$bterm getName] eq $port} {
                 return 1
             }
         }
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[string match BUF* [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
-                set next [[[$iterm getInst] findITerm Y] getNet]
-            }
-        }
-        if {$next eq "NULL"} {
-            return 0
-        }
-        set net $next
     }
     return 0
 }
@@ -348,7 +429,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             break
         }
         set inst [lindex $sinks 0]
-        if {[[$inst getMaster] getName] eq $lockup_cell} {
+        if {[string match $lockup_pattern [[$inst getMaster] getName]]} {
             incr lockups
             set previous_was_lockup 1
             lappend order [string map {\\ {}} [$inst getName]]
@@ -379,7 +460,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
     if {$net eq "NULL" || ![reaches_port $net "scan_out\[$chain\]"]} {
-        lappend problems "chain $chain does not end at scan_out\[$chain\]"
+        lappend problems "chain $chain stops after $count flops, short of scan_out\[$chain\]"
     }
     lappend lengths $count
     lappend traced $order
@@ -407,16 +488,26 @@ if {$chain_file eq "" || ![file readable $chain_file]} {
     lappend problems "no chain list to compare"
 } else {
     set listed {}
+    set current ""
+    set unread 0
     set handle [open $chain_file]
     while {[gets $handle line] >= 0} {
-        if {[regexp {^chain (\d+) } $line -> number]} {
+        if {[regexp {^chain (\d+) \S+ \S+ \d+$} $line -> number]} {
             set current $number
             dict set listed $current {}
-        } elseif {[llength $line] >= 2} {
-            dict lappend listed $current [lindex $line 1]
+        } elseif {$current ne "" && [regexp {^\s*\d+ (\S+) \S+ \S+ (Q|QN)$} $line -> name]} {
+            dict lappend listed $current $name
+        } else {
+            incr unread
         }
     }
     close $handle
+    if {$unread} {
+        lappend problems "$unread lines of [file tail $chain_file] not understood"
+    }
+    if {[dict size $listed] != $scan_chains} {
+        lappend problems "[file tail $chain_file] lists [dict size $listed] chains"
+    }
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {![dict exists $listed $chain] || [dict get $listed $chain] ne [lindex $traced $chain]} {
             lappend problems "chain $chain differs from [file tail $chain_file]"
@@ -459,8 +550,42 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            incr routed
+            if {[[$box getTechLayer] getRoutingLevel] > $m7} {
+                lappend problems "[$net getName] has a special wire on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                            $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]} {
+            incr routed
+            set layer [$decoder getLayer]
+            if {[$layer getRoutingLevel] > $m7} {
+                lappend problems "[$net getName] is routed on [$layer getName]"
+                break
+            }
+        }
+    }
+}
 verdict layers [expr {![llength $problems]}] \
-    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "signals on $signal_layers, from the $source"}]
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "signals on $signal_layers, from the $source, $routed routed shapes"}]
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

@@ -6,8 +6,44 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
+# FRAME
+# The die plus a border for the pin markers, drawn at 1600 px and scaled down to 800 px. Cells under a
+# pixel are not drawn, so a picture drawn at 800 px directly shows no standard cells.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set border 6.0
+set x0 [expr {-$border}]
+set y0 [expr {-$border}]
+set x1 [expr {[$die xMax] / double($dbu) + $border}]
+set y1 [expr {[$die yMax] / double($dbu) + $border}]
+set width 800
+set scale [expr {$width / ($x1 - $x0)}]
+set height [expr {round(($y1 - $y0) * $scale)}]
+
+# MACRO LABELS
+# Short names (table letter and lane, then bank) are written after scaling, because the instance
+# names that the viewer draws are too small to read at this size.
+set labels {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp {u_(label|group)_l(\d)_b(\d)} [$inst getName] -> table lane bank]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x0) * $scale - $width / 2.0}]
+    set y [expr {($y1 - ([$box yMin] + [$box yMax]) / 2.0 / $dbu) * $scale - $height / 2.0}]
+    lappend labels -annotate [format "%+.0f%+.0f" $x $y] "[string toupper [string index $table 0]]$lane B$bank"
+}
+
+# IMAGE
 # The supply straps cover the whole die from M5 up, so they are hidden to show macros and cells.
-save_image -width 1600 \
+set full_size [file rootname $::env(PICTURE_PNG)]_full.png
+save_image -area [list $x0 $y0 $x1 $y1] -width [expr {2 * $width}] \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    $::env(PICTURE_PNG)
+    -display_option {Misc/Instances/Names false} \
+    $full_size
+exec magick $full_size -filter Box -resize ${width}x \
+    -gravity center -font DejaVu-Sans-Bold -fill black -pointsize 13 {*}$labels \
+    -colors 64 PNG8:$::env(PICTURE_PNG)
+file delete $full_size
