@@ -193,14 +193,12 @@ module lfib_core #(
   logic             engine_error;
   logic [56:0]      engine_read_data;
   logic             engine_committed;
-  logic [1:0]       engine_label_enable;
+  logic [1:0][3:0]  engine_label_enable;   // [copy][bank]
   logic             engine_label_write;
-  logic [1:0]       engine_label_bank;
   logic [10:0]      engine_label_word;
   logic [1:0][38:0] engine_label_wdata;
-  logic [1:0]       engine_group_enable;
+  logic [1:0][1:0]  engine_group_enable;   // [copy][bank]
   logic             engine_group_write;
-  logic             engine_group_bank;
   logic [7:0]       engine_group_word;
   logic [1:0][127:0] engine_group_wdata;
   logic             group_commit;
@@ -228,13 +226,11 @@ module lfib_core #(
     .group_busy         (group_busy),
     .label_enable       (engine_label_enable),
     .label_write        (engine_label_write),
-    .label_bank         (engine_label_bank),
     .label_word         (engine_label_word),
     .label_wdata        (engine_label_wdata),
     .label_rdata        (label_rdata),
     .group_enable       (engine_group_enable),
     .group_write        (engine_group_write),
-    .group_bank         (engine_group_bank),
     .group_word         (engine_group_word),
     .group_wdata        (engine_group_wdata),
     .group_rdata        (group_rdata),
@@ -248,7 +244,8 @@ module lfib_core #(
 
   // LABEL MACRO PORTS
   // The lane of a copy has the bank first, and the engine only uses it when
-  // it does not, so the lane flag alone selects the address.
+  // it does not, so the lane flag alone selects the address. The engine
+  // enables come per copy and bank, already qualified by the bank use.
   logic [1:0][3:0]       label_ce;
   logic [1:0][3:0]       label_we;
   logic [1:0][3:0][10:0] label_addr;
@@ -256,8 +253,7 @@ module lfib_core #(
   always_comb begin
     for (int copy = 0; copy < 2; copy++) begin
       for (int bank = 0; bank < 4; bank++) begin
-        label_ce[copy][bank]   = lane_label_busy[copy][bank]
-                               | (engine_label_enable[copy] & (engine_label_bank == 2'(bank)));
+        label_ce[copy][bank]   = lane_label_busy[copy][bank] | engine_label_enable[copy][bank];
         label_we[copy][bank]   = ~lane_label_busy[copy][bank] & engine_label_write;
         label_addr[copy][bank] = lane_label_busy[copy][bank] ? lane_label_word[copy] : engine_label_word;
       end
@@ -346,7 +342,7 @@ module lfib_core #(
       for (int bank = 0; bank < 2; bank++) begin
         group_ce[copy][bank] = lane_group_busy[copy][bank]
                              | walker_group_busy[copy][bank]
-                             | (engine_group_enable[copy] & (engine_group_bank == 1'(bank)));
+                             | engine_group_enable[copy][bank];
         group_we[copy][bank] = ~group_busy[copy][bank] & engine_group_write;
         if (lane_group_busy[copy][bank]) begin
           group_addr[copy][bank] = lane_group_index[copy][9:2];

@@ -21,17 +21,15 @@ module lfib_engine (
   input  logic [1:0][1:0]        group_busy,       // [copy][bank]
 
   // LABEL MACROS
-  output logic [1:0]             label_enable,     // [copy]
+  output logic [1:0][3:0]        label_enable,     // [copy][bank]
   output logic                   label_write,
-  output logic [1:0]             label_bank,
   output logic [10:0]            label_word,
   output logic [1:0][38:0]       label_wdata,      // [copy]
   input  logic [1:0][3:0][38:0]  label_rdata,      // [copy][bank]
 
   // GROUP MACROS
-  output logic [1:0]             group_enable,     // [copy]
+  output logic [1:0][1:0]        group_enable,     // [copy][bank]
   output logic                   group_write,
-  output logic                   group_bank,
   output logic [7:0]             group_word,
   output logic [1:0][127:0]      group_wdata,      // [copy]
   input  logic [1:0][1:0][127:0] group_rdata,      // [copy][bank]
@@ -90,18 +88,6 @@ module lfib_engine (
     end
   end
 
-  // The bank bits and the table flag are kept twice, so that the bank check
-  // and the group commit do not share them with the wide data muxes.
-  logic [1:0] check_bank;
-  logic       check_group;
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      check_bank  <= start_index[1:0];
-      check_group <= start_group;
-    end
-  end
-
   // The selector write decode follows the index a cycle later, which is long
   // before any group commit, so a commit only has to qualify it.
   always_ff @(posedge clk) begin
@@ -109,51 +95,57 @@ module lfib_engine (
     commit_bit_select  <= 32'd1 << index[4:0];
   end
 
-  // BANK AVAILABILITY
-  logic [1:0] label_free;
-  logic [1:0] group_free;
-  logic [1:0] copy_free;
-  logic       commit_free;
-  logic       next_copy;
-  logic       read_grant;
-  logic       commit;
+  // BANK REQUESTS
+  // The engine's claim on each macro is registered per copy and bank, so a
+  // macro enable is only the claim gated by that bank's own busy flags.
+  logic [1:0][3:0] label_read_request;    // [copy][bank]
+  logic [1:0][1:0] group_read_request;
+  logic [3:0]      label_commit_request;  // [bank]
+  logic [1:0]      group_commit_request;
 
-  assign label_free  = {~label_busy[1][check_bank], ~label_busy[0][check_bank]};
-  assign group_free  = {~group_busy[1][check_bank[0]], ~group_busy[0][check_bank[0]]};
-  assign copy_free   = check_group ? group_free : label_free;
-  assign commit_free = &copy_free;
+  logic [1:0][3:0] label_free;
+  logic [1:0][1:0] group_free;
+  logic [1:0][3:0] label_read_enable;
+  logic [1:0][1:0] group_read_enable;
+  logic [3:0]      label_commit_enable;
+  logic [1:0]      group_commit_enable;
+  logic            read_grant;
+  logic            granted_copy;
+  logic            commit;
 
+  assign label_free = ~label_busy;
+  assign group_free = ~group_busy;
+
+  // The lane-0 copy is preferred, so a copy-1 claim yields to a copy-0 read
+  // in the same bank. A retry claims only the copy not yet read.
   always_comb begin
-    if (retry) begin
-      next_copy  = ~read_copy;
-      read_grant = (state == READ) & copy_free[~read_copy];
-    end else begin
-      next_copy  = ~copy_free[0];
-      read_grant = (state == READ) & (|copy_free);
+    for (int bank = 0; bank < 4; bank++) begin
+      label_read_enable[0][bank] = label_read_request[0][bank] & label_free[0][bank];
+      label_read_enable[1][bank] = label_read_request[1][bank] & label_free[1][bank]
+                                 & ~(label_read_request[0][bank] & label_free[0][bank]);
+      label_commit_enable[bank]  = label_commit_request[bank] & label_free[0][bank]
+                                 & label_free[1][bank] & axi_rst_n;
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      group_read_enable[0][bank] = group_read_request[0][bank] & group_free[0][bank];
+      group_read_enable[1][bank] = group_read_request[1][bank] & group_free[1][bank]
+                                 & ~(group_read_request[0][bank] & group_free[0][bank]);
+      group_commit_enable[bank]  = group_commit_request[bank] & group_free[0][bank]
+                                 & group_free[1][bank] & axi_rst_n;
     end
   end
 
   // rst_n is left out of the commit, because the selectors and pending bits
   // that it drives are cleared by the reset anyway. The macro write strobes
   // carry rst_n instead, so no table write lands in a reset cycle.
-  assign commit = (state == COMMIT) & commit_free & axi_rst_n;
+  assign read_grant   = (|label_read_enable) | (|group_read_enable);
+  assign granted_copy = (|label_read_enable[1]) | (|group_read_enable[1]);
+  assign commit       = (|label_commit_enable) | (|group_commit_enable);
 
   // READ CHECK
   logic [38:0]  label_raw;
   logic [127:0] group_raw_word;
   logic [63:0]  raw;
-  logic [63:0]  label_corrected;
-  logic         label_double;
-  logic [63:0]  group_corrected;
-  logic         group_double;
-  // verilator lint_off UNUSEDSIGNAL
-  logic         label_single;
-  logic         group_single;
-  // verilator lint_on UNUSEDSIGNAL
-  logic [63:0]  corrected;
-  logic         uncorrectable;
-  logic [63:0]  kept;
-  logic         kept_uncorrectable;
 
   assign label_raw      = label_rdata[read_copy][index[1:0]];
   assign group_raw_word = group_rdata[read_copy][index[0]];
@@ -169,47 +161,84 @@ module lfib_engine (
     end
   end
 
+  // SYNDROME
+  // The check is split over CHECK and VERDICT. The syndrome is formed again
+  // from the data bits by the encoders and registered in CHECK, and raw holds
+  // still until VERDICT. The other table's syndrome is held at zero, so its
+  // decoder neither flips a bit nor reports an error.
+  logic [38:0] label_recoded;
+  logic [63:0] group_recoded;
+  logic [6:0]  label_syndrome;
+  logic [6:0]  group_syndrome;
+
+  lfib_secded39_enc u_label_check (
+    .data     (raw[31:0]),
+    .codeword (label_recoded)
+  );
+
+  lfib_secded64_enc u_group_check (
+    .data     (raw[56:0]),
+    .codeword (group_recoded)
+  );
+
+  always_ff @(posedge clk) begin
+    label_syndrome <= is_group ? 7'd0 : (label_recoded[38:32] ^ raw[38:32]);
+    group_syndrome <= is_group ? (group_recoded[63:57] ^ raw[63:57]) : 7'd0;
+  end
+
+  // CORRECTION
+  // The decoders are given the registered syndrome as check bits over zero
+  // data. Their syndrome is then the registered one, and their corrected
+  // word is the flip pattern with the syndrome still in the check bits.
+  logic [38:0] label_flip;
+  logic [63:0] group_flip;
+  logic        label_double;
+  logic        group_double;
+  // verilator lint_off UNUSEDSIGNAL
+  logic        label_single;
+  logic        group_single;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [63:0] corrected;
+  logic        uncorrectable;
+  logic [63:0] kept;
+
   lfib_secded39_dec u_label_dec (
-    .codeword     (raw[38:0]),
-    .corrected    (label_corrected[38:0]),
+    .codeword     ({label_syndrome, 32'd0}),
+    .corrected    (label_flip),
     .single_error (label_single),
     .double_error (label_double)
   );
 
-  assign label_corrected[63:39] = 25'd0;
-
   lfib_secded64_dec u_group_dec (
-    .codeword     (raw),
-    .corrected    (group_corrected),
+    .codeword     ({group_syndrome, 57'd0}),
+    .corrected    (group_flip),
     .single_error (group_single),
     .double_error (group_double)
   );
 
-  assign corrected     = is_group ? group_corrected : label_corrected;
-  assign uncorrectable = is_group ? group_double : label_double;
+  assign corrected     = raw
+                       ^ group_flip ^ {group_syndrome, 57'd0}
+                       ^ {25'd0, label_flip ^ {label_syndrome, 32'd0}};
+  assign uncorrectable = group_double | label_double;
 
-  // The check result is registered in CHECK and acted on in VERDICT, which
-  // keeps the decoders off the sequence logic. The load enable is a flop set
-  // in CAPTURE, since CHECK always follows it. A timeout in CAPTURE loads kept
-  // once more in IDLE, where it is not read.
-  //
-  // The kept half goes back with its own check bits when both copies fail,
-  // so the error stays visible to later reads.
-  logic checking;
+  // An uncorrectable syndrome names no column, so such an entry passes the
+  // correction unchanged. The kept half then goes back with its own check
+  // bits, and the error stays visible to later reads. kept also carries the
+  // read data, which the register file takes only from an answer without
+  // error. The load enable is a flop set in CHECK, which VERDICT follows.
+  logic deciding;
 
   always_ff @(posedge clk) begin
-    checking <= (state == CAPTURE);
+    deciding <= (state == CHECK);
   end
 
   always_ff @(posedge clk) begin
-    if (checking) begin
-      kept               <= corrected;
-      kept_uncorrectable <= uncorrectable;
-    end
-    if (state == PREPARE && kept_uncorrectable) begin
-      kept <= raw;
+    if (deciding) begin
+      kept <= corrected;
     end
   end
+
+  assign done_data = kept[56:0];
 
   // NEW CODEWORD
   logic [38:0]      label_codeword;
@@ -247,50 +276,26 @@ module lfib_engine (
   end
 
   always_comb begin
-    label_enable = 2'b00;
-    group_enable = 2'b00;
-    if (read_grant) begin
-      label_enable[next_copy] = ~check_group;
-      group_enable[next_copy] = check_group;
-    end
-    if (commit) begin
-      label_enable = {2{~check_group}};
-      group_enable = {2{check_group}};
+    for (int copy = 0; copy < 2; copy++) begin
+      label_enable[copy] = label_read_enable[copy] | label_commit_enable;
+      group_enable[copy] = group_read_enable[copy] | group_commit_enable;
     end
   end
 
   assign label_write = (state == COMMIT) & rst_n;
   assign group_write = (state == COMMIT) & rst_n;
-  assign label_bank  = index[1:0];
   assign label_word  = index[12:2];
-  assign group_bank  = index[0];
   assign group_word  = index[9:2];
 
   // The group commit is built from the group banks alone, so that the lanes'
   // label reads stay off the selector enables.
-  assign group_commit = (state == COMMIT) & check_group & (&group_free) & axi_rst_n;
-  assign commit_armed = (state == COMMIT) & check_group & axi_rst_n;
+  assign group_commit = |group_commit_enable;
+  assign commit_armed = (|group_commit_request) & axi_rst_n;
   assign commit_group = index[9:0];
   assign commit_port  = write_data[29:24];
   assign committed    = commit;
 
-  // SEQUENCE
-  // Read data is only taken from an answer without error, since the register
-  // file answers errors and writes with zeros. So it loads in every VERDICT,
-  // and neither the commit, the timeout nor a reset reaches its 57 flops.
-  // The enable is a flop set in CHECK, which VERDICT always follows.
-  logic deciding;
-
-  always_ff @(posedge clk) begin
-    deciding <= (state == CHECK);
-  end
-
-  always_ff @(posedge clk) begin
-    if (deciding) begin
-      done_data <= is_group ? kept[56:0] : {25'd0, kept[31:0]};
-    end
-  end
-
+  // TIMEOUT
   // The limit compare is registered a cycle ahead. elapsed only reaches the
   // limit through a busy cycle, so the flag is set exactly when it equals it.
   logic at_limit;
@@ -306,23 +311,19 @@ module lfib_engine (
 
   assign timeout = (state != IDLE) & at_limit & ~commit;
 
+  // SEQUENCE
   always_ff @(posedge clk) begin
     if (!alive) begin
-      state      <= IDLE;
-      read_copy  <= 1'b0;
-      retry      <= 1'b0;
-      elapsed    <= 11'd0;
-      done       <= 1'b0;
-      done_error <= 1'b0;
+      state     <= IDLE;
+      read_copy <= 1'b0;
+      retry     <= 1'b0;
+      elapsed   <= 11'd0;
     end else begin
-      done <= 1'b0;
       if (state != IDLE) begin
         elapsed <= elapsed + 11'd1;
       end
       if (timeout) begin
-        state      <= IDLE;
-        done       <= 1'b1;
-        done_error <= 1'b1;
+        state <= IDLE;
       end else begin
         case (state)
           IDLE: begin
@@ -334,7 +335,7 @@ module lfib_engine (
           end
           READ: begin
             if (read_grant) begin
-              read_copy <= next_copy;
+              read_copy <= granted_copy;
               state     <= CAPTURE;
             end
           end
@@ -345,15 +346,13 @@ module lfib_engine (
             state <= VERDICT;
           end
           VERDICT: begin
-            if (kept_uncorrectable && !retry) begin
+            if (uncorrectable && !retry) begin
               retry <= 1'b1;
               state <= READ;
             end else if (is_write) begin
               state <= PREPARE;
             end else begin
-              state      <= IDLE;
-              done       <= 1'b1;
-              done_error <= kept_uncorrectable;
+              state <= IDLE;
             end
           end
           PREPARE: begin
@@ -361,15 +360,109 @@ module lfib_engine (
           end
           COMMIT: begin
             if (commit) begin
-              state      <= IDLE;
-              done       <= 1'b1;
-              done_error <= 1'b0;
+              state <= IDLE;
             end
           end
           default: begin
             state <= IDLE;
           end
         endcase
+      end
+    end
+  end
+
+  // ANSWER
+  // done and done_error are written as sums of products, so that the late
+  // uncorrectable flag only meets the last gate. A read ends in VERDICT
+  // unless it goes on to the other copy, and an error answer is sticky
+  // until the next answer without one.
+  logic verdict_read;
+  logic finish;
+
+  assign verdict_read = (state == VERDICT) & ~is_write & ~at_limit;
+  assign finish       = (state == COMMIT) & commit;
+
+  always_ff @(posedge clk) begin
+    if (!alive) begin
+      done       <= 1'b0;
+      done_error <= 1'b0;
+    end else begin
+      done       <= timeout | finish | (verdict_read & (retry | ~uncorrectable));
+      done_error <= timeout
+                  | (verdict_read & uncorrectable & (retry | done_error))
+                  | (~verdict_read & ~finish & done_error);
+    end
+  end
+
+  // A claim is set as the state enters READ or COMMIT and dropped when its
+  // bank is served or the access times out, so it is high in exactly the
+  // cycles in which the state is READ or COMMIT for that table and bank.
+  // Where a claim is set or held, the timeout is at_limit alone, because a
+  // commit drops the claim anyway. The register file starts an access only
+  // while the engine idles.
+  logic            read_first;
+  logic            commit_next;
+  logic [1:0][3:0] label_retry_claim;   // [copy][bank]
+  logic [1:0][1:0] group_retry_claim;
+  logic [3:0]      label_served;        // [bank]
+  logic [1:0]      group_served;
+
+  assign read_first  = (state == IDLE) & start & ~(start_write & ~start_group);
+  assign commit_next = (state == PREPARE) & ~at_limit;
+
+  // The retry claim is decoded a cycle early, so the late uncorrectable
+  // flag only has to qualify it. The state is checked again in VERDICT,
+  // because a reset or a timeout in CHECK leads to IDLE instead.
+  logic retry_now;
+
+  assign retry_now = (state == VERDICT) & ~at_limit;
+
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        label_retry_claim[copy][bank] <= (state == CHECK) & ~retry & ~is_group
+                                       & (index[1:0] == 2'(bank)) & (read_copy != 1'(copy));
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        group_retry_claim[copy][bank] <= (state == CHECK) & ~retry & is_group
+                                       & (index[0] == 1'(bank)) & (read_copy != 1'(copy));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      label_served[bank] = label_read_enable[0][bank] | label_read_enable[1][bank] | label_commit_enable[bank];
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      group_served[bank] = group_read_enable[0][bank] | group_read_enable[1][bank] | group_commit_enable[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!alive) begin
+      label_read_request   <= '0;
+      group_read_request   <= '0;
+      label_commit_request <= '0;
+      group_commit_request <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int copy = 0; copy < 2; copy++) begin
+          label_read_request[copy][bank] <= (read_first & ~start_group & (start_index[1:0] == 2'(bank)))
+                                          | (label_retry_claim[copy][bank] & retry_now & uncorrectable)
+                                          | (label_read_request[copy][bank] & ~label_served[bank] & ~at_limit);
+        end
+        label_commit_request[bank] <= (commit_next & ~is_group & (index[1:0] == 2'(bank)))
+                                    | (label_commit_request[bank] & ~label_served[bank] & ~at_limit);
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int copy = 0; copy < 2; copy++) begin
+          group_read_request[copy][bank] <= (read_first & start_group & (start_index[0] == 1'(bank)))
+                                          | (group_retry_claim[copy][bank] & retry_now & uncorrectable)
+                                          | (group_read_request[copy][bank] & ~group_served[bank] & ~at_limit);
+        end
+        group_commit_request[bank] <= (commit_next & is_group & (index[0] == 1'(bank)))
+                                    | (group_commit_request[bank] & ~group_served[bank] & ~at_limit);
       end
     end
   end
