@@ -139,17 +139,8 @@ module lfib_tb;
     bench.fail(message);
   endfunction
 
-  // Checked reads are compared when they are answered, so wait for them before a check
-  // group ends and before anything but an AXI write changes what they read
   task automatic settle();
-    longint start = cycle;
-    while (!bench.reads_done()) begin
-      @(negedge clk);
-      if (cycle - start > 20000) begin
-        fail("checked reads not answered");
-        break;
-      end
-    end
+    bench.settle();
   endtask
 
   task automatic group_done(string name);
@@ -345,6 +336,7 @@ module lfib_tb;
   endfunction
 
   always @(negedge clk) begin
+    -> bench.clock_fall;
     if (reset_acted) begin
       check_lane(1);
       check_lane(0);
@@ -359,6 +351,7 @@ module lfib_tb;
       fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
       finish_run();
     end
+    if (bench.errors >= 25) finish_run();
   end
 
   // AXI MASTER
@@ -489,32 +482,24 @@ module lfib_tb;
 
   // REGISTER ACCESS
   task automatic await(int id);
-    while (!bench.has_answer(id)) @(negedge clk);
+    bench.await(id);
   endtask
 
   task automatic write_raw(bit [15:0] address, bit [31:0] data, bit [3:0] strobe,
                            output bit [1:0] response, output longint done);
-    int id = bench.write_start(address, data, strobe);
-    await(id);
-    response = bench.write_finish(id, 0, done);
+    bench.write_raw(address, data, strobe, response, done);
   endtask
 
   task automatic write_strobe(bit [15:0] address, bit [31:0] data, bit [3:0] strobe);
-    int id = bench.write_start(address, data, strobe);
-    longint done;
-    await(id);
-    void'(bench.write_finish(id, 1, done));
+    bench.write_checked(address, data, strobe);
   endtask
 
   task automatic write_reg(bit [15:0] address, bit [31:0] data);
-    write_strobe(address, data, 4'hF);
+    bench.write_checked(address, data, 4'hF);
   endtask
 
   task automatic axi_read(bit [15:0] address, output bit [31:0] data, output bit [1:0] response);
-    int id = bench.issue_read(address, bench.jitter());
-    longint done;
-    await(id);
-    bench.take(id, response, data, done);
+    bench.read(address, data, response);
   endtask
 
   function automatic void check_reg(bit [15:0] address);
@@ -594,7 +579,7 @@ module lfib_tb;
   endtask
 
   task automatic cycles(int count);
-    repeat (count) @(negedge clk);
+    bench.wait_cycles(count);
   endtask
 
   function automatic void pool_window(bit [19:0] base, int entries);
@@ -757,104 +742,177 @@ module lfib_tb;
     real walk_rate;
     real lookup_rate;
 
-    cycle_limit = 90000;
-    post_write(REG_WIN_BASE, {12'd0, base});
-    post_write(REG_WIN_SIZE, entries);
-    for (int g = 0; g < model.num_groups; g++) groups.push_back(g);
-    groups.shuffle();
-    build_list(port, groups);
-    for (int i = 0; i < entries; i++) post_write(label_addr(i), random_label(0, model.num_groups - 1, 5));
-    flush_posted();
-    group_done("workload setup");
+    fork begin
+      cycle_limit = 90000;
+      post_write(REG_WIN_BASE, {12'd0, base});
+      post_write(REG_WIN_SIZE, entries);
+      for (int g = 0; g < model.num_groups; g++) groups.push_back(g);
+      groups.shuffle();
+      build_list(port, groups);
+      for (int i = 0; i < entries; i++) post_write(label_addr(i), random_label(0, model.num_groups - 1, 5));
+      flush_posted();
+      group_done("workload setup");
+    end join
 
-    pool_window(base, entries);
-    pool_punts(base, entries, 8);
-    same_percent = 10;
-    density = 100;
-    lanes(LANE_RANDOM, LANE_RANDOM);
-    cycles(20);
-    start = cycle;
-    count_from = start;
-    $display("FIGURE activity_start_ns %0d", longint'($realtime));
-    cycles(300);
+    fork begin
+      pool_window(base, entries);
+      pool_punts(base, entries, 8);
+      same_percent = 10;
+      density = 100;
+      lanes(LANE_RANDOM, LANE_RANDOM);
+      cycles(20);
+      start = cycle;
+      count_from = start;
+      $display("FIGURE activity_start_ns %0d", longint'($realtime));
+      cycles(300);
 
-    send_event(port, 0, accepted);
-    start_walks(accepted);
-    wait_walks(20000, done);
-    walk_rate = real'(done - accepted) / real'(groups.size());
-    cycles(300);
+      send_event(port, 0, accepted);
+      start_walks(accepted);
+      wait_walks(20000, done);
+      walk_rate = real'(done - accepted) / real'(groups.size());
+      cycles(300);
 
-    stop = cycle;
-    count_to = stop;
-    $display("FIGURE activity_end_ns %0d", longint'($realtime));
-    drain();
-    lookup_rate = real'(counted) / real'(stop - start);
-    $display("FIGURE lookups_per_cycle %0.3f", lookup_rate);
-    $display("FIGURE walk_cycles_per_group %0.3f", walk_rate);
-    if (counted != 2 * (stop - start))
-      fail($sformatf("%0d results for %0d cycles with both lanes full", counted, stop - start));
-    if (walk_rate > 6.0) fail($sformatf("walk took %0.2f cycles a group with both lanes full", walk_rate));
-    group_done("workload traffic and walk");
+      stop = cycle;
+      count_to = stop;
+      $display("FIGURE activity_end_ns %0d", longint'($realtime));
+      drain();
+      lookup_rate = real'(counted) / real'(stop - start);
+      $display("FIGURE lookups_per_cycle %0.3f", lookup_rate);
+      $display("FIGURE walk_cycles_per_group %0.3f", walk_rate);
+      if (counted != 2 * (stop - start))
+        fail($sformatf("%0d results for %0d cycles with both lanes full", counted, stop - start));
+      if (walk_rate > 6.0) fail($sformatf("walk took %0.2f cycles a group with both lanes full", walk_rate));
+      group_done("workload traffic and walk");
+    end join
 
-    check_selectors();
-    check_walk_registers();
-    check_counters();
-    group_done("workload registers");
+    fork begin
+      check_selectors();
+      check_walk_registers();
+      check_counters();
+      group_done("workload registers");
+    end join
 
     // A group write sets its own selector and no other
-    for (int word = 0; word < model.num_groups / 32; word++) begin
-      int group = 32 * word + (7 * word + 3) % 32;
-      bit [56:0] entry = model.group_table[group].data;
-      entry[29:24] = 6'(port + 1);
-      write_group(group, entry);
-    end
-    check_selectors();
-    group_done("selectors set by group writes");
+    fork begin
+      for (int word = 0; word < model.num_groups / 32; word++) begin
+        int group = 32 * word + (7 * word + 3) % 32;
+        bit [56:0] entry = model.group_table[group].data;
+        entry[29:24] = 6'(port + 1);
+        write_group(group, entry);
+      end
+      check_selectors();
+      group_done("selectors set by group writes");
+    end join
   endtask
 
   // WALK WITH IDLE LANES
+  function automatic int swept_group(int position);
+    return 32 * ((position + 5) % (model.num_groups / 32)) + position;
+  endfunction
+
   task automatic test_walk_idle();
     int port = 17;
     int length = 256;
     int shuffled[$];
     int groups[$];
+    int strip[$];
+    int all_ports[$];
+    bit all_downs[$];
+    bit all_ups[$];
     bit [19:0] base = 20'h00100;
     longint accepted;
     longint done;
     real rate;
 
-    for (int g = 0; g < model.num_groups; g++) shuffled.push_back(g);
-    shuffled.shuffle();
-    for (int i = 0; i < length; i++) groups.push_back(shuffled[i]);
-    post_write(REG_WIN_BASE, {12'd0, base});
-    post_write(REG_WIN_SIZE, 32);
-    build_list(port, groups);
-    for (int i = 0; i < 32; i++) post_write(label_addr(i), label_entry(1'b1, 20'(1000 + i), 1'b0, 10'(groups[i])));
-    flush_posted();
-    for (int i = 0; i < 32; i++) probe(base + 20'(i), OP_SWAP);
-    drain();
-    group_done("walk setup");
+    // Bit 3 of every word and the swept groups stay off the long list
+    fork begin
+      for (int word = 0; word < model.num_groups / 32; word++) strip.push_back(32 * word + 3);
+      for (int g = 0; g < model.num_groups; g++) begin
+        bit swept = 0;
+        for (int position = 0; position < 32; position++) if (g == swept_group(position)) swept = 1;
+        if (g % 32 != 3 && !swept) shuffled.push_back(g);
+      end
+      shuffled.shuffle();
+      for (int i = 0; i < length; i++) groups.push_back(shuffled[i]);
+      post_write(REG_WIN_BASE, {12'd0, base});
+      post_write(REG_WIN_SIZE, 32);
+      build_list(port, groups);
+      build_list(19, strip);
+      for (int i = 0; i < 32; i++) post_write(label_addr(i), label_entry(1'b1, 20'(1000 + i), 1'b0, 10'(groups[i])));
+      flush_posted();
+      for (int i = 0; i < 32; i++) probe(base + 20'(i), OP_SWAP);
+      drain();
+      group_done("walk setup");
+    end join
 
-    send_event(port, 0, accepted);
-    start_walks(accepted);
-    wait_walks(8 * length + 500, done);
-    rate = real'(done - accepted) / real'(length);
-    $display("FIGURE walk_idle_cycles_per_group %0.3f", rate);
-    if (done - accepted > 4 * length + 64)
-      fail($sformatf("idle walk of %0d groups took %0d cycles", length, done - accepted));
-    group_done("idle walk rate");
+    fork begin
+      send_event(19, 0, accepted);
+      start_walks(accepted);
+      wait_walks(8 * strip.size() + 500, done);
+      check_selectors();
+      group_done("walk of one bit in every word");
+    end join
 
-    for (int i = 0; i < 32; i++) probe(base + 20'(i), OP_SWAP);
-    drain();
-    check_selectors();
-    check_walk_registers();
+    // Port 19 is down, so each write starts another walk of its list. That walk rewrites
+    // bit 3 of every word while the written group is the last table access, and no other
+    // selector may take the written group's value.
+    fork begin
+      for (int position = 0; position < 32; position++) begin
+        longint issued = cycle;
+        if (position == 3) continue;
+        write_group(swept_group(position), random_group(19, 0, 1));
+        start_walks(issued);
+        wait_walks(8 * strip.size() + 500, done);
+      end
+      check_selectors();
+      check_walk_registers();
+      group_done("group writes beside walks in other words");
+    end join
 
-    send_event(18, 0, accepted);
-    start_walks(accepted);
-    wait_walks(500, done);
-    if (done - accepted > 64) fail($sformatf("walk of an empty list took %0d cycles", done - accepted));
-    check_walk_registers();
-    group_done("walk results");
+    fork begin
+      send_event(port, 0, accepted);
+      start_walks(accepted);
+      wait_walks(8 * length + 500, done);
+      rate = real'(done - accepted) / real'(length);
+      $display("FIGURE walk_idle_cycles_per_group %0.3f", rate);
+      if (done - accepted > 4 * length + 64)
+        fail($sformatf("idle walk of %0d groups took %0d cycles", length, done - accepted));
+      group_done("idle walk rate");
+    end join
+
+    fork begin
+      for (int i = 0; i < 32; i++) probe(base + 20'(i), OP_SWAP);
+      drain();
+      check_selectors();
+      check_walk_registers();
+
+      send_event(18, 0, accepted);
+      start_walks(accepted);
+      wait_walks(500, done);
+      if (done - accepted > 64) fail($sformatf("walk of an empty list took %0d cycles", done - accepted));
+      check_walk_registers();
+      group_done("walk results");
+    end join
+
+    fork begin
+      for (int p = 0; p < 64; p++) begin
+        all_ports.push_back(p);
+        all_downs.push_back(1'b0);
+        all_ups.push_back(1'b1);
+      end
+      event_burst(all_ports, all_downs);
+      check_reg(REG_PORT_STATE);
+      check_reg(REG_PORT_STATE + 16'd4);
+      start_walks(cycle);
+      wait_walks(8 * (strip.size() + length) + 2000, done);
+      check_walk_registers();
+      hold_reverts(all_ports);
+      event_burst(all_ports, all_ups);
+      cycles(2);
+      check_walk_registers();
+      check_selectors();
+      group_done("every port down and up");
+    end join
   endtask
 
   // ONE BANK HELD BY TRAFFIC
@@ -874,80 +932,88 @@ module lfib_tb;
     longint done;
     real rate;
 
-    groups = '{1, 3, 5, 7};
-    for (int g = 2; g < 64; g++) if (g > 7 || g % 2 == 0) groups.push_back(g);
-    post_write(REG_WIN_BASE, {12'd0, base});
-    post_write(REG_WIN_SIZE, 16);
-    post_group(0, random_group(50, 0, 1));
-    build_list(port, groups);
-    post_write(label_addr(0), label_entry(1'b1, 20'd777, 1'b0, 10'd0));
-    for (int i = 1; i < 16; i++) post_write(label_addr(i), label_entry(1'b1, 20'(2000 + i), 1'b0, 10'(groups[i])));
-    flush_posted();
-    group_done("skew setup");
+    fork begin
+      groups = '{1, 3, 5, 7};
+      for (int g = 2; g < 64; g++) if (g > 7 || g % 2 == 0) groups.push_back(g);
+      post_write(REG_WIN_BASE, {12'd0, base});
+      post_write(REG_WIN_SIZE, 16);
+      post_group(0, random_group(50, 0, 1));
+      build_list(port, groups);
+      post_write(label_addr(0), label_entry(1'b1, 20'd777, 1'b0, 10'd0));
+      for (int i = 1; i < 16; i++) post_write(label_addr(i), label_entry(1'b1, 20'(2000 + i), 1'b0, 10'(groups[i])));
+      flush_posted();
+      group_done("skew setup");
+    end join
 
     // Label offset 0 and group 0 in both lanes every cycle hold label bank 0 and group bank 0 in both copies
-    hot_label[0] = base;
-    hot_label[1] = base;
-    lanes(LANE_HOT, LANE_HOT);
-    cycles(20);
-    send_event(port, 0, accepted);
-    start_walks(accepted);
-    cycles(1500);
-    expect_reg(REG_PENDING, 0);
-    axi_read(REG_WALK_STATUS, status, response);
-    if (status[0] !== 1'b1) fail("walk not busy while its bank is held");
-    axi_read(REG_SELECTOR, low_word, response);
-    axi_read(REG_SELECTOR + 16'd4, high_word, response);
-    held_until = cycle;
-    if ({high_word, low_word} !== 64'hAA)
-      fail($sformatf("selectors %h while the bank was held, expected only groups 1, 3, 5 and 7", {high_word, low_word}));
-    rate = real'(held_until - accepted) / real'(($countones({high_word, low_word}) > 0) ? $countones({high_word, low_word}) : 1);
-    $display("FIGURE walk_skew_cycles_per_group %0.1f", rate);
+    fork begin
+      hot_label[0] = base;
+      hot_label[1] = base;
+      lanes(LANE_HOT, LANE_HOT);
+      cycles(20);
+      send_event(port, 0, accepted);
+      start_walks(accepted);
+      cycles(1500);
+      expect_reg(REG_PENDING, 0);
+      axi_read(REG_WALK_STATUS, status, response);
+      if (status[0] !== 1'b1) fail("walk not busy while its bank is held");
+      axi_read(REG_SELECTOR, low_word, response);
+      axi_read(REG_SELECTOR + 16'd4, high_word, response);
+      held_until = cycle;
+      if ({high_word, low_word} !== 64'hAA)
+        fail($sformatf("selectors %h while the bank was held, expected only groups 1, 3, 5 and 7", {high_word, low_word}));
+      rate = real'(held_until - accepted) / real'(($countones({high_word, low_word}) > 0) ? $countones({high_word, low_word}) : 1);
+      $display("FIGURE walk_skew_cycles_per_group %0.1f", rate);
 
-    lanes(LANE_IDLE, LANE_IDLE);
-    released = cycle;
-    wait_walks(8 * groups.size() + 500, done);
-    if (done - released > 4 * (groups.size() - 4) + 64)
-      fail($sformatf("walk took %0d cycles to finish after the traffic stopped", done - released));
-    drain();
-    check_selectors();
-    check_walk_registers();
-    group_done("walk held by one bank");
+      lanes(LANE_IDLE, LANE_IDLE);
+      released = cycle;
+      wait_walks(8 * groups.size() + 500, done);
+      if (done - released > 4 * (groups.size() - 4) + 64)
+        fail($sformatf("walk took %0d cycles to finish after the traffic stopped", done - released));
+      drain();
+      check_selectors();
+      check_walk_registers();
+      group_done("walk held by one bank");
+    end join
 
     // One lane alone reading label bank 0 holds a write to that bank until it times out
-    write_reg(REG_ERR_INJECT, inject_word(3, -1, 2'b00));
-    lanes(LANE_HOT, lane_mode[1]);
-    cycles(10);
-    start = cycle;
-    write_raw(label_addr(4), label_entry(1'b1, 20'd4444, 1'b0, 10'(groups[4])), 4'hF, response, done);
-    $display("label write held by lane 0 answered %b after %0d cycles", response, done - start);
-    if (response !== RESP_SLVERR) fail("held label write not answered with SLVERR");
-    if (done - start < 1024 || done - start > 1124)
-      fail($sformatf("held label write answered after %0d cycles", done - start));
-    check_reg(REG_ID);
-    check_reg(REG_ERR_INJECT);
-    drain();
-    check_reg(label_addr(4));
-    probe(base + 20'd4, -1);
-    drain();
-    write_reg(REG_ERR_INJECT, 0);
-    group_done("label write time-out");
+    fork begin
+      write_reg(REG_ERR_INJECT, inject_word(3, -1, 2'b00));
+      lanes(LANE_HOT, lane_mode[1]);
+      cycles(10);
+      start = cycle;
+      write_raw(label_addr(4), label_entry(1'b1, 20'd4444, 1'b0, 10'(groups[4])), 4'hF, response, done);
+      $display("label write held by lane 0 answered %b after %0d cycles", response, done - start);
+      if (response !== RESP_SLVERR) fail("held label write not answered with SLVERR");
+      if (done - start < 1024 || done - start > 1124)
+        fail($sformatf("held label write answered after %0d cycles", done - start));
+      check_reg(REG_ID);
+      check_reg(REG_ERR_INJECT);
+      drain();
+      check_reg(label_addr(4));
+      probe(base + 20'd4, -1);
+      drain();
+      write_reg(REG_ERR_INJECT, 0);
+      group_done("label write time-out");
+    end join
 
     // Both lanes on group bank 0 hold a group write to that bank
-    lanes(LANE_HOT, LANE_HOT);
-    entry = random_group(port, 0, 1);
-    write_reg(group_addr(2, 0), entry[31:0]);
-    start = cycle;
-    write_raw(group_addr(2, 1), {7'd0, entry[56:32]}, 4'hF, response, done);
-    $display("group write held by both lanes answered %b after %0d cycles", response, done - start);
-    if (response !== RESP_SLVERR) fail("held group write not answered with SLVERR");
-    if (done - start < 1024 || done - start > 1124)
-      fail($sformatf("held group write answered after %0d cycles", done - start));
-    drain();
-    check_reg(group_addr(2, 0));
-    check_reg(group_addr(2, 1));
-    check_reg(REG_SELECTOR);
-    group_done("group write time-out");
+    fork begin
+      lanes(LANE_HOT, LANE_HOT);
+      entry = random_group(port, 0, 1);
+      write_reg(group_addr(2, 0), entry[31:0]);
+      start = cycle;
+      write_raw(group_addr(2, 1), {7'd0, entry[56:32]}, 4'hF, response, done);
+      $display("group write held by both lanes answered %b after %0d cycles", response, done - start);
+      if (response !== RESP_SLVERR) fail("held group write not answered with SLVERR");
+      if (done - start < 1024 || done - start > 1124)
+        fail($sformatf("held group write answered after %0d cycles", done - start));
+      drain();
+      check_reg(group_addr(2, 0));
+      check_reg(group_addr(2, 1));
+      check_reg(REG_SELECTOR);
+      group_done("group write time-out");
+    end join
   endtask
 
   // TABLE WRITES UNDER TRAFFIC
@@ -957,71 +1023,109 @@ module lfib_tb;
     longint accepted;
     longint done;
 
-    post_write(REG_WIN_BASE, {12'd0, base});
-    post_write(REG_WIN_SIZE, 16);
-    for (int g = 0; g < 8; g++) post_group(g, random_group(40 + g, 0, 1));
-    for (int i = 0; i < 16; i++) post_write(label_addr(i), random_label(0, 7, 10));
-    flush_posted();
-    send_event(60, 0, accepted);
-    start_walks(accepted);
-    wait_walks(500, done);
-    group_done("coherence setup");
+    fork begin
+      post_write(REG_WIN_BASE, {12'd0, base});
+      post_write(REG_WIN_SIZE, 16);
+      for (int g = 0; g < 8; g++) post_group(g, random_group(40 + g, 0, 1));
+      for (int i = 0; i < 16; i++) post_write(label_addr(i), random_label(0, 7, 10));
+      flush_posted();
+      send_event(60, 0, accepted);
+      start_walks(accepted);
+      wait_walks(500, done);
+      group_done("coherence setup");
+    end join
 
-    pool_window(base, 16);
-    pool_punts(base, 16, 1);
-    same_percent = 50;
-    density = 100;
-    bench.axi_jitter = 2;
-    lanes(LANE_RANDOM, LANE_RANDOM);
-    cycles(20);
-    for (int i = 0; i < 48; i++) begin
-      longint issued = cycle;
-      if ($urandom_range(1) == 1) begin
-        write_reg(label_addr($urandom_range(15)), random_label(0, 7, 10));
-      end else begin
-        int group = $urandom_range(7);
-        bit [56:0] entry = random_group(($urandom_range(3) == 0) ? 60 : 40 + group, 0, 1);
-        entry[47] = $urandom_range(9) != 0;
-        write_group(group, entry);
-        if (model.pending != 0) begin
-          start_walks(issued);
-          wait_walks(500, done);
+    fork begin
+      pool_window(base, 16);
+      pool_punts(base, 16, 1);
+      same_percent = 50;
+      density = 100;
+      bench.axi_jitter = 2;
+      lanes(LANE_RANDOM, LANE_RANDOM);
+      cycles(20);
+      for (int i = 0; i < 48; i++) begin
+        longint issued = cycle;
+        if ($urandom_range(1) == 1) begin
+          write_reg(label_addr($urandom_range(15)), random_label(0, 7, 10));
+        end else begin
+          int group = $urandom_range(7);
+          bit [56:0] entry = random_group(($urandom_range(3) == 0) ? 60 : 40 + group, 0, 1);
+          entry[47] = $urandom_range(9) != 0;
+          write_group(group, entry);
+          if (model.pending != 0) begin
+            start_walks(issued);
+            wait_walks(500, done);
+          end
         end
+        cycles($urandom_range(12, 24));
       end
-      cycles($urandom_range(12, 24));
-    end
-    drain();
-    bench.axi_jitter = 0;
-    group_done("table writes under traffic");
+      drain();
+      bench.axi_jitter = 0;
+      group_done("table writes under traffic");
+    end join
 
-    for (int i = 0; i < 16; i++) check_reg(label_addr(i));
-    for (int g = 0; g < 8; g++) begin
-      check_reg(group_addr(g, 0));
-      check_reg(group_addr(g, 1));
-    end
-    check_selectors();
-    check_counters();
-    check_walk_registers();
-    group_done("tables after the writes");
+    fork begin
+      for (int i = 0; i < 16; i++) check_reg(label_addr(i));
+      for (int g = 0; g < 8; g++) begin
+        check_reg(group_addr(g, 0));
+        check_reg(group_addr(g, 1));
+      end
+      check_selectors();
+      check_counters();
+      check_walk_registers();
+      group_done("tables after the writes");
+    end join
 
     // Groups moved to another port while the walk of their list runs must end with the
     // selector that their write set, whichever of the write and the walker came first
-    for (int g = 0; g < 128; g++) walked.push_back(256 + g);
-    build_list(61, walked);
-    flush_posted();
-    lanes(LANE_RANDOM, LANE_RANDOM);
-    send_event(61, 0, accepted);
-    start_walks(accepted);
-    for (int i = 12; i < 128; i += 9) begin
-      bit [56:0] entry = model.group_table[walked[i]].data;
-      entry[29:24] = 62;
-      write_group(walked[i], entry);
-    end
-    wait_walks(2000, done);
-    drain();
-    check_selectors();
-    check_walk_registers();
-    group_done("group writes racing a walk");
+    fork begin
+      for (int g = 0; g < 128; g++) walked.push_back(256 + g);
+      build_list(61, walked);
+      flush_posted();
+      lanes(LANE_RANDOM, LANE_RANDOM);
+      send_event(61, 0, accepted);
+      start_walks(accepted);
+      for (int i = 12; i < 128; i += 9) begin
+        bit [56:0] entry = model.group_table[walked[i]].data;
+        entry[29:24] = 62;
+        write_group(walked[i], entry);
+      end
+      wait_walks(2000, done);
+      drain();
+      check_selectors();
+      check_walk_registers();
+      group_done("group writes racing a walk");
+    end join
+
+    // Each port has one group on its list, which is moved to port 62 while the port goes
+    // down. The event is offered one cycle later each time, so that the commit meets the
+    // walker's read of the group at every offset. The selector must end at 0 in every case.
+    fork begin
+      for (int i = 0; i < 24; i++) begin
+        post_group(448 + i, random_group(8 + i, 0, 1));
+        post_write(REG_LIST_HEAD + 16'(4 * (8 + i)), 448 + i);
+      end
+      flush_posted();
+      for (int i = 0; i < 24; i++) begin
+        longint issued;
+        bit [56:0] entry = model.group_table[448 + i].data;
+        entry[29:24] = 62;
+        write_reg(group_addr(448 + i, 0), entry[31:0]);
+        issued = cycle;
+        fork
+          write_reg(group_addr(448 + i, 1), {7'd0, entry[56:32]});
+          begin
+            cycles(i);
+            offer_event(8 + i, 0, accepted);
+          end
+        join
+        start_walks(issued);
+        wait_walks(500, done);
+      end
+      check_selectors();
+      check_walk_registers();
+      group_done("group commits against the walker's read");
+    end join
   endtask
 
   // DAMAGED LISTS
@@ -1038,70 +1142,78 @@ module lfib_tb;
     longint accepted;
     longint done;
 
-    post_write(REG_WIN_BASE, {12'd0, base});
-    post_write(REG_WIN_SIZE, 16);
-    build_list(2, looped);
-    post_group(12, random_group(2, 10, 0));
-    build_list(3, mixed);
-    entry = random_group(3, 25, 0);
-    entry[47] = 0;
-    post_group(24, entry);
-    post_group(25, random_group(9, 26, 0));
-    build_list(4, broken);
-    build_list(6, normal);
-    if (model.num_groups < 1024) begin
-      post_group(40, random_group(5, model.num_groups, 0));
-      post_write(REG_LIST_HEAD + 16'd20, 40);
-    end
-    foreach (targets[i]) post_write(label_addr(i), label_entry(1'b1, 20'(3000 + i), 1'b0, 10'(targets[i])));
-    flush_posted();
+    fork begin
+      post_write(REG_WIN_BASE, {12'd0, base});
+      post_write(REG_WIN_SIZE, 16);
+      build_list(2, looped);
+      post_group(12, random_group(2, 10, 0));
+      build_list(3, mixed);
+      entry = random_group(3, 25, 0);
+      entry[47] = 0;
+      post_group(24, entry);
+      post_group(25, random_group(9, 26, 0));
+      build_list(4, broken);
+      build_list(6, normal);
+      if (model.num_groups < 1024) begin
+        post_group(40, random_group(5, model.num_groups, 0));
+        post_write(REG_LIST_HEAD + 16'd20, 40);
+      end
+      foreach (targets[i]) post_write(label_addr(i), label_entry(1'b1, 20'(3000 + i), 1'b0, 10'(targets[i])));
+      flush_posted();
 
-    // Damaged entries are written last, so that no later write to the same word repairs them
-    write_reg(REG_ERR_INJECT, inject_word(5, 40, 2'b01));
-    write_group(21, model.group_table[21].data);
-    write_reg(REG_ERR_INJECT, inject_word(2, 60, 2'b10));
-    write_group(22, model.group_table[22].data);
-    write_reg(REG_ERR_INJECT, inject_word(0, 63, 2'b00));
-    write_group(31, model.group_table[31].data);
-    group_done("list setup");
+      // Damaged entries are written last, so that no later write to the same word repairs them
+      write_reg(REG_ERR_INJECT, inject_word(5, 40, 2'b01));
+      write_group(21, model.group_table[21].data);
+      write_reg(REG_ERR_INJECT, inject_word(2, 60, 2'b10));
+      write_group(22, model.group_table[22].data);
+      write_reg(REG_ERR_INJECT, inject_word(0, 63, 2'b00));
+      write_group(31, model.group_table[31].data);
+      group_done("list setup");
+    end join
 
     // While the looped walk sets selectors in word 0, groups at bit 20 of other words are
     // written for port 8, which is down, so that their commits meet the walker's writes
-    send_event(8, 0, accepted);
-    start_walks(accepted);
-    wait_walks(500, done);
-    send_event(2, 0, accepted);
-    start_walks(accepted);
-    for (int word = 3; word < 29; word++) write_group(32 * word + 20, random_group(8, 0, 1));
-    start_walks(accepted);
-    wait_walks(8 * model.num_groups + 500, done);
-    check_walk_registers();
-    check_selectors();
-    write_reg(REG_WALK_STATUS, 32'hFFFF_FFFD);
-    check_reg(REG_WALK_STATUS);
-    write_reg(REG_WALK_STATUS, 32'h0000_0002);
-    check_reg(REG_WALK_STATUS);
-    group_done("looped list");
+    fork begin
+      send_event(8, 0, accepted);
+      start_walks(accepted);
+      wait_walks(500, done);
+      send_event(2, 0, accepted);
+      start_walks(accepted);
+      for (int word = 3; word < 29; word++) write_group(32 * word + 20, random_group(8, 0, 1));
+      start_walks(accepted);
+      wait_walks(8 * model.num_groups + 500, done);
+      check_walk_registers();
+      check_selectors();
+      write_reg(REG_WALK_STATUS, 32'hFFFF_FFFD);
+      check_reg(REG_WALK_STATUS);
+      write_reg(REG_WALK_STATUS, 32'h0000_0002);
+      check_reg(REG_WALK_STATUS);
+      group_done("looped list");
+    end join
 
-    ports = '{3, 4, 6, 7};
-    if (model.num_groups < 1024) ports.push_back(5);
-    foreach (ports[i]) ups.push_back(1'b0);
-    event_burst(ports, ups);
-    start_walks(cycle);
-    wait_walks(3000, done);
-    check_walk_registers();
-    check_selectors();
-    group_done("damaged lists and the walks after them");
+    fork begin
+      ports = '{3, 4, 6, 7};
+      if (model.num_groups < 1024) ports.push_back(5);
+      foreach (ports[i]) ups.push_back(1'b0);
+      event_burst(ports, ups);
+      start_walks(cycle);
+      wait_walks(3000, done);
+      check_walk_registers();
+      check_selectors();
+      group_done("damaged lists and the walks after them");
+    end join
 
-    foreach (targets[i]) probe(base + 20'(i), -1);
-    drain();
-    cycles(10);
-    check_counters();
-    foreach (targets[i]) begin
-      check_reg(group_addr(targets[i], 0));
-      check_reg(group_addr(targets[i], 1));
-    end
-    group_done("lookups and reads of damaged groups");
+    fork begin
+      foreach (targets[i]) probe(base + 20'(i), -1);
+      drain();
+      cycles(10);
+      check_counters();
+      foreach (targets[i]) begin
+        check_reg(group_addr(targets[i], 0));
+        check_reg(group_addr(targets[i], 1));
+      end
+      group_done("lookups and reads of damaged groups");
+    end join
   endtask
 
   // SINGLE AND DOUBLE ERRORS
@@ -1134,102 +1246,149 @@ module lfib_tb;
     bit [31:0] group_injects[$];
     int group_targets[$] = '{201, 203, 205, 207, 209, 211};
 
-    label_injects.push_back(inject_word(4, -1, 2'b01));
-    label_injects.push_back(inject_word(35, -1, 2'b10));
-    label_injects.push_back(inject_word(31, -1, 2'b00));
-    label_injects.push_back(inject_word(2, 36, 2'b01));
-    label_injects.push_back(inject_word(0, 38, 2'b00));
-    label_injects.push_back(inject_word(39, 50, 2'b00));
-    label_injects.push_back(inject_word(12, 33, 2'b10));
-    label_injects.push_back({14'd0, 2'b11, 1'b0, 1'b0, 6'd20, 1'b0, 1'b1, 6'd17});
-    group_injects.push_back(inject_word(7, -1, 2'b01));
-    group_injects.push_back(inject_word(60, -1, 2'b10));
-    group_injects.push_back(inject_word(47, -1, 2'b00));
-    group_injects.push_back(inject_word(1, 58, 2'b01));
-    group_injects.push_back(inject_word(3, 63, 2'b00));
-    group_injects.push_back(inject_word(57, 20, 2'b10));
+    fork begin
+      label_injects.push_back(inject_word(4, -1, 2'b01));
+      label_injects.push_back(inject_word(35, -1, 2'b10));
+      label_injects.push_back(inject_word(31, -1, 2'b00));
+      label_injects.push_back(inject_word(2, 36, 2'b01));
+      label_injects.push_back(inject_word(0, 38, 2'b00));
+      label_injects.push_back(inject_word(39, 50, 2'b00));
+      label_injects.push_back(inject_word(12, 33, 2'b10));
+      label_injects.push_back({14'd0, 2'b11, 1'b0, 1'b0, 6'd20, 1'b0, 1'b1, 6'd17});
+      group_injects.push_back(inject_word(7, -1, 2'b01));
+      group_injects.push_back(inject_word(60, -1, 2'b10));
+      group_injects.push_back(inject_word(47, -1, 2'b00));
+      group_injects.push_back(inject_word(1, 58, 2'b01));
+      group_injects.push_back(inject_word(3, 63, 2'b00));
+      group_injects.push_back(inject_word(57, 20, 2'b10));
 
-    post_write(REG_WIN_BASE, {12'd0, base});
-    post_write(REG_WIN_SIZE, 64);
-    for (int g = 200; g < 216; g++) post_group(g, random_group(40 + g % 16, 0, 1));
-    for (int i = 0; i < 64; i++) post_write(label_addr(i), label_entry(1'b1, 20'(5000 + i), 1'b0, 10'(200 + i % 16)));
-    flush_posted();
-    check_counters();
-    group_done("ecc setup");
+      post_write(REG_WIN_BASE, {12'd0, base});
+      post_write(REG_WIN_SIZE, 64);
+      for (int g = 200; g < 216; g++) post_group(g, random_group(40 + g % 16, 0, 1));
+      for (int i = 0; i < 64; i++) post_write(label_addr(i), label_entry(1'b1, 20'(5000 + i), 1'b0, 10'(200 + i % 16)));
+      flush_posted();
+      check_counters();
+      group_done("ecc setup");
+    end join
 
-    foreach (label_targets[c]) begin
-      int index = label_targets[c];
-      write_reg(REG_ERR_INJECT, label_injects[c]);
-      check_reg(REG_ERR_INJECT);
-      write_reg(label_addr(index), model.label_table[index].data[31:0]);
-      check_reg(REG_ERR_INJECT);
-      ecc_probe(base + 20'(index));
-      check_reg(label_addr(index));
-    end
-    group_done("label table errors");
+    fork begin
+      foreach (label_targets[c]) begin
+        int index = label_targets[c];
+        write_reg(REG_ERR_INJECT, label_injects[c]);
+        check_reg(REG_ERR_INJECT);
+        write_reg(label_addr(index), model.label_table[index].data[31:0]);
+        check_reg(REG_ERR_INJECT);
+        ecc_probe(base + 20'(index));
+        check_reg(label_addr(index));
+      end
+      group_done("label table errors");
+    end join
 
-    write_reg(REG_LABEL_CORRECTED, 32'hFFFF_FFFF);
-    write_reg(REG_LABEL_UNCORRECTABLE, 0);
-    write_reg(REG_LABEL_ERROR_ADDR, 32'h1234_5678);
-    check_counters();
-    group_done("label counters clear");
+    fork begin
+      write_reg(REG_LABEL_CORRECTED, 32'hFFFF_FFFF);
+      write_reg(REG_LABEL_UNCORRECTABLE, 0);
+      write_reg(REG_LABEL_ERROR_ADDR, 32'h1234_5678);
+      check_counters();
+      group_done("label counters clear");
+    end join
 
-    foreach (group_targets[c]) begin
-      int group = group_targets[c];
-      write_reg(REG_ERR_INJECT, group_injects[c]);
-      write_group(group, model.group_table[group].data);
-      check_reg(REG_ERR_INJECT);
-      ecc_probe(base + 20'(16 + group - 200));
-      check_reg(group_addr(group, 0));
-      check_reg(group_addr(group, 1));
-    end
-    group_done("group table errors");
+    fork begin
+      foreach (group_targets[c]) begin
+        int group = group_targets[c];
+        write_reg(REG_ERR_INJECT, group_injects[c]);
+        write_group(group, model.group_table[group].data);
+        check_reg(REG_ERR_INJECT);
+        ecc_probe(base + 20'(16 + group - 200));
+        check_reg(group_addr(group, 0));
+        check_reg(group_addr(group, 1));
+      end
+      group_done("group table errors");
+    end join
 
-    kept_half(212, inject_word(4, 44, 2'b01), base);
-    kept_half(213, inject_word(9, -1, 2'b10), base);
-    kept_half(208, inject_word(6, 61, 2'b00), base);
-    group_done("kept halves of group words");
+    fork begin
+      kept_half(212, inject_word(4, 44, 2'b01), base);
+      kept_half(213, inject_word(9, -1, 2'b10), base);
+      kept_half(208, inject_word(6, 61, 2'b00), base);
+      group_done("kept halves of group words");
+    end join
 
-    write_reg(REG_GROUP_CORRECTED, 0);
-    write_reg(REG_GROUP_UNCORRECTABLE, 0);
-    write_reg(REG_GROUP_ERROR_ADDR, 0);
-    check_counters();
-    group_done("group counters clear");
+    fork begin
+      write_reg(REG_GROUP_CORRECTED, 0);
+      write_reg(REG_GROUP_UNCORRECTABLE, 0);
+      write_reg(REG_GROUP_ERROR_ADDR, 0);
+      check_counters();
+      group_done("group counters clear");
+    end join
 
     // A single-bit error at every codeword position, read back and looked up. Each label
     // write is followed by a read of its neighbour, so that no write lands in the wrong entry.
-    for (int position = 0; position < 39; position++) begin
-      write_reg(REG_ERR_INJECT, inject_word(position, -1, 2'b00));
-      write_reg(label_addr(24 + position), model.label_table[24 + position].data[31:0]);
-      check_reg(label_addr(23 + position));
-      check_reg(label_addr(24 + position));
-    end
-    for (int i = 23; i < 64; i++) probe(base + 20'(i), -1);
-    drain();
-    cycles(10);
-    check_counters();
-    group_done("label errors at every position");
+    fork begin
+      for (int position = 0; position < 39; position++) begin
+        write_reg(REG_ERR_INJECT, inject_word(position, -1, 2'b00));
+        write_reg(label_addr(24 + position), model.label_table[24 + position].data[31:0]);
+        check_reg(label_addr(23 + position));
+        check_reg(label_addr(24 + position));
+      end
+      for (int i = 23; i < 64; i++) probe(base + 20'(i), -1);
+      drain();
+      cycles(10);
+      check_counters();
+      group_done("label errors at every position");
+    end join
 
     // The groups swept here keep an unwritten word mate, which no write repairs
-    for (int position = 0; position < 64; position++) begin
-      int group = 288 + 4 * (position / 2) + position % 2;
-      post_group(group, random_group(40 + position % 16, 0, 1));
-      post_write(label_addr(64 + position), label_entry(1'b1, 20'(6000 + position), 1'b0, 10'(group)));
-    end
-    post_write(REG_WIN_SIZE, 128);
-    flush_posted();
-    for (int position = 0; position < 64; position++) begin
-      int group = 288 + 4 * (position / 2) + position % 2;
-      write_reg(REG_ERR_INJECT, inject_word(position, -1, 2'b00));
-      write_group(group, model.group_table[group].data);
-      check_reg(group_addr(group, 0));
-      check_reg(group_addr(group, 1));
-    end
-    for (int i = 64; i < 128; i++) probe(base + 20'(i), -1);
-    drain();
-    cycles(10);
-    check_counters();
-    group_done("group errors at every position");
+    fork begin
+      for (int position = 0; position < 64; position++) begin
+        int group = 288 + 4 * (position / 2) + position % 2;
+        post_group(group, random_group(40 + position % 16, 0, 1));
+        post_write(label_addr(64 + position), label_entry(1'b1, 20'(6000 + position), 1'b0, 10'(group)));
+      end
+      post_write(REG_WIN_SIZE, 128);
+      flush_posted();
+      for (int position = 0; position < 64; position++) begin
+        int group = 288 + 4 * (position / 2) + position % 2;
+        write_reg(REG_ERR_INJECT, inject_word(position, -1, 2'b00));
+        write_group(group, model.group_table[group].data);
+        check_reg(group_addr(group, 0));
+        check_reg(group_addr(group, 1));
+      end
+      for (int i = 64; i < 128; i++) probe(base + 20'(i), -1);
+      drain();
+      cycles(10);
+      check_counters();
+      group_done("group errors at every position");
+    end join
+
+    // Each entry is bad in one copy only. The lane that owns the good copy reads the
+    // entry in every cycle, so the read must wait for that lane to stop.
+    fork begin
+      post_write(REG_WIN_SIZE, 130);
+      post_group(240, random_group(50, 0, 1));
+      post_group(241, random_group(51, 0, 1));
+      post_write(label_addr(128), label_entry(1'b1, 20'd6128, 1'b0, 10'd240));
+      post_write(label_addr(129), label_entry(1'b1, 20'd6129, 1'b0, 10'd241));
+      flush_posted();
+      write_reg(REG_ERR_INJECT, inject_word(5, 17, 2'b10));
+      write_reg(label_addr(128), model.label_table[128].data[31:0]);
+      write_reg(REG_ERR_INJECT, inject_word(1, 30, 2'b01));
+      write_reg(label_addr(129), model.label_table[129].data[31:0]);
+      write_reg(REG_ERR_INJECT, inject_word(8, 45, 2'b10));
+      write_group(240, model.group_table[240].data);
+      write_reg(REG_ERR_INJECT, inject_word(2, 59, 2'b01));
+      write_group(241, model.group_table[241].data);
+      for (int c = 0; c < 4; c++) begin
+        int lane = c % 2;
+        hot_label[lane] = base + 20'(128 + lane);
+        lanes(lane == 0 ? LANE_HOT : LANE_IDLE, lane == 1 ? LANE_HOT : LANE_IDLE);
+        cycles(10);
+        check_reg(c < 2 ? label_addr(128 + lane) : group_addr(240 + lane, 0));
+        cycles(150);
+        drain();
+        settle();
+      end
+      check_counters();
+      group_done("reads retried in a copy held by its lane");
+    end join
   endtask
 
   // WINDOW AND ENTRY CHECKS
@@ -1243,74 +1402,82 @@ module lfib_tb;
     bit too_big = model.num_groups < 1024;
     int big_op = too_big ? OP_DROP : OP_SWAP;
 
-    post_group(300, group_entry(12'd101, 12'd201, 6'd41, 6'd42, 10'd0, 1'b1, 1'b1, 9'd0));
-    post_group(301, group_entry(12'd102, 12'd202, 6'd41, 6'd42, 10'd0, 1'b1, 1'b0, 9'd0));
-    post_group(302, group_entry(12'd103, 12'd203, 6'd43, 6'd44, 10'd0, 1'b1, 1'b1, 9'h1FF));
-    post_write(label_addr(0), label_entry(1'b1, 20'd1000, 1'b0, 10'd300));
-    post_write(label_addr(1), label_entry(1'b1, 20'd3, 1'b0, 10'd300));
-    post_write(label_addr(2), label_entry(1'b0, 20'd1001, 1'b0, 10'd300));
-    post_write(label_addr(3), label_entry(1'b1, 20'd1002, 1'b1, 10'd300));
-    post_write(label_addr(4), label_entry(1'b1, 20'd1003, 1'b0, 10'd301));
-    post_write(label_addr(5), label_entry(1'b1, 20'd1004, 1'b0, too_big ? 10'(model.num_groups) : 10'd302));
-    for (int i = 6; i < 100; i++) post_write(label_addr(i), label_entry(1'b1, 20'(2000 + i), 1'b0, 10'd302));
-    post_write(label_addr(8191), label_entry(1'b1, 20'd4000, 1'b0, 10'd300));
-    flush_posted();
-    group_done("punt setup");
+    fork begin
+      post_group(300, group_entry(12'd101, 12'd201, 6'd41, 6'd42, 10'd0, 1'b1, 1'b1, 9'd0));
+      post_group(301, group_entry(12'd102, 12'd202, 6'd41, 6'd42, 10'd0, 1'b1, 1'b0, 9'd0));
+      post_group(302, group_entry(12'd103, 12'd203, 6'd43, 6'd44, 10'd0, 1'b1, 1'b1, 9'h1FF));
+      post_write(label_addr(0), label_entry(1'b1, 20'd1000, 1'b0, 10'd300));
+      post_write(label_addr(1), label_entry(1'b1, 20'd3, 1'b0, 10'd300));
+      post_write(label_addr(2), label_entry(1'b0, 20'd1001, 1'b0, 10'd300));
+      post_write(label_addr(3), label_entry(1'b1, 20'd1002, 1'b1, 10'd300));
+      post_write(label_addr(4), label_entry(1'b1, 20'd1003, 1'b0, 10'd301));
+      post_write(label_addr(5), label_entry(1'b1, 20'd1004, 1'b0, too_big ? 10'(model.num_groups) : 10'd302));
+      for (int i = 6; i < 100; i++) post_write(label_addr(i), label_entry(1'b1, 20'(2000 + i), 1'b0, 10'd302));
+      post_write(label_addr(8191), label_entry(1'b1, 20'd4000, 1'b0, 10'd300));
+      flush_posted();
+      group_done("punt setup");
+    end join
 
-    probe(20'd1000, OP_PUNT);
-    drain();
-    set_window(20'd1000, 14'd100);
-    probe(20'd999, OP_PUNT);
-    probe(20'd1000, OP_SWAP);
-    probe(20'd1001, OP_POP);
-    probe(20'd1002, OP_DROP);
-    probe(20'd1003, OP_DROP);
-    probe(20'd1004, OP_DROP);
-    probe(20'd1005, big_op);
-    probe(20'd1099, OP_SWAP);
-    probe(20'd1100, OP_PUNT);
-    probe(20'd0, OP_PUNT);
-    probe(20'd15, OP_PUNT);
-    probe(20'hFFFFF, OP_PUNT);
-    drain();
-    group_done("window edges and entry checks");
+    fork begin
+      probe(20'd1000, OP_PUNT);
+      drain();
+      set_window(20'd1000, 14'd100);
+      probe(20'd999, OP_PUNT);
+      probe(20'd1000, OP_SWAP);
+      probe(20'd1001, OP_POP);
+      probe(20'd1002, OP_DROP);
+      probe(20'd1003, OP_DROP);
+      probe(20'd1004, OP_DROP);
+      probe(20'd1005, big_op);
+      probe(20'd1099, OP_SWAP);
+      probe(20'd1100, OP_PUNT);
+      probe(20'd0, OP_PUNT);
+      probe(20'd15, OP_PUNT);
+      probe(20'hFFFFF, OP_PUNT);
+      drain();
+      group_done("window edges and entry checks");
+    end join
 
-    set_window(20'd0, 14'd100);
-    for (int label = 0; label < 16; label++) probe(20'(label), OP_PUNT);
-    probe(20'd16, OP_SWAP);
-    probe(20'd99, OP_SWAP);
-    probe(20'd100, OP_PUNT);
-    set_window(20'd5, 14'd100);
-    probe(20'd5, OP_PUNT);
-    probe(20'd15, OP_PUNT);
-    probe(20'd16, OP_SWAP);
-    probe(20'd104, OP_SWAP);
-    probe(20'd105, OP_PUNT);
-    drain();
-    group_done("reserved labels");
+    fork begin
+      set_window(20'd0, 14'd100);
+      for (int label = 0; label < 16; label++) probe(20'(label), OP_PUNT);
+      probe(20'd16, OP_SWAP);
+      probe(20'd99, OP_SWAP);
+      probe(20'd100, OP_PUNT);
+      set_window(20'd5, 14'd100);
+      probe(20'd5, OP_PUNT);
+      probe(20'd15, OP_PUNT);
+      probe(20'd16, OP_SWAP);
+      probe(20'd104, OP_SWAP);
+      probe(20'd105, OP_PUNT);
+      drain();
+      group_done("reserved labels");
+    end join
 
-    set_window(20'd1000, 14'd0);
-    probe(20'd1000, OP_PUNT);
-    probe(20'd1001, OP_PUNT);
-    set_window(20'd2000, 14'h3FFF);
-    probe(20'd1999, OP_PUNT);
-    probe(20'd2000, OP_SWAP);
-    probe(20'(2000 + 8191), OP_SWAP);
-    probe(20'(2000 + 8192), OP_PUNT);
-    probe(20'(2000 + 9000), OP_PUNT);
-    set_window(20'd2000, 14'd8193);
-    probe(20'(2000 + 8191), OP_SWAP);
-    probe(20'(2000 + 8192), OP_PUNT);
-    set_window(20'd2000, 14'd8192);
-    probe(20'(2000 + 8191), OP_SWAP);
-    probe(20'(2000 + 8192), OP_PUNT);
-    set_window(20'hFFFF8, 14'd8192);
-    probe(20'hFFFF7, OP_PUNT);
-    probe(20'hFFFF8, OP_SWAP);
-    probe(20'hFFFFF, OP_SWAP);
-    probe(20'd16, OP_PUNT);
-    drain();
-    group_done("window sizes");
+    fork begin
+      set_window(20'd1000, 14'd0);
+      probe(20'd1000, OP_PUNT);
+      probe(20'd1001, OP_PUNT);
+      set_window(20'd2000, 14'h3FFF);
+      probe(20'd1999, OP_PUNT);
+      probe(20'd2000, OP_SWAP);
+      probe(20'(2000 + 8191), OP_SWAP);
+      probe(20'(2000 + 8192), OP_PUNT);
+      probe(20'(2000 + 9000), OP_PUNT);
+      set_window(20'd2000, 14'd8193);
+      probe(20'(2000 + 8191), OP_SWAP);
+      probe(20'(2000 + 8192), OP_PUNT);
+      set_window(20'd2000, 14'd8192);
+      probe(20'(2000 + 8191), OP_SWAP);
+      probe(20'(2000 + 8192), OP_PUNT);
+      set_window(20'hFFFF8, 14'd8192);
+      probe(20'hFFFF7, OP_PUNT);
+      probe(20'hFFFF8, OP_SWAP);
+      probe(20'hFFFFF, OP_SWAP);
+      probe(20'd16, OP_PUNT);
+      drain();
+      group_done("window sizes");
+    end join
   endtask
 
   // AXI4-LITE SLAVE
@@ -1339,151 +1506,170 @@ module lfib_tb;
     longint accepted;
     longint done;
 
-    bready_percent = 40;
-    rready_percent = 40;
-    bench.axi_jitter = 3;
-    patterns.push_back($urandom);
-    foreach (patterns[i]) begin
-      write_reg(REG_WIN_BASE, patterns[i]);
+    fork begin
+      bready_percent = 40;
+      rready_percent = 40;
+      bench.axi_jitter = 3;
+      patterns.push_back($urandom);
+      foreach (patterns[i]) begin
+        write_reg(REG_WIN_BASE, patterns[i]);
+        check_reg(REG_WIN_BASE);
+        write_reg(REG_WIN_SIZE, patterns[i]);
+        check_reg(REG_WIN_SIZE);
+        write_reg(REG_ERR_INJECT, patterns[i]);
+        check_reg(REG_ERR_INJECT);
+      end
+      write_reg(REG_ERR_INJECT, 0);
+      for (int port = 0; port < 64; port++) write_reg(REG_LIST_HEAD + 16'(4 * port), (port % 8 == 0) ? 32'hFFFF_FFFF : $urandom);
+      for (int port = 0; port < 64; port++) check_reg(REG_LIST_HEAD + 16'(4 * port));
+      for (int port = 0; port < 64; port++) write_reg(REG_HOLDOFF + 16'(4 * port), $urandom);
+      for (int port = 0; port < 64; port++) check_reg(REG_HOLDOFF + 16'(4 * port));
+      write_reg(REG_WIN_BASE + 16'd3, 32'h000A_BCDE);
+      check_reg(REG_WIN_BASE + 16'd1);
       check_reg(REG_WIN_BASE);
-      write_reg(REG_WIN_SIZE, patterns[i]);
+      group_done("register read after write");
+    end join
+
+    fork begin
+      post_group(410, random_group(12, 0, 1));
+      post_write(label_addr(3), label_entry(1'b1, 20'd333, 1'b0, 10'd410));
+      flush_posted();
+      write_strobe(REG_WIN_BASE, $urandom, 4'b0111);
+      write_strobe(REG_WIN_SIZE, $urandom, 4'b1000);
+      write_strobe(REG_ERR_INJECT, $urandom, 4'b0000);
+      write_strobe(label_addr(3), $urandom, 4'b1110);
+      write_strobe(group_addr(410, 1), $urandom, 4'b0011);
+      check_reg(REG_WIN_BASE);
       check_reg(REG_WIN_SIZE);
-      write_reg(REG_ERR_INJECT, patterns[i]);
       check_reg(REG_ERR_INJECT);
-    end
-    write_reg(REG_ERR_INJECT, 0);
-    for (int port = 0; port < 64; port++) write_reg(REG_LIST_HEAD + 16'(4 * port), (port % 8 == 0) ? 32'hFFFF_FFFF : $urandom);
-    for (int port = 0; port < 64; port++) check_reg(REG_LIST_HEAD + 16'(4 * port));
-    for (int port = 0; port < 64; port++) write_reg(REG_HOLDOFF + 16'(4 * port), $urandom);
-    for (int port = 0; port < 64; port++) check_reg(REG_HOLDOFF + 16'(4 * port));
-    write_reg(REG_WIN_BASE + 16'd3, 32'h000A_BCDE);
-    check_reg(REG_WIN_BASE + 16'd1);
-    check_reg(REG_WIN_BASE);
-    group_done("register read after write");
-
-    post_group(410, random_group(12, 0, 1));
-    post_write(label_addr(3), label_entry(1'b1, 20'd333, 1'b0, 10'd410));
-    flush_posted();
-    write_strobe(REG_WIN_BASE, $urandom, 4'b0111);
-    write_strobe(REG_WIN_SIZE, $urandom, 4'b1000);
-    write_strobe(REG_ERR_INJECT, $urandom, 4'b0000);
-    write_strobe(label_addr(3), $urandom, 4'b1110);
-    write_strobe(group_addr(410, 1), $urandom, 4'b0011);
-    check_reg(REG_WIN_BASE);
-    check_reg(REG_WIN_SIZE);
-    check_reg(REG_ERR_INJECT);
-    check_reg(label_addr(3));
-    check_reg(group_addr(410, 0));
-    check_reg(group_addr(410, 1));
-    group_done("partial write strobes");
-
-    foreach (read_only[i]) begin
-      write_reg(read_only[i], $urandom);
-      check_reg(read_only[i]);
-    end
-    foreach (unmapped[i]) begin
-      write_reg(unmapped[i], $urandom);
-      check_reg(unmapped[i]);
-    end
-    for (int group = model.num_groups; group < 2048; group += 347) begin
-      write_reg(group_addr(group, 0), $urandom);
-      write_reg(group_addr(group, 1), $urandom);
-      check_reg(group_addr(group, 0));
-      check_reg(group_addr(group, 1));
-    end
-    write_reg(group_addr(2047, 1), $urandom);
-    check_reg(group_addr(2047, 0));
-    group_done("read-only, unmapped and out-of-range addresses");
-
-    ordered_write(REG_WIN_BASE, $urandom, 0, 4);
-    ordered_write(REG_WIN_BASE, $urandom, 4, 0);
-    ordered_write(label_addr(7), label_entry(1'b1, 20'd777, 1'b0, 10'd410), 0, 3);
-    ordered_write(label_addr(7), label_entry(1'b1, 20'd778, 1'b0, 10'd410), 3, 0);
-    group_done("address and data in either order");
-
-    // Writes and reads outstanding together
-    bench.ordered = 0;
-    fork
-      for (int i = 0; i < 8; i++) write_reg(REG_LIST_HEAD + 16'(4 * i), $urandom);
-      for (int i = 0; i < 8; i++) check_reg(REG_ID);
-    join
-    settle();
-    bench.ordered = 1;
-    for (int i = 0; i < 8; i++) check_reg(REG_LIST_HEAD + 16'(4 * i));
-    group_done("writes and reads together");
-
-    // Table writes and table reads outstanding together
-    for (int i = 0; i < 8; i++) begin
-      post_write(label_addr(40 + i), label_entry(1'b1, 20'(4000 + i), 1'b0, 10'd410));
-      post_group(420 + i, random_group(12 + i, 0, 1));
-    end
-    flush_posted();
-    bench.ordered = 0;
-    fork
-      for (int i = 0; i < 8; i++) begin
-        write_reg(label_addr(48 + i), label_entry(1'b1, 20'(4800 + i), 1'b0, 10'd410));
-        write_group(428 + i, random_group(20 + i, 0, 1));
-      end
-      for (int i = 0; i < 24; i++) begin
-        check_reg(label_addr(40 + i % 8));
-        check_reg(group_addr(420 + i % 8, i % 2));
-        cycles(4);
-      end
-    join
-    settle();
-    bench.ordered = 1;
-    for (int i = 0; i < 8; i++) begin
-      check_reg(label_addr(48 + i));
-      check_reg(group_addr(428 + i, 0));
-      check_reg(group_addr(428 + i, 1));
-    end
-    group_done("table writes and reads together");
-
-    // The staged low word is shared by every group
-    begin
-      bit [56:0] first = random_group(12, 0, 1);
-      bit [56:0] second = random_group(13, 0, 1);
-      write_reg(group_addr(410, 0), first[31:0]);
-      write_reg(group_addr(411, 0), second[31:0]);
-      write_reg(group_addr(410, 1), {7'd0, first[56:32]});
+      check_reg(label_addr(3));
       check_reg(group_addr(410, 0));
       check_reg(group_addr(410, 1));
-    end
-    group_done("shared low word");
+      group_done("partial write strobes");
+    end join
+
+    fork begin
+      foreach (read_only[i]) begin
+        write_reg(read_only[i], $urandom);
+        check_reg(read_only[i]);
+      end
+      foreach (unmapped[i]) begin
+        write_reg(unmapped[i], $urandom);
+        check_reg(unmapped[i]);
+      end
+      for (int group = model.num_groups; group < 2048; group += 347) begin
+        write_reg(group_addr(group, 0), $urandom);
+        write_reg(group_addr(group, 1), $urandom);
+        check_reg(group_addr(group, 0));
+        check_reg(group_addr(group, 1));
+      end
+      write_reg(group_addr(2047, 1), $urandom);
+      check_reg(group_addr(2047, 0));
+      group_done("read-only, unmapped and out-of-range addresses");
+    end join
+
+    fork begin
+      ordered_write(REG_WIN_BASE, $urandom, 0, 4);
+      ordered_write(REG_WIN_BASE, $urandom, 4, 0);
+      ordered_write(label_addr(7), label_entry(1'b1, 20'd777, 1'b0, 10'd410), 0, 3);
+      ordered_write(label_addr(7), label_entry(1'b1, 20'd778, 1'b0, 10'd410), 3, 0);
+      group_done("address and data in either order");
+    end join
+
+    // Writes and reads outstanding together
+    fork begin
+      bench.ordered = 0;
+      fork
+        for (int i = 0; i < 8; i++) write_reg(REG_LIST_HEAD + 16'(4 * i), $urandom);
+        for (int i = 0; i < 8; i++) check_reg(REG_ID);
+      join
+      settle();
+      bench.ordered = 1;
+      for (int i = 0; i < 8; i++) check_reg(REG_LIST_HEAD + 16'(4 * i));
+      group_done("writes and reads together");
+    end join
+
+    // Table writes and table reads outstanding together
+    fork begin
+      for (int i = 0; i < 8; i++) begin
+        post_write(label_addr(40 + i), label_entry(1'b1, 20'(4000 + i), 1'b0, 10'd410));
+        post_group(420 + i, random_group(12 + i, 0, 1));
+      end
+      flush_posted();
+      bench.ordered = 0;
+      fork
+        for (int i = 0; i < 8; i++) begin
+          write_reg(label_addr(48 + i), label_entry(1'b1, 20'(4800 + i), 1'b0, 10'd410));
+          write_group(428 + i, random_group(20 + i, 0, 1));
+        end
+        for (int i = 0; i < 24; i++) begin
+          check_reg(label_addr(40 + i % 8));
+          check_reg(group_addr(420 + i % 8, i % 2));
+          cycles(4);
+        end
+      join
+      settle();
+      bench.ordered = 1;
+      for (int i = 0; i < 8; i++) begin
+        check_reg(label_addr(48 + i));
+        check_reg(group_addr(428 + i, 0));
+        check_reg(group_addr(428 + i, 1));
+      end
+      group_done("table writes and reads together");
+    end join
+
+    // The staged low word is shared by every group
+    fork begin
+      begin
+        bit [56:0] first = random_group(12, 0, 1);
+        bit [56:0] second = random_group(13, 0, 1);
+        write_reg(group_addr(410, 0), first[31:0]);
+        write_reg(group_addr(411, 0), second[31:0]);
+        write_reg(group_addr(410, 1), {7'd0, first[56:32]});
+        check_reg(group_addr(410, 0));
+        check_reg(group_addr(410, 1));
+      end
+      group_done("shared low word");
+    end join
 
     // Walk error status and its clearing
-    for (int port = 0; port < 64; port++) write_reg(REG_LIST_HEAD + 16'(4 * port), LIST_EMPTY);
-    write_reg(REG_ERR_INJECT, inject_word(2, 9, 2'b00));
-    write_group(400, random_group(1, 0, 1));
-    write_reg(REG_LIST_HEAD + 16'd4, 400);
-    send_event(1, 0, accepted);
-    start_walks(accepted);
-    wait_walks(500, done);
-    check_walk_registers();
-    write_reg(REG_WALK_STATUS, 32'hFFFF_FFFD);
-    check_reg(REG_WALK_STATUS);
-    write_reg(REG_WALK_STATUS, 32'h0000_0002);
-    check_reg(REG_WALK_STATUS);
-    group_done("walk status clear");
+    fork begin
+      for (int port = 0; port < 64; port++) write_reg(REG_LIST_HEAD + 16'(4 * port), LIST_EMPTY);
+      write_reg(REG_ERR_INJECT, inject_word(2, 9, 2'b00));
+      write_group(400, random_group(1, 0, 1));
+      write_reg(REG_LIST_HEAD + 16'd4, 400);
+      send_event(1, 0, accepted);
+      start_walks(accepted);
+      wait_walks(500, done);
+      check_walk_registers();
+      write_reg(REG_WALK_STATUS, 32'hFFFF_FFFD);
+      check_reg(REG_WALK_STATUS);
+      write_reg(REG_WALK_STATUS, 32'h0000_0002);
+      check_reg(REG_WALK_STATUS);
+      group_done("walk status clear");
+    end join
 
     // Counters clear on any full write
-    write_reg(REG_WIN_BASE, {12'd0, base});
-    write_reg(REG_WIN_SIZE, 8);
-    write_reg(label_addr(4), label_entry(1'b1, 20'd444, 1'b0, 10'd400));
-    write_reg(REG_ERR_INJECT, inject_word(8, -1, 2'b00));
-    write_reg(label_addr(3), model.label_table[3].data[31:0]);
-    probe(base + 20'd3, -1);
-    probe(base + 20'd4, OP_DROP);
-    drain();
-    cycles(10);
-    check_counters();
-    write_strobe(REG_LABEL_CORRECTED, 0, 4'b0001);
-    check_counters();
-    write_reg(REG_LABEL_CORRECTED, $urandom);
-    write_reg(REG_GROUP_UNCORRECTABLE, $urandom);
-    write_reg(REG_GROUP_ERROR_ADDR, $urandom);
-    check_counters();
-    group_done("counter clear");
+    fork begin
+      write_reg(REG_WIN_BASE, {12'd0, base});
+      write_reg(REG_WIN_SIZE, 8);
+      write_reg(label_addr(4), label_entry(1'b1, 20'd444, 1'b0, 10'd400));
+      write_reg(REG_ERR_INJECT, inject_word(8, -1, 2'b00));
+      write_reg(label_addr(3), model.label_table[3].data[31:0]);
+      probe(base + 20'd3, -1);
+      probe(base + 20'd4, OP_DROP);
+      drain();
+      cycles(10);
+      check_counters();
+      write_strobe(REG_LABEL_CORRECTED, 0, 4'b0001);
+      check_counters();
+      write_reg(REG_LABEL_CORRECTED, $urandom);
+      write_reg(REG_GROUP_UNCORRECTABLE, $urandom);
+      write_reg(REG_GROUP_ERROR_ADDR, $urandom);
+      check_counters();
+      group_done("counter clear");
+    end join
+
     bready_percent = 100;
     rready_percent = 100;
     bench.axi_jitter = 0;
@@ -1501,120 +1687,132 @@ module lfib_tb;
     longint released;
     longint event_accepted;
 
-    for (int g = 0; g < 128; g++) groups.push_back(g);
-    post_write(REG_WIN_BASE, {12'd0, base});
-    post_write(REG_WIN_SIZE, 64);
-    build_list(port, groups);
-    for (int i = 0; i < 64; i++) post_write(label_addr(i), random_label(0, 127, 5));
-    post_write(label_addr(63), label_entry(1'b1, 20'd6300, 1'b0, 10'd7));
-    flush_posted();
-    group_done("reset setup");
+    fork begin
+      for (int g = 0; g < 128; g++) groups.push_back(g);
+      post_write(REG_WIN_BASE, {12'd0, base});
+      post_write(REG_WIN_SIZE, 64);
+      build_list(port, groups);
+      for (int i = 0; i < 64; i++) post_write(label_addr(i), random_label(0, 127, 5));
+      post_write(label_addr(63), label_entry(1'b1, 20'd6300, 1'b0, 10'd7));
+      flush_posted();
+      group_done("reset setup");
+    end join
 
     // A label write held by lane 0, a walk and traffic in both lanes when rst_n falls
-    write_reg(REG_ERR_INJECT, inject_word(7, -1, 2'b00));
-    pool_window(base, 64);
-    hot_label[0] = base + 20'd1;
-    lanes(LANE_HOT, LANE_RANDOM);
-    send_event(port, 0, accepted);
-    start_walks(accepted);
-    release_answered = 0;
-    bench.ordered = 0;
-    fork
-      write_raw(label_addr(5), label_entry(1'b1, 20'd9999, 1'b0, 10'd5), 4'hF, response, done);
-      begin
-        cycles(60 + $urandom_range(20));
-        pulse_core_reset(4 + $urandom_range(3));
-        released = cycle;
-        fork
-          check_reg(REG_ID);
-          offer_event(5, 1, event_accepted);
-        join
-      end
-    join
-    bench.ordered = 1;
-    if (response !== RESP_SLVERR) fail($sformatf("write cut by rst_n answered %b", response));
-    if (event_accepted != released + 1)
-      fail($sformatf("event offered in the first cycle after rst_n accepted %0d cycles later", event_accepted - released));
-    if (last_ar_cycle > released + 6)
-      fail($sformatf("read issued after rst_n accepted %0d cycles later", last_ar_cycle - released));
-    cycles(20);
-    if (!release_answered) fail("no result for the request in the first cycle after rst_n");
-    drain();
-    group_done("core reset in mid-traffic");
+    fork begin
+      write_reg(REG_ERR_INJECT, inject_word(7, -1, 2'b00));
+      pool_window(base, 64);
+      hot_label[0] = base + 20'd1;
+      lanes(LANE_HOT, LANE_RANDOM);
+      send_event(port, 0, accepted);
+      start_walks(accepted);
+      release_answered = 0;
+      bench.ordered = 0;
+      fork
+        write_raw(label_addr(5), label_entry(1'b1, 20'd9999, 1'b0, 10'd5), 4'hF, response, done);
+        begin
+          cycles(60 + $urandom_range(20));
+          pulse_core_reset(4 + $urandom_range(3));
+          released = cycle;
+          fork
+            check_reg(REG_ID);
+            offer_event(5, 1, event_accepted);
+          join
+        end
+      join
+      bench.ordered = 1;
+      if (response !== RESP_SLVERR) fail($sformatf("write cut by rst_n answered %b", response));
+      if (event_accepted != released + 1)
+        fail($sformatf("event offered in the first cycle after rst_n accepted %0d cycles later", event_accepted - released));
+      if (last_ar_cycle > released + 6)
+        fail($sformatf("read issued after rst_n accepted %0d cycles later", last_ar_cycle - released));
+      cycles(20);
+      if (!release_answered) fail("no result for the request in the first cycle after rst_n");
+      drain();
+      group_done("core reset in mid-traffic");
+    end join
 
-    expect_reg(REG_WIN_SIZE, 0);
-    expect_reg(REG_PORT_STATE, 32'hFFFF_FFFF);
-    expect_reg(REG_LIST_HEAD + 16'(4 * port), LIST_EMPTY);
-    check_reg(REG_WIN_BASE);
-    check_reg(REG_ERR_INJECT);
-    check_walk_registers();
-    check_counters();
-    check_selectors();
-    for (int p = 0; p < 64; p += 9) check_reg(REG_LIST_HEAD + 16'(4 * p));
-    check_reg(REG_HOLDOFF + 16'(4 * port));
-    group_done("registers after rst_n");
+    fork begin
+      expect_reg(REG_WIN_SIZE, 0);
+      expect_reg(REG_PORT_STATE, 32'hFFFF_FFFF);
+      expect_reg(REG_LIST_HEAD + 16'(4 * port), LIST_EMPTY);
+      check_reg(REG_WIN_BASE);
+      check_reg(REG_ERR_INJECT);
+      check_walk_registers();
+      check_counters();
+      check_selectors();
+      for (int p = 0; p < 64; p += 9) check_reg(REG_LIST_HEAD + 16'(4 * p));
+      check_reg(REG_HOLDOFF + 16'(4 * port));
+      group_done("registers after rst_n");
+    end join
 
-    write_reg(REG_WIN_BASE, {12'd0, base});
-    write_reg(REG_WIN_SIZE, 64);
-    check_reg(label_addr(5));
-    probe(base + 20'd5, -1);
-    probe(base + 20'd1, -1);
-    drain();
-    group_done("write cut by rst_n");
+    fork begin
+      write_reg(REG_WIN_BASE, {12'd0, base});
+      write_reg(REG_WIN_SIZE, 64);
+      check_reg(label_addr(5));
+      probe(base + 20'd5, -1);
+      probe(base + 20'd1, -1);
+      drain();
+      group_done("write cut by rst_n");
+    end join
 
     // A group write at a random point against the reset
-    write_reg(REG_LIST_HEAD + 16'(4 * port), 0);
-    lanes(LANE_RANDOM, LANE_RANDOM);
-    send_event(port, 0, accepted);
-    start_walks(accepted);
-    entry = random_group(port, 8, 0);
-    write_reg(group_addr(7, 0), entry[31:0]);
-    fork
-      write_raw(group_addr(7, 1), {7'd0, entry[56:32]}, 4'hF, response, done);
-      begin
-        cycles(6 + $urandom_range(10));
-        pulse_core_reset(4);
-      end
-    join
-    $display("group write against rst_n answered %b", response);
-    if (response !== RESP_OKAY && response !== RESP_SLVERR) fail("group write against rst_n not answered");
-    drain();
-    write_reg(REG_WIN_BASE, {12'd0, base});
-    write_reg(REG_WIN_SIZE, 64);
-    check_reg(group_addr(7, 0));
-    check_reg(group_addr(7, 1));
-    probe(base + 20'd63, -1);
-    drain();
-    group_done("group write against rst_n");
+    fork begin
+      write_reg(REG_LIST_HEAD + 16'(4 * port), 0);
+      lanes(LANE_RANDOM, LANE_RANDOM);
+      send_event(port, 0, accepted);
+      start_walks(accepted);
+      entry = random_group(port, 8, 0);
+      write_reg(group_addr(7, 0), entry[31:0]);
+      fork
+        write_raw(group_addr(7, 1), {7'd0, entry[56:32]}, 4'hF, response, done);
+        begin
+          cycles(6 + $urandom_range(10));
+          pulse_core_reset(4);
+        end
+      join
+      $display("group write against rst_n answered %b", response);
+      if (response !== RESP_OKAY && response !== RESP_SLVERR) fail("group write against rst_n not answered");
+      drain();
+      write_reg(REG_WIN_BASE, {12'd0, base});
+      write_reg(REG_WIN_SIZE, 64);
+      check_reg(group_addr(7, 0));
+      check_reg(group_addr(7, 1));
+      probe(base + 20'd63, -1);
+      drain();
+      group_done("group write against rst_n");
+    end join
 
     // Transfers against the start of rst_n. One taken at an edge that samples rst_n at 0
     // must be answered with SLVERR.
-    for (int lead = 0; lead < 8; lead++) begin
-      int id;
-      bit [31:0] data;
-      longint taken;
-      bit write = lead % 2 == 0;
-      id = write ? bench.issue_write(REG_ERR_INJECT, 32'h41, 4'hF, 0, 0) : bench.issue_read(REG_ID, 0);
-      cycles(lead / 2);
-      pulse_core_reset(4);
-      await(id);
-      taken = bench.taken_at.exists(id) ? bench.taken_at[id] : -1;
-      bench.take(id, response, data, done);
-      if (taken > reset_start && taken <= reset_end) begin
-        if (response !== RESP_SLVERR || data !== 0)
-          fail($sformatf("transfer taken at edge %0d during rst_n (%0d to %0d) answered %b, data %h",
-                         taken, reset_start, reset_end, response, data));
-      end else if (taken > reset_end) begin
-        if (response !== RESP_OKAY) fail($sformatf("transfer taken after rst_n answered %b", response));
-        if (write) model.write_end(REG_ERR_INJECT, 32'h41, 4'hF, RESP_OKAY, done);
-      end else if (!write && response === RESP_OKAY && data !== ID_VALUE) begin
-        fail($sformatf("read of ID before rst_n gave %h", data));
+    fork begin
+      for (int lead = 0; lead < 8; lead++) begin
+        int id;
+        bit [31:0] data;
+        longint taken;
+        bit write = lead % 2 == 0;
+        id = write ? bench.issue_write(REG_ERR_INJECT, 32'h41, 4'hF, 0, 0) : bench.issue_read(REG_ID, 0);
+        cycles(lead / 2);
+        pulse_core_reset(4);
+        await(id);
+        taken = bench.taken_at.exists(id) ? bench.taken_at[id] : -1;
+        bench.take(id, response, data, done);
+        if (taken > reset_start && taken <= reset_end) begin
+          if (response !== RESP_SLVERR || data !== 0)
+            fail($sformatf("transfer taken at edge %0d during rst_n (%0d to %0d) answered %b, data %h",
+                           taken, reset_start, reset_end, response, data));
+        end else if (taken > reset_end) begin
+          if (response !== RESP_OKAY) fail($sformatf("transfer taken after rst_n answered %b", response));
+          if (write) model.write_end(REG_ERR_INJECT, 32'h41, 4'hF, RESP_OKAY, done);
+        end else if (!write && response === RESP_OKAY && data !== ID_VALUE) begin
+          fail($sformatf("read of ID before rst_n gave %h", data));
+        end
+        check_reg(REG_ERR_INJECT);
+        settle();
+        write_reg(REG_ERR_INJECT, 0);
       end
-      check_reg(REG_ERR_INJECT);
-      settle();
-      write_reg(REG_ERR_INJECT, 0);
-    end
-    group_done("transfers against the start of rst_n");
+      group_done("transfers against the start of rst_n");
+    end join
   endtask
 
   // AXI RESET IN MID-TRAFFIC
@@ -1630,92 +1828,98 @@ module lfib_tb;
     longint done;
     longint start;
 
-    for (int g = 0; g < 128; g++) groups.push_back(g);
-    post_write(REG_WIN_BASE, {12'd0, base});
-    post_write(REG_WIN_SIZE, 64);
-    build_list(port, groups);
-    for (int i = 0; i < 64; i++) post_write(label_addr(i), random_label(0, 127, 5));
-    flush_posted();
-    group_done("reset setup");
+    fork begin
+      for (int g = 0; g < 128; g++) groups.push_back(g);
+      post_write(REG_WIN_BASE, {12'd0, base});
+      post_write(REG_WIN_SIZE, 64);
+      build_list(port, groups);
+      for (int i = 0; i < 64; i++) post_write(label_addr(i), random_label(0, 127, 5));
+      flush_posted();
+      group_done("reset setup");
+    end join
 
-    pool_window(base, 64);
-    lanes(LANE_RANDOM, LANE_RANDOM);
-    send_event(port, 0, accepted);
-    start_walks(accepted);
-    write_reg(REG_ERR_INJECT, inject_word(11, 12, 2'b01));
-    write_reg(REG_LIST_HEAD + 16'd160, 32'h0000_0123);
+    fork begin
+      pool_window(base, 64);
+      lanes(LANE_RANDOM, LANE_RANDOM);
+      send_event(port, 0, accepted);
+      start_walks(accepted);
+      write_reg(REG_ERR_INJECT, inject_word(11, 12, 2'b01));
+      write_reg(REG_LIST_HEAD + 16'd160, 32'h0000_0123);
 
-    // A read and a write whose responses are not taken when axi_rst_n falls
-    settle();
-    bench.ordered = 0;
-    rready_percent = 0;
-    bready_percent = 0;
-    model.write_begin(REG_LIST_HEAD + 16'd164, 32'h55, 4'hF, cycle);
-    write_id = bench.issue_write(REG_LIST_HEAD + 16'd164, 32'h55, 4'hF, 0, 0);
-    read_id = bench.issue_read(REG_WIN_BASE, 0);
-    start = cycle;
-    while (s_axi_bvalid !== 1'b1 || s_axi_rvalid !== 1'b1) begin
-      axi_tick();
-      if (cycle - start > 200) begin
-        fail("responses never came");
-        break;
-      end
-    end
-    model.write_end(REG_LIST_HEAD + 16'd164, 32'h55, 4'hF, RESP_OKAY, cycle);
-    pulse_axi_reset(3);
-    rready_percent = 100;
-    bready_percent = 100;
-    bench.ordered = 1;
-    await(write_id);
-    bench.take(write_id, response, data, done);
-    if (response !== RESP_DROPPED) fail("write response not dropped by axi_rst_n");
-    await(read_id);
-    bench.take(read_id, response, data, done);
-    if (response !== RESP_DROPPED) fail("read response not dropped by axi_rst_n");
-    fork
-      check_reg(REG_ID);
-      begin
+      // A read and a write whose responses are not taken when axi_rst_n falls
+      settle();
+      bench.ordered = 0;
+      rready_percent = 0;
+      bready_percent = 0;
+      model.write_begin(REG_LIST_HEAD + 16'd164, 32'h55, 4'hF, cycle);
+      write_id = bench.issue_write(REG_LIST_HEAD + 16'd164, 32'h55, 4'hF, 0, 0);
+      read_id = bench.issue_read(REG_WIN_BASE, 0);
+      start = cycle;
+      while (s_axi_bvalid !== 1'b1 || s_axi_rvalid !== 1'b1) begin
         axi_tick();
-        if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) fail("a response survived axi_rst_n");
+        if (cycle - start > 200) begin
+          fail("responses never came");
+          break;
+        end
       end
-    join
-    check_reg(REG_WIN_BASE);
-    check_reg(REG_WIN_SIZE);
-    check_reg(REG_ERR_INJECT);
-    check_reg(REG_LIST_HEAD + 16'd160);
-    check_reg(REG_LIST_HEAD + 16'd164);
-    check_reg(REG_LIST_HEAD + 16'(4 * port));
-    check_reg(REG_PORT_STATE);
-    wait_walks(4000, done);
-    check_walk_registers();
-    check_selectors();
-    group_done("axi reset with responses waiting");
+      model.write_end(REG_LIST_HEAD + 16'd164, 32'h55, 4'hF, RESP_OKAY, cycle);
+      pulse_axi_reset(3);
+      rready_percent = 100;
+      bready_percent = 100;
+      bench.ordered = 1;
+      await(write_id);
+      bench.take(write_id, response, data, done);
+      if (response !== RESP_DROPPED) fail("write response not dropped by axi_rst_n");
+      await(read_id);
+      bench.take(read_id, response, data, done);
+      if (response !== RESP_DROPPED) fail("read response not dropped by axi_rst_n");
+      fork
+        check_reg(REG_ID);
+        begin
+          axi_tick();
+          if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) fail("a response survived axi_rst_n");
+        end
+      join
+      check_reg(REG_WIN_BASE);
+      check_reg(REG_WIN_SIZE);
+      check_reg(REG_ERR_INJECT);
+      check_reg(REG_LIST_HEAD + 16'd160);
+      check_reg(REG_LIST_HEAD + 16'd164);
+      check_reg(REG_LIST_HEAD + 16'(4 * port));
+      check_reg(REG_PORT_STATE);
+      wait_walks(4000, done);
+      check_walk_registers();
+      check_selectors();
+      group_done("axi reset with responses waiting");
+    end join
 
     // A label write held by lane 0 and cancelled by axi_rst_n
-    write_reg(REG_ERR_INJECT, inject_word(13, -1, 2'b10));
-    hot_label[0] = base + 20'd1;
-    lanes(LANE_HOT, lane_mode[1]);
-    fork
-      write_raw(label_addr(5), label_entry(1'b1, 20'd5555, 1'b0, 10'd5), 4'hF, response, done);
-      begin
-        cycles(100 + $urandom_range(50));
-        pulse_axi_reset(2);
-      end
-    join
-    if (response !== RESP_DROPPED) fail($sformatf("write held across axi_rst_n answered %b", response));
-    check_reg(REG_ERR_INJECT);
-    cycles(1200);
-    drain();
-    check_reg(label_addr(5));
-    probe(base + 20'd5, -1);
-    drain();
-    write_reg(REG_ERR_INJECT, 0);
-    write_reg(label_addr(6), label_entry(1'b1, 20'd6666, 1'b0, 10'd6));
-    check_reg(label_addr(6));
-    probe(base + 20'd6, -1);
-    drain();
-    check_counters();
-    group_done("axi reset with a held write");
+    fork begin
+      write_reg(REG_ERR_INJECT, inject_word(13, -1, 2'b10));
+      hot_label[0] = base + 20'd1;
+      lanes(LANE_HOT, lane_mode[1]);
+      fork
+        write_raw(label_addr(5), label_entry(1'b1, 20'd5555, 1'b0, 10'd5), 4'hF, response, done);
+        begin
+          cycles(100 + $urandom_range(50));
+          pulse_axi_reset(2);
+        end
+      join
+      if (response !== RESP_DROPPED) fail($sformatf("write held across axi_rst_n answered %b", response));
+      check_reg(REG_ERR_INJECT);
+      cycles(1200);
+      drain();
+      check_reg(label_addr(5));
+      probe(base + 20'd5, -1);
+      drain();
+      write_reg(REG_ERR_INJECT, 0);
+      write_reg(label_addr(6), label_entry(1'b1, 20'd6666, 1'b0, 10'd6));
+      check_reg(label_addr(6));
+      probe(base + 20'd6, -1);
+      drain();
+      check_counters();
+      group_done("axi reset with a held write");
+    end join
   endtask
 
   // PORT EVENTS AND LIST EDITS
@@ -1748,115 +1952,127 @@ module lfib_tb;
     longint done;
     longint start;
 
-    hold_reverts('{7, 11, 16, 63});
-    for (int g = 110; g < 126; g++) port3.push_back(g);
-    for (int g = 130; g < 146; g++) port5.push_back(g);
-    for (int g = 180; g < 196; g++) port9.push_back(g);
-    post_write(REG_WIN_BASE, {12'd0, base});
-    post_write(REG_WIN_SIZE, 16);
-    post_group(100, random_group(45, 0, 1));
-    build_list(1, '{101, 104, 105});
-    build_list(3, port3);
-    build_list(5, port5);
-    build_list(7, '{170, 171, 172, 173});
-    build_list(9, port9);
-    build_list(11, '{201, 202, 203, 205});
-    build_list(14, '{210, 211});
-    build_list(16, '{233});
-    post_group(221, random_group(15, 0, 1));
-    post_group(213, random_group(44, 0, 1));
-    foreach (targets[i]) post_write(label_addr(i), label_entry(1'b1, 20'(7000 + i), 1'b0, 10'(targets[i])));
-    flush_posted();
-    group_done("events setup");
+    fork begin
+      hold_reverts('{7, 11, 16, 63});
+      for (int g = 110; g < 126; g++) port3.push_back(g);
+      for (int g = 130; g < 146; g++) port5.push_back(g);
+      for (int g = 180; g < 196; g++) port9.push_back(g);
+      post_write(REG_WIN_BASE, {12'd0, base});
+      post_write(REG_WIN_SIZE, 16);
+      post_group(100, random_group(45, 0, 1));
+      build_list(1, '{101, 104, 105});
+      build_list(3, port3);
+      build_list(5, port5);
+      build_list(7, '{170, 171, 172, 173});
+      build_list(9, port9);
+      build_list(11, '{201, 202, 203, 205});
+      build_list(14, '{210, 211});
+      build_list(16, '{233});
+      post_group(221, random_group(15, 0, 1));
+      post_group(213, random_group(44, 0, 1));
+      foreach (targets[i]) post_write(label_addr(i), label_entry(1'b1, 20'(7000 + i), 1'b0, 10'(targets[i])));
+      flush_posted();
+      group_done("events setup");
+    end join
 
     // Walks that end before the held phase
-    event_burst('{14, 15, 16}, '{1'b0, 1'b0, 1'b0});
-    start_walks(cycle);
-    wait_walks(1000, done);
-    send_event(16, 1, accepted);
-    check_walk_registers();
-    check_selectors();
-    for (int i = 0; i < targets.size(); i++) probe(base + 20'(i), -1);
-    drain();
-    group_done("walks before the held phase");
+    fork begin
+      event_burst('{14, 15, 16}, '{1'b0, 1'b0, 1'b0});
+      start_walks(cycle);
+      wait_walks(1000, done);
+      send_event(16, 1, accepted);
+      check_walk_registers();
+      check_selectors();
+      for (int i = 0; i < targets.size(); i++) probe(base + 20'(i), -1);
+      drain();
+      group_done("walks before the held phase");
+    end join
 
     // Both lanes on group 100 hold group bank 0, so the walk of port 1 stops at group 104
-    hot_label[0] = base;
-    hot_label[1] = base;
-    lanes(LANE_HOT, LANE_HOT);
-    cycles(10);
-    send_event(1, 0, accepted);
-    start_walks(accepted);
-    cycles(60);
-    expect_reg(REG_PENDING, 0);
-    expect_reg(REG_PORT_STATE, ~port_bits('{1, 14, 15}));
-    axi_read(REG_WALK_STATUS, value, response);
-    if (value[0] !== 1'b1) fail("walk of port 1 not busy while held");
-    selector_bit(101, 1);
-    selector_bit(104, 0);
+    fork begin
+      hot_label[0] = base;
+      hot_label[1] = base;
+      lanes(LANE_HOT, LANE_HOT);
+      cycles(10);
+      send_event(1, 0, accepted);
+      start_walks(accepted);
+      cycles(60);
+      expect_reg(REG_PENDING, 0);
+      expect_reg(REG_PORT_STATE, ~port_bits('{1, 14, 15}));
+      axi_read(REG_WALK_STATUS, value, response);
+      if (value[0] !== 1'b1) fail("walk of port 1 not busy while held");
+      selector_bit(101, 1);
+      selector_bit(104, 0);
 
-    event_burst('{5, 5, 3, 9, 7, 7, 40, 63, 63}, '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1});
-    cycles(2);
-    expect_reg(REG_PENDING, port_bits('{3, 5, 9}));
-    expect_reg(REG_PENDING + 16'd4, port_bits('{40 - 32}));
-    expect_reg(REG_PORT_STATE, ~port_bits('{1, 3, 5, 9, 14, 15}));
-    expect_reg(REG_PORT_STATE + 16'd4, ~port_bits('{40 - 32}));
-    group_done("events while the walker is held");
+      event_burst('{5, 5, 3, 9, 7, 7, 40, 63, 63}, '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1});
+      cycles(2);
+      expect_reg(REG_PENDING, port_bits('{3, 5, 9}));
+      expect_reg(REG_PENDING + 16'd4, port_bits('{40 - 32}));
+      expect_reg(REG_PORT_STATE, ~port_bits('{1, 3, 5, 9, 14, 15}));
+      expect_reg(REG_PORT_STATE + 16'd4, ~port_bits('{40 - 32}));
+      group_done("events while the walker is held");
+    end join
 
     // List edits while the walker is held. The groups are odd, so their bank is free.
-    write_group(213, random_group(14, 0, 1));
-    selector_bit(213, 1);
-    write_reg(REG_LIST_HEAD + 16'(4 * 15), 221);
-    write_reg(REG_LIST_HEAD + 16'(4 * 16), 233);
-    write_group(233, random_group(16, 0, 1));
-    selector_bit(233, 0);
-    expect_reg(REG_PENDING, port_bits('{3, 5, 9, 14, 15}));
-    group_done("list edits while the walker is held");
+    fork begin
+      write_group(213, random_group(14, 0, 1));
+      selector_bit(213, 1);
+      write_reg(REG_LIST_HEAD + 16'(4 * 15), 221);
+      write_reg(REG_LIST_HEAD + 16'(4 * 16), 233);
+      write_group(233, random_group(16, 0, 1));
+      selector_bit(233, 0);
+      expect_reg(REG_PENDING, port_bits('{3, 5, 9, 14, 15}));
+      group_done("list edits while the walker is held");
+    end join
 
     // Released, the pending walks must go lowest port first
-    lanes(LANE_IDLE, LANE_IDLE);
-    start_walks(cycle);
-    remaining = port_bits('{3, 5, 9, 14, 15});
-    start = cycle;
-    while (remaining != 0) begin
-      bit [31:0] lowest;
-      axi_read(REG_PENDING, value, response);
-      if ((value & ~remaining) != 0) fail($sformatf("pending bits %h appeared", value & ~remaining));
-      lowest = value & -value;
-      if (value != (remaining & ~(lowest - 1)) && value != 0)
-        fail($sformatf("pending %h while %h were waiting: not lowest port first", value, remaining));
-      remaining = value;
-      if (cycle - start > 3000) begin
-        fail("pending walks not served");
-        break;
+    fork begin
+      lanes(LANE_IDLE, LANE_IDLE);
+      start_walks(cycle);
+      remaining = port_bits('{3, 5, 9, 14, 15});
+      start = cycle;
+      while (remaining != 0) begin
+        bit [31:0] lowest;
+        axi_read(REG_PENDING, value, response);
+        if ((value & ~remaining) != 0) fail($sformatf("pending bits %h appeared", value & ~remaining));
+        lowest = value & -value;
+        if (value != (remaining & ~(lowest - 1)) && value != 0)
+          fail($sformatf("pending %h while %h were waiting: not lowest port first", value, remaining));
+        remaining = value;
+        if (cycle - start > 3000) begin
+          fail("pending walks not served");
+          break;
+        end
       end
-    end
-    wait_walks(3000, done);
-    check_walk_registers();
-    check_selectors();
-    for (int i = 0; i < targets.size(); i++) probe(base + 20'(i), -1);
-    drain();
-    group_done("pending walks served in port order");
+      wait_walks(3000, done);
+      check_walk_registers();
+      check_selectors();
+      for (int i = 0; i < targets.size(); i++) probe(base + 20'(i), -1);
+      drain();
+      group_done("pending walks served in port order");
+    end join
 
     // An up event during a walk lets that walk finish
-    lanes(LANE_HOT, LANE_HOT);
-    cycles(10);
-    send_event(11, 0, accepted);
-    start_walks(accepted);
-    cycles(40);
-    selector_bit(201, 1);
-    selector_bit(202, 0);
-    send_event(11, 1, accepted);
-    cycles(2);
-    expect_reg(REG_PENDING, 0);
-    expect_reg(REG_PORT_STATE, ~port_bits('{1, 3, 5, 9, 14, 15}));
-    lanes(LANE_IDLE, LANE_IDLE);
-    wait_walks(1000, done);
-    check_walk_registers();
-    check_selectors();
-    for (int i = 0; i < targets.size(); i++) probe(base + 20'(i), -1);
-    drain();
-    group_done("up event during a walk");
+    fork begin
+      lanes(LANE_HOT, LANE_HOT);
+      cycles(10);
+      send_event(11, 0, accepted);
+      start_walks(accepted);
+      cycles(40);
+      selector_bit(201, 1);
+      selector_bit(202, 0);
+      send_event(11, 1, accepted);
+      cycles(2);
+      expect_reg(REG_PENDING, 0);
+      expect_reg(REG_PORT_STATE, ~port_bits('{1, 3, 5, 9, 14, 15}));
+      lanes(LANE_IDLE, LANE_IDLE);
+      wait_walks(1000, done);
+      check_walk_registers();
+      check_selectors();
+      for (int i = 0; i < targets.size(); i++) probe(base + 20'(i), -1);
+      drain();
+      group_done("up event during a walk");
+    end join
   endtask
 
   // HEADER VECTOR THROUGH BOTH RESETS
@@ -1978,7 +2194,9 @@ module lfib_tb;
     finish_run();
   endtask
 
-  // Each run is its own process, which keeps the compiled bench in small functions
+  // Each run is its own process, and each check group inside a run is a fork of its own.
+  // The simulator compiles every process into one C++ function with all its tasks inlined,
+  // and its compile time grows much faster than the size of that function.
   initial begin
     wait (started);
     if (test_name == "workload") begin

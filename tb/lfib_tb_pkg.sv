@@ -260,6 +260,54 @@ package lfib_tb_pkg;
       return response;
     endfunction
 
+    // WAITS
+    // The simulator inlines module tasks into every caller but compiles class tasks once,
+    // so the waits that the runs repeat most are kept here. They step on clock_fall, which
+    // the bench triggers at every falling clk edge.
+    event clock_fall;
+
+    task automatic await(int id);
+      while (!has_answer(id)) @(clock_fall);
+    endtask
+
+    task automatic wait_cycles(int count);
+      repeat (count) @(clock_fall);
+    endtask
+
+    // Checked reads are compared when they are answered, so wait for them before a check
+    // group ends and before anything but an AXI write changes what they read
+    task automatic settle();
+      longint start = cycle;
+      while (!reads_done()) begin
+        @(clock_fall);
+        if (cycle - start > 20000) begin
+          fail("checked reads not answered");
+          break;
+        end
+      end
+    endtask
+
+    task automatic write_raw(bit [15:0] address, bit [31:0] data, bit [3:0] strobe,
+                             output bit [1:0] response, output longint done);
+      int id = write_start(address, data, strobe);
+      await(id);
+      response = write_finish(id, 0, done);
+    endtask
+
+    task automatic write_checked(bit [15:0] address, bit [31:0] data, bit [3:0] strobe);
+      int id = write_start(address, data, strobe);
+      longint done;
+      await(id);
+      void'(write_finish(id, 1, done));
+    endtask
+
+    task automatic read(bit [15:0] address, output bit [31:0] data, output bit [1:0] response);
+      int id = issue_read(address, jitter());
+      longint done;
+      await(id);
+      take(id, response, data, done);
+    endtask
+
     // Setup writes that are not waited for, used only while the lanes are idle
     function void post(bit [15:0] address, bit [31:0] data);
       model.write_begin(address, data, 4'hF, cycle);
