@@ -6,8 +6,8 @@ table of one packet pipeline. The chip places eight of them. It has two clocks
 (``clk`` at 1.06 GHz and ``axi_clk`` at half that), two synchronous resets, two
 lookup lanes, a port event input, an AXI4-Lite slave and a 1,024-bit header
 vector that passes straight through from the west edge to the east edge. Its
-core is planned at about 260 x 186 um, and the outline in the LEF is the one
-frozen at RTL freeze. The base revision (``lfib``) and the final revision
+core is 251.7 x 179.8 um in the trial placement. The outline is frozen at RTL
+freeze, and the one in the LEF is that one. The base revision (``lfib``) and the final revision
 (``lfib_revert``) have the same outline and the same pin positions, so either
 can be dropped into the same place. Behaviour at the ports is given in the
 interface specification (Interface).
@@ -160,18 +160,19 @@ Power
 
 The supply pins (``VDD``, ``VSS``) are on the block's M8 straps. The chip's M9
 grid must feed them. We analyse the block's drop with feed points only where
-M9 straps cross the M8 straps, for an M8 strap pitch of <M8 strap pitch> and
-an assumed M9 pitch of <assumed M9 pitch>. A chip grid with a coarser M9 pitch
-leaves the block with fewer feed points and a larger drop.
+M9 straps cross the M8 straps. The M8 straps run east to west at a pitch of
+10.8 um. We assume north-to-south M9 straps at a pitch of 43.2 um, so each M8
+strap is fed about every 43 um along its length. A chip grid with a coarser M9 pitch leaves the
+block with fewer feed points and a larger drop.
 
 The specification's limit is a static drop of 3% per rail at SS (0.63 V), with
 7 mW for each label macro and 10 mW for each group macro. The drop inside the
 block and the drop in the chip grid up to the feed points add, so the 3% is
 split between the two levels.
 
-**The block's drop at the feed points is <measured block IR drop>.** The
-chip's drop from the bumps to the feed points must stay within 3% less this
-figure.
+The block's own drop has not been analysed yet. It will be measured on the
+routed base, and the chip's drop from the bumps to the feed points must then
+stay within 3% less that figure.
 
 Scan
 ----

@@ -333,7 +333,7 @@ Floorplan
 ---------
 
 The label macros are 166.6 um tall, and a 1.4:1 outline at the required
-utilization is about 186 um tall. Two label macros cannot stand one above the
+utilization is about 180 um tall. Two label macros cannot stand one above the
 other, so the twelve macros stand as one row of columns across the core. Pairs
 of columns face each other across a pin channel (FN on the west side, N on the
 east side), because all macro pins lie on one edge (M4). Neighbouring pairs
@@ -406,38 +406,36 @@ The macro instances are ``u_core.<wrapper>.u_macro``.
      - 1,024
      - ``hv_out``
 
-On a 186 um edge, 1,024 pins are one pin every 0.18 um, which is about every
+On a 180 um edge, 1,024 pins are one pin every 0.18 um, which is about every
 fourth track of M4 (48 nm pitch).
 
-The outline is derived from the cell area and the macros:
+The outline is derived from the cell area and the macros. The first plan
+assumed 47,000 cells of 6,500 um2 and a core of about 260 x 186 um. The
+figures below are measured on the trial placement (runs, trial placement).
 
-* Cells: about 47,000 placed cells at about 0.14 um2 each on average give
-  6,500 um2. For scale, a scan flip-flop (SDFHx1) is 0.36 um2 and a two-input
-  gate 0.06 um2 in the kit's cell LEF.
-* Rows: at 50% utilization the cells need 6,500 / 0.5 = 13,000 um2 of rows.
-* Macros: 8 x 20.33 x 166.6 + 4 x 16.72 x 84.0 = 32,700 um2.
-* Halos: 1 um on the pin, top and bottom edges of each column take about
-  2,100 um2, and gaps of about 0.5 um at the six macro backs take 500 um2
-  more, about 2,600 um2 in all.
-* Core: 13,000 + 32,700 + 2,600 = 48,300 um2. At 1.4:1 the height is
-  sqrt(48,300 / 1.4) = 186 um and the width 260 um.
+* Cells: 28,541 placed cells and 9,077 taps and end caps take 4,927 um2 after
+  the scan swap and the repair after placement. For scale, a scan flip-flop
+  (SDFHx1) is 0.36 um2 and a two-input gate 0.06 um2 in the kit's cell LEF.
+* Rows: at 50% utilization the cells need 4,927 / 0.5 = 9,854 um2 of rows.
+* Macros: 8 x 20.33 x 166.6 + 4 x 16.72 x 84.0 = 32,714 um2.
+* Halos and strips too narrow for a row: 2,714 um2.
+* Core: 9,842 + 32,714 + 2,714 = 45,269 um2, which is 251.7 x 179.8 um at
+  1.40:1. The die adds a margin of 2.16 um (8 rows) on each side.
 
-The label columns with their halos are 168.6 um tall, which leaves 17.4 um (64
-rows of 0.27 um) for the north and south bands together. The macro columns
-take 8 x 20.33 + 2 x 16.72 = 196 um of the width, and the remaining 64 um hold
-the two stage columns, the five channels, the halos and the backs. The final
-revision adds about 8% of cells, and 7,020 um2 over the same 13,000 um2 of
-rows is 54%, the final target.
+The label columns with their halos leave about 11 um for the north and south
+bands together. The south band holds 1,903 um2 of the rows and the north band
+765 um2, and the channels and header vector columns the other 7,174 um2. The
+final revision adds about 8% of cells, which fill 54% of the same rows, the
+final target.
 
-These figures are estimates. The outline is measured at the first full layout
-and frozen at RTL freeze, and it does not grow after that.
+The outline is frozen at RTL freeze, and it does not grow after that.
 
 Utilization, as the project defines it, is the standard-cell area (taps
 included, fill and decap excluded) over the row area. The row area is the core
 less the macros, their halos and any placement blockage. Our floorplan check
 (``scripts/check_floorplan``) measures this figure on the placed layouts. The
 sign-off command reports ``utilisation_pct``, which counts the macros as well,
-over the whole core. It reads about (6,500 + 32,700) / 48,300 = 81% for the
+over the whole core. It reads about (4,927 + 32,714) / 45,269 = 83% for the
 base and is not the target.
 
 Power grid
@@ -516,14 +514,22 @@ Sizing
 1,024. The requirements accept 768 to 1,536 at one group macro per 512 groups
 and copy, and they also fix 12 macros. We therefore keep ``NUM_GROUPS`` within
 768 to 1,024, two group macros a copy. 1,280 groups or more would need three a
-copy, 14 in all, and three stacked are 252 um tall in a 186 um core (Design
+copy, 14 in all, and three stacked are 252 um tall in a 180 um core (Design
 review, R8).
 
 ``NUM_GROUPS`` is set once, after the first synthesis, to the value in that
 range whose placed cell count comes nearest 47,000. If 1,024 still falls short,
 the planned size is corrected, and nothing is added to reach it.
 
-**The first synthesis gave <first-synthesis cell count> cells.**
+Synthesis gives 23,972 cells at 1,024 groups and 22,458 at 768 (runs, first
+synthesis), about 6 cells a group for the selector array and its read paths.
+Scan, taps and placement repair take the base to about 29,000 placed cells
+(runs, first synthesis and trial placement). Even 1,024 groups fall far short
+of 47,000, so ``NUM_GROUPS`` is 1,024, and the planned size is corrected to
+the measured one. Nothing is added to reach the requirements' figure. The
+label and group tables are in macros, so the logic is mostly the lane stages,
+the context delay lines, the selector array and the registers (7,093
+flip-flops). The outline below is sized from the measured cell area.
 
 Final revision
 --------------

@@ -62,8 +62,11 @@ Each run is one plusargs entry and prints ``FIGURE latency_cycles``.
        the activity for the power check.
      - ``lookups_per_cycle``, ``walk_cycles_per_group``
    * - ``test=walk_idle``
-     - A walk with both lanes idle
-     - At most 4 cycles a group plus a fixed overhead
+     - A walk with both lanes idle, walks of lists that hold one bit of every
+       selector word beside group writes at the other bits, and all 64 ports
+       down and up in consecutive cycles
+     - At most 4 cycles a group plus a fixed overhead, every selector bit,
+       ``PORT_STATE`` and ``PENDING`` for every port
      - ``walk_idle_cycles_per_group``
    * - ``test=skew``
      - Traffic that holds one group bank and one label bank in both lanes,
@@ -73,9 +76,12 @@ Each run is one plusargs entry and prints ``FIGURE latency_cycles``.
        succeeds.
      - ``walk_skew_cycles_per_group``
    * - ``test=coherence``
-     - Label and group writes under traffic on both lanes
+     - Label and group writes under traffic on both lanes, and a group moved
+       to another port while its port goes down, with the event swept over
+       24 cycle offsets against the write
      - Both lanes give the same result for the same label in the same cycle.
-       Requests after the B response see the new entry.
+       Requests after the B response see the new entry. The moved group's
+       selector follows the specification's commit rule at every offset.
      -
    * - ``test=lists``
      - A looped list, an out-of-range link, and double-bit errors in list
@@ -85,11 +91,12 @@ Each run is one plusargs entry and prints ``FIGURE latency_cycles``.
      -
    * - ``test=ecc``
      - Single- and double-bit errors in both tables by injection (data and
-       check bits, each copy and both), and group writes beside a bad kept
-       half
+       check bits, each copy and both), group writes beside a bad kept half,
+       and reads of an entry that is bad in one copy while the lane of the
+       good copy holds its bank
      - Corrected results or DROP, counters and error addresses. The kept half
        is good after the write, or still uncorrectable if it was bad in both
-       copies.
+       copies. The read waits for the good copy and returns its data.
      -
    * - ``test=punt``
      - Reserved labels, window edges, invalid entries, the reserved bit, group

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is setup in ``func`` at SS
+with 5% OCV and ideal clocks until the clock tree is built. Area is the
+standard-cell area with taps, without the macros. The macro timing rests on
+the typical-only fakeram models, so every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 10 10 8 10 8 10 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow (tracks)
+     - DRC
+     - Area (um2)
+   * - First synthesis, 768 groups (first synthesis)
+     - ``085bf07``
+     - synthesis
+     - +60.3 (ideal wires)
+     - 0
+     - not run
+     - --
+     - --
+     - 3,510
+   * - First synthesis, 1,024 groups (first synthesis)
+     - ``085bf07``
+     - synthesis
+     - +47.6 (ideal wires)
+     - 0
+     - not run
+     - --
+     - --
+     - 3,732
+   * - First placement, no repair (trial placement)
+     - ``085bf07``
+     - global placement
+     - -78.5
+     - -145.7
+     - not run
+     - not recorded
+     - --
+     - 4,675
+   * - CI placement after the engine and repair fixes (trial placement)
+     - ``64675f0``
+     - global placement
+     - +84.1
+     - 0
+     - not run
+     - 243
+     - --
+     - 4,921
+
+The records beside this table are "First synthesis and the group count" and
+"Trial placement at 1.06 GHz". The layout picture of the CI placement is
+``layout_place.png``.
