@@ -24,7 +24,7 @@ early: $(SYNTH_NETLIST)
 # Every step runs, even after a failure, so that one log shows all that is broken. The flow stops at
 # global placement, and equivalence takes the netlist that placement wrote.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function synth place check-floorplan equivalence early reset-x
+CI_STEPS := function bench-4state synth place check-floorplan equivalence early reset-x
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -45,6 +45,10 @@ ci:
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_DIR)/function
+
+# The bench's runs again in the four-state simulator, which sign-off does not use.
+ci-bench-4state:
+	tests/bench/run.sh $(CI_DIR)/bench_4state
 
 ci-synth: synth
 
