@@ -8,7 +8,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
-.PHONY: all early help ci
+.PHONY: all early help ci feed-points
 all: synth
 
 # STAGES
@@ -19,6 +19,12 @@ include tools/synth.mk
 # EARLY SIGN-OFF
 early: $(SYNTH_NETLIST)
 	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --early $< --out $(BUILD)/synth/early
+
+# FEED POINTS
+# The IR drop check feeds the supplies only where the chip's M9 straps would cross the block's M8
+# straps. The list is generated from the floorplan and committed.
+feed-points: $(BUILD)/pnr/1_floorplan.def
+	python3 scripts/feed_points.py $< > signoff/feed_points.toml
 
 # CONTINUOUS INTEGRATION
 # Every step runs, even after a failure, so that one log shows all that is broken. The flow stops at
@@ -44,7 +50,7 @@ ci:
 
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_DIR)/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(CI_THREADS) --out $(CI_DIR)/function
 
 # The bench's runs again in the four-state simulator, which sign-off does not use.
 ci-bench-4state:
@@ -75,3 +81,4 @@ help:
 	@echo "make early        early sign-off of the constraints on the synthesized netlist"
 	@echo "make synth-clean  remove $(BUILD)/synth and $(BUILD)/eq"
 	@echo "make ci           the checks of every landing, through global placement"
+	@echo "make feed-points  regenerate signoff/feed_points.toml from the floorplan"

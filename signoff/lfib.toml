@@ -1,4 +1,4 @@
-include = "signoff/lfib.limits.toml"
+include = ["signoff/lfib.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 [files]
