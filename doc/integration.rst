@@ -162,7 +162,9 @@ The supply pins (``VDD``, ``VSS``) are on the block's M8 straps. The chip's M9
 grid must feed them. We analyse the block's drop with feed points only where
 M9 straps cross the M8 straps. The M8 straps run east to west at a pitch of
 10.8 um. We assume north-to-south M9 straps at a pitch of 43.2 um, so each M8
-strap is fed about every 43 um along its length. A chip grid with a coarser M9 pitch leaves the
+strap is fed about every 43 um along its length. The feed points are listed
+for the sign-off IR drop check in ``signoff/feed_points.toml``, which
+``make feed-points`` writes from the floorplan. A chip grid with a coarser M9 pitch leaves the
 block with fewer feed points and a larger drop.
 
 The specification's limit is a static drop of 3% per rail at SS (0.63 V), with
