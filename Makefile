@@ -30,7 +30,7 @@ feed-points: $(BUILD)/pnr/1_floorplan.def
 # Every step runs, even after a failure, so that one log shows all that is broken. The flow stops at
 # global placement, and equivalence takes the netlist that placement wrote.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function bench-4state synth place check-floorplan equivalence early reset-x
+CI_STEPS := function bench-4state synth place check-floorplan equivalence early scan-shift slvt-share reset-x
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -67,6 +67,13 @@ ci-equivalence:
 
 ci-early:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/pnr/2_place.def -j $(TOOL_THREADS) --out $(CI_DIR)/early
+
+# Every chain of the placed netlist flushed in shift mode, and the SLVT share of its cells.
+ci-scan-shift:
+	tests/scan_shift/run.sh --work $(CI_DIR)/scan_shift --netlist $(BUILD)/pnr/2_place.v --chains $(BUILD)/pnr/scan_chains.txt
+
+ci-slvt-share:
+	python3 scripts/slvt_share.py $(BUILD)/pnr/2_place.v
 
 # Four-state from X, then two random two-state starts, on the RTL and on the synthesized netlist.
 ci-reset-x:
