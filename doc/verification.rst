@@ -201,17 +201,37 @@ Four-state reset check (``tests/reset_x``)
    outputs, ``s_axi_bvalid``, ``s_axi_rvalid``) is X or Z in any cycle after
    the reset. It runs on the RTL and on a netlist.
 
-Scan shift simulation (planned)
-   Runs the final netlist in shift mode (``scan_en`` at 1, both clocks at
-   10 ns), shifts a pattern through each of the eight chains, and checks that
-   it appears at ``scan_out[i]`` after the chain's length, with the inversions
-   that the chain list predicts. It is not written yet. Until it runs, only
-   the floorplan check's chain count and balance cover scan.
+Scan shift simulation (``tests/scan_shift``)
+   Runs a netlist with stitched chains in shift mode (``scan_en`` at 1, both
+   clocks at 10 ns in phase), shifts a 1,024-bit pattern through each of the
+   eight chains, and checks that it appears at ``scan_out[i]`` after the
+   chain's length, with the inversions that the chain list predicts. It also
+   compares every flop and lockup latch with the chain list's order in each
+   cycle, so a list out of order fails even where ``scan_out`` is right. CI
+   runs it on the placed netlist.
+
+SLVT share (``scripts/slvt_share.py``)
+   Counts the cells of a netlist or DEF by flavour, taps, fill, decap and
+   macros left out, and fails above the specification's 25% of SLVT cells.
+
+Clock tree (``scripts/clock_report.tcl``)
+   On a database with clock trees, at SS with propagated clocks, it reports
+   and judges for ``clk`` and ``axi_clk`` the insertion delay (400 ps at
+   most) and skew (60 ps at most) at the register clock pins, the mean offset
+   between the two clocks (20 ps at most, the port skew that the SDC already
+   allows), and each macro's clock lead over the earliest register that
+   feeds it (50 ps at least, the macros' input hold, which the plan takes
+   from the tree).
+
+Row utilization (``scripts/check_floorplan.tcl``)
+   Part of the floorplan check, with the halos, pin sides, macro order and
+   orientation, chains and routing layers.
 
 Equivalence
    The synthesized netlist is proved equal to the RTL by our equivalence
    checker (``make eq``), with both clocks listed, ``scan_en`` held at 0 and
-   the scan outputs left out. With two clocks the checker's clock-domain
+   the scan outputs left out. CI proves the placed netlist, with its scan
+   chains, in the same way. With two clocks the checker's clock-domain
    rules are off, so glitches and crossings are left to the crossing check
    of sign-off. Only a completed proof passes. Sign-off then proves the
    final netlist equal to the synthesized one and matches it against the RTL.
