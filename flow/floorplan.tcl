@@ -101,6 +101,7 @@ puts [format "centre channel %.3f um" [expr {$group_gap / double($dbu)}]]
 # Each column starts on a site, so that the rows end exactly at the halos. Abutted backs are then
 # up to one site apart, and their halos fall on the neighbour, where there are no rows anyway.
 set x [expr {$core_x0 + $hv_width + $halo}]
+set stack_gap [expr {round($macro_stack_gap * $dbu)}]
 set y0 [expr {$core_y0 + round($macro_south_band * $dbu)}]
 set previous_orient ""
 foreach column $columns {
@@ -117,7 +118,7 @@ foreach column $columns {
         place_macro -macro_name [$inst getName] -orientation $orientation -exact \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         $inst setPlacementStatus FIRM
-        incr y [$master getHeight]
+        incr y [expr {[$master getHeight] + $stack_gap}]
         set width [$master getWidth]
     }
     incr x $width

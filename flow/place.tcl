@@ -188,7 +188,9 @@ if {$bare_rows} {
 # CONGESTION
 # The router's report lists each crowded gcell, and the summary adds them up over 20 um tiles,
 # worst first.
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer share} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $share
+}
 tee -variable route_messages \
     [list global_route -verbose -allow_congestion -congestion_report_file $pnr_dir/2_place_congestion.rpt]
 set handle [open $pnr_dir/2_place_congestion.txt w]

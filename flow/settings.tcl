@@ -20,6 +20,16 @@ foreach vt {RVT LVT SLVT} {
 }
 lappend liberty_files $lib_dir/fakeram7_2048x39.lib $lib_dir/fakeram_256x128.lib
 
+# Hold corner from clock tree synthesis on. The macros have one view, which serves both corners.
+set liberty_files_fast [list $lib_dir/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib]
+foreach vt {RVT LVT SLVT} {
+    lappend liberty_files_fast $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
+    foreach group {AO OA SIMPLE} {
+        lappend liberty_files_fast $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_211120.lib.gz
+    }
+}
+lappend liberty_files_fast $lib_dir/fakeram7_2048x39.lib $lib_dir/fakeram_256x128.lib
+
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 
 # OUTLINE
@@ -63,6 +73,10 @@ set macro_south_band 8.64               ;# core edge to the macro row
 set macro_halo 1.08                     ;# rows kept back from every macro edge
 set label_channel 5.40                  ;# pin edge to pin edge of a label pair
 set hv_column 4.32                      ;# header vector fence at each side
+
+# Stacked group banks stand one pin grid step apart. Abutted, the lowest pin of the upper bank lay
+# 0.048 um above the wide M4 obstruction of the lower one, which the router's check flags.
+set macro_stack_gap 2.16
 
 # PINS
 # Each group is spread evenly over the span of the macros its span names, or over the whole core
@@ -138,13 +152,51 @@ set signal_layers M2-M7
 # (median 663 to 158 tracks) and kept utilization after repair between 49.6 and 50.1%, where 0.60 let
 # repair take it to 53.7% in one draw of five.
 set place_density 0.70
-set route_adjustment 0.25               ;# share of each layer kept from the global router
+
+# Share of each layer kept from the global router for detailed routing. M6 is the only horizontal
+# layer over the macros and the header vector takes a quarter of it. At a flat 0.25 the group read
+# data, which runs west over u_group_l0_b0 to the lane 0 C7 registers in the south band, overflowed
+# by 243 tracks there. M6 carries long straight wires with no pin access over the macros, so it keeps
+# 0.10, and M4 0.20 at the pin edges. That left 15 tracks on the same placement.
+set route_adjustment {M2 0.25 M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.25}
 
 # REPAIR AFTER PLACEMENT
 set max_wire_length 200                 ;# um
 set slew_margin 10                      ;# percent of each limit
 set cap_margin 10
 set setup_margin 10                     ;# ps
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the trees run, instead of the platform's 51 ohm/um.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set macro_clock_buffer BUFx4_ASAP7_75t_R
+# The macros' clock is taken one level or more up the register tree, until it leads the mean register
+# latency by this much at SS. Hung on the top levels (90 to 250 ps ahead) their buffers loaded the
+# trunk and made the whole tree 40 ps later, while 20 ps leaves the 50 ps input hold to a few buffers.
+set macro_clock_lead 20
+set clock_balance_buffer BUFx4_ASAP7_75t_R
+set clock_balance_tolerance 16          ;# ps, half the delay of one balance buffer at SS
+
+# REPAIR AFTER THE TREE
+set hold_margin 10                      ;# ps, for the gap between estimated and extracted wires
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ROUTING
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Each threshold flavour has its own implant layer, and a gap must be filled with the kind of the
+# cells beside it, so fill and decap of all three flavours are given.
+set fill_cells {}
+foreach tag {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
+}
+
+# ECO
+set eco_slew_margin 5                   ;# percent, on extracted wires
 
 # CHECKS
 # Utilization is standard-cell area with taps, no fill or decap, over the row area.

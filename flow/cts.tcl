@@ -1,0 +1,284 @@
+source [file join [file dirname [info script]] settings.tcl]
+set pnr_dir $::env(PNR_DIR)
+
+# LIBRARIES
+define_corners ss ff
+foreach lib $liberty_files {
+    read_liberty -corner ss $lib
+}
+foreach lib $liberty_files_fast {
+    read_liberty -corner ff $lib
+}
+read_db $pnr_dir/2_place.odb
+
+# CONSTRAINTS
+# Once the clocks are propagated, the timer warns that axi_clk, which is generated on its own port,
+# has no path from clk (STA-1062), which is how the SDC declares it. The fast XOR and XNOR cells have
+# an arc group that the slow ones lack (STA-1122). Only these two warnings are let by.
+proc read_constraints {} {
+    tee -variable messages [list read_sdc $::env(SDC)]
+    foreach line [split $messages \n] {
+        if {[regexp {WARNING|ERROR} $line] && ![regexp {STA-1062.* axi_clk |STA-1122\] } $line]} {
+            error "constraints: $line"
+        }
+    }
+}
+read_constraints
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# MACRO CLOCK PINS
+# The twelve macros are taken off the clock before the tree is built, so that the tree builder does
+# not balance them on its own terms. They are hung on the register tree below, ahead of the registers
+# that feed them.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    if {[[$iterm getNet] getName] ne "clk"} {
+        error "[$inst getName] is not clocked by clk"
+    }
+    $iterm disconnect
+    lappend macro_clock_pins $iterm
+}
+
+# CLOCK TREES
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean register latency and the latency at one pin, at SS, midway between early and late.
+set ::clock_tree_built 1
+proc register_latency {clock} {
+    return [mean_clock_arrival $clock ss]
+}
+
+proc pin_latency {pin} {
+    tee -quiet -variable text [list report_arrival -scene ss -digits 3 $pin]
+    if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "no rising clk arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# CLOCK TREE WALK
+# The parent of a tree net is the input net of its buffer. Clock gates end the walk, so that no macro
+# hangs behind one.
+proc driver_iterms {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc driver_input_net {net} {
+    foreach iterm [driver_iterms $net] {
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set input [$inst findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            return [$input getNet]
+        }
+    }
+    return ""
+}
+
+proc on_plain_branch {net root} {
+    while {$net ne ""} {
+        if {[$net getName] eq $root} {
+            return 1
+        }
+        set net [driver_input_net $net]
+    }
+    return 0
+}
+
+# MACROS ON THE TREE
+# Each macro gets a buffer of its own at its clock pin, driven from the tree above the registers
+# nearest to it: from the leaf net of the nearest register, the tree is climbed one level at a time
+# until the macro comes out at least macro_clock_lead ahead of the mean register latency.
+set clk_latency [register_latency clk]
+set registers {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend registers [list $inst [$box xMin] [$box yMin]]
+    }
+}
+
+foreach iterm $macro_clock_pins {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set pin_box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
+    set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    set pin_y [expr {[$box yMin] + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    # Nearest register on a plain branch of the tree, not behind a clock gate
+    set nearest ""
+    foreach register $registers {
+        lassign $register flop x y
+        set net [[$flop findITerm CLK] getNet]
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {($nearest eq "" || $distance < [lindex $nearest 0]) && [on_plain_branch $net clk]} {
+            set nearest [list $distance $net]
+        }
+    }
+    if {$nearest eq ""} {
+        error "no register on a plain branch of the clk tree for [$inst getName]"
+    }
+    set net [lindex $nearest 1]
+
+    $iterm connect $net
+    set name [string map {u_core. {} .u_macro {}} [$inst getName]]
+    set side [expr {[$inst getOrient] eq "MY" ? 1.5 : -1.5}]
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list [$inst getName]/clk] \
+                    -buffer_name clock_macro_$name -net_name clock_macro_$name \
+                    -location [list [expr {$pin_x / double($dbu) + $side}] [expr {$pin_y / double($dbu)}]]]
+    set buffer_input [[$block findInst [get_full_name $buffer]] findITerm A]
+    set pin [get_pins [$inst getName]/clk]
+    set lead -1e9
+    while {1} {
+        set net [driver_input_net $net]
+        if {$net eq ""} {
+            error "[$inst getName] is only [format %.1f $lead] ps ahead at the root of the tree"
+        }
+        $buffer_input disconnect
+        $buffer_input connect $net
+        estimate_parasitics -placement
+        set lead [expr {$clk_latency - [pin_latency $pin]}]
+        if {$lead >= $macro_clock_lead} {
+            break
+        }
+    }
+    puts [format "%s on %s, %.1f ps ahead" [$inst getName] [$net getName] $lead]
+}
+
+# CLOCK BALANCE
+# axi_clk arrives on its own port but is timed as synchronous to clk, so the mean latencies of the
+# two trees are evened out with buffers at the root of the earlier one.
+set balance_buffers 0
+for {set round 0} {$round < 12} {incr round} {
+    set gap [expr {[register_latency clk] - [register_latency axi_clk]}]
+    puts [format "clock balance: clk %.1f ps, axi_clk %.1f ps" [register_latency clk] [register_latency axi_clk]]
+    if {abs($gap) <= $clock_balance_tolerance} {
+        break
+    }
+    set port [expr {$gap > 0 ? "axi_clk" : "clk"}]
+    set net [[$block findBTerm $port] getNet]
+    insert_buffer -buffer_cell $clock_balance_buffer -net [$net getName] \
+        -buffer_name clock_balance_$port -net_name clock_balance_$port
+    incr balance_buffers
+    estimate_parasitics -placement
+}
+if {abs($gap) > $clock_balance_tolerance} {
+    error [format "clk and axi_clk still %.1f ps apart" $gap]
+}
+
+# CONSTRAINTS AGAINST THE TREE
+# Port delays now count from the mean register latency, so the SDC is read again.
+read_constraints
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin $setup_margin
+set cells_setup [llength [$block getInsts]]
+# The delay cells are barred for synthesis with the other small cells, but they hold far more delay
+# per site than buffers. About two thirds of the hold repair is on the 1,024 short paths from hv_in,
+# where buffers alone took 7,200 cells.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_setup}]
+detailed_placement
+estimate_parasitics -placement
+check_placement
+
+# SCAN ENABLE TREE
+# scan_en is held constant in both modes, so no timing repair looks at it. Its tree, built by design
+# repair after placement, is counted here.
+set scan_buffers 0
+set scan_loads 0
+set scan_fanout 0
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set fanout 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr fanout
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            incr scan_buffers
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        } else {
+            incr scan_loads
+        }
+    }
+    set scan_fanout [expr {max($scan_fanout, $fanout)}]
+}
+if {$scan_loads < $scan_chains} {
+    error "scan_en reaches only $scan_loads pins"
+}
+
+# REPORTS
+report_clock_skew -digits 1 > $pnr_dir/3_cts_clocks.txt
+report_clock_latency -digits 1 >> $pnr_dir/3_cts_clocks.txt
+foreach clock {clk axi_clk} {
+    foreach corner {ss ff} {
+        report_clock_skew -clock $clock -corner $corner -digits 1 >> $pnr_dir/3_cts_clocks.txt
+        report_clock_latency -clock $clock -corner $corner -digits 1 >> $pnr_dir/3_cts_clocks.txt
+    }
+}
+report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 > $pnr_dir/3_cts_setup.txt
+report_checks -path_delay min -corner ss -digits 1 > $pnr_dir/3_cts_hold.txt
+report_checks -path_delay min -corner ff -digits 1 >> $pnr_dir/3_cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $pnr_dir/3_cts_limits.txt
+
+set summary [open $pnr_dir/3_cts_summary.txt w]
+puts $summary [format "worst_setup_slack_ss_ps  %.1f" [worst_slack -max -corner ss]]
+puts $summary [format "setup_tns_ss_ps          %.1f" [total_negative_slack -max -corner ss]]
+puts $summary [format "worst_hold_slack_ss_ps   %.1f" [worst_slack -min -corner ss]]
+puts $summary [format "worst_hold_slack_ff_ps   %.1f" [worst_slack -min -corner ff]]
+puts $summary [format "hold_tns_ff_ps           %.1f" [total_negative_slack -min -corner ff]]
+puts $summary [format "hold_buffers             %d" $hold_buffers]
+puts $summary [format "balance_buffers          %d" $balance_buffers]
+puts $summary [format "scan_en_tree             %d buffers, %d loads, fanout %d at most" $scan_buffers $scan_loads $scan_fanout]
+puts $summary [format "cells_added              %d" [expr {[llength [$block getInsts]] - $cells_before}]]
+foreach clock {clk axi_clk} {
+    foreach corner {ss ff} {
+        puts $summary [format "mean_latency_%s_%s  %.1f" $clock $corner [mean_clock_arrival $clock $corner]]
+    }
+}
+foreach iterm $macro_clock_pins {
+    set pin [get_pins [[$iterm getInst] getName]/clk]
+    puts $summary [format "macro_lead_ss_ps  %-32s %.1f" [[$iterm getInst] getName] \
+                       [expr {[register_latency clk] - [pin_latency $pin]}]]
+}
+close $summary
+
+# SAVE
+write_db $pnr_dir/3_cts.odb
+write_def $pnr_dir/3_cts.def
+write_sdc $pnr_dir/3_cts.sdc

@@ -1,0 +1,151 @@
+source [file join [file dirname [info script]] settings.tcl]
+set pnr_dir $::env(PNR_DIR)
+
+# LIBRARIES
+define_corners ss ff
+foreach lib $liberty_files {
+    read_liberty -corner ss $lib
+}
+foreach lib $liberty_files_fast {
+    read_liberty -corner ff $lib
+}
+read_db $pnr_dir/4_route.odb
+
+# CONSTRAINTS
+# STA-1062 on axi_clk, which is generated on its own port, is expected with propagated clocks, and
+# STA-1122 on the fast XOR and XNOR cells, whose arc groups differ from the slow ones.
+set ::clock_tree_built 1
+tee -variable messages [list read_sdc $::env(SDC)]
+foreach line [split $messages \n] {
+    if {[regexp {WARNING|ERROR} $line] && ![regexp {STA-1062.* axi_clk |STA-1122\] } $line]} {
+        error "constraints: $line"
+    }
+}
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+file delete -force $pnr_dir/5_eco_drc.rpt
+
+# TIMING ON THE ROUTED WIRES
+proc extract_and_time {} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::pnr_dir/5_eco.spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $::pnr_dir/5_eco.spef
+    }
+}
+extract_and_time
+set setup_before [worst_slack -max -corner ss]
+set hold_before [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
+puts [format "before: setup %.1f ps at SS, hold %.1f ps" $setup_before $hold_before]
+
+# ENDPOINTS TO FIX
+# An endpoint that misses hold at either corner gets a delay cell in front of its own pin, so that
+# nothing else on the net is slowed. Output ports are left out, since a cell there would stand
+# between the port and its buffer.
+set hold_pins {}
+foreach corner {ss ff} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $path_end endpoint]
+        if {![get_property $pin is_port]} {
+            dict set hold_pins [get_full_name $pin] 1
+        }
+    }
+}
+set hold_pins [dict keys $hold_pins]
+set setup_fix [expr {$setup_before < 0}]
+
+# Design repair leaves the nets of a port under case analysis alone, so the case on scan_en is
+# lifted while its tree is counted and repaired.
+proc limit_faults {} {
+    unset_case_analysis [get_ports scan_en]
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set_case_analysis 0 [get_ports scan_en]
+    return $count
+}
+set limit_faults [limit_faults]
+puts "[llength $hold_pins] pins to fix for hold, $limit_faults slew and load faults, setup repair [expr {$setup_fix ? "needed" : "not needed"}]"
+
+# EDITS
+# Fill comes out first, so that the new cells find room. Every net whose pins changed or moved loses
+# its wires and is routed again.
+set hold_fixes 0
+set edits [expr {[llength $hold_pins] || $setup_fix || $limit_faults}]
+if {$edits} {
+    remove_fillers
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    global_route -start_incremental
+    foreach name $hold_pins {
+        insert_buffer -buffer_cell [lindex $hold_cells end] -load_pins [list $name] \
+            -buffer_name eco_hold -net_name eco_hold
+        incr hold_fixes
+    }
+    if {$limit_faults} {
+        unset_case_analysis [get_ports scan_en]
+        repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    if {$setup_fix} {
+        repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap
+    }
+
+    detailed_placement
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                dict set changed [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+    foreach net [dict values $changed] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "[dict size $changed] nets lose their wires"
+    global_route -end_incremental
+
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+    detailed_route -output_drc $pnr_dir/5_eco_drc.rpt \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+}
+set drc_count 0
+if {[file exists $pnr_dir/5_eco_drc.rpt]} {
+    set handle [open $pnr_dir/5_eco_drc.rpt]
+    set drc_count [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+
+# SAVE
+write_db $pnr_dir/5_eco.odb
+write_def $pnr_dir/5_eco.def
+write_verilog $pnr_dir/5_eco.v
+
+# SUMMARY
+if {$edits} {
+    extract_and_time
+}
+set summary [open $pnr_dir/5_eco_summary.txt w]
+puts $summary [format "hold_fixes               %d" $hold_fixes]
+puts $summary [format "setup_repair_run         %d" $setup_fix]
+puts $summary [format "limit_faults             %d before, %d after" $limit_faults [limit_faults]]
+puts $summary [format "router_violations        %d" $drc_count]
+puts $summary [format "worst_setup_slack_ss_ps  %.1f before, %.1f after" $setup_before [worst_slack -max -corner ss]]
+puts $summary [format "worst_hold_slack_ps      %.1f before, %.1f after" $hold_before \
+                   [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]]
+close $summary
