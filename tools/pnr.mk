@@ -17,6 +17,9 @@ PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb $(PNR_SDC) flow/settings.tcl flow/pla
 CHECK_INPUTS := $(PNR_DIR)/2_place.odb $(PNR_DIR)/scan_chains.txt flow/settings.tcl \
 	scripts/check_floorplan.tcl tools/pnr.mk
 PICTURE_INPUTS := $(PNR_DIR)/2_place.def flow/settings.tcl scripts/layout_picture.tcl tools/pnr.mk
+CTS_INPUTS := $(PNR_DIR)/2_place.odb $(PNR_SDC) flow/settings.tcl flow/cts.tcl tools/pnr.mk
+ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(PNR_SDC) flow/settings.tcl flow/route.tcl tools/pnr.mk
+ECO_INPUTS := $(PNR_DIR)/4_route.odb $(PNR_SDC) flow/settings.tcl flow/eco.tcl tools/pnr.mk
 
 define pnr_stamp
 	@mkdir -p $(@D)
@@ -27,7 +30,7 @@ define pnr_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: floorplan place check-floorplan layout-picture pnr-clean pnr-always
+.PHONY: floorplan place check-floorplan layout-picture cts route eco pnr-clean pnr-always
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/layout.png $(PNR_DIR)/check_floorplan.pass
 check-floorplan: $(PNR_DIR)/check_floorplan.pass
@@ -44,6 +47,15 @@ $(PNR_DIR)/check.sha256: $(PNR_DIR)/2_place.odb pnr-always
 
 $(PNR_DIR)/picture.sha256: $(PNR_DIR)/2_place.odb pnr-always
 	$(call pnr_stamp,$(PICTURE_INPUTS))
+
+$(PNR_DIR)/cts.sha256: $(PNR_DIR)/2_place.odb pnr-always
+	$(call pnr_stamp,$(CTS_INPUTS))
+
+$(PNR_DIR)/route.sha256: $(PNR_DIR)/3_cts.odb pnr-always
+	$(call pnr_stamp,$(ROUTE_INPUTS))
+
+$(PNR_DIR)/eco.sha256: $(PNR_DIR)/4_route.odb pnr-always
+	$(call pnr_stamp,$(ECO_INPUTS))
 
 # FLOORPLAN
 # Outline, macros, halos, taps, power grid, pins, scan flop swap and the header vector columns.
@@ -80,6 +92,72 @@ $(PNR_DIR)/check_floorplan.pass: $(PNR_DIR)/check.sha256
 		test $$status -eq 0 || { tail -5 $(PNR_DIR)/check_floorplan.log; exit 1; }
 	touch $@
 
+# STAGES AFTER PLACEMENT
+# Not part of CI. Each stage appends its wall time to its summary.
+cts: $(PNR_DIR)/3_cts.odb
+route: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+eco:
+	$(MAKE) --no-print-directory route PNR_FINAL=5_eco
+
+# Trees for clk and axi_clk, macros hung ahead of the registers, scan_en, repair at SS and FF.
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.sha256
+	rm -f $@ $(PNR_DIR)/3_cts.def
+	start=$$(date +%s); \
+	PNR_DIR=$(PNR_DIR) SDC=$(PNR_SDC) $(PNR_TOOL) flow/cts.tcl > $(PNR_DIR)/3_cts.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/3_cts.log; rm -f $@; exit 1; }; \
+	echo "wall_s                   $$(( $$(date +%s) - start ))" >> $(PNR_DIR)/3_cts_summary.txt
+	@grep -h "CTS-0098\|CTS-0901" $(PNR_DIR)/3_cts.log
+	@cat $(PNR_DIR)/3_cts_summary.txt
+
+# Global route, repair on global routes, fill, detailed route, extraction and timing.
+$(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.sha256
+	rm -f $@ $(PNR_DIR)/4_route.def $(PNR_DIR)/4_route.v
+	start=$$(date +%s); \
+	PNR_DIR=$(PNR_DIR) SDC=$(PNR_SDC) $(PNR_TOOL) flow/route.tcl > $(PNR_DIR)/4_route.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/4_route.log; rm -f $@; exit 1; }; \
+	echo "wall_s                   $$(( $$(date +%s) - start ))" >> $(PNR_DIR)/4_route_summary.txt
+	@cat $(PNR_DIR)/4_route_summary.txt
+
+# Last fixes on the routed database. With nothing to fix it writes the routed layout unchanged.
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.sha256
+	rm -f $@ $(PNR_DIR)/5_eco.def $(PNR_DIR)/5_eco.v
+	start=$$(date +%s); \
+	PNR_DIR=$(PNR_DIR) SDC=$(PNR_SDC) $(PNR_TOOL) flow/eco.tcl > $(PNR_DIR)/5_eco.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/5_eco.log; rm -f $@; exit 1; }; \
+	echo "wall_s                   $$(( $$(date +%s) - start ))" >> $(PNR_DIR)/5_eco_summary.txt
+	@cat $(PNR_DIR)/5_eco_summary.txt
+
+# FINAL LAYOUT
+# final.def and final.v come from the routed stage, or from the ECO stage with make eco.
+PNR_FINAL ?= 4_route
+PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
+PNR_CELL_GDS := $(foreach tag,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+PNR_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(PNR_PLATFORM)/lef/fakeram7_2048x39.lef $(PNR_PLATFORM)/lef/fakeram_256x128.lef
+FINAL_INPUTS := $(PNR_DIR)/$(PNR_FINAL).def $(PNR_DIR)/$(PNR_FINAL).v tools/pnr.mk
+GDS_INPUTS := $(PNR_DIR)/final.def scripts/gds_merge.py tools/pnr.mk $(PNR_CELL_GDS) $(PNR_LEFS) \
+	$(PNR_PLATFORM)/KLayout/asap7.lyt
+
+$(PNR_DIR)/final.sha256: $(PNR_DIR)/$(PNR_FINAL).odb pnr-always
+	$(call pnr_stamp,$(FINAL_INPUTS))
+
+$(PNR_DIR)/gds.sha256: $(PNR_DIR)/final.def pnr-always
+	$(call pnr_stamp,$(GDS_INPUTS))
+
+$(PNR_DIR)/final.def: $(PNR_DIR)/final.sha256
+	cp $(PNR_DIR)/$(PNR_FINAL).def $@
+	cp $(PNR_DIR)/$(PNR_FINAL).v $(PNR_DIR)/final.v
+
+# The platform has no layout for the fakeram macros, so they keep their LEF pins in the GDS.
+$(PNR_DIR)/final.gds: $(PNR_DIR)/gds.sha256
+	rm -f $@
+	python3 scripts/gds_merge.py --def $(PNR_DIR)/final.def --tech $(PNR_PLATFORM)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(PNR_LEFS)) $(addprefix --gds ,$(PNR_CELL_GDS)) --allow-empty 'fakeram.*' \
+		--out $@ > $(PNR_DIR)/gds_merge.log 2>&1 || { tail -20 $(PNR_DIR)/gds_merge.log; rm -f $@; exit 1; }
+	@tail -3 $(PNR_DIR)/gds_merge.log
+
 pnr-clean:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/*.sha256 $(PNR_DIR)/*.txt \
-		$(PNR_DIR)/*.rpt $(PNR_DIR)/*.log $(PNR_DIR)/*.png $(PNR_DIR)/check_floorplan.pass
+		$(PNR_DIR)/*.rpt $(PNR_DIR)/*.log $(PNR_DIR)/*.png $(PNR_DIR)/*.spef $(PNR_DIR)/*.sdc $(PNR_DIR)/*.gds \
+		$(PNR_DIR)/check_floorplan.pass
