@@ -8,7 +8,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
-.PHONY: all early help ci feed-points
+.PHONY: all early help ci feed-points signoff
 all: synth
 
 # STAGES
@@ -25,6 +25,52 @@ early: $(SYNTH_NETLIST)
 # straps. The list is generated from the floorplan and committed.
 feed-points: $(BUILD)/pnr/1_floorplan.def
 	python3 scripts/feed_points.py $< > signoff/feed_points.toml
+
+# SIGN-OFF
+# From the sources through the ECO stage to GDS, then the project's own checks on the final layout
+# and the sign-off command. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_STEPS := floorplan scan-shift reset-x slvt-share clocks command
+SIGNOFF_FLAGS ?=
+FINAL_STAGE := 5_eco
+
+signoff:
+	$(MAKE) --no-print-directory eco
+	@rm -rf $(SIGNOFF_DIR)
+	@mkdir -p $(SIGNOFF_DIR)
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		if $(MAKE) --no-print-directory signoff-$$step > $(SIGNOFF_DIR)/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); verdict=PASS; \
+		else \
+			failed=$$((failed + 1)); verdict=FAIL; \
+		fi; \
+		echo "$$verdict $$step"; tail -4 $(SIGNOFF_DIR)/$$step.log | sed 's/^/    /'; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
+signoff-floorplan:
+	CHECK_LAYOUT=$(BUILD)/pnr/$(FINAL_STAGE).odb CHECK_CHAINS=$(BUILD)/pnr/scan_chains.txt CHECK_REVISION=base \
+		$(PNR_TOOL) scripts/check_floorplan.tcl
+
+signoff-scan-shift:
+	tests/scan_shift/run.sh --work $(SIGNOFF_DIR)/scan_shift --netlist $(BUILD)/pnr/final.v --chains $(BUILD)/pnr/scan_chains.txt
+
+signoff-reset-x:
+	tests/reset_x/run.sh --work $(SIGNOFF_DIR)/reset_x/final --netlist $(BUILD)/pnr/final.v
+	tests/reset_x/run.sh --work $(SIGNOFF_DIR)/reset_x/seed1 --netlist $(BUILD)/pnr/final.v --seed 1
+
+signoff-slvt-share:
+	python3 scripts/slvt_share.py $(BUILD)/pnr/final.v
+
+signoff-clocks:
+	CLOCK_LAYOUT=$(BUILD)/pnr/$(FINAL_STAGE).odb CLOCK_SPEF=$(BUILD)/pnr/$(FINAL_STAGE).spef \
+		$(PNR_TOOL) scripts/clock_report.tcl
+
+signoff-command:
+	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/run
 
 # CONTINUOUS INTEGRATION
 # Every step runs, even after a failure, so that one log shows all that is broken. The flow stops at
@@ -89,3 +135,4 @@ help:
 	@echo "make synth-clean  remove $(BUILD)/synth and $(BUILD)/eq"
 	@echo "make ci           the checks of every landing, through global placement"
 	@echo "make feed-points  regenerate signoff/feed_points.toml from the floorplan"
+	@echo "make signoff      build to GDS through the ECO stage, run the own checks and the sign-off command"

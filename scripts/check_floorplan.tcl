@@ -330,18 +330,20 @@ proc clock_port {net} {
     return ""
 }
 
-# Repairs may put buffers or pairs of inverters into a chain. Each net is followed through BUF and INV
-# cells, every branch searched, and only nets reached through an even number of inverters count.
+# Repairs may put buffers, hold delay cells or pairs of inverters into a chain. Each net is followed
+# through BUF, HB and INV cells, every branch searched, and only nets reached through an even number
+# of inverters count.
 proc buffered_nets {net} {
     set reached [dict create $net 0]
     set frontier [list $net]
-    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
         set next {}
         foreach current $frontier {
             set parity [dict get $reached $current]
             foreach iterm [$current getITerms] {
                 set master [[[$iterm getInst] getMaster] getName]
-                if {[[$iterm getMTerm] getName] ne "A" || !([string match BUF* $master] || [string match INV* $master])} {
+                set repeater [expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]}]
+                if {[[$iterm getMTerm] getName] ne "A" || !$repeater} {
                     continue
                 }
                 set output [[[$iterm getInst] findITerm Y] getNet]

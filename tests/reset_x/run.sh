@@ -61,7 +61,7 @@ if [ -n "$netlist" ]; then
   # the same functions, so renamed copies in the work folder stand in.
   mkdir -p "$work/cell_models"
   for flavour in L SL; do
-    for model in "$cells"/asap7sc7p5t_*_RVT_*.v; do
+    for model in "$cells"/asap7sc7p5t_*_RVT_*.v "$cells"/empty.v; do
       copy=$work/cell_models/$(basename "$model" .v)_$flavour.v
       sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$model" > "$copy"
       libraries+=(--lib "$copy")

@@ -50,8 +50,8 @@ python3 tests/scan_shift/chain_list.py "$chains" "$netlist" \
 # CELL MODELS
 # The platform has models for RVT cells only. LVT and SLVT cells have the same functions, so
 # renamed copies stand in.
-libraries=(--lib "$cells/empty.v")
-for model in "$cells"/asap7sc7p5t_*_RVT_*.v; do
+libraries=()
+for model in "$cells"/asap7sc7p5t_*_RVT_*.v "$cells"/empty.v; do
   libraries+=(--lib "$model")
   for flavour in L SL; do
     copy=$work/cell_models/$(basename "$model" .v)_$flavour.v
