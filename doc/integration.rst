@@ -172,9 +172,11 @@ The specification's limit is a static drop of 3% per rail at SS (0.63 V), with
 block and the drop in the chip grid up to the feed points add, so the 3% is
 split between the two levels.
 
-The block's own drop has not been analysed yet. It will be measured on the
-routed base, and the chip's drop from the bumps to the feed points must then
-stay within 3% less that figure.
+**The block's own drop is 0.94% on VDD and 1.44% on VSS** at SS with the
+specification's macro power, fed only at those points (routed base, runs,
+first routed base). The figure is an estimate, because the macro models are
+typical only. The chip's drop from the bumps to the feed points must stay
+within 3% less the block's drop, that is 1.5% on VSS.
 
 Scan
 ----

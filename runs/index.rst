@@ -55,7 +55,19 @@ the typical-only fakeram models, so every slack here is an estimate.
      - 243
      - --
      - 4,921
+   * - Routed base, whole sign-off (first routed base)
+     - ``0ee4b10``
+     - GDS, sign-off
+     - +6.9
+     - 0
+     - +9.3 (FF)
+     - 12
+     - 0
+     - 5,618
 
-The records beside this table are "First synthesis and the group count" and
-"Trial placement at 1.06 GHz". The layout picture of the CI placement is
-``layout_place.png``.
+The records beside this table are "First synthesis and the group count",
+"Trial placement at 1.06 GHz" and "First routed base and whole sign-off
+run". The layout pictures are ``layout_place.png`` (CI placement) and
+``layout_route.png`` (routed base). ``signoff.csv`` holds the figures that
+the sign-off command recorded on the routed base, against which its record
+check compares later runs.
