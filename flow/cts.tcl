@@ -108,8 +108,30 @@ proc on_plain_branch {net root} {
 # MACROS ON THE TREE
 # Each macro gets a buffer of its own at its clock pin, driven from the tree above the registers
 # nearest to it: from the leaf net of the nearest register, the tree is climbed one level at a time
-# until the macro comes out at least macro_clock_lead ahead of the mean register latency.
-set clk_latency [register_latency clk]
+# until the macro comes out at least macro_clock_lead ahead of the earliest register that feeds it.
+proc feeding_clock_pins {macro} {
+    set found {}
+    set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_property $start is_register_clock]
+            && ![[[sta::sta_to_db_inst [get_cells -of_objects $start]] getMaster] isBlock]} {
+            lappend found $start
+        }
+    }
+    return $found
+}
+
+proc earliest_latency {pins} {
+    set earliest ""
+    foreach pin $pins {
+        set value [pin_latency $pin]
+        if {$earliest eq "" || $value < $earliest} {
+            set earliest $value
+        }
+    }
+    return $earliest
+}
+
 set registers {}
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -148,6 +170,11 @@ foreach iterm $macro_clock_pins {
                     -location [list [expr {$pin_x / double($dbu) + $side}] [expr {$pin_y / double($dbu)}]]]
     set buffer_input [[$block findInst [get_full_name $buffer]] findITerm A]
     set pin [get_pins [$inst getName]/clk]
+    set feeding [feeding_clock_pins [$inst getName]]
+    if {![llength $feeding]} {
+        error "no register feeds [$inst getName]"
+    }
+    dict set macro_feeding [$inst getName] $feeding
     set lead -1e9
     while {1} {
         set net [driver_input_net $net]
@@ -157,7 +184,7 @@ foreach iterm $macro_clock_pins {
         $buffer_input disconnect
         $buffer_input connect $net
         estimate_parasitics -placement
-        set lead [expr {$clk_latency - [pin_latency $pin]}]
+        set lead [expr {[earliest_latency $feeding] - [pin_latency $pin]}]
         if {$lead >= $macro_clock_lead} {
             break
         }
@@ -201,7 +228,9 @@ set cells_setup [llength [$block getInsts]]
 # per site than buffers. About two thirds of the hold repair is on the 1,024 short paths from hv_in,
 # where buffers alone took 7,200 cells.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+# Unasked, the repair also pads ends that already meet the margin. At the routing stage that padding
+# added about 3,000 cells where 327 ends missed.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_setup}]
 detailed_placement
@@ -273,8 +302,9 @@ foreach clock {clk axi_clk} {
 }
 foreach iterm $macro_clock_pins {
     set pin [get_pins [[$iterm getInst] getName]/clk]
-    puts $summary [format "macro_lead_ss_ps  %-32s %.1f" [[$iterm getInst] getName] \
-                       [expr {[register_latency clk] - [pin_latency $pin]}]]
+    set name [[$iterm getInst] getName]
+    puts $summary [format "macro_lead_ss_ps  %-32s %.1f" $name \
+                       [expr {[earliest_latency [dict get $macro_feeding $name]] - [pin_latency $pin]}]]
 }
 close $summary
 

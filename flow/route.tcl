@@ -91,7 +91,8 @@ if {$setup_before < 0} {
     repair_timing -setup -setup_margin 0 -skip_buffer_removal
 }
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+# Only ends that miss the margin are repaired, as after the tree.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells
 
 # PORT BUFFERS

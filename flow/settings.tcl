@@ -169,13 +169,15 @@ set setup_margin 10                     ;# ps
 # CLOCK TREE
 # Clock wires are estimated on M5, where the trees run, instead of the platform's 51 ohm/um.
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
+# LVT tree cells took the latest register from 396 to 350 ps and the skew from 49 to 32 ps at placement
+# estimates. The derates scale with the latency, so port paths lost hold cells with it.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_buffer BUFx4_ASAP7_75t_R
-# The macros' clock is taken one level or more up the register tree, until it leads the mean register
-# latency by this much at SS. Hung on the top levels (90 to 250 ps ahead) their buffers loaded the
-# trunk and made the whole tree 40 ps later, while 20 ps leaves the 50 ps input hold to a few buffers.
-set macro_clock_lead 20
+# The macros' clock is taken one level or more up the register tree, until it leads the earliest
+# register that feeds the macro by this much at SS. The 50 ps input hold of the macros comes from the
+# tree, and routed clock wires took up to 15 ps off the lead that placement estimates showed.
+set macro_clock_lead 65
 set clock_balance_buffer BUFx4_ASAP7_75t_R
 set clock_balance_tolerance 16          ;# ps, half the delay of one balance buffer at SS
 
