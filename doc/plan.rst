@@ -500,10 +500,16 @@ macro, 138 on a group macro). Rather than add a chain of hold buffers to each
 input, we clock the macros ahead of the registers that feed them, by taking
 their clock early from the tree. This costs setup on the macro inputs, which
 are driven from registers through short muxes and have slack, and the read
-paths gain the same time.
+paths gain the same time. Each macro's clock pin is moved up the register
+tree until it leads the earliest register that feeds it by 65 ps at SS
+estimates, which leaves the 50 ps after routing.
 
-RVT is the base flavour for flip-flops, the clock tree and most logic, and the
-port drivers in the specification's limits are RVT cells. LVT and SLVT are
+RVT is the base flavour for flip-flops and most logic, and the port drivers
+in the specification's limits are RVT cells. The clock tree uses LVT buffers,
+which cut the insertion delay of ``clk`` from about 400 to 340 ps and its skew
+from 74 to 37 ps against an RVT tree (runs, first routed base). The 5%
+derates scale with the insertion delay, so the shorter tree also needs fewer
+hold cells on the port paths. LVT and SLVT are
 used where a path needs them, with SLVT held to the specification's cap of 25%
 of cells.
 

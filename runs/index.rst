@@ -64,10 +64,20 @@ the typical-only fakeram models, so every slack here is an estimate.
      - 12
      - 0
      - 5,618
+   * - Routed base, hold repair cut (first routed base, second run)
+     - ``4468b23``
+     - GDS, sign-off
+     - +30.2
+     - 0
+     - +1.9 (FF)
+     - 15
+     - 0
+     - 5,471
 
 The records beside this table are "First synthesis and the group count",
 "Trial placement at 1.06 GHz" and "First routed base and whole sign-off
 run". The layout pictures are ``layout_place.png`` (CI placement) and
-``layout_route.png`` (routed base). ``signoff.csv`` holds the figures that
-the sign-off command recorded on the routed base, against which its record
+``layout_route.png`` (routed base, second run), with the routing stage's
+congestion in ``congestion_route.png``. ``signoff.csv`` holds the figures that
+the sign-off command recorded on the second routed run, against which its record
 check compares later runs.

@@ -1,6 +1,10 @@
 First routed base and whole sign-off run
 ========================================
 
+Two runs are recorded here. The first took the base to GDS and through the
+whole sign-off command, and the second cut the hold repair that the first
+showed (Second run, below).
+
 The base was taken from the trial placement through the clock trees,
 routing, fill, the ECO stage and the GDS merge, and the whole sign-off
 command was run on it. ``make signoff`` on commit ``0ee4b10`` built the
@@ -135,11 +139,11 @@ Worst paths by mode and corner, from the same run:
      - +4,736.7
      - ``scan_lockup_5`` to ``u_axi.s_axi_rdata[11]`` (scan input)
 
-The layout picture of the routed base is ``layout_route.png``, and the
-gcells that the routing stage's global route left over capacity are drawn in
-``congestion_route.png`` (by ``scripts/congestion_picture.py`` from the
-router's congestion report and the final DEF): 21 gcells, all at the east
-edge of ``u_label_l0_b3`` in the south band and two in the centre channel.
+This run's global route left 21 gcells over capacity, at the east edge of
+``u_label_l0_b3`` in the south band and two in the centre channel. The
+pictures in ``runs/`` are of the second run below, drawn by
+``scripts/layout_picture.tcl`` and ``scripts/congestion_picture.py`` (from the
+router's congestion report and the final DEF).
 
 Own checks
 ----------
@@ -174,3 +178,86 @@ Not done
 * The row utilization of 57.5% leaves no room for the final revision's 8%
   more cells at 54%, so the outline is not frozen and RTL freeze is not
   declared. The hold repair must be understood first.
+
+Second run: hold repair
+-----------------------
+
+We counted each hold cell of the first run by the driver of its chain and
+the endpoint that it feeds. No hold cell fed a macro pin, so the short macro
+lead was failing the clock report without costing cells. Most went to the
+``hv_in`` ports (2,270), to scan hops from one flop's output to the next
+flop's scan input (1,541), to logic (745), to the lane request ports (623)
+and to output ports (542). Three causes stood out:
+
+* Hold repair after global routing also padded ends that already met its
+  margin: 3,070 cells where 327 ends missed. It now repairs missed ends only.
+* The RVT tree reached 400 ps. The 5% derates scale with the insertion
+  delay, and the 74 ps of skew made many scan hops miss hold. LVT tree
+  buffers give 340 ps and 37 ps.
+* The macros were moved up the tree against the mean register latency, not
+  against the earliest register that feeds them. Each now climbs until it
+  leads that register by 65 ps at SS estimates.
+
+``make signoff`` on commit ``4468b23`` rebuilt the layout from the floorplan
+with these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``0ee4b10``
+     - ``4468b23``
+   * - Hold cells (clock tree stage, routing stage)
+     - 3,257 and 2,551
+     - 2,844 and 233
+   * - Port buffers
+     - 844
+     - 1,315
+   * - Cells, routed
+     - 36,066
+     - 33,688
+   * - Row utilization, routed
+     - 57.5%
+     - 56.0%
+   * - ``clk`` insertion, latest register (limit 400 ps)
+     - 400.4 ps
+     - 340.1 ps
+   * - ``clk`` skew (limit 60 ps)
+     - 73.8 ps
+     - 37.3 ps
+   * - Macro lead over the earliest feeding register (at least 50 ps)
+     - 3.0 to 88.7 ps
+     - 65.9 to 162.8 ps
+   * - Mean offset of ``axi_clk`` against ``clk`` (limit 20 ps)
+     - -8.7 ps
+     - +12.1 ps
+   * - SLVT share
+     - 2.43%
+     - 1.33%
+   * - Sign-off setup, ``func``, SS
+     - +6.9 ps
+     - +30.2 ps (TNS 0)
+   * - Sign-off hold, FF
+     - +9.3 ps
+     - +1.9 ps
+
+The sign-off command again gives SIGNOFF PASS (28 checks, with the figures
+recorded anew in ``signoff.csv``). Its worst paths are now
+``u_core.u_lane0.c4_raw[9]`` to ``c5_group_read`` for setup at SS (+30.2 ps),
+``rst_n`` to ``evt_ready`` at the ports (+35.8 ps), and ``scan_in[5]`` to
+``u_core.u_engine.raw[60]`` (scan input) for hold at FF (+1.9 ps). IR drop is
+0.94% on VDD and 1.44% on VSS, and the workload takes 147.5 mW. The routing
+stage's global route leaves 15 gcells over capacity, drawn in
+``congestion_route.png``, and the layout picture ``layout_route.png`` is of
+this run.
+
+The clock report now passes all eight lines. Row utilization still fails.
+Two hold cells on each of the 1,024 ``hv_in`` bits (2,048 in all) are now
+most of the remaining hold repair. The port feeds ``u_hv_stage1`` directly
+with no minimum input delay, so each bit must cover the hold uncertainty and
+the capture clock's latency and derate. Clocking ``u_hv_stage1`` earlier
+raised the hold cells at the tree stage to 4,844, and timing the reference
+register's clock without derate made sign-off fail hold on 91 endpoints, so
+both were dropped. The 471 extra port buffers come where hold cells had
+doubled as port buffers. A bound of 40 ps on the tree's skew made the
+latency 24 ps later and was dropped too.
