@@ -4,8 +4,9 @@ set core [$block getCoreArea]
 set hv_width [expr {round($hv_column * $dbu)}]
 
 # Each stage flop is fixed in its column at the row nearest its own pin, so that hv_in[i], both
-# stages and hv_out[i] line up and the stage-to-stage wire runs straight east on M6. The fences keep
-# other logic out of the columns, and the port inverters of hv_out beside their flops.
+# stages and hv_out[i] line up and the stage-to-stage wire runs straight east on M6. The delay cells
+# that buffer each hv_in port are fixed just west of its flop. The fences keep other logic out of the
+# columns, and the port inverters of hv_out beside their flops.
 proc port_of_flop {inst side} {
     set net [[$inst findITerm [expr {$side eq "west" ? "D" : "QN"}]] getNet]
     if {$net eq "NULL"} {
@@ -88,7 +89,21 @@ foreach stage {u_hv_stage1 u_hv_stage2} side {west east} {
             lappend port_cells $port_cell
         }
         set pin [[lindex [$bterm getBPins] 0] getBBox]
-        lappend flops [list $inst [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+        set delay_cells {}
+        if {$side eq "west"} {
+            set net [$bterm getNet]
+            foreach cell $hv_in_delay_cells {
+                set buffer [insert_buffer -buffer_cell $cell -net [$net getName] \
+                                -buffer_name port_buffer -net_name port_net]
+                set delay_cell [$block findInst [get_full_name $buffer]]
+                lappend delay_cells $delay_cell
+                set net [[$delay_cell findITerm Y] getNet]
+            }
+            foreach delay_cell $delay_cells {
+                set_dont_touch [get_cells [$delay_cell getName]]
+            }
+        }
+        lappend flops [list $inst [expr {([$pin yMin] + [$pin yMax]) / 2}] $delay_cells]
     }
     if {![llength $flops]} {
         error "no flop of $stage"
@@ -107,8 +122,11 @@ foreach stage {u_hv_stage1 u_hv_stage2} side {west east} {
     set pitch [expr {round($row_height * $dbu)}]
     set first_y [lindex $rows 0 0]
     foreach flop [lsort -integer -index 1 $flops] {
-        lassign $flop inst pin_y
+        lassign $flop inst pin_y delay_cells
         set width [[$inst getMaster] getWidth]
+        foreach delay_cell $delay_cells {
+            incr width [[$delay_cell getMaster] getWidth]
+        }
         set nearest [expr {max(0, min([llength $rows] - 1, round(($pin_y - $first_y) / double($pitch))))}]
         set best ""
         for {set step 0} {$step < [llength $rows] && $best eq ""} {incr step} {
@@ -134,6 +152,12 @@ foreach stage {u_hv_stage1 u_hv_stage2} side {west east} {
         }
         lassign $best index span start
         lassign [lindex $rows $index] row_y row spans
+        foreach delay_cell $delay_cells {
+            $delay_cell setOrient [$row getOrient]
+            $delay_cell setLocation $start [[$row getBBox] yMin]
+            $delay_cell setPlacementStatus FIRM
+            incr start [[$delay_cell getMaster] getWidth]
+        }
         $inst setOrient [$row getOrient]
         $inst setLocation $start [[$row getBBox] yMin]
         $inst setPlacementStatus FIRM

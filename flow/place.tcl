@@ -16,6 +16,44 @@ if {[regexp -line {^.*(WARNING|ERROR).*$} $sdc_messages line]} {
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# PORT BUFFERS
+# Every switching port meets a buffer before placement, so that the rows are sized with them, and
+# dont_touch keeps them from the repairs. The buffers of hv_out join the east column's fence. Ports
+# with more than a few loads (scan_en) are left to design repair, whose buffer tree starts at the
+# port. The scan ports are left to the routing stage, because the chains are stitched after global
+# placement.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $clock_ports
+        || [llength [$net getITerms]] > $port_buffer_loads} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![regexp {^(BUF|HB)} [$master getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [expr {[$pin xCenter] / double($dbu)}] [expr {[$pin yCenter] / double($dbu)}]]
+    set cell [expr {[$bterm getName] in $fast_ports ? $fast_port_buffer : $port_buffer}]
+    set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
+                    -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    if {[string match {hv_out\[*} [$bterm getName]]} {
+        [$block findGroup u_hv_stage2] addInst [$block findInst [get_full_name $buffer]]
+    }
+    incr port_buffers
+}
+puts "$port_buffers ports buffered"
+
 # GLOBAL PLACEMENT
 # Timing-driven at the real clock. The fences hold the header vector stages at the core edges.
 global_placement -timing_driven -density $place_density
@@ -87,7 +125,6 @@ close $paths
 
 # AREA
 # Utilization counts taps and leaves out fill and decap, over the rows less hard placement blockages.
-set block [ord::get_db_block]
 set cells 0
 set taps 0
 set cell_area 0.0
@@ -126,6 +163,7 @@ puts $summary [format "worst_setup_slack_ps  %.1f" $worst]
 puts $summary [format "setup_tns_ps          %.1f" $total]
 puts $summary [format "placed_cells          %d" $cells]
 puts $summary [format "tap_cells             %d" $taps]
+puts $summary [format "port_buffers          %d" $port_buffers]
 puts $summary [format "cell_area_um2         %.1f" [expr {$cell_area / $square}]]
 puts $summary [format "row_area_um2          %.1f" [expr {$row_area / $square}]]
 puts $summary [format "utilization           %.4f" [expr {$cell_area / $row_area}]]

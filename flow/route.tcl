@@ -96,9 +96,9 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells
 
 # PORT BUFFERS
-# Each switching port must meet a buffer, not logic. This comes after hold repair, whose cells at a
-# port serve as its buffer, since a port buffer in series with them cost rst_n to evt_ready, the
-# tightest port path, about 30 ps. The ports left get a buffer kept from later repairs by dont_touch.
+# Placement buffers the ports it can. The scan ports, stitched after global placement, and any port
+# whose design repair tree does not start at the port get a buffer here, after hold repair, whose
+# cells at a port serve as its buffer. dont_touch keeps them from later repairs.
 set port_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]

@@ -33,20 +33,17 @@ lappend liberty_files_fast $lib_dir/fakeram7_2048x39.lib $lib_dir/fakeram_256x12
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 
 # OUTLINE
-# Measured on make BUILD=build/lay place: synthesis gives 3,721 um2 of standard cells (23,912 cells,
-# 7,075 flops), the scan swap and the taps bring it to 4,502 at the floorplan, and placement with
-# design and timing repair to 4,927 (28,541 cells, and 9,077 taps and end caps). 50% of that needs
-# 9,854 um2 of rows. A core of 251.7 x 179.8 um (1.40:1) holds 32,714 um2 of macros, 2,714 of halos
-# and strips too narrow for rows, and 9,842 of rows, which puts the placed base at 50.1%. The outline
-# therefore stays, since one more site column in the centre channel (9 um2 of rows) would move the
-# figure by 0.05%. The final revision's 8% more cells fill 54.1% of the same rows. The south band
-# holds 1,903 um2 of the rows (filled to 42%), the north band 765 (28%), and the channels and header
-# vector columns 7,174 (55%).
+# The rows are sized so that both the placed and the routed base sit within 2 points of 50%. The
+# port buffers and the hv_in delay cells are placed with the logic, and the clock trees and hold
+# repair add about 2 points after placement. Measured through the clock tree stage: placement gives
+# 5,223 um2 of cells (32,042 cells, and 9,084 taps and end caps), and the clock tree stage 5,418. A
+# core of 256.7 x 179.8 um (1.43:1) has 10,664 um2 of rows, which puts the placed base at 49.0% and
+# the base after the tree at 50.8%. The final revision's 8% more cells fill about 53% and 55%.
 set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 set core_margin 2.16                    ;# 8 rows, 40 sites
-set core_sites 4662                     ;# 251.748 um
+set core_sites 4754                     ;# 256.716 um
 set core_rows 666                       ;# 179.820 um
 
 # MACROS
@@ -71,8 +68,12 @@ set macro_pattern(group) {u_group_l(\d)_b(\d)}
 # and the macro edges on row boundaries (0.27).
 set macro_south_band 8.64               ;# core edge to the macro row
 set macro_halo 1.08                     ;# rows kept back from every macro edge
-set label_channel 5.40                  ;# pin edge to pin edge of a label pair
-set hv_column 4.32                      ;# header vector fence at each side
+set label_channel 6.48                  ;# pin edge to pin edge of a label pair
+set hv_column 4.86                      ;# header vector fence at each side
+# Each hv_in port is buffered by two delay cells in series, about 55 ps at FF, because its flop
+# captures a port with no minimum input delay. The derates on the port's reference clock and the
+# flop's clock, the hold uncertainty and the repair margin ask for 45 to 55 ps there.
+set hv_in_delay_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
 # Stacked group banks stand one pin grid step apart. Abutted, the lowest pin of the upper bank lay
 # 0.048 um above the wide M4 obstruction of the lower one, which the router's check flags.
@@ -153,6 +154,14 @@ set signal_layers M2-M7
 # repair take it to 53.7% in one draw of five.
 set place_density 0.70
 
+# Port buffers. rst_n reaches evt_ready through one gate, so that the port drops at once in reset,
+# and the two clock derates cost that path about 35 ps from placement to sign-off. Its two ports get
+# SLVT buffers, which are about 20 ps faster each at SS.
+set port_buffer BUFx4_ASAP7_75t_R
+set port_buffer_loads 8
+set fast_ports {rst_n evt_ready}
+set fast_port_buffer BUFx4_ASAP7_75t_SL
+
 # Share of each layer kept from the global router for detailed routing. M6 is the only horizontal
 # layer over the macros and the header vector takes a quarter of it. At a flat 0.25 the group read
 # data, which runs west over u_group_l0_b0 to the lane 0 C7 registers in the south band, overflowed
@@ -186,8 +195,6 @@ set hold_margin 10                      ;# ps, for the gap between estimated and
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
-set port_buffer BUFx4_ASAP7_75t_R
-
 # Each threshold flavour has its own implant layer, and a gap must be filled with the kind of the
 # cells beside it, so fill and decap of all three flavours are given.
 set fill_cells {}
