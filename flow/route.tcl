@@ -105,9 +105,14 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
         continue
     }
+    # An output that the logic also reads keeps those loads on the port's buffer.
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
     set bare 0
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
+        if {$output && ![$iterm isOutputSignal]} {
+            continue
+        }
         if {[$master isBlock] || ![regexp {^(BUF|HB)} [$master getName]]} {
             set bare 1
         }
