@@ -95,7 +95,8 @@ work, and C1 to C5 from a second review of the plan.
        pin edges, backs abutted), and size the outline from the rows (about
        260 x 186 um).
      - Row utilization check (``scripts/check_floorplan``) on the placed base
-       and final layouts
+       in CI and the routed base in ``make signoff``, then on the final
+       revision's layouts
    * - C1 No way back to the primary next hop
      - Group 20 has primary port 5 and backup port 9. Port 5 fails and the
        walk sets backup. Port 5 is repaired, but the base has no revert and

@@ -6,8 +6,8 @@ table of one packet pipeline. The chip places eight of them. It has two clocks
 (``clk`` at 1.06 GHz and ``axi_clk`` at half that), two synchronous resets, two
 lookup lanes, a port event input, an AXI4-Lite slave and a 1,024-bit header
 vector that passes straight through from the west edge to the east edge. Its
-core is 251.7 x 179.8 um in the trial placement. The outline is frozen at RTL
-freeze, and the one in the LEF is that one. The base revision (``lfib``) and the final revision
+die is 261.036 x 184.140 um, with a core of 256.716 x 179.820 um, and this
+outline was frozen with the RTL. The LEF gives the same one. The base revision (``lfib``) and the final revision
 (``lfib_revert``) have the same outline and the same pin positions, so either
 can be dropped into the same place. Behaviour at the ports is given in the
 interface specification (Interface).

@@ -411,32 +411,40 @@ fourth track of M4 (48 nm pitch).
 
 The outline is derived from the cell area and the macros. The first plan
 assumed 47,000 cells of 6,500 um2 and a core of about 260 x 186 um. The
-figures below are measured on the trial placement (runs, trial placement).
+figures below are measured on the routed base (runs, rows sized for the
+routed base).
 
-* Cells: 28,541 placed cells and 9,077 taps and end caps take 4,927 um2 after
-  the scan swap and the repair after placement. For scale, a scan flip-flop
-  (SDFHx1) is 0.36 um2 and a two-input gate 0.06 um2 in the kit's cell LEF.
-* Rows: at 50% utilization the cells need 4,927 / 0.5 = 9,854 um2 of rows.
+* Cells: every switching port is buffered before placement, and each
+  ``hv_in`` bit gets two delay cells beside its flop (Timing plan). Placement
+  then gives 32,042 cells and 9,084 taps and end caps in 5,223 um2. The clock
+  trees and hold repair bring this to 5,418 um2, and the routed base has
+  5,467 um2 (33,904 cells). For scale, a scan flip-flop (SDFHx1) is 0.36 um2
+  and a two-input gate 0.06 um2 in the kit's cell LEF.
+* Rows: the rows are sized so that the base is within 2 points of 50% both
+  as placed and as routed, which needs about 10,660 um2.
 * Macros: 8 x 20.33 x 166.6 + 4 x 16.72 x 84.0 = 32,714 um2.
-* Halos and strips too narrow for a row: 2,714 um2.
-* Core: 9,842 + 32,714 + 2,714 = 45,269 um2, which is 251.7 x 179.8 um at
-  1.40:1. The die adds a margin of 2.16 um (8 rows) on each side.
+* Channels: the label pairs face each other across 6.48 um, the header
+  vector columns are 4.86 um wide, and the centre channel takes the rest
+  (23.3 um).
+* Core: 256.7 x 179.8 um (46,163 um2) at 1.43:1, of which 10,664 um2 are
+  rows. The die adds a margin of 2.16 um (8 rows) on each side, which makes
+  it 261.0 x 184.1 um.
 
-The label columns with their halos leave about 11 um for the north and south
-bands together. The south band holds 1,903 um2 of the rows and the north band
-765 um2, and the channels and header vector columns the other 7,174 um2. The
-final revision adds about 8% of cells, which fill 54% of the same rows, the
-final target.
+The base fills 49.0% of the rows as placed and 51.3% as routed. The label
+columns with their halos leave about 11 um for the north and south bands
+together. The final revision adds about 8% of cells, which fill about 53% of
+the same rows as placed and 55% as routed, against the final target of 54%.
 
 The outline is frozen at RTL freeze, and it does not grow after that.
 
 Utilization, as the project defines it, is the standard-cell area (taps
 included, fill and decap excluded) over the row area. The row area is the core
 less the macros, their halos and any placement blockage. Our floorplan check
-(``scripts/check_floorplan``) measures this figure on the placed layouts. The
-sign-off command reports ``utilisation_pct``, which counts the macros as well,
-over the whole core. It reads about (4,927 + 32,714) / 45,269 = 83% for the
-base and is not the target.
+(``scripts/check_floorplan``) measures this figure on the placed layout in CI
+and on the routed layout in ``make signoff``. The sign-off command reports
+``utilisation_pct``, which counts the macros as well, over the whole core. It
+reads about (5,467 + 32,714) / 46,163 = 83% for the base and is not the
+target.
 
 Power grid
 ----------
@@ -490,6 +498,16 @@ Each budget is the period less the specification's port delay and the setup
 uncertainty, and it must hold the flip-flop's clock-to-output or setup and
 the port buffer. A scan flip-flop's clock-to-output is about 90 ps at SS with a
 light load.
+
+The input ports have no minimum delay outside the block, counted from the
+mean register clock arrival. A register on a port path therefore needs hold
+delay for the hold uncertainty and for the 5% derates, which make the port's
+reference clock early and the register's clock late. At FF that is about 45
+ps on ``hv_in``, whose flops capture the port directly. Each ``hv_in`` bit
+gets two delay cells in series (HB4 and HB2, about 55 ps at FF), fixed beside
+its flop in the west column, so that no hold repair is needed there. The
+port path from ``rst_n`` through one gate to ``evt_ready`` is the tightest
+port path for setup, and its two port buffers are SLVT.
 
 The macros' clock-to-output is 218 ps, or 240 ps with the derate. A read path
 into C4, C7 or W1 then has 943 - 240 - 28 = 675 ps, which leaves about 620 ps

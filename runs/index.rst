@@ -74,10 +74,30 @@ the typical-only fakeram models, so every slack here is an estimate.
      - 0
      - 5,471
 
+   * - Routed base, rows sized for the routed base
+     - ``2f12d3b``
+     - GDS, sign-off
+     - +65.9
+     - 0
+     - +6.0 (FF)
+     - 1
+     - 0
+     - 5,467
+
 The records beside this table are "First synthesis and the group count",
-"Trial placement at 1.06 GHz" and "First routed base and whole sign-off
-run". The layout pictures are ``layout_place.png`` (CI placement) and
-``layout_route.png`` (routed base, second run), with the routing stage's
-congestion in ``congestion_route.png``. ``signoff.csv`` holds the figures that
-the sign-off command recorded on the second routed run, against which its record
-check compares later runs.
+"Trial placement at 1.06 GHz", "First routed base and whole sign-off run"
+and "Rows sized for the routed base". The layout pictures are
+``layout_place.png`` (placement) and ``layout_route.png`` (routed base), both
+of ``2f12d3b``, with the routing stage's congestion in
+``congestion_route.png``. ``signoff.csv`` holds the figures that the sign-off
+command recorded on that run, against which its record check compares later
+runs.
+
+RTL freeze
+----------
+
+The base revision's RTL is frozen as it stands in ``f0e24a5``, the last
+change to ``rtl/``, and the outline with it: a die of 261.036 x 184.140 um
+(core 256.716 x 179.820 um) with the pin positions of ``2f12d3b``. From here
+on an RTL change needs a reason from a report, a review or a failing test,
+and the final revision comes as a patch in ``eco/``.
