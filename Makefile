@@ -16,6 +16,10 @@ include tools/synth.mk
 -include tools/pnr.mk
 -include $(filter-out tools/synth.mk tools/pnr.mk,$(wildcard tools/*.mk))
 
+# FINAL REVISION
+# Revertive switchback, as patches to a copy of the frozen sources.
+include eco/revert.mk
+
 # EARLY SIGN-OFF
 early: $(SYNTH_NETLIST)
 	signoff run signoff/$(DESIGN).toml -j $(TOOL_THREADS) --early $< --out $(BUILD)/synth/early
@@ -76,7 +80,7 @@ signoff-command:
 # Every step runs, even after a failure, so that one log shows all that is broken. The flow stops at
 # global placement, and equivalence takes the netlist that placement wrote.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function bench-4state synth place check-floorplan equivalence early scan-shift slvt-share reset-x
+CI_STEPS := function revert-function bench-4state synth place check-floorplan equivalence early scan-shift slvt-share reset-x
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -97,6 +101,9 @@ ci:
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(CI_THREADS) --out $(CI_DIR)/function
+
+# The final revision's function checks on its patched copy of the sources.
+ci-revert-function: revert-function
 
 # The bench's runs again in the four-state simulator, which sign-off does not use.
 ci-bench-4state:
@@ -136,3 +143,5 @@ help:
 	@echo "make ci           the checks of every landing, through global placement"
 	@echo "make feed-points  regenerate signoff/feed_points.toml from the floorplan"
 	@echo "make signoff      build to GDS through the ECO stage, run the own checks and the sign-off command"
+	@echo "make revert-src   the final revision's sources: the frozen ones with the patches in eco/"
+	@echo "make revert-function  sign-off function checks of the final revision"

@@ -47,8 +47,8 @@ work, and C1 to C5 from a second review of the plan.
      - A down event cancels the port's timer and any queued, running or
        preempted revert. A revert writes a selector only while its port is
        up, and a preempted revert resumes at its saved group.
-     - Final-revision bench runs with revert cases (planned, patch in
-       ``eco/``)
+     - ``test=revert`` of the final revision's bench (``make
+       revert-function``)
    * - R5 Looped or damaged list holds the walker
      - A list edited in two writes is briefly A, B, C, A, and a walk started
        then does not end. A double-bit error in the last entry, or a link

@@ -568,4 +568,14 @@ in units of 64 ``clk`` cycles. ``REVISION`` reads 2.
   elsewhere delays a revert but cannot cancel it.
 * Pending reverts are served lowest port first, after every pending down
   walk. ``WALK_STATUS.busy`` covers revert walks, pending or running, as well
-  as down walks.
+  as down walks. A running timer alone does not set it.
+
+The timer counts whole units, so a revert is queued between 64 x
+``HOLDOFF[p]`` and 64 x ``HOLDOFF[p]`` + 80 cycles after the up event is
+accepted, never earlier. An up event on a port that is already up does not
+restart its timer, and a ``HOLDOFF`` write does not change a timer that is
+already running. A ``HOLDOFF`` access can take up to 64 ``clk`` cycles longer
+than other register accesses. ``WALK_COUNT`` may or may not count revert
+walks, and ``PENDING`` is not defined while a revert is queued or running. A
+revert walk that meets a damaged list ends with an error in ``WALK_STATUS``,
+as a down walk does. ``rst_n`` clears every ``HOLDOFF[p]`` and timer.

@@ -239,10 +239,40 @@ Equivalence
 Final revision
 --------------
 
-The final revision's bench changes come as a patch in ``eco/``, with the
-revert cases (down, up, expiry, a down event during a revert, and a flapping
-port during another port's revert) and the same figures, revert walks
-included. They are planned and not written yet.
+The final revision's RTL and bench changes are patches in ``eco/``
+(``revert_rtl.patch`` and ``revert_bench.patch``), which ``make revert-src``
+applies to a copy of the frozen sources. ``make revert-function`` runs the
+sign-off command's function checks on that copy with
+``signoff/lfib_revert.toml``. The patched bench is for the final revision
+only, since it expects ``REVISION`` to read 2.
+
+The sign-off command takes at most twelve runs, so the final revision's bench
+replaces ``test=hv`` with ``test=revert`` and runs the header vector sequence
+at the end of ``test=reset_axi``. The other runs are unchanged, except that
+``test=workload`` also times a revert walk under full traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - Stimulus
+     - Checked
+   * - ``test=revert``
+     - Down, up and expiry under traffic; ``HOLDOFF`` 0; a down event at 24
+       offsets during a revert; a down walk on another port at every step of
+       a revert; a revert cancelled while running, preempted or queued; a
+       port flapping during another port's revert; several pending walks and
+       reverts; walk errors in a revert; every port's timer; ``rst_n``
+     - No selector returns to primary before 64 x ``HOLDOFF`` cycles or on a
+       port that is down (Design review, R4). Groups of other primaries stay
+       on backup. A preempted revert resumes at its saved group. Order of
+       service, ``WALK_STATUS.busy``, ``HOLDOFF`` read-back and reset,
+       ``REVISION`` 2.
+
+The workload run prints ``revert_walk_cycles_per_group`` and the revert run
+``revert_idle_cycles_per_group``, each checked against 6.0 by the bench
+alone. The figures of the final revision are in ``runs/``.
 
 Review findings
 ---------------

@@ -1,0 +1,42 @@
+REVERT_DIR := $(BUILD)/revert
+REVERT_SRC := $(REVERT_DIR)/src
+REVERT_SOURCES := rtl tb models design.json constraints
+REVERT_PATCHES := eco/revert_rtl.patch eco/revert_bench.patch
+
+# PATCHED COPY
+# The final revision is a copy of the frozen sources with the RTL patch applied, then the bench
+# patch. The copy depends on the content of its inputs, not on their dates. The stamp
+# lists a hash of every source and patch, and it is rewritten only when that list changes.
+.PHONY: revert-src revert-function revert-force
+revert-src: $(REVERT_DIR)/design.json
+
+$(REVERT_DIR)/inputs.sha256: revert-force
+	@mkdir -p $(@D)
+	@find $(REVERT_SOURCES) -type f | LC_ALL=C sort | xargs sha256sum > $@.new
+	@sha256sum $(REVERT_PATCHES) eco/revert.mk >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Sign-off reads the paths of a design file from the project root, so the copy's design.json is
+# written again one level up with every path that the copy holds pointing into the copy.
+$(REVERT_DIR)/design.json: $(REVERT_DIR)/inputs.sha256
+	rm -rf $(REVERT_SRC) $@
+	mkdir -p $(REVERT_SRC)
+	cp -r $(REVERT_SOURCES) $(REVERT_SRC)/
+	for patch in $(REVERT_PATCHES); do \
+		patch -d $(REVERT_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 -c 'import json, os, sys; \
+		source = sys.argv[1]; \
+		design = json.load(open(os.path.join(source, "design.json"))); \
+		moved = lambda path: os.path.join(source, path) if os.path.exists(os.path.join(source, path)) else path; \
+		design["files"] = [moved(path) for path in design["files"]]; \
+		design["inc"] = [moved(path) for path in design["inc"]]; \
+		design["model"] = moved(design["model"]) if design["model"] else None; \
+		design["bench"].update({key: [moved(path) for path in design["bench"][key]] for key in ("files", "inc", "data")}); \
+		design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]; \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(REVERT_SRC) $@
+
+# FUNCTION
+revert-function: $(REVERT_DIR)/design.json
+	signoff run signoff/lfib_revert.toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage -j $(CI_THREADS) \
+		--out $(REVERT_DIR)/function
