@@ -85,8 +85,8 @@ the typical-only fakeram models, so every slack here is an estimate.
      - 5,467
 
 The records beside this table are "First synthesis and the group count",
-"Trial placement at 1.06 GHz", "First routed base and whole sign-off run"
-and "Rows sized for the routed base". The layout pictures are
+"Trial placement at 1.06 GHz", "First routed base and whole sign-off run",
+"Rows sized for the routed base" and "Final revision: first RTL and bench". The layout pictures are
 ``layout_place.png`` (placement) and ``layout_route.png`` (routed base), both
 of ``2f12d3b``, with the routing stage's congestion in
 ``congestion_route.png``. ``signoff.csv`` holds the figures that the sign-off
