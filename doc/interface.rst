@@ -441,6 +441,12 @@ and are ignored on writes. Reset values are set by ``rst_n``.
      - RO
      - ``NUM_GROUPS``
      - [11:0] size of the group table, 1,024 in this design
+   * - 0x0054
+     - ``HOLDOFF_UNIT``
+     - RW
+     - 0
+     - final revision only, [3:0] unit of the hold-off times, see below.
+       Not in the base revision's map.
    * - 0x0400 + 4p
      - ``LIST_HEAD[p]``
      - RW
@@ -456,8 +462,8 @@ and are ignored on writes. Reset values are set by ``rst_n``.
      - ``HOLDOFF[p]``
      - RW
      - 0
-     - final revision only, see below. The base revision reads 0 and ignores
-       writes.
+     - final revision only, [7:0] hold-off time, see below. The base
+       revision reads 0 and ignores writes.
    * - 0x4000 + 8g
      - ``GROUP[g]`` low
      - RW
@@ -551,8 +557,11 @@ vector carries no valid and is not reset.
 Revertive switchback (final revision)
 -------------------------------------
 
-The final revision adds a hold-off time for each port, in ``HOLDOFF[p]`` [15:0],
-in units of 64 ``clk`` cycles. ``REVISION`` reads 2.
+The final revision adds a hold-off time for each port, in ``HOLDOFF[p]``
+[7:0], counted in units of 64 x 2^s ``clk`` cycles, where s is
+``HOLDOFF_UNIT`` [3:0] (0x0054, RW, reset 0). One unit therefore runs from 64
+cycles (60 ns) to 2,097,152 cycles (1.98 ms), and a hold-off up to 255 units.
+``REVISION`` reads 2. In the base revision 0x0054 is not in the map.
 
 * An up event on a down port starts the port's hold-off timer. If
   ``HOLDOFF[p]`` is 0 the timer expires at once.
@@ -570,12 +579,14 @@ in units of 64 ``clk`` cycles. ``REVISION`` reads 2.
   walk. ``WALK_STATUS.busy`` covers revert walks, pending or running, as well
   as down walks. A running timer alone does not set it.
 
-The timer counts whole units, so a revert is queued between 64 x
-``HOLDOFF[p]`` and 64 x ``HOLDOFF[p]`` + 80 cycles after the up event is
-accepted, never earlier. An up event on a port that is already up does not
-restart its timer, and a ``HOLDOFF`` write does not change a timer that is
+With a unit of U cycles, the timer counts whole units, so a revert is queued
+between U x ``HOLDOFF[p]`` and U x (``HOLDOFF[p]`` + 1) + 80 cycles after the
+up event is accepted, never earlier. A ``HOLDOFF_UNIT`` write while a timer
+runs may stretch or shorten that timer's current unit. An up event on a port
+that is already up does not restart its timer, and a ``HOLDOFF`` write does not change a timer that is
 already running. A ``HOLDOFF`` access can take up to 64 ``clk`` cycles longer
 than other register accesses. ``WALK_COUNT`` may or may not count revert
 walks, and ``PENDING`` is not defined while a revert is queued or running. A
 revert walk that meets a damaged list ends with an error in ``WALK_STATUS``,
-as a down walk does. ``rst_n`` clears every ``HOLDOFF[p]`` and timer.
+as a down walk does. ``rst_n`` clears every ``HOLDOFF[p]``, ``HOLDOFF_UNIT``
+and timer.

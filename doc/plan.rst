@@ -568,7 +568,10 @@ and any revert of that port (Design review, R4). The interface specification
 gives the full rules (Interface, section Revertive switchback).
 
 The change adds about 8% of cells, which the outline already allows for at
-54%. It keeps the outline, all pin positions and the macro placement of the
+54%. A first cut with 16-bit hold-off times in units of 64 cycles came to
+21% (runs, final revision), because 64 values and 64 timers of 16 bits take
+2,048 flip-flops. The hold-off time is therefore 8 bits a port, counted in a
+unit that one register sets for all ports, from 64 cycles to 2M cycles. It keeps the outline, all pin positions and the macro placement of the
 base. It is delivered as an ECO on the frozen base:
 
 * The RTL change is a patch in ``eco/`` that is applied to a copy of the
