@@ -5,7 +5,8 @@ The plan was reviewed independently. The readers got only the requirements and
 the plan, worked concrete cases through them step by step, and reported only
 faults that they could show with a failing case. We then fixed the plan for
 each finding. Findings R1 to R9 come from a first review before any design
-work, and C1 to C5 from a second review of the plan.
+work, C1 to C5 from a second review of the plan, and F1 to F6 from a review
+of the final revision's specification after its first cut.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +149,56 @@ work, and C1 to C5 from a second review of the plan.
        uncorrectable. If both are bad, the kept half is written back with its
        check bits unchanged.
      - ``test=ecc``
+   * - F1 Hold-off state against the 8% size
+     - 64 values of 8 bits and 64 timers of 9 bits (a timer counts one unit
+       more, so as never to end early) are 1,088 flip-flops, which alone take
+       about 7.4% of the routed base's cell area. The final revision could
+       then miss 54%.
+     - High
+     - Measure the patched RTL in synthesis and placement before the layout
+       of the final revision, and cut the state if it misses.
+     - Final revision synthesis and placement records in ``runs/``
+   * - F2 List edited under a revert
+     - Port 5's list is a, b, c. The revert restores a and is preempted with
+       b saved. Software links a to c and writes b invalid. The revert
+       resumes at b, follows its old link and never reads c, which stays on
+       backup with port 5 up.
+     - High
+     - A group commit or a ``LIST_HEAD`` write while a revert runs or is
+       preempted restarts that revert from its list head.
+     - ``test=revert`` (final revision)
+   * - F3 Preempted revert against a lower queued one
+     - Port 40's revert is preempted, and port 2's timer ends meanwhile.
+       Resuming at the saved group and serving the lowest port first give
+       different orders, and two preempted reverts would need two saved
+       groups.
+     - Medium
+     - A preempted revert resumes before any other revert starts, with its
+       count of reads, so one saved slot serves.
+     - ``test=revert`` (final revision)
+   * - F4 Group writes and backup failures during a hold-off
+     - A group write during port 5's hold-off sets its selector to primary,
+       early. If the group's backup port fails during the hold-off, nothing
+       moves it back to the healthy primary.
+     - Medium
+     - During a port's hold-off a commit whose primary is that port sets
+       backup. A ``HOLDOFF[p]`` write with bit 8 set ends the hold-off at
+       once. The backup failure case is stated.
+     - ``test=revert`` (final revision)
+   * - F5 Outcomes left open
+     - ``PENDING`` during a revert, ``WALK_COUNT`` of reverts, the read count
+       across a preemption, an up event against a late ``HOLDOFF`` write, and
+       the bound for ``HOLDOFF`` 0 were not stated.
+     - Low
+     - Each is stated in the specification.
+     - ``test=revert`` (final revision)
+   * - F6 New flip-flops left off the scan chains
+     - A layout ECO on the frozen database names no step that stitches the
+       new flip-flops into the chains.
+     - Low
+     - The final revision is built by the same flow from its patched RTL, on
+       the base's floorplan, so the chains are stitched over every flip-flop.
+     - Scan shift check on the final revision's netlist
 
 The review also recomputed the plan's budgets. These hold on its figures:
 

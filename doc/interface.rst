@@ -573,20 +573,41 @@ cycles (60 ns) to 2,097,152 cycles (1.98 ms), and a hold-off up to 255 units.
   up.
 * Down walks take priority. A down walk that becomes pending while a revert
   walk runs preempts it at the next group boundary. The revert resumes at
-  its saved group once no down walk is pending, so a port that keeps flapping
-  elsewhere delays a revert but cannot cancel it.
+  its saved group, with its count of reads, once no down walk is pending, so
+  a port that keeps flapping elsewhere delays a revert but cannot cancel it.
+  A preempted revert resumes before any other revert starts, so at most one
+  revert is preempted at a time.
 * Pending reverts are served lowest port first, after every pending down
   walk. ``WALK_STATUS.busy`` covers revert walks, pending or running, as well
   as down walks. A running timer alone does not set it.
+* A group commit, or a ``LIST_HEAD`` write, while a revert runs or is
+  preempted restarts that revert from its list head: its saved group is
+  dropped and it is queued again. A list edited under a revert is therefore
+  walked again in full.
+* While port p's timer runs, a group commit whose new primary port is p sets
+  the selector to backup (1), as if the port were still down. The base
+  revision's commit rule holds otherwise.
+* A ``HOLDOFF[p]`` write with bit 8 set ends port p's running timer at once,
+  which queues its revert. Bit 8 is not stored and reads 0. With no timer
+  running it has no effect.
+
+A group whose backup port fails while its primary port's timer runs stays on
+its backup until the revert, or a ``HOLDOFF[p]`` write with bit 8 set, ends
+the hold-off.
 
 With a unit of U cycles, the timer counts whole units, so a revert is queued
 between U x ``HOLDOFF[p]`` and U x (``HOLDOFF[p]`` + 1) + 80 cycles after the
-up event is accepted, never earlier. A ``HOLDOFF_UNIT`` write while a timer
+up event is accepted, never earlier. With ``HOLDOFF[p]`` at 0 it is queued
+within 80 cycles. A ``HOLDOFF_UNIT`` write while a timer
 runs may stretch or shorten that timer's current unit. An up event on a port
 that is already up does not restart its timer, and a ``HOLDOFF`` write does not change a timer that is
 already running. A ``HOLDOFF`` access can take up to 64 ``clk`` cycles longer
-than other register accesses. ``WALK_COUNT`` may or may not count revert
-walks, and ``PENDING`` is not defined while a revert is queued or running. A
+than other register accesses, so for an up event before the write's B
+response the timer may take the old or the new value. ``WALK_COUNT`` counts
+each revert walk once when it starts, including one that is later cancelled
+or restarted. ``PENDING`` shows down walks only. A ``HOLDOFF`` or
+``HOLDOFF_UNIT`` write that ``axi_rst_n`` cuts off is written in full or not
+at all, as other register writes are. A
 revert walk that meets a damaged list ends with an error in ``WALK_STATUS``,
 as a down walk does. ``rst_n`` clears every ``HOLDOFF[p]``, ``HOLDOFF_UNIT``
 and timer.

@@ -571,12 +571,19 @@ The change adds about 8% of cells, which the outline already allows for at
 54%. A first cut with 16-bit hold-off times in units of 64 cycles came to
 21% (runs, final revision), because 64 values and 64 timers of 16 bits take
 2,048 flip-flops. The hold-off time is therefore 8 bits a port, counted in a
-unit that one register sets for all ports, from 64 cycles to 2M cycles. It keeps the outline, all pin positions and the macro placement of the
-base. It is delivered as an ECO on the frozen base:
+unit that one register sets for all ports, from 64 cycles to 2M cycles.
+The review of that specification (Design review, F1 to F6) asks for the
+size to be measured again before the layout.
+
+The final revision keeps the outline, all pin positions and the macro
+placement of the base. The frozen base stays as it is:
 
 * The RTL change is a patch in ``eco/`` that is applied to a copy of the
   frozen RTL, so the base still rebuilds from its sources.
-* The layout change is a script on the frozen database.
+* The layout is built by the same flow from the patched RTL. The outline,
+  pin positions, macro placement and power grid come from the same scripts
+  and settings, so they equal the base's, and the scan chains are stitched
+  again over every flip-flop.
 * The revision is signed off by a separate configuration
   (``signoff/lfib_revert.toml``) with the same limits and a ``[frozen]`` table
   on pins, pin order and outline.
