@@ -143,5 +143,6 @@ help:
 	@echo "make ci           the checks of every landing, through global placement"
 	@echo "make feed-points  regenerate signoff/feed_points.toml from the floorplan"
 	@echo "make signoff      build to GDS through the ECO stage, run the own checks and the sign-off command"
+	@echo "make views        hand-off views of the base: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order"
 	@echo "make revert-src   the final revision's sources: the frozen ones with the patches in eco/"
 	@echo "make revert-function  sign-off function checks of the final revision"
