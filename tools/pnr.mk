@@ -3,6 +3,7 @@ TOOL_THREADS ?= 4
 PNR_DIR := $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/synth/lfib.v
 PNR_SDC ?= constraints/func.sdc
+PNR_SDC_SHIFT ?= constraints/shift.sdc
 PNR_REVISION ?= base
 PNR_TOOL := laypnr -threads $(TOOL_THREADS) -no_splash -exit
 PNR_PRE_RESIZE := tools/pnr_pre_resize.tcl
@@ -156,6 +157,40 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/gds.sha256
 		$(addprefix --lef ,$(PNR_LEFS)) $(addprefix --gds ,$(PNR_CELL_GDS)) --allow-empty 'fakeram.*' \
 		--out $@ > $(PNR_DIR)/gds_merge.log 2>&1 || { tail -20 $(PNR_DIR)/gds_merge.log; rm -f $@; exit 1; }
 	@tail -3 $(PNR_DIR)/gds_merge.log
+
+# HAND-OFF VIEWS
+# From the ECO stage: GDS, netlist, parasitics and pin order as they are, a router session for each
+# corner's timing model, the first of which also writes the LEF abstract and the resolved SDC, and
+# one for the shift mode's SDC.
+VIEW_DIR := $(BUILD)/views
+VIEW_INPUTS := $(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco.spef $(PNR_DIR)/final.gds $(PNR_DIR)/final.v \
+	$(PNR_DIR)/pin_order.txt $(PNR_SDC) $(PNR_SDC_SHIFT) flow/settings.tcl flow/views.tcl tools/pnr.mk
+
+.PHONY: views
+views:
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory $(VIEW_DIR)/lfib.lef
+
+$(VIEW_DIR)/views.sha256: pnr-always
+	$(call pnr_stamp,$(VIEW_INPUTS))
+
+$(VIEW_DIR)/lfib.lef: $(VIEW_DIR)/views.sha256
+	rm -f $(VIEW_DIR)/lfib*
+	for corner in SS TT FF; do \
+		PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_STAGE=5_eco VIEW_CORNER=$$corner VIEW_MODE=func \
+			SDC=$(PNR_SDC) $(PNR_TOOL) flow/views.tcl > $(VIEW_DIR)/func_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEW_DIR)/func_$$corner.log; rm -f $@; exit 1; }; \
+		test -s $(VIEW_DIR)/lfib_$$corner.lib || { echo "no timing model for $$corner"; rm -f $@; exit 1; }; \
+	done
+	PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_STAGE=5_eco VIEW_CORNER=SS VIEW_MODE=shift \
+		SDC=$(PNR_SDC_SHIFT) $(PNR_TOOL) flow/views.tcl > $(VIEW_DIR)/shift_SS.log 2>&1 \
+		|| { tail -20 $(VIEW_DIR)/shift_SS.log; rm -f $@; exit 1; }
+	test -s $(VIEW_DIR)/lfib_shift.sdc || { echo "no SDC for shift"; rm -f $@; exit 1; }
+	cp $(PNR_DIR)/final.gds $(VIEW_DIR)/lfib.gds
+	cp $(PNR_DIR)/final.v $(VIEW_DIR)/lfib.v
+	cp $(PNR_DIR)/5_eco.spef $(VIEW_DIR)/lfib.spef
+	cp $(PNR_DIR)/pin_order.txt $(VIEW_DIR)/lfib_pins.txt
+	@ls $(VIEW_DIR)/lfib*
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/*.sha256 $(PNR_DIR)/*.txt \
