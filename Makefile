@@ -36,6 +36,7 @@ feed-points: $(BUILD)/pnr/1_floorplan.def
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_STEPS := floorplan scan-shift reset-x slvt-share clocks command
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 FINAL_STAGE := 5_eco
 
 signoff:
@@ -56,7 +57,7 @@ signoff:
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff-floorplan:
-	CHECK_LAYOUT=$(BUILD)/pnr/$(FINAL_STAGE).odb CHECK_CHAINS=$(BUILD)/pnr/scan_chains.txt CHECK_REVISION=base \
+	CHECK_LAYOUT=$(BUILD)/pnr/$(FINAL_STAGE).odb CHECK_CHAINS=$(BUILD)/pnr/scan_chains.txt CHECK_REVISION=$(PNR_REVISION) \
 		$(PNR_TOOL) scripts/check_floorplan.tcl
 
 signoff-scan-shift:
@@ -74,7 +75,7 @@ signoff-clocks:
 		$(PNR_TOOL) scripts/clock_report.tcl
 
 signoff-command:
-	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/run
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/run
 
 # CONTINUOUS INTEGRATION
 # Every step runs, even after a failure, so that one log shows all that is broken. The flow stops at
@@ -146,3 +147,5 @@ help:
 	@echo "make views        hand-off views of the base: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order"
 	@echo "make revert-src   the final revision's sources: the frozen ones with the patches in eco/"
 	@echo "make revert-function  sign-off function checks of the final revision"
+	@echo "make revert-layout    the final revision's layout, by the same flow in build/revert/layout"
+	@echo "make revert-signoff   the final revision's own checks and sign-off"

@@ -40,3 +40,19 @@ $(REVERT_DIR)/design.json: $(REVERT_DIR)/inputs.sha256
 revert-function: $(REVERT_DIR)/design.json
 	signoff run signoff/lfib_revert.toml -D build=$(BUILD) --only lock,design,bench,mutants,coverage -j $(CI_THREADS) \
 		--out $(REVERT_DIR)/function
+
+# LAYOUT AND SIGN-OFF
+# The final revision is built by the same flow from the patched RTL, in a build folder of its own, so
+# its floorplan, pins and grid come from the base's scripts and settings. Sign-off compares its pins
+# and outline with the base's final layout, which is built first.
+REVERT_LAYOUT := $(REVERT_DIR)/layout
+REVERT_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVERT_DIR)/design.json)
+
+.PHONY: revert-layout revert-signoff
+revert-layout: $(REVERT_DIR)/design.json
+	$(MAKE) --no-print-directory BUILD=$(REVERT_LAYOUT) RTL_FILES="$(REVERT_FILES)" PNR_REVISION=final eco
+
+revert-signoff: $(REVERT_DIR)/design.json
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory BUILD=$(REVERT_LAYOUT) RTL_FILES="$(REVERT_FILES)" PNR_REVISION=final \
+		SIGNOFF_CONFIG=signoff/lfib_revert.toml SIGNOFF_FLAGS="-D build=$(BUILD) $(SIGNOFF_FLAGS)" signoff

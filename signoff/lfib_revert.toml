@@ -5,6 +5,19 @@ design = "$build/revert/design.json"
 [vars]
 build = "build"
 
+# LAYOUT
+# The same flow builds the final revision from its patched RTL in a folder of its own.
+[files]
+synth = "$build/revert/layout/synth/lfib.v"
+def = "$build/revert/layout/pnr/final.def"
+gds = "$build/revert/layout/pnr/final.gds"
+
+# The outline and every pin stay as the base's.
+[frozen]
+start = "$build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the final revision keeps the base's outline and pin positions"
+
 # MODES
 [[mode]]
 name = "func"
