@@ -65,15 +65,19 @@ Synthesis of the patched copy, against the base:
 The requirements expect about 8% more cells. The 64 hold-off values and
 their timers take 2,048 flip-flops, 8.6% of the base on their own, so the
 specification's 16-bit ``HOLDOFF`` in units of 64 cycles cannot meet that
-figure. The worst ideal paths are the selector words behind
+figure. The specification now has 8-bit hold-off times in a shared unit. The worst ideal paths are the selector words behind
 ``selector_write``, whose fanout of 28 to 45 is left to the repairs after
-placement. The final revision has not been placed, so its utilization is not
-measured. At +21% it would fill about 59% of the base's rows as placed,
-against the final target of 54%.
+placement. ``make revert-layout`` on ``82e7256`` took the first cut through the base's
+flow. Placement filled 61.0% of the rows (39,026 cells and 9,084 taps), with
++28.9 ps of setup at ideal clocks, and the clock tree stage added 1,078 hold
+cells. The global router then left 12,742 gcells over capacity, a quarter of
+the die above what detailed routing can fill, peaking at 154% in the south
+band under the group banks (115, 15 um). Detailed routing still had over
+10,000 violations after its first passes and was stopped. This cut does not
+fit the outline.
 
 Not run
 -------
 
 Gate-level simulation, equivalence, structure, crossings and every layout
-check of the final revision, since it has no netlist of its own in the flow
-yet.
+check of the final revision, since its layout did not route.
