@@ -218,12 +218,12 @@ Hand-off views
      - Edge and position of each pin, the same in both revisions
 
 ``make views`` builds all of them for the base revision from a clean
-checkout into ``build/views``. It runs synthesis, layout and extraction as
+checkout into ``build/views``, and ``make revert-views`` for the final
+revision into ``build/revert/layout/views``. It runs synthesis, layout and extraction as
 needed, and it writes the views from the same databases that ``make
 signoff`` checks. The SDC files are written as the timer resolved the
 constraints, with the port delays counted from a register clock pin inside
-the block. The final revision's views will come from its own layout, which is
-not built yet.
+the block.
 
 Checks left to the chip
 -----------------------

@@ -259,16 +259,21 @@ at the end of ``test=reset_axi``. The other runs are unchanged, except that
      - Stimulus
      - Checked
    * - ``test=revert``
-     - Down, up and expiry under traffic; ``HOLDOFF`` 0; a down event at 24
-       offsets during a revert; a down walk on another port at every step of
-       a revert; a revert cancelled while running, preempted or queued; a
-       port flapping during another port's revert; several pending walks and
-       reverts; walk errors in a revert; every port's timer; ``rst_n``
-     - No selector returns to primary before 64 x ``HOLDOFF`` cycles or on a
-       port that is down (Design review, R4). Groups of other primaries stay
-       on backup. A preempted revert resumes at its saved group. Order of
-       service, ``WALK_STATUS.busy``, ``HOLDOFF`` read-back and reset,
-       ``REVISION`` 2.
+     - Down, up and expiry under traffic; ``HOLDOFF`` 0; every port's timer
+       at units 0, 1 and 2, and at unit 3; ``HOLDOFF_UNIT`` changed under a
+       running timer; a down event at 24 offsets during a revert; a down walk
+       on another port at every step of a revert; a revert cancelled while
+       running, preempted or queued; a commit during a preempted revert; a
+       commit during a hold-off; ``HOLDOFF`` bit 8; a port flapping during
+       another port's revert; every port down and up again over 132 one-cycle
+       steps; several pending walks and reverts; walk errors in a revert;
+       ``rst_n``
+     - No selector returns to primary before U x ``HOLDOFF`` cycles or on a
+       port that is down (Design review, R4), and each revert is queued by
+       U x (``HOLDOFF`` + 1) + 80. Groups of other primaries stay on backup.
+       A preempted revert resumes before a lower port's, and a commit
+       restarts it. Order of service, ``WALK_STATUS.busy``, the register
+       fields, their reset and ``REVISION`` 2.
 
 The workload run prints ``revert_walk_cycles_per_group`` and the revert run
 ``revert_idle_cycles_per_group``, each checked against 6.0 by the bench

@@ -83,15 +83,35 @@ the typical-only fakeram models, so every slack here is an estimate.
      - 1
      - 0
      - 5,467
+   * - Final revision, first cut (final revision: first RTL and bench)
+     - ``82e7256``
+     - detailed routing, stopped
+     - +28.9 (placed)
+     - 0
+     - not run
+     - 12,742
+     - over 10,000
+     - 6,509 (placed)
+   * - Final revision, second cut (final revision: second cut)
+     - ``7e51987``
+     - GDS, sign-off
+     - +63.7
+     - 0
+     - +6.4 (FF)
+     - 6
+     - 0
+     - 6,040
 
 The records beside this table are "First synthesis and the group count",
 "Trial placement at 1.06 GHz", "First routed base and whole sign-off run",
-"Rows sized for the routed base" and "Final revision: first RTL and bench". The layout pictures are
+"Rows sized for the routed base", "Final revision: first RTL and bench" and
+"Final revision: second cut, layout and sign-off". ``layout_final_revision.png``
+is the routed final revision of ``7e51987``. The layout pictures are
 ``layout_place.png`` (placement) and ``layout_route.png`` (routed base), both
 of ``2f12d3b``, with the routing stage's congestion in
 ``congestion_route.png``. ``signoff.csv`` holds the figures that the sign-off
-command recorded on that run, against which its record check compares later
-runs.
+command recorded on that run and on the final revision's, against which its
+record check compares later runs.
 
 RTL freeze
 ----------

@@ -18,3 +18,24 @@ lfib,setup_slack_ns,0.065851
 lfib,synth_cells,23924
 lfib,timed_endpoints,33020
 lfib,wire_length_um,608116
+lfib_revert,bench_activity_end_ns,29950
+lfib_revert,bench_activity_start_ns,26184
+lfib_revert,bench_latency_cycles,8
+lfib_revert,bench_lookups_per_cycle,2
+lfib_revert,bench_revert_idle_cycles_per_group,4.188
+lfib_revert,bench_revert_walk_cycles_per_group,3.318
+lfib_revert,bench_walk_cycles_per_group,3.311
+lfib_revert,bench_walk_idle_cycles_per_group,3.047
+lfib_revert,bench_walk_skew_cycles_per_group,384.5
+lfib_revert,cell_area_um2,5775.21
+lfib_revert,core_area_um2,46162.7
+lfib_revert,die_area_um2,48067.2
+lfib_revert,excepted_endpoints,0
+lfib_revert,exceptions,2
+lfib_revert,hold_slack_ns,0.006437
+lfib_revert,period_ns,0.943
+lfib_revert,power_mw,150.222
+lfib_revert,setup_slack_ns,0.063727
+lfib_revert,synth_cells,25961
+lfib_revert,timed_endpoints,38906
+lfib_revert,wire_length_um,629277
