@@ -595,19 +595,28 @@ A group whose backup port fails while its primary port's timer runs stays on
 its backup until the revert, or a ``HOLDOFF[p]`` write with bit 8 set, ends
 the hold-off.
 
-With a unit of U cycles, the timer counts whole units, so a revert is queued
-between U x ``HOLDOFF[p]`` and U x (``HOLDOFF[p]`` + 1) + 80 cycles after the
-up event is accepted, never earlier. With ``HOLDOFF[p]`` at 0 it is queued
-within 80 cycles. A ``HOLDOFF_UNIT`` write while a timer
-runs may stretch or shorten that timer's current unit. An up event on a port
-that is already up does not restart its timer, and a ``HOLDOFF`` write does not change a timer that is
-already running. A ``HOLDOFF`` access can take up to 64 ``clk`` cycles longer
-than other register accesses, so for an up event before the write's B
-response the timer may take the old or the new value. ``WALK_COUNT`` counts
-each revert walk once when it starts, including one that is later cancelled
-or restarted. ``PENDING`` shows down walks only. A ``HOLDOFF`` or
-``HOLDOFF_UNIT`` write that ``axi_rst_n`` cuts off is written in full or not
-at all, as other register writes are. A
-revert walk that meets a damaged list ends with an error in ``WALK_STATUS``,
-as a down walk does. ``rst_n`` clears every ``HOLDOFF[p]``, ``HOLDOFF_UNIT``
-and timer.
+Timers and register accesses:
+
+* With a unit of U cycles, the timer counts whole units, so a revert is
+  queued between U x ``HOLDOFF[p]`` and U x (``HOLDOFF[p]`` + 1) + 80 cycles
+  after the up event is accepted, never earlier. With ``HOLDOFF[p]`` at 0 it
+  is queued within 80 cycles.
+* A ``HOLDOFF_UNIT`` write while a timer runs may stretch or shorten that
+  timer's current unit.
+* An up event on a port that is already up does not restart its timer, and a
+  ``HOLDOFF`` write does not change a timer that is already running.
+* A ``HOLDOFF`` access can take up to 64 ``clk`` cycles longer than other
+  register accesses, so for an up event before the write's B response the
+  timer may take the old or the new value.
+* A ``HOLDOFF`` or ``HOLDOFF_UNIT`` write that ``axi_rst_n`` cuts off is
+  written in full or not at all, as other register writes are.
+* ``rst_n`` clears every ``HOLDOFF[p]``, ``HOLDOFF_UNIT`` and timer.
+
+Status registers:
+
+* ``WALK_COUNT`` counts each revert walk once when it starts, including one
+  that is later cancelled. A restarted revert counts again when it starts
+  again, and a resumed one does not.
+* ``PENDING`` shows down walks only.
+* A revert walk that meets a damaged list ends with an error in
+  ``WALK_STATUS``, as a down walk does.

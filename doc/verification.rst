@@ -265,15 +265,20 @@ at the end of ``test=reset_axi``. The other runs are unchanged, except that
        on another port at every step of a revert; a revert cancelled while
        running, preempted or queued; a commit during a preempted revert; a
        commit during a hold-off; ``HOLDOFF`` bit 8; a port flapping during
-       another port's revert; every port down and up again over 132 one-cycle
+       another port's revert; ``HOLDOFF`` and ``HOLDOFF_UNIT`` writes cut
+       off by ``axi_rst_n`` at 96 offsets; up events during a ``HOLDOFF``
+       write; every port down and up again over 132 one-cycle
        steps; several pending walks and reverts; walk errors in a revert;
        ``rst_n``
      - No selector returns to primary before U x ``HOLDOFF`` cycles or on a
        port that is down (Design review, R4), and each revert is queued by
        U x (``HOLDOFF`` + 1) + 80. Groups of other primaries stay on backup.
        A preempted revert resumes before a lower port's, and a commit
-       restarts it. Order of service, ``WALK_STATUS.busy``, the register
-       fields, their reset and ``REVISION`` 2.
+       restarts it, as does a ``LIST_HEAD`` write. ``WALK_COUNT`` exactly in
+       six cases of cancel, preemption and restart, ``PENDING`` showing down
+       walks only, the old or new value after a cut write. Order of service,
+       ``WALK_STATUS.busy``, the register fields, their reset and
+       ``REVISION`` 2.
 
 The workload run prints ``revert_walk_cycles_per_group`` and the revert run
 ``revert_idle_cycles_per_group``, each checked against 6.0 by the bench
