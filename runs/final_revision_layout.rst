@@ -99,6 +99,12 @@ change in ports, pins, pin order or outline against the base.
    PASS  power        150.2 mW on the run test=workload, mode func, corner SS
    FAIL  utilization: 56.6% of 10664 um2 of rows (final target 54% +- 2)
 
+A second run, ``make revert-signoff`` on ``a3683a3``, checks the same
+layout with the bench's added checks (exact ``WALK_COUNT`` and ``PENDING``,
+writes cut off by ``axi_rst_n``, up events during a ``HOLDOFF`` write). It
+gives SIGNOFF PASS with 30 checks passed, the record check now among them,
+and the same figures.
+
 The project's own checks pass except row utilization: the scan shift through
 all eight chains (1,068 to 1,069 flip-flops each), the four-state reset check
 on the final netlist, the SLVT share (1.7%) and the clock report (``clk``
