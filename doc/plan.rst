@@ -572,8 +572,11 @@ The change adds about 8% of cells, which the outline already allows for at
 21% (runs, final revision), because 64 values and 64 timers of 16 bits take
 2,048 flip-flops. The hold-off time is therefore 8 bits a port, counted in a
 unit that one register sets for all ports, from 64 cycles to 2M cycles.
-The review of that specification (Design review, F1 to F6) asks for the
-size to be measured again before the layout.
+The review of that specification (Design review, F1 to F6) asked for the
+size to be measured again before the layout. The second cut has 8.5% more
+cells and 10.6% more cell area than the base in synthesis, and it fills
+53.6% of the rows as placed and 56.6% as routed (runs, final revision,
+second cut).
 
 The final revision keeps the outline, all pin positions and the macro
 placement of the base. The frozen base stays as it is:
