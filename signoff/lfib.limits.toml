@@ -80,3 +80,13 @@ min = 2.0
 [[goal]]
 figure = "bench_walk_cycles_per_group"
 max = 6.0
+
+[[goal]]
+figure = "bench_max_walk_read_gap_cycles"
+max = 4
+
+# OUTLINE
+# Frozen with the RTL at a die of 261.036 x 184.140 um, and never grown
+[[goal]]
+figure = "die_area_um2"
+max = 48068

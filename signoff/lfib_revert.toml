@@ -1,4 +1,4 @@
-include = ["signoff/lfib.limits.toml", "signoff/feed_points.toml"]
+include = ["signoff/lfib_revert.limits.toml", "signoff/feed_points.toml"]
 design = "$build/revert/design.json"
 
 # The patched copy of the sources, written by make revert-src
