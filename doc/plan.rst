@@ -210,6 +210,13 @@ The error-injection register flips chosen codeword bits of the next table
 write in chosen copies. It lets the bench make single- and double-bit errors
 through the ports.
 
+The register file holds the address, data and injection value of an access
+until the engine has answered it, so the engine keeps no copy of them. Only
+the table index is registered again in the engine, because the walker of the
+base revision compares it with the group that it is reading. Taken straight
+from the address mux in the register file, that path missed the clock by
+23 ps in synthesis with ideal clocks.
+
 Configuration
 -------------
 

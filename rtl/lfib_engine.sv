@@ -58,34 +58,36 @@ module lfib_engine (
   engine_state_t state;
 
   logic        alive;
-  logic        is_group;
-  logic        is_write;
-  logic [12:0] index;
-  logic [56:0] write_data;
-  logic [63:0] flip_mask;
-  logic [1:0]  flip_copies;   // copies that the injection applies to
   logic        read_copy;
   logic        retry;
   logic [10:0] elapsed;
 
   assign alive = rst_n & axi_rst_n;
 
-  // REQUEST CAPTURE
+  // REQUEST
+  // The register file holds the request and the injection value from the
+  // start until the engine is back in IDLE, so the engine uses them as they
+  // come. Only the index is registered, a cycle behind start_index, which
+  // keeps the address mux of the register file off the walker's commit check.
+  logic        is_group;
+  logic        is_write;
+  logic [12:0] index;
+  logic [56:0] write_data;
   logic [63:0] position_a;
   logic [63:0] position_b;
+  logic [63:0] flip_mask;
+  logic [1:0]  flip_copies;   // copies that the injection applies to
 
-  assign position_a = inject[6]  ? (64'd1 << inject[5:0])  : 64'd0;
-  assign position_b = inject[13] ? (64'd1 << inject[12:7]) : 64'd0;
+  assign is_group    = start_group;
+  assign is_write    = start_write;
+  assign write_data  = start_data;
+  assign position_a  = inject[6]  ? (64'd1 << inject[5:0])  : 64'd0;
+  assign position_b  = inject[13] ? (64'd1 << inject[12:7]) : 64'd0;
+  assign flip_mask   = position_a ^ position_b;
+  assign flip_copies = (inject[15:14] == 2'd0) ? 2'b11 : inject[15:14];
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      is_group    <= start_group;
-      is_write    <= start_write;
-      index       <= start_index;
-      write_data  <= start_data;
-      flip_mask   <= position_a ^ position_b;
-      flip_copies <= (inject[15:14] == 2'd0) ? 2'b11 : inject[15:14];
-    end
+    index <= start_index;
   end
 
   // The selector write decode follows the index a cycle later, which is long
@@ -259,8 +261,9 @@ module lfib_engine (
   assign new_codeword = is_group ? group_codeword : {25'd0, label_codeword};
 
   // Each copy gets its own register, so the injection mask is applied before
-  // the wide fan-out to the macro data pins. Its sources are all captured at
-  // the start, so it loads in every cycle and is settled long before COMMIT.
+  // the wide fan-out to the macro data pins. Its sources hold still for the
+  // whole access, so it loads in every cycle and is settled long before
+  // COMMIT.
   always_ff @(posedge clk) begin
     for (int copy = 0; copy < 2; copy++) begin
       written[copy] <= flip_copies[copy] ? (new_codeword ^ flip_mask) : new_codeword;

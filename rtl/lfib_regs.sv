@@ -207,8 +207,8 @@ module lfib_regs #(
                       | (cfg_write & (cfg_wstrb != 4'b1111))
                       | (cfg_write & target_read_only);
 
-  // The engine start is a flop, set as the access enters ACCESS, because it
-  // loads every request register of the engine. In ACCESS it is exactly the
+  // The engine start is a flop, set as the access enters ACCESS, so that it
+  // reaches the engine early in the cycle. In ACCESS it is exactly the
   // table access that is not rejected, so the answer decode uses it too.
   always_ff @(posedge clk) begin
     if (!alive) begin
