@@ -81,7 +81,7 @@ signoff-command:
 # Every step runs, even after a failure, so that one log shows all that is broken. The flow stops at
 # global placement, and equivalence takes the netlist that placement wrote.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function revert-function bench-4state synth place check-floorplan equivalence early scan-shift slvt-share reset-x
+CI_STEPS := function revert-function bench-4state walk-gap synth place check-floorplan equivalence early scan-shift slvt-share reset-x
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -109,6 +109,10 @@ ci-revert-function: revert-function
 # The bench's runs again in the four-state simulator, which sign-off does not use.
 ci-bench-4state:
 	tests/bench/run.sh $(CI_DIR)/bench_4state
+
+# The bench must fail on a copy of the RTL whose walker stalls one read.
+ci-walk-gap:
+	tests/walk_gap/run.sh $(CI_DIR)/walk_gap
 
 ci-synth: synth
 

@@ -570,7 +570,9 @@ cycles (60 ns) to 2,097,152 cycles (1.98 ms), and a hold-off up to 255 units.
 * When the timer expires, a revert walk of the port is queued. It walks the
   port's list like a down walk and sets each selector back to 0 for groups
   whose primary port is the walked port, but only while the port is still
-  up.
+  up. The timers are served one port a cycle, and the wait for the port's
+  turn comes before the revert's first group read. From that read on, the
+  revert's reads are spaced as those of a down walk.
 * Down walks take priority. A down walk that becomes pending while a revert
   walk runs preempts it at the next group boundary. The revert resumes at
   its saved group, with its count of reads, once no down walk is pending, so

@@ -62,12 +62,13 @@ Each run is one plusargs entry and prints ``FIGURE latency_cycles``.
        the activity for the power check.
      - ``lookups_per_cycle``, ``walk_cycles_per_group``
    * - ``test=walk_idle``
-     - A walk with both lanes idle, walks of lists that hold one bit of every
-       selector word beside group writes at the other bits, and all 64 ports
-       down and up in consecutive cycles
-     - At most 4 cycles a group plus a fixed overhead, every selector bit,
-       ``PORT_STATE`` and ``PENDING`` for every port
-     - ``walk_idle_cycles_per_group``
+     - A 256-group walk with lane 1 idle and lane 0 timing its reads, walks
+       of lists that hold one bit of every selector word beside group writes
+       at the other bits, and all 64 ports down and up in consecutive cycles
+     - At most 4 cycles a group plus a fixed overhead, the gap before every
+       read of the long walk, every selector bit, ``PORT_STATE`` and
+       ``PENDING`` for every port
+     - ``walk_idle_cycles_per_group``, ``walk_read_gap_cycles``
    * - ``test=skew``
      - Traffic that holds one group bank and one label bank in both lanes,
        then a label write under hot traffic on one lane alone
@@ -165,15 +166,85 @@ workload run or else the first run that prints it, and adds
      - ``bench_walk_idle_cycles_per_group``
      - none in sign-off, the bench fails above 4 plus overhead
      - 3
+   * - ``walk_read_gap_cycles``
+     - ``bench_max_walk_read_gap_cycles``
+     - 4 or less
+     - 3
    * - ``walk_skew_cycles_per_group``
      - ``bench_walk_skew_cycles_per_group``
      - none
      - large, traffic-bound
 
-The limits are the specification's. The walk figure runs from the accepted
-down event to ``WALK_STATUS`` showing the walk done, divided by 1,024. The
-bench sees the end by polling over AXI, so the polling interval can only make
-the figure larger.
+The limits are the specification's, except the read gap, whose limit of 4 is
+the requirements' (the specification gives 3). The walk figure runs from the
+accepted down event to ``WALK_STATUS`` showing the walk done, divided by
+1,024. The bench sees the end by polling over AXI, so the polling interval can
+only make the figure larger.
+
+Walker read gaps
+----------------
+
+The walker must issue each group read within 4 cycles of the previous read of
+the same walk while the banks are free. A per-walk total would let one long
+gap pass, so the bench judges each read. We define the gap of a read as
+follows:
+
+* It is the number of cycles from the previous group read of the same walk to
+  this read.
+* A cycle does not count when the read waits because the lanes hold its bank,
+  that is when each copy that the read may use has that bank read by its own
+  lane in that cycle. A read may use both copies, except one repeated after
+  an uncorrectable entry, which may use the other copy only. Only cycles from
+  the third after the previous read on are taken out, since with the banks
+  free the read is due then.
+* Table writes and register accesses never hold a walker read, because the
+  walker goes before the table access engine at every macro.
+* The first read of a walk has no gap, and neither has the first read of a
+  preempted revert after it resumes. What comes before these reads is not a
+  gap: the list head, other walks (the down walks that preempted the revert),
+  and in the final revision the wait for the port's turn among the hold-off
+  timers.
+
+A gap over 4 fails the run with ``$error``.
+
+The bench sees only the ports, since sign-off rejects a bench that reaches
+inside the design. A walker read does not show there, but the selector that
+it sets does. In a timed walk every group is valid, belongs to the walked port
+and has no error, and no table write runs, so every read sets its group's
+selector a fixed number of cycles after the read. The selector changes are
+then spaced as the reads. Lane 0 looks up the walk's groups, one a cycle, and
+lane 1 stays idle, so no bank is held in both copies and every cycle counts.
+The next hop of each answer tells whether the lookup saw the old or the new
+selector, which bounds the first request cycle that sees the new one.
+
+An answer comes 8 cycles after its request and a read follows every 3, so
+the lookups are planned ahead. An earlier walk of the same kind, whose first
+group is looked up in every cycle, gives the time from the event to the first
+change. Each group is then looked up in the cycle before, at and after the
+change that reads 3 cycles apart would give. A gap that is over 4 for certain
+is an error. A gap whose bounds lie on both sides of 4 fails as not timed, so
+a walk that drifts two cycles from the plan cannot pass unseen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Run
+     - Timed walks
+     - Start taken from
+   * - ``test=walk_idle``
+     - The 256-group walk of port 17
+     - The first walk of port 19
+   * - ``test=revert`` (final revision)
+     - A 64-group down walk of port 13, then its revert with a hold-off of 0
+     - The same pair just before, with the up event offered a multiple of
+       64 cycles later, at the same point of the hold-off timers' turn
+
+Each of these runs prints ``walk_read_gap_cycles``, the largest gap that it
+timed. In the final revision ``test=walk_idle`` still times its walk but does
+not print, so the figure covers the down walk and the revert of
+``test=revert``. Walks under lane traffic are judged by their rate only, and
+the timing relies on the same delay from each read to its selector change.
 
 Sign-off checks on function
 ---------------------------
@@ -223,6 +294,13 @@ Clock tree (``scripts/clock_report.tcl``)
    feeds it (50 ps at least, the macros' input hold, which the plan takes
    from the tree).
 
+Walker read gap on a bad input (``tests/walk_gap``)
+   Applies ``tests/cases/walker_stall_read.patch`` to a copy of the sources,
+   which holds the sixth read of every walk for 3 more cycles, and runs
+   ``test=walk_idle`` on that copy in the four-state simulator. It passes only
+   if the bench fails on the read gap. The walk's rate stays at 3.047 cycles
+   a group with that stall, so only the read gap check catches it.
+
 Row utilization (``scripts/check_floorplan.tcl``)
    Part of the floorplan check, with the halos, pin sides, macro order and
    orientation, chains and routing layers.
@@ -269,7 +347,7 @@ at the end of ``test=reset_axi``. The other runs are unchanged, except that
        off by ``axi_rst_n`` at 96 offsets; up events during a ``HOLDOFF``
        write; every port down and up again over 132 one-cycle
        steps; several pending walks and reverts; walk errors in a revert;
-       ``rst_n``
+       a down walk and a revert timed read by read; ``rst_n``
      - No selector returns to primary before U x ``HOLDOFF`` cycles or on a
        port that is down (Design review, R4), and each revert is queued by
        U x (``HOLDOFF`` + 1) + 80. Groups of other primaries stay on backup.
@@ -282,7 +360,8 @@ at the end of ``test=reset_axi``. The other runs are unchanged, except that
 
 The workload run prints ``revert_walk_cycles_per_group`` and the revert run
 ``revert_idle_cycles_per_group``, each checked against 6.0 by the bench
-alone. The figures of the final revision are in ``runs/``.
+alone. The revert run also prints ``walk_read_gap_cycles`` (Walker read
+gaps). The figures of the final revision are in ``runs/``.
 
 Review findings
 ---------------

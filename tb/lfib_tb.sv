@@ -134,6 +134,16 @@ module lfib_tb;
   longint reset_start;  // first cycle with rst_n at 0
   longint reset_end;    // first cycle with rst_n back at 1
 
+  // Walk read timing
+  localparam int READ_GAP_LIMIT = 4;
+  int timing_plan[longint];     // position in timing_groups of lane 0's lookup in that cycle
+  int timing_groups[$];
+  bit [19:0] timing_labels[$];
+  bit timing_value;             // selector value that the walk sets
+  longint change_first[$];      // bounds of the first request cycle that sees that value
+  longint change_last[$];
+  int read_gap_max;
+
   // REPORTING
   function automatic void fail(string message);
     bench.fail(message);
@@ -246,6 +256,7 @@ module lfib_tb;
       fail($sformatf("lane %0d: unknown result fields", lane));
       return;
     end
+    if (lane == 0 && timing_plan.exists(head.cycle)) note_change(head.cycle, rsp_nhop[0]);
     if (head.want_op >= 0 && rsp_op[lane] != 2'(head.want_op))
       fail($sformatf("lane %0d: label %0d gave op %0d, the test expects %0d",
                      lane, head.shim[31:12], rsp_op[lane], head.want_op));
@@ -303,7 +314,10 @@ module lfib_tb;
       bit [19:0] label = 0;
       request_t r;
       drive_want[lane] = -1;
-      if (lane == 0 ? bench.directed0.size() > 0 : bench.directed1.size() > 0) begin
+      if (lane == 0 && timing_plan.exists(cycle)) begin
+        valid = 1;
+        label = timing_labels[timing_plan[cycle]];
+      end else if (lane == 0 ? bench.directed0.size() > 0 : bench.directed1.size() > 0) begin
         r = (lane == 0) ? bench.directed0.pop_front() : bench.directed1.pop_front();
         valid = r.valid;
         label = r.shim[31:12];
@@ -532,10 +546,16 @@ module lfib_tb;
     write_reg(group_addr(group, 1), {7'd0, entry[56:32]});
   endtask
 
+  // The two next hops differ, so that a lookup shows which one the selector picks
   function automatic bit [56:0] random_group(int port, int link, bit last);
     bit [5:0] backup_port = 6'($urandom_range(63));
+    bit [11:0] primary_hop;
+    bit [11:0] backup_hop;
     if (backup_port == port) backup_port = ~backup_port;
-    return group_entry(12'($urandom), 12'($urandom), 6'(port), backup_port, 10'(link), last, 1'b1, 9'($urandom));
+    primary_hop = 12'($urandom);
+    backup_hop = 12'($urandom);
+    if (backup_hop == primary_hop) backup_hop = ~primary_hop;
+    return group_entry(primary_hop, backup_hop, 6'(port), backup_port, 10'(link), last, 1'b1, 9'($urandom));
   endfunction
 
   function automatic bit [31:0] random_label(int first_group, int last_group, int invalid_percent);
@@ -664,6 +684,97 @@ module lfib_tb;
     done = cycle;
     model.walks_done(done);
   endtask
+
+  // WALK READ TIMING
+  // A walker read does not show at the ports, but the selector it sets does. In a timed walk
+  // every read sets one, a fixed time after the read, so the selector changes are spaced as
+  // the reads. Lane 0 alone looks up the walk's groups, which leaves every bank free in the
+  // lane-1 copy. Each answer bounds the first request cycle that sees a group's new value.
+  function automatic void timing_start(int groups[$], bit [19:0] labels[$], bit value);
+    timing_plan.delete();
+    timing_groups = groups;
+    timing_labels = labels;
+    timing_value = value;
+    change_first.delete();
+    change_last.delete();
+    foreach (groups[k]) begin
+      change_first.push_back(0);
+      change_last.push_back(NEVER);
+    end
+  endfunction
+
+  function automatic void note_change(longint at, bit [11:0] hop);
+    int k = timing_plan[at];
+    bit [56:0] entry = model.group_table[timing_groups[k]].data;
+    bit value;
+    timing_plan.delete(at);
+    if (hop == entry[11:0]) begin
+      value = 0;
+    end else if (hop == entry[23:12]) begin
+      value = 1;
+    end else begin
+      fail($sformatf("timed lookup of group %0d gave next hop %0d", timing_groups[k], hop));
+      return;
+    end
+    if (value == timing_value && at < change_last[k]) change_last[k] = at;
+    if (value != timing_value && at >= change_first[k]) change_first[k] = at + 1;
+  endfunction
+
+  // The event is taken in the cycle it is offered, and the plan starts in the cycle after,
+  // since lane 0 may already be driven for this one. With a span, lane 0 looks up the first
+  // group in every cycle of it, which times the walk's start. Without, it looks up each
+  // group in the cycle before, at and after the change that reads 3 cycles apart would give.
+  task automatic timed_event(int port, bit up, int start, int span, output longint accepted);
+    longint offered;
+    settle();
+    offered = cycle;
+    if (span > 0) begin
+      for (int n = 1; n <= span; n++) timing_plan[offered + n] = 0;
+    end else begin
+      foreach (timing_groups[k])
+        for (int step = -1; step <= 1; step++)
+          if (start + 3 * k + step > 0) timing_plan[offered + start + 3 * k + step] = k;
+    end
+    offer_event(port, up, accepted);
+    if (accepted != offered) fail($sformatf("timed event offered in cycle %0d taken in %0d", offered, accepted));
+  endtask
+
+  // Cycles from the event to the first group's change, from a walk timed with a span
+  function automatic int timed_start(longint accepted);
+    timing_plan.delete();
+    if (change_first[0] == change_last[0]) return int'(change_first[0] - accepted);
+    fail($sformatf("start of a timed walk not found: its first change lies in cycles %0d to %0d",
+                   change_first[0], change_last[0]));
+    return 0;
+  endfunction
+
+  // A gap whose bounds lie on both sides of the limit cannot be judged, so it fails as not
+  // timed and counts as over the limit in the figure. Checking stops at the first failure,
+  // since later reads are out of their plan.
+  function automatic void timed_gaps(string walk);
+    timing_plan.delete();
+    for (int k = 0; k < timing_groups.size(); k++) begin
+      longint shortest = k > 0 ? change_first[k] - change_last[k - 1] : 0;
+      longint longest = k > 0 ? change_last[k] - change_first[k - 1] : 0;
+      if (change_first[k] > change_last[k]) begin
+        fail($sformatf("%s: selector of group %0d seen new and then old", walk, timing_groups[k]));
+        return;
+      end
+      if (shortest > READ_GAP_LIMIT) begin
+        if (shortest > read_gap_max) read_gap_max = int'(shortest);
+        $error("walk read gap of at least %0d cycles before read %0d of the %s", shortest, k + 1, walk);
+        fail($sformatf("%s: read %0d came at least %0d cycles after the one before", walk, k + 1, shortest));
+        return;
+      end
+      if (longest > READ_GAP_LIMIT) begin
+        if (read_gap_max <= READ_GAP_LIMIT) read_gap_max = READ_GAP_LIMIT + 1;
+        fail($sformatf("%s: read %0d not timed, its gap lies between %0d and %0d cycles", walk, k + 1,
+                       shortest, longest));
+        return;
+      end
+      if (longest > read_gap_max) read_gap_max = int'(longest);
+    end
+  endfunction
 
   function automatic void check_selectors();
     for (int word = 0; word < model.num_groups / 32; word++) check_reg(REG_SELECTOR + 16'(4 * word));
@@ -820,11 +931,14 @@ module lfib_tb;
     bit all_downs[$];
     bit all_ups[$];
     bit [19:0] base = 20'h00100;
+    bit [19:0] labels[$];
     longint accepted;
     longint done;
+    int walk_start;
     real rate;
 
-    // Bit 3 of every word and the swept groups stay off the long list
+    // Bit 3 of every word and the swept groups stay off the long list. Every group of the
+    // long list has a label, and so has the first of the short one.
     fork begin
       for (int word = 0; word < model.num_groups / 32; word++) strip.push_back(32 * word + 3);
       for (int g = 0; g < model.num_groups; g++) begin
@@ -835,10 +949,14 @@ module lfib_tb;
       shuffled.shuffle();
       for (int i = 0; i < length; i++) groups.push_back(shuffled[i]);
       post_write(REG_WIN_BASE, {12'd0, base});
-      post_write(REG_WIN_SIZE, 32);
+      post_write(REG_WIN_SIZE, length + 1);
       build_list(port, groups);
       build_list(19, strip);
-      for (int i = 0; i < 32; i++) post_write(label_addr(i), label_entry(1'b1, 20'(1000 + i), 1'b0, 10'(groups[i])));
+      for (int i = 0; i < length; i++) begin
+        post_write(label_addr(i), label_entry(1'b1, 20'(1000 + i), 1'b0, 10'(groups[i])));
+        labels.push_back(base + 20'(i));
+      end
+      post_write(label_addr(length), label_entry(1'b1, 20'(1000 + length), 1'b0, 10'(strip[0])));
       flush_posted();
       for (int i = 0; i < 32; i++) probe(base + 20'(i), OP_SWAP);
       drain();
@@ -846,9 +964,11 @@ module lfib_tb;
     end join
 
     fork begin
-      send_event(19, 0, accepted);
+      timing_start('{strip[0]}, '{base + 20'(length)}, 1'b1);
+      timed_event(19, 0, 0, 40, accepted);
       start_walks(accepted);
       wait_walks(8 * strip.size() + 500, done);
+      walk_start = timed_start(accepted);
       check_selectors();
       group_done("walk of one bit in every word");
     end join
@@ -870,14 +990,18 @@ module lfib_tb;
     end join
 
     fork begin
-      send_event(port, 0, accepted);
+      timing_start(groups, labels, 1'b1);
+      timed_event(port, 0, walk_start, 0, accepted);
       start_walks(accepted);
       wait_walks(8 * length + 500, done);
       rate = real'(done - accepted) / real'(length);
       $display("FIGURE walk_idle_cycles_per_group %0.3f", rate);
       if (done - accepted > 4 * length + 64)
         fail($sformatf("idle walk of %0d groups took %0d cycles", length, done - accepted));
-      group_done("idle walk rate");
+      drain();
+      timed_gaps("idle walk");
+      $display("FIGURE walk_read_gap_cycles %0d", read_gap_max);
+      group_done("idle walk rate and read spacing");
     end join
 
     fork begin
