@@ -48,9 +48,28 @@ foreach inst [$block getInsts] {
     lappend macro_clock_pins $iterm
 }
 
+# HEADER VECTOR BRANCHES
+# The two branches fixed at the floorplan are taken off clk while the tree is built, so that the tree
+# builder neither buffers them again nor balances against them, and hang on the clk port's net after.
+set hv_clock_roots {}
+foreach side {west east} {
+    set root [$block findInst hv_clock_${side}_root]
+    if {$root eq "NULL"} {
+        error "no clock branch for the $side header vector column"
+    }
+    unset_dont_touch [get_cells [$root getName]]
+    set iterm [$root findITerm A]
+    $iterm disconnect
+    lappend hv_clock_roots $iterm
+}
+
 # CLOCK TREES
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+foreach iterm $hv_clock_roots {
+    $iterm connect [[$block findBTerm clk] getNet]
+    set_dont_touch [get_cells [[$iterm getInst] getName]]
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -134,7 +153,7 @@ proc earliest_latency {pins} {
 
 set registers {}
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match u_hv_stage* [$inst getName]]} {
         set box [$inst getBBox]
         lappend registers [list $inst [$box xMin] [$box yMin]]
     }
@@ -220,7 +239,21 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
+# SCAN ORDER
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 # TIMING REPAIR
+# Repair runs on global routes, as at the routing stage. The placement estimate takes every clock
+# wire as M5, while the long wires of the header vector branches are routed higher and came out
+# about 40 ps faster, so hold repair on the estimate padded the hv_in paths against a late clock.
+set_routing_layers -signal $signal_layers
+foreach {layer share} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $setup_margin
 set cells_setup [llength [$block getInsts]]
@@ -234,7 +267,8 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_setup}]
 detailed_placement
-estimate_parasitics -placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 check_placement
 
 # SCAN ENABLE TREE

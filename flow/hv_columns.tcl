@@ -34,6 +34,8 @@ proc port_of_flop {inst side} {
 
 proc free_spans {row taps low high} {
     set box [$row getBBox]
+    set low [expr {max($low, [$box xMin])}]
+    set high [expr {min($high, [$box xMax])}]
     set taken [list [list [$box xMin] $low] [list $high [$box xMax]]]
     if {[dict exists $taps [$box yMin]]} {
         foreach interval [dict get $taps [$box yMin]] {
@@ -56,11 +58,78 @@ proc free_spans {row taps low high} {
     return $spans
 }
 
+# Fixes a cell in the free span nearest to (x, y) among the rows given, and takes that room out of
+# the span.
+proc place_fixed {rows_name inst x y} {
+    upvar $rows_name rows
+    global dbu site_width
+    set site [expr {round($site_width * $dbu)}]
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+        lassign [lindex $rows $index] row_y row spans
+        for {set span 0} {$span < [llength $spans]} {incr span} {
+            lassign [lindex $spans $span] start end
+            if {$end - $start < $width} {
+                continue
+            }
+            set left [expr {$start + round(double($x - $start) / $site) * $site}]
+            set left [expr {max($start, min($end - $width, $left))}]
+            set cost [expr {abs($left - $x) + abs($row_y - $y)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $index $span $left]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no room for [$inst getName]"
+    }
+    lassign $best cost index span left
+    lassign [lindex $rows $index] row_y row spans
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    lassign [lindex $spans $span] start end
+    set pieces {}
+    if {$left > $start} {
+        lappend pieces [list $start $left]
+    }
+    if {$end > $left + $width} {
+        lappend pieces [list [expr {$left + $width}] $end]
+    }
+    lset rows $index 2 [lreplace $spans $span $span {*}$pieces]
+}
+
+proc clock_buffer {name master_name input} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $inst
+}
+
 set taps {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
         set box [$inst getBBox]
         dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+# Rows near the clk pin, for the roots of both branches
+set clock_net [[$block findBTerm clk] getNet]
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pitch [expr {round($row_height * $dbu)}]
+set top_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set low [expr {[$clock_pin xCenter] - round($hv_clock_root_reach * $dbu)}]
+    set high [expr {[$clock_pin xCenter] + round($hv_clock_root_reach * $dbu)}]
+    if {[$box yMin] > [$core yMax] - 6 * $pitch && [$box yMax] < [$core yMax] - $pitch
+        && [$box xMax] > $low && [$box xMin] < $high} {
+        lappend top_rows [list [expr {([$box yMin] + [$box yMax]) / 2}] $row [free_spans $row $taps $low $high]]
     }
 }
 
@@ -163,6 +232,62 @@ foreach stage {u_hv_stage1 u_hv_stage2} side {west east} {
         $inst setPlacementStatus FIRM
         lset spans $span 0 [expr {$start + $width}]
         lset rows $index 2 $spans
+    }
+
+    # CLOCK BRANCH
+    # Each column gets its own branch of the clk tree: a root buffer under the clk pin, a chain of
+    # buffers at the column's top that sets its delay, a driver at the column's middle, trunk buffers
+    # and leaf buffers, all fixed here. The tree builder never sees
+    # it, so its insertion delay is the same in both revisions and the hv_in delay cells fit both.
+    set column_x [expr {([lindex $fence 0] + [lindex $fence 2]) / 2}]
+    set offset [expr {round($hv_clock_root_offset * $dbu) * ($side eq "west" ? -1 : 1)}]
+    set root [clock_buffer hv_clock_${side}_root $hv_clock_root_cell $clock_net]
+    place_fixed top_rows $root [expr {[$clock_pin xCenter] + $offset}] [expr {[$core yMax] - 3 * $pitch}]
+    set driver $root
+    for {set level 1} {$level <= [dict get $hv_clock_root_stages $side]} {incr level} {
+        set driver [clock_buffer hv_clock_${side}_stage$level $hv_clock_root_cell [[$driver findITerm Y] getNet]]
+        place_fixed rows $driver $column_x [$core yMax]
+    }
+
+    set middle [clock_buffer hv_clock_${side}_middle $hv_clock_root_cell [[$driver findITerm Y] getNet]]
+    place_fixed rows $middle $column_x [expr {([$core yMin] + [$core yMax]) / 2}]
+
+    set ordered {}
+    foreach flop $flops {
+        set box [[lindex $flop 0] getBBox]
+        lappend ordered [list [lindex $flop 0] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set ordered [lsort -integer -index 1 $ordered]
+    set per_leaf [expr {int(ceil([llength $ordered] / double($hv_clock_leaves)))}]
+    set per_trunk [expr {$hv_clock_leaves / $hv_clock_trunks}]
+    for {set trunk 0} {$trunk < $hv_clock_trunks} {incr trunk} {
+        set first [expr {$trunk * $per_trunk * $per_leaf}]
+        set last [expr {min([llength $ordered], ($trunk + 1) * $per_trunk * $per_leaf) - 1}]
+        set trunk_y [expr {([lindex $ordered $first 1] + [lindex $ordered $last 1]) / 2}]
+        set trunk_inst [clock_buffer hv_clock_${side}_trunk$trunk $hv_clock_trunk_cell [[$middle findITerm Y] getNet]]
+        place_fixed rows $trunk_inst $column_x $trunk_y
+        for {set leaf [expr {$trunk * $per_trunk}]} {$leaf < ($trunk + 1) * $per_trunk} {incr leaf} {
+            set members [lrange $ordered [expr {$leaf * $per_leaf}] [expr {($leaf + 1) * $per_leaf - 1}]]
+            if {![llength $members]} {
+                continue
+            }
+            set leaf_y [expr {([lindex $members 0 1] + [lindex $members end 1]) / 2}]
+            set leaf_inst [clock_buffer hv_clock_${side}_leaf$leaf $hv_clock_leaf_cell [[$trunk_inst findITerm Y] getNet]]
+            place_fixed rows $leaf_inst $column_x $leaf_y
+            foreach member $members {
+                set clock_pin_iterm [[lindex $member 0] findITerm CLK]
+                if {[$clock_pin_iterm getNet] ne $clock_net} {
+                    error "[[lindex $member 0] getName] is not clocked by clk"
+                }
+                $clock_pin_iterm disconnect
+                $clock_pin_iterm connect [[$leaf_inst findITerm Y] getNet]
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match hv_clock_${side}_* [$inst getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
     }
 
     # Only movable cells join the fence's group. The placer fails on a group whose members are all fixed.

@@ -75,6 +75,21 @@ set hv_column 4.86                      ;# header vector fence at each side
 # flop's clock, the hold uncertainty and the repair margin ask for 45 to 55 ps there.
 set hv_in_delay_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
+# Each column's clock branch: a root under the clk pin, offset toward its column, a chain of buffers
+# at the column's top, a driver at the column's middle, four trunk buffers and sixteen leaves of 64
+# flops each. The chains set the branches near the tree's mean latency, at SS on extracted wires about
+# 20 ps early in the west column and 25 to 35 ps late in the east one. Global routes read the tree
+# about 25 ps slower against the branches than extraction does, and an east column that is early
+# there gets a hold cell on every hv_out path.
+set hv_clock_root_cell BUFx12f_ASAP7_75t_L
+set hv_clock_trunk_cell BUFx8_ASAP7_75t_L
+set hv_clock_leaf_cell BUFx8_ASAP7_75t_L
+set hv_clock_trunks 4
+set hv_clock_leaves 16
+set hv_clock_root_reach 20              ;# um either side of the clk pin
+set hv_clock_root_offset 3              ;# um
+set hv_clock_root_stages {west 7 east 11}
+
 # Stacked group banks stand one pin grid step apart. Abutted, the lowest pin of the upper bank lay
 # 0.048 um above the wide M4 obstruction of the lower one, which the router's check flags.
 set macro_stack_gap 2.16

@@ -1,0 +1,138 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# CHAINS AS STITCHED
+# Each chain is followed from its scan_in port through SI and lockup D pins. A lockup latch splits a
+# chain into the parts of its two clocks.
+proc scan_load {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {($pin eq "SI" && [string match SDF* $master]) || ($pin eq "D" && [string match DLL* $master])} {
+            lappend found $iterm
+        }
+    }
+    if {[llength $found] > 1} {
+        error "[$net getName] feeds [llength $found] scan inputs"
+    }
+    return [lindex $found 0]
+}
+
+proc leaf_of {inst} {
+    return [[[$inst findITerm CLK] getNet] getName]
+}
+
+proc clock_port_of {net} {
+    global clock_ports
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in $clock_ports} {
+                return [$bterm getName]
+            }
+        }
+        set input ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+                set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+            }
+        }
+        if {$input eq "" || $input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    error "no clock port behind [$net getName]"
+}
+
+proc hop {from to} {
+    set a [$from getBBox]
+    set b [$to getBBox]
+    return [expr {abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}]
+}
+
+set wire_before 0
+set wire_after 0
+set leaf_changes_before 0
+set leaf_changes_after 0
+set chain_file [open $pnr_dir/3_cts_scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set parts {}
+    set part {}
+    while {[set iterm [scan_load $net]] ne ""} {
+        set inst [$iterm getInst]
+        if {[string match DLL* [[$inst getMaster] getName]]} {
+            lappend parts [list flops $part] [list lockup $inst]
+            set part {}
+            set net [[$inst findITerm Q] getNet]
+        } else {
+            lappend part $inst
+            set net [[$inst findITerm QN] getNet]
+        }
+    }
+    lappend parts [list flops $part]
+
+    # ORDER BY CLOCK LEAF
+    # Flops on one leaf net are clocked within a few picoseconds of each other, so a hop between them
+    # needs no hold cell. Within each part the flops are gathered by leaf, in the order in which the
+    # leaves first appear. The first and last flops stay, so the ports and latches keep their nets.
+    set lines {}
+    set position 0
+    set flop_count 0
+    foreach entry $parts {
+        lassign $entry kind part
+        if {$kind eq "lockup"} {
+            lappend lines [format "%5d %s %s %s Q" $position [$part getName] [[$part getMaster] getName] $domain]
+            incr position
+            continue
+        }
+        if {[llength $part] > 2} {
+            set first [lindex $part 0]
+            set last [lindex $part end]
+            set groups [dict create [leaf_of $first] {}]
+            foreach inst [lrange $part 1 end-1] {
+                dict lappend groups [leaf_of $inst] $inst
+            }
+            set tail {}
+            if {[dict exists $groups [leaf_of $last]] && [leaf_of $last] ne [leaf_of $first]} {
+                set tail [dict get $groups [leaf_of $last]]
+                dict unset groups [leaf_of $last]
+            }
+            set order [list $first {*}[concat {*}[dict values $groups]] {*}$tail $last]
+            for {set index 1} {$index < [llength $part]} {incr index} {
+                incr wire_before [hop [lindex $part [expr {$index - 1}]] [lindex $part $index]]
+                incr wire_after [hop [lindex $order [expr {$index - 1}]] [lindex $order $index]]
+                if {[leaf_of [lindex $part [expr {$index - 1}]]] ne [leaf_of [lindex $part $index]]} {
+                    incr leaf_changes_before
+                }
+                if {[leaf_of [lindex $order [expr {$index - 1}]]] ne [leaf_of [lindex $order $index]]} {
+                    incr leaf_changes_after
+                }
+            }
+            foreach inst [lrange $order 1 end] {
+                [$inst findITerm SI] disconnect
+            }
+            for {set index 1} {$index < [llength $order]} {incr index} {
+                set previous [lindex $order [expr {$index - 1}]]
+                [[lindex $order $index] findITerm SI] connect [[$previous findITerm QN] getNet]
+            }
+            set part $order
+        }
+        foreach inst $part {
+            set domain [clock_port_of [[$inst findITerm CLK] getNet]]
+            lappend lines [format "%5d %s %s %s QN" $position [string map {\\ {}} [$inst getName]] \
+                               [[$inst getMaster] getName] $domain]
+            incr position
+            incr flop_count
+        }
+    }
+    puts $chain_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] $flop_count"
+    foreach line $lines {
+        puts $chain_file $line
+    }
+}
+close $chain_file
+puts [format "scan order: %d leaf changes and %.0f um of hops, from %d and %.0f um" $leaf_changes_after \
+          [expr {$wire_after / double($dbu)}] $leaf_changes_before [expr {$wire_before / double($dbu)}]]
