@@ -40,7 +40,7 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 FINAL_STAGE := 5_eco
 
 signoff:
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory views
 	@rm -rf $(SIGNOFF_DIR)
 	@mkdir -p $(SIGNOFF_DIR)
 	@passed=0; failed=0; \
@@ -57,11 +57,11 @@ signoff:
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff-floorplan:
-	CHECK_LAYOUT=$(BUILD)/pnr/$(FINAL_STAGE).odb CHECK_CHAINS=$(BUILD)/pnr/scan_chains.txt CHECK_REVISION=$(PNR_REVISION) \
+	CHECK_LAYOUT=$(BUILD)/pnr/$(FINAL_STAGE).odb CHECK_CHAINS=$(BUILD)/pnr/3_cts_scan_chains.txt CHECK_REVISION=$(PNR_REVISION) \
 		$(PNR_TOOL) scripts/check_floorplan.tcl
 
 signoff-scan-shift:
-	tests/scan_shift/run.sh --work $(SIGNOFF_DIR)/scan_shift --netlist $(BUILD)/pnr/final.v --chains $(BUILD)/pnr/scan_chains.txt
+	tests/scan_shift/run.sh --work $(SIGNOFF_DIR)/scan_shift --netlist $(BUILD)/pnr/final.v --chains $(BUILD)/pnr/3_cts_scan_chains.txt
 
 signoff-reset-x:
 	tests/reset_x/run.sh --work $(SIGNOFF_DIR)/reset_x/final --netlist $(BUILD)/pnr/final.v
@@ -76,6 +76,16 @@ signoff-clocks:
 
 signoff-command:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/run
+
+# COMMITTED VIEWS
+# The views that chip integration reads are committed under views/, and sign-off compares them with
+# the ones just built. make views-update copies a fresh build into the folder for a commit.
+VIEWS_DIR ?= views/base
+
+.PHONY: views-update
+views-update: views
+	mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(BUILD)/views/,$(VIEW_COMMITTED)) $(VIEWS_DIR)/
 
 # CONTINUOUS INTEGRATION
 # Every step runs, even after a failure, so that one log shows all that is broken. The flow stops at
