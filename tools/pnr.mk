@@ -18,7 +18,7 @@ PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb $(PNR_SDC) flow/settings.tcl flow/pla
 CHECK_INPUTS := $(PNR_DIR)/2_place.odb $(PNR_DIR)/scan_chains.txt flow/settings.tcl \
 	scripts/check_floorplan.tcl tools/pnr.mk
 PICTURE_INPUTS := $(PNR_DIR)/2_place.def flow/settings.tcl scripts/layout_picture.tcl tools/pnr.mk
-CTS_INPUTS := $(PNR_DIR)/2_place.odb $(PNR_SDC) flow/settings.tcl flow/cts.tcl tools/pnr.mk
+CTS_INPUTS := $(PNR_DIR)/2_place.odb $(PNR_SDC) flow/settings.tcl flow/cts.tcl flow/scan_order.tcl tools/pnr.mk
 ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(PNR_SDC) flow/settings.tcl flow/route.tcl tools/pnr.mk
 ECO_INPUTS := $(PNR_DIR)/4_route.odb $(PNR_SDC) flow/settings.tcl flow/eco.tcl tools/pnr.mk
 
@@ -102,7 +102,7 @@ eco:
 
 # Trees for clk and axi_clk, macros hung ahead of the registers, scan_en, repair at SS and FF.
 $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.sha256
-	rm -f $@ $(PNR_DIR)/3_cts.def
+	rm -f $@ $(PNR_DIR)/3_cts.def $(PNR_DIR)/3_cts_scan_chains.txt
 	start=$$(date +%s); \
 	PNR_DIR=$(PNR_DIR) SDC=$(PNR_SDC) $(PNR_TOOL) flow/cts.tcl > $(PNR_DIR)/3_cts.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/3_cts.log; rm -f $@; exit 1; }; \
@@ -164,7 +164,11 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/gds.sha256
 # one for the shift mode's SDC.
 VIEW_DIR := $(BUILD)/views
 VIEW_INPUTS := $(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco.spef $(PNR_DIR)/final.gds $(PNR_DIR)/final.v \
-	$(PNR_DIR)/pin_order.txt $(PNR_SDC) $(PNR_SDC_SHIFT) flow/settings.tcl flow/views.tcl tools/pnr.mk
+	$(PNR_DIR)/pin_order.txt $(PNR_DIR)/3_cts_scan_chains.txt $(PNR_SDC) $(PNR_SDC_SHIFT) flow/settings.tcl \
+	flow/views.tcl scripts/view_header.py tools/pnr.mk
+# The views that are committed under views/, each with the project's header in place of the router's
+VIEW_COMMITTED := lfib.lef lfib_SS.lib lfib_TT.lib lfib_FF.lib lfib_func.sdc lfib_shift.sdc lfib_pins.txt \
+	lfib_scan_chains.txt
 
 .PHONY: views
 views:
@@ -190,6 +194,8 @@ $(VIEW_DIR)/lfib.lef: $(VIEW_DIR)/views.sha256
 	cp $(PNR_DIR)/final.v $(VIEW_DIR)/lfib.v
 	cp $(PNR_DIR)/5_eco.spef $(VIEW_DIR)/lfib.spef
 	cp $(PNR_DIR)/pin_order.txt $(VIEW_DIR)/lfib_pins.txt
+	cp $(PNR_DIR)/3_cts_scan_chains.txt $(VIEW_DIR)/lfib_scan_chains.txt
+	python3 scripts/view_header.py $(addprefix $(VIEW_DIR)/,$(VIEW_COMMITTED))
 	@ls $(VIEW_DIR)/lfib*
 
 pnr-clean:
