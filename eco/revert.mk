@@ -48,7 +48,7 @@ revert-function: $(REVERT_DIR)/design.json
 REVERT_LAYOUT := $(REVERT_DIR)/layout
 REVERT_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVERT_DIR)/design.json)
 
-.PHONY: revert-layout revert-signoff revert-views
+.PHONY: revert-layout revert-signoff revert-views revert-views-update
 revert-layout: $(REVERT_DIR)/design.json
 	$(MAKE) --no-print-directory BUILD=$(REVERT_LAYOUT) RTL_FILES="$(REVERT_FILES)" PNR_REVISION=final eco
 
@@ -59,3 +59,7 @@ revert-signoff: $(REVERT_DIR)/design.json
 
 revert-views: $(REVERT_DIR)/design.json
 	$(MAKE) --no-print-directory BUILD=$(REVERT_LAYOUT) RTL_FILES="$(REVERT_FILES)" PNR_REVISION=final views
+
+revert-views-update: $(REVERT_DIR)/design.json
+	$(MAKE) --no-print-directory BUILD=$(REVERT_LAYOUT) RTL_FILES="$(REVERT_FILES)" PNR_REVISION=final \
+		VIEWS_DIR=views/final views-update
