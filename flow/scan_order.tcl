@@ -4,19 +4,41 @@ set dbu [$block getDefUnits]
 # CHAINS AS STITCHED
 # Each chain is followed from its scan_in port through SI and lockup D pins. A lockup latch splits a
 # chain into the parts of its two clocks.
+# Repair after placement may have buffered a hop, so the search goes through buffers and inverters.
 proc scan_load {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set master [[[$iterm getInst] getMaster] getName]
-        if {($pin eq "SI" && [string match SDF* $master]) || ($pin eq "D" && [string match DLL* $master])} {
-            lappend found $iterm
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set found {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            set master [[[$iterm getInst] getMaster] getName]
+            if {($pin eq "SI" && [string match SDF* $master]) || ($pin eq "D" && [string match DLL* $master])} {
+                lappend found $iterm
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                set output [[$iterm getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+        if {[llength $found] > 1} {
+            error "[$net getName] feeds [llength $found] scan inputs"
+        }
+        if {[llength $found]} {
+            return [lindex $found 0]
         }
     }
-    if {[llength $found] > 1} {
-        error "[$net getName] feeds [llength $found] scan inputs"
-    }
-    return [lindex $found 0]
+    return ""
 }
 
 proc leaf_of {inst} {
@@ -56,6 +78,7 @@ set wire_before 0
 set wire_after 0
 set leaf_changes_before 0
 set leaf_changes_after 0
+set total_flops 0
 set chain_file [open $pnr_dir/3_cts_scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -128,11 +151,43 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             incr flop_count
         }
     }
+    incr total_flops $flop_count
     puts $chain_file "chain $chain scan_in\[$chain\] scan_out\[$chain\] $flop_count"
     foreach line $lines {
         puts $chain_file $line
     }
 }
 close $chain_file
-puts [format "scan order: %d leaf changes and %.0f um of hops, from %d and %.0f um" $leaf_changes_after \
-          [expr {$wire_after / double($dbu)}] $leaf_changes_before [expr {$wire_before / double($dbu)}]]
+
+# Buffers that served a hop that is gone drive nothing now.
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+            set again 1
+        }
+    }
+}
+
+set listed 0
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr listed -1
+    }
+}
+incr listed $total_flops
+if {$listed != 0} {
+    error "the chains hold $total_flops flops, but the design has [expr {$total_flops - $listed}]"
+}
+puts [format "scan order: %d leaf changes and %.0f um of hops, from %d and %.0f um; %d buffers of old hops removed" \
+          $leaf_changes_after [expr {$wire_after / double($dbu)}] $leaf_changes_before \
+          [expr {$wire_before / double($dbu)}] $removed]
