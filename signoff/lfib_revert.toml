@@ -87,3 +87,25 @@ reason = "the lookup reads only the label, shim[31:12], and the specification le
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the specification ignores the protection attributes and address bits 1:0 of the 32-bit registers"
+
+# HAND-OFF VIEWS
+# The committed views must equal the ones that make views writes from this layout.
+[[rebuilt]]
+committed = "views/final/lfib.lef"
+built = "$build/revert/layout/views/lfib.lef"
+
+[[rebuilt]]
+committed = "views/final/lfib_*.lib"
+built = "$build/revert/layout/views/lfib_*.lib"
+
+[[rebuilt]]
+committed = "views/final/lfib_*.sdc"
+built = "$build/revert/layout/views/lfib_*.sdc"
+
+[[rebuilt]]
+committed = "views/final/lfib_pins.txt"
+built = "$build/revert/layout/views/lfib_pins.txt"
+
+[[rebuilt]]
+committed = "views/final/lfib_scan_chains.txt"
+built = "$build/revert/layout/views/lfib_scan_chains.txt"
