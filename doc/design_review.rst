@@ -76,7 +76,8 @@ of the final revision's specification after its first cut.
        stay unknown, and the first lookup gives an unknown operation.
      - Medium
      - ``rst_n`` is ORed into the enable of every gate whose registers have
-       a reset value. Stage valid bits are on ungated clocks.
+       a reset value. Stage valid bits are on ungated clocks. In the final
+       revision the selector words take a copy of ``rst_n`` registered once.
      - Four-state reset simulation (``tests/reset_x``), gate-level bench
        runs from random starts (sign-off gatesim)
    * - R8 More than 1,024 groups does not fit
@@ -108,7 +109,10 @@ of the final revision's specification after its first cut.
      - A group commit sets the selector from the new primary port's state in
        the same cycle (up gives primary, down gives backup), overriding a
        walker write. Software restores primaries by writing the groups again.
-     - ``test=events``
+       In the final revision revert walks restore them after the hold-off, a
+       port whose timer runs counts as down, and a commit waits out the
+       walker's selector write instead of overriding it.
+     - ``test=events``, and ``test=revert`` in the final revision
    * - C2 Group linked in around a port failure stays on primary
      - Software writes group N with a link to A, then points the list head at
        N. The port fails between the two writes, the walk starts from the old
@@ -156,7 +160,8 @@ of the final revision's specification after its first cut.
        then miss 54%.
      - High
      - Measure the patched RTL in synthesis and placement before the layout
-       of the final revision, and cut the state if it misses.
+       of the final revision, and cut the state if it misses. Done on the
+       second cut, and the state was kept as specified.
      - Final revision synthesis and placement records in ``runs/``
    * - F2 List edited under a revert
      - Port 5's list is a, b, c. The revert restores a and is preempted with
@@ -165,8 +170,10 @@ of the final revision's specification after its first cut.
        backup with port 5 up.
      - High
      - A group commit or a ``LIST_HEAD`` write while a revert runs or is
-       preempted restarts that revert from its list head.
-     - ``test=revert`` (final revision)
+       preempted restarts that revert from its list head. Every commit and
+       every ``LIST_HEAD`` write counts, whatever its group or port.
+     - ``test=revert`` (final revision), with a commit during a preempted
+       revert and a ``LIST_HEAD`` write during a running one
    * - F3 Preempted revert against a lower queued one
      - Port 40's revert is preempted, and port 2's timer ends meanwhile.
        Resuming at the saved group and serving the lowest port first give
@@ -191,7 +198,8 @@ of the final revision's specification after its first cut.
        the bound for ``HOLDOFF`` 0 were not stated.
      - Low
      - Each is stated in the specification.
-     - ``test=revert`` (final revision)
+     - ``test=revert`` (final revision), except the read count across a
+       preemption, which no run drives to the ``NUM_GROUPS`` limit
    * - F6 New flip-flops left off the scan chains
      - A layout ECO on the frozen database names no step that stitches the
        new flip-flops into the chains.

@@ -241,6 +241,10 @@ at most 2 cycles later.
      - up
      - None
 
+In the final revision an up event on a down port also starts the port's
+hold-off timer, and the walker also runs revert walks (section Revertive
+switchback).
+
 The walker serves pending ports one at a time, lowest port number first.
 Starting a walk clears the port's pending bit. A walk reads the port's list
 head. If the list is empty the walk ends at once. Otherwise it reads the head
@@ -289,8 +293,9 @@ the entry as committed.
 
 Lookups and selector flips meet on the selector array. A lookup reads its
 selector bit once, in its sixth cycle. While a walk is running, whether a
-given lookup sees the old or the new value is free. A lookup presented after ``WALK_STATUS.busy`` has been read as 0
-for the walk sees every selector that the walk set.
+given lookup sees the old or the new value is free. A lookup presented after
+``WALK_STATUS.busy`` has been read as 0 for the walk sees every selector that
+the walk set.
 
 Table access
 ------------
@@ -365,8 +370,9 @@ and are ignored on writes. Reset values are set by ``rst_n``.
    * - 0x0004
      - ``REVISION``
      - RO
-     - 1
-     - 1 base, 2 final (revertive switchback)
+     - 1 or 2
+     - 1 in the base revision, 2 in the final revision (revertive
+       switchback)
    * - 0x0008
      - ``WIN_BASE``
      - RW
@@ -388,14 +394,16 @@ and are ignored on writes. Reset values are set by ``rst_n``.
      - ``WALK_STATUS``
      - RO, W1C
      - 0
-     - [0] busy (a walk is running or pending), [1] error, sticky, write 1
-       to clear, [3:2] cause of the last error, [9:4] its port, [25:16] the
-       group being read when it ended
+     - [0] busy (a walk is running or pending, and in the final revision
+       also a revert walk that is queued, running or preempted), [1] error,
+       sticky, write 1 to clear, [3:2] cause of the last error, [9:4] its
+       port, [25:16] the group being read when it ended
    * - 0x0018
      - ``WALK_COUNT``
      - RO
      - 0
-     - [15:0] walks ended, wrapping
+     - [15:0] walks counted, wrapping. A down walk counts when it ends. A
+       revert walk of the final revision counts when it starts.
    * - 0x0020
      - ``LABEL_CORRECTED``
      - RO, write clears
@@ -445,8 +453,8 @@ and are ignored on writes. Reset values are set by ``rst_n``.
      - ``HOLDOFF_UNIT``
      - RW
      - 0
-     - final revision only, [3:0] unit of the hold-off times, see below.
-       Not in the base revision's map.
+     - final revision only, [3:0] s, which makes the unit of the hold-off
+       times 64 x 2^s ``clk`` cycles. Not in the base revision's map.
    * - 0x0400 + 4p
      - ``LIST_HEAD[p]``
      - RW
@@ -462,8 +470,9 @@ and are ignored on writes. Reset values are set by ``rst_n``.
      - ``HOLDOFF[p]``
      - RW
      - 0
-     - final revision only, [7:0] hold-off time, see below. The base
-       revision reads 0 and ignores writes.
+     - final revision only, [7:0] hold-off time of port p in units, [8]
+       write 1 to end port p's running timer, not stored, reads 0. The base
+       revision answers OKAY, reads 0 and ignores writes.
    * - 0x4000 + 8g
      - ``GROUP[g]`` low
      - RW
@@ -563,35 +572,55 @@ The final revision adds a hold-off time for each port, in ``HOLDOFF[p]``
 cycles (60 ns) to 2,097,152 cycles (1.98 ms), and a hold-off up to 255 units.
 ``REVISION`` reads 2. In the base revision 0x0054 is not in the map.
 
-* An up event on a down port starts the port's hold-off timer. If
-  ``HOLDOFF[p]`` is 0 the timer expires at once.
+Timers and revert walks:
+
+* An up event on a down port starts the port's hold-off timer. When the
+  timer expires, a revert walk of the port is queued. If ``HOLDOFF[p]`` is 0
+  the timer expires at once.
+* A revert walk reads the port's list as a down walk does, with the same
+  copy choice, retries and errors. For each group read whose valid bit is 1
+  and whose primary port is the walked port, it sets the selector back to
+  primary (0). Other groups on the list keep their selectors.
 * A down event on the port cancels its timer and any revert of that port,
-  whether queued, running or preempted.
-* When the timer expires, a revert walk of the port is queued. It walks the
-  port's list like a down walk and sets each selector back to 0 for groups
-  whose primary port is the walked port, but only while the port is still
-  up. The timers are served one port a cycle, and the wait for the port's
-  turn comes before the revert's first group read. From that read on, the
-  revert's reads are spaced as those of a down walk.
+  whether queued, running or preempted. A revert sets no selector after the
+  down event has taken effect in ``PORT_STATE``, and the down walk that the
+  event starts sets the list's groups to backup again.
+* The timers are served one port a cycle, in a turn of 64 cycles, and the
+  wait for the port's turn comes before the revert's first group read. From
+  that read on, the revert's reads are spaced as those of a down walk.
+
+Order of walks:
+
 * Down walks take priority. A down walk that becomes pending while a revert
-  walk runs preempts it at the next group boundary. The revert resumes at
-  its saved group, with its count of reads, once no down walk is pending, so
-  a port that keeps flapping elsewhere delays a revert but cannot cancel it.
-  A preempted revert resumes before any other revert starts, so at most one
-  revert is preempted at a time.
-* Pending reverts are served lowest port first, after every pending down
-  walk. ``WALK_STATUS.busy`` covers revert walks, pending or running, as well
-  as down walks. A running timer alone does not set it.
-* A group commit, or a ``LIST_HEAD`` write, while a revert runs or is
-  preempted restarts that revert from its list head: its saved group is
-  dropped and it is queued again. A list edited under a revert is therefore
+  walk runs preempts it at the next group boundary, before the revert's next
+  group read. The revert resumes at its saved group, with its count of
+  reads, once no down walk is pending, so a port that keeps flapping
+  elsewhere delays a revert but cannot cancel it. A preempted revert resumes
+  before any other revert starts, so at most one revert is preempted at a
+  time.
+* Queued reverts are served lowest port first, after every pending down
+  walk. The walker chooses from the reverts queued by the cycle before its
+  choice, so a revert queued just as the walker chooses may wait behind a
+  higher port's.
+* Every group commit, whatever its group, and every ``LIST_HEAD`` write,
+  whatever its port, restarts a revert that runs or is preempted. Its saved
+  group is dropped, and it is queued again with the other reverts and then
+  walks its list from the head. A list edited under a revert is therefore
   walked again in full.
+
+Group commits and bit 8:
+
 * While port p's timer runs, a group commit whose new primary port is p sets
-  the selector to backup (1), as if the port were still down. The base
-  revision's commit rule holds otherwise.
-* A ``HOLDOFF[p]`` write with bit 8 set ends port p's running timer at once,
-  which queues its revert. Bit 8 is not stored and reads 0. With no timer
-  running it has no effect.
+  the selector to backup (1), as if the port were still down, but it does not
+  set p's pending bit. The revert then returns the group to primary if the
+  group is on p's list. The base revision's commit rule holds otherwise, so
+  once p's timer has expired such a commit sets primary, also while the
+  revert is queued or running.
+* A ``HOLDOFF[p]`` write with bit 8 set ends port p's running timer when the
+  write takes effect, before its B response, and so queues the revert. Bits
+  [7:0] are written as by any ``HOLDOFF`` write. Bit 8 is not stored and
+  reads 0. With no timer running, for example while the port is down, bit 8
+  has no effect.
 
 A group whose backup port fails while its primary port's timer runs stays on
 its backup until the revert, or a ``HOLDOFF[p]`` write with bit 8 set, ends
@@ -603,22 +632,36 @@ Timers and register accesses:
   queued between U x ``HOLDOFF[p]`` and U x (``HOLDOFF[p]`` + 1) + 80 cycles
   after the up event is accepted, never earlier. With ``HOLDOFF[p]`` at 0 it
   is queued within 80 cycles.
-* A ``HOLDOFF_UNIT`` write while a timer runs may stretch or shorten that
-  timer's current unit.
+* A ``HOLDOFF_UNIT`` write while a timer runs can end that timer's current
+  unit at any time from the write up to one new unit plus 64 cycles after
+  it. Every later unit has the new length.
 * An up event on a port that is already up does not restart its timer, and a
-  ``HOLDOFF`` write does not change a timer that is already running.
-* A ``HOLDOFF`` access can take up to 64 ``clk`` cycles longer than other
-  register accesses, so for an up event before the write's B response the
-  timer may take the old or the new value.
+  ``HOLDOFF`` write does not change a timer that is already running. A read
+  of ``HOLDOFF[p]`` returns the programmed time, not the running count.
+* A ``HOLDOFF`` access waits for its port's turn, so it can take up to 64
+  ``clk`` cycles longer than other register accesses. For an up event before
+  the write's B response, the timer may take the old or the new value. The
+  commit rule and ``WALK_STATUS.busy`` may then follow the old value while
+  the timer takes the new one.
 * A ``HOLDOFF`` or ``HOLDOFF_UNIT`` write that ``axi_rst_n`` cuts off is
   written in full or not at all, as other register writes are.
-* ``rst_n`` clears every ``HOLDOFF[p]``, ``HOLDOFF_UNIT`` and timer.
+* ``rst_n`` clears every ``HOLDOFF[p]``, ``HOLDOFF_UNIT``, timer and revert.
 
 Status registers:
 
+* ``WALK_STATUS.busy`` covers revert walks that are queued, running or
+  preempted, as well as down walks. A running timer alone does not set it.
+  An up event on a port whose ``HOLDOFF[p]`` is 0 sets it within 2 cycles,
+  because that revert is due at once.
 * ``WALK_COUNT`` counts each revert walk once when it starts, including one
-  that is later cancelled. A restarted revert counts again when it starts
-  again, and a resumed one does not.
+  that is later cancelled or ends with an error. A restarted revert counts
+  again when it starts again, and a resumed one does not. A revert cancelled
+  while it is queued is not counted.
 * ``PENDING`` shows down walks only.
 * A revert walk that meets a damaged list ends with an error in
-  ``WALK_STATUS``, as a down walk does.
+  ``WALK_STATUS``, with its own port, as a down walk does.
+
+The start of a revert is not seen at the ports. When its port's down event,
+a group commit or a ``LIST_HEAD`` write comes as the revert is about to
+start, whether it had already started is free, and with it whether
+``WALK_COUNT`` counts one revert more.

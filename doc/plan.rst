@@ -101,6 +101,13 @@ Memories
      -
      -
      -
+   * - Hold-off state (final revision)
+     - 64 x (8-bit time, 8-bit count, running bit) in a ring, four flags a
+       port
+     - flip-flops
+     -
+     -
+     -
 
 Four label macros of 2,048 words hold the 8,192 labels of one copy, and two
 group macros of 256 words, at two entries a word, hold 1,024 groups. Each lane
@@ -175,6 +182,8 @@ failure:
 * A group commit sets the group's selector from the state of its new primary
   port, overriding a walker write in the same cycle. In the base revision this
   is how software returns a group to its primary next hop (Design review, C1).
+  In the final revision a port whose hold-off timer runs counts as down here,
+  and a commit never meets a walker write (section Final revision).
 * A group write with a down primary port, and a list-head write for a down
   port, set that port's pending bit again. The bit is cleared when a walk
   starts, not when it ends, so that an edit made during a walk gets a further
@@ -197,7 +206,8 @@ at a time.
   check bits unchanged, so that the error stays visible (Design review, C5).
   The merged word commits to both copies in a cycle in which neither lane nor
   the walker uses the bank in either copy, about one cycle in four with random
-  traffic.
+  traffic. In the final revision it also waits out the cycle after each group
+  that the walker decides on.
 * A table read returns the corrected entry from a free copy, or from the other
   copy if the first is uncorrectable.
 
@@ -229,7 +239,8 @@ fall between two ``axi_clk`` edges.
 
 The register map is in the interface specification (Interface, section
 Registers). Its ``HOLDOFF`` range at 0x0800 reads 0 in the base revision and
-holds the hold-off times of the final revision.
+holds the hold-off times of the final revision. The final revision also
+places ``HOLDOFF_UNIT`` at 0x0054, which the base leaves unmapped.
 
 Header vector
 -------------
@@ -574,6 +585,33 @@ resumes at its saved group later. A down event on the port cancels its timer
 and any revert of that port (Design review, R4). The interface specification
 gives the full rules (Interface, section Revertive switchback).
 
+As built, the final revision adds the following to the base:
+
+* Hold-off ring. The 64 hold-off times, timer counts and running bits turn
+  in a ring of 64 entries that moves by one port a cycle, so one decrementer
+  serves every timer and each port reaches the head once every 64 cycles. A
+  15-bit count of turns sets the unit, and a running timer counts down in one
+  turn of every 2^s. A ``HOLDOFF`` access waits in the register file until
+  its port reaches the head, for up to 64 cycles. The ring has no reset, and
+  the first turn after ``rst_n`` writes every entry back as 0.
+* Port flags. Four flags a port stay outside the ring: armed (up event
+  taken, timer not yet loaded), hold-off of 0, revert queued, and primary
+  ready (up with no timer running), which the commit rule reads.
+* Walker. A revert runs the down walk's loop with the selector value turned
+  to primary. Before each group read (W0) it checks for a pending down walk,
+  and when it gives way it keeps its port, group and read count in one saved
+  slot. Any group commit or list-head write drops a running or saved revert
+  and queues it again. The next revert and the check for a waiting down walk
+  come from flip-flops, so the loop keeps its logic depth.
+* Selector write port. The walker and group commits share one write port
+  into the selector array. The walker claims it in the cycle after each group
+  that it decides on, and in that cycle every group bank counts as busy for
+  the table access engine, so a commit waits out that cycle. This took
+  ``selector_write`` from a fanout of 28 to 45 down to 3 and saved about 900
+  cells in the selector array (runs, final revision, second cut). The
+  selector words are cleared through the same port, one cycle behind
+  ``rst_n``, instead of by ``rst_n`` on each gate's enable.
+
 The change adds about 8% of cells, which the outline already allows for at
 54%. A first cut with 16-bit hold-off times in units of 64 cycles came to
 21% (runs, final revision), because 64 values and 64 timers of 16 bits take
@@ -595,5 +633,7 @@ placement of the base. The frozen base stays as it is:
   and settings, so they equal the base's, and the scan chains are stitched
   again over every flip-flop.
 * The revision is signed off by a separate configuration
-  (``signoff/lfib_revert.toml``) with the same limits and a ``[frozen]`` table
-  on pins, pin order and outline.
+  (``signoff/lfib_revert.toml``) with a ``[frozen]`` table on ports, pins,
+  pin order and outline. Its limits file holds the base's limits with a
+  higher cell ceiling (102,000 against 94,000) and one more goal, the revert
+  walk's rate under full traffic.

@@ -20,10 +20,11 @@ Reference model
 ``tb/lfib_model_pkg.sv`` holds the model as a SystemVerilog class. It holds
 the state that the specification defines (both table copies as codewords,
 selectors, port state, pending bits, list heads and registers), and it
-predicts each lookup result, register read and AXI response. Where the
-specification leaves an outcome free (a lookup during a walk, a write and a
-read outstanding together), the bench accepts every allowed outcome and checks
-what is fixed.
+predicts each lookup result, register read and AXI response. For the final
+revision it also keeps each port's hold-off timer as the earliest and latest
+cycle at which its revert may be queued. Where the specification leaves an
+outcome free (a lookup during a walk, a write and a read outstanding
+together), the bench accepts every allowed outcome and checks what is fixed.
 
 Testbench
 ---------
@@ -108,8 +109,9 @@ Each run is one plusargs entry and prints ``FIGURE latency_cycles``.
      - Back-pressure on all channels, AW and W in both orders, unmapped
        addresses, partial ``wstrb``, writes to read-only registers, group
        index out of range
-     - SLVERR rules, read-back of all RW registers, ``WALK_STATUS`` write 1
-       to clear, counters cleared on write
+     - SLVERR rules, read-back of all RW registers (the ``HOLDOFF`` range
+       reads 0 in the base), ``WALK_STATUS`` write 1 to clear, counters
+       cleared on write
      -
    * - ``test=reset_core``
      - ``rst_n`` alone in mid-traffic, with a walk and a table write in
@@ -174,6 +176,14 @@ workload run or else the first run that prints it, and adds
      - ``bench_walk_skew_cycles_per_group``
      - none
      - large, traffic-bound
+   * - ``revert_walk_cycles_per_group`` (final revision)
+     - ``bench_revert_walk_cycles_per_group``
+     - 6.0 or less
+     - about 3.3
+   * - ``revert_idle_cycles_per_group`` (final revision)
+     - ``bench_revert_idle_cycles_per_group``
+     - none in sign-off, the bench fails above 4 a group plus 64 cycles
+     - 3 plus the wait for the port's turn
 
 The limits are the specification's, except the read gap, whose limit of 4 is
 the requirements' (the specification gives 3). The walk figure runs from the
@@ -326,8 +336,18 @@ only, since it expects ``REVISION`` to read 2.
 
 The sign-off command takes at most twelve runs, so the final revision's bench
 replaces ``test=hv`` with ``test=revert`` and runs the header vector sequence
-at the end of ``test=reset_axi``. The other runs are unchanged, except that
-``test=workload`` also times a revert walk under full traffic.
+at the end of ``test=reset_axi``. The other runs change as follows:
+
+* Identification expects ``REVISION`` to read 2.
+* ``test=workload`` also times a revert walk of its 1,024 groups under full
+  traffic, with a hold-off of 0.
+* ``test=axi`` reads back ``HOLDOFF_UNIT`` and ``HOLDOFF``, writes both with
+  partial strobes, and takes 0x0058 as its unmapped address in place of
+  0x0054.
+* ``test=events`` expects a group written during its port's hold-off to go to
+  backup.
+* Runs that bring ports up while they check selectors set a hold-off longer
+  than the run, so that no revert undoes what they check.
 
 .. list-table::
    :header-rows: 1
@@ -338,30 +358,32 @@ at the end of ``test=reset_axi``. The other runs are unchanged, except that
      - Checked
    * - ``test=revert``
      - Down, up and expiry under traffic; ``HOLDOFF`` 0; every port's timer
-       at units 0, 1 and 2, and at unit 3; ``HOLDOFF_UNIT`` changed under a
-       running timer; a down event at 24 offsets during a revert; a down walk
-       on another port at every step of a revert; a revert cancelled while
-       running, preempted or queued; a commit during a preempted revert; a
-       commit during a hold-off; ``HOLDOFF`` bit 8; a port flapping during
-       another port's revert; ``HOLDOFF`` and ``HOLDOFF_UNIT`` writes cut
-       off by ``axi_rst_n`` at 96 offsets; up events during a ``HOLDOFF``
-       write; every port down and up again over 132 one-cycle
-       steps; several pending walks and reverts; walk errors in a revert;
-       a down walk and a revert timed read by read; ``rst_n``
+       at units 0, 1 and 2, and port 9's at unit 3; ``HOLDOFF_UNIT`` changed
+       under a running timer; a down event at 24 offsets during a revert; a
+       down walk on another port at every step of a revert; a revert
+       cancelled while running, preempted or queued; a commit during a
+       preempted revert; a commit during a hold-off; ``HOLDOFF`` bit 8; a
+       port flapping during another port's revert; ``HOLDOFF`` and
+       ``HOLDOFF_UNIT`` writes cut off by ``axi_rst_n`` at 96 offsets; up
+       events during a ``HOLDOFF`` write; every port down and up again over
+       132 one-cycle steps; several pending walks and reverts; walk errors
+       in a revert; a down walk and a revert timed read by read; ``rst_n``
      - No selector returns to primary before U x ``HOLDOFF`` cycles or on a
        port that is down (Design review, R4), and each revert is queued by
        U x (``HOLDOFF`` + 1) + 80. Groups of other primaries stay on backup.
-       A preempted revert resumes before a lower port's, and a commit
-       restarts it, as does a ``LIST_HEAD`` write. ``WALK_COUNT`` exactly in
-       six cases of cancel, preemption and restart, ``PENDING`` showing down
-       walks only, the old or new value after a cut write. Order of service,
-       ``WALK_STATUS.busy``, the register fields, their reset and
-       ``REVISION`` 2.
+       A preempted revert resumes before a lower port's. A commit restarts
+       a preempted revert and a ``LIST_HEAD`` write a running one.
+       ``WALK_COUNT`` exactly in six cases of cancel, preemption and
+       restart, ``PENDING`` showing down walks only, the old or new value
+       after a cut write. Order of service, ``WALK_STATUS.busy``, the
+       register fields, their reset and ``REVISION`` 2.
 
-The workload run prints ``revert_walk_cycles_per_group`` and the revert run
-``revert_idle_cycles_per_group``, each checked against 6.0 by the bench
-alone. The revert run also prints ``walk_read_gap_cycles`` (Walker read
-gaps). The figures of the final revision are in ``runs/``.
+The workload run prints ``revert_walk_cycles_per_group``, which the bench and
+the final revision's sign-off both hold to 6.0. The revert run prints
+``revert_idle_cycles_per_group``, which only the bench judges, because it
+includes the wait for the port's turn among the hold-off timers. The revert
+run also prints ``walk_read_gap_cycles`` (Walker read gaps). The figures of
+the final revision are in ``runs/``.
 
 Review findings
 ---------------
