@@ -213,12 +213,20 @@ foreach iterm $macro_clock_pins {
 
 # CLOCK BALANCE
 # axi_clk arrives on its own port but is timed as synchronous to clk, so the mean latencies of the
-# two trees are evened out with buffers at the root of the earlier one.
+# two trees are evened out with buffers at the root of the earlier one, to the offset that the
+# placement estimate needs.
+proc balance_gap {} {
+    global clock_balance_target
+    return [expr {[register_latency clk] - [register_latency axi_clk] - $clock_balance_target}]
+}
+
+# Buffers go in on one side only, and a gap that changes sign ends the loop.
 set balance_buffers 0
-for {set round 0} {$round < 12} {incr round} {
-    set gap [expr {[register_latency clk] - [register_latency axi_clk]}]
+set first_gap [balance_gap]
+for {set round 0} {$round < 24} {incr round} {
+    set gap [balance_gap]
     puts [format "clock balance: clk %.1f ps, axi_clk %.1f ps" [register_latency clk] [register_latency axi_clk]]
-    if {abs($gap) <= $clock_balance_tolerance} {
+    if {abs($gap) <= $clock_balance_tolerance || $gap * $first_gap < 0} {
         break
     }
     set port [expr {$gap > 0 ? "axi_clk" : "clk"}]
@@ -228,8 +236,8 @@ for {set round 0} {$round < 12} {incr round} {
     incr balance_buffers
     estimate_parasitics -placement
 }
-if {abs($gap) > $clock_balance_tolerance} {
-    error [format "clk and axi_clk still %.1f ps apart" $gap]
+if {abs($gap) > 2 * $clock_balance_tolerance} {
+    error [format "clk and axi_clk still %.1f ps from the balance target" $gap]
 }
 
 # CONSTRAINTS AGAINST THE TREE

@@ -103,7 +103,7 @@ proc place_fixed {rows_name inst x y} {
 proc clock_buffer {name master_name input} {
     global block
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output

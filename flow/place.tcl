@@ -44,6 +44,9 @@ foreach bterm [$block getBTerms] {
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set location [list [expr {[$pin xCenter] / double($dbu)}] [expr {[$pin yCenter] / double($dbu)}]]
     set cell [expr {[$bterm getName] in $fast_ports ? $fast_port_buffer : $port_buffer}]
+    if {[string match {hv_out\[*} [$bterm getName]]} {
+        set cell $hv_out_port_buffer
+    }
     set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
                     -buffer_name port_buffer -net_name port_net]
     set_dont_touch $buffer

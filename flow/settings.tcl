@@ -88,7 +88,7 @@ set hv_clock_trunks 4
 set hv_clock_leaves 16
 set hv_clock_root_reach 20              ;# um either side of the clk pin
 set hv_clock_root_offset 3              ;# um
-set hv_clock_root_stages {west 7 east 11}
+set hv_clock_root_stages {west 7 east 10}
 
 # Stacked group banks stand one pin grid step apart. Abutted, the lowest pin of the upper bank lay
 # 0.048 um above the wide M4 obstruction of the lower one, which the router's check flags.
@@ -176,6 +176,9 @@ set port_buffer BUFx4_ASAP7_75t_R
 set port_buffer_loads 8
 set fast_ports {rst_n evt_ready}
 set fast_port_buffer BUFx4_ASAP7_75t_SL
+# The hv_out ports get a delay cell. Each sits one flop and one inverter from its port, and its output
+# hold otherwise needs an east column clock that is later than the clock skew limit allows.
+set hv_out_port_buffer HB2xp67_ASAP7_75t_R
 
 # Share of each layer kept from the global router for detailed routing. M6 is the only horizontal
 # layer over the macros and the header vector takes a quarter of it. At a flat 0.25 the group read
@@ -202,8 +205,13 @@ set macro_clock_buffer BUFx4_ASAP7_75t_R
 # register that feeds the macro by this much at SS. The 50 ps input hold of the macros comes from the
 # tree, and routed clock wires took up to 15 ps off the lead that placement estimates showed.
 set macro_clock_lead 65
-set clock_balance_buffer BUFx4_ASAP7_75t_R
-set clock_balance_tolerance 16          ;# ps, half the delay of one balance buffer at SS
+# A fast buffer makes small steps, about 16 ps at SS each.
+set clock_balance_buffer BUFx12f_ASAP7_75t_L
+set clock_balance_tolerance 8           ;# ps, half a step
+# The placement estimate prices the header vector branches' long wires as M5, above their routed
+# delay, so it reads clk's mean 12 to 19 ps late against extraction, where axi_clk's agrees. The trees
+# are balanced with clk that much later at the estimate.
+set clock_balance_target 16             ;# ps, clk over axi_clk
 
 # REPAIR AFTER THE TREE
 set hold_margin 10                      ;# ps, for the gap between estimated and extracted wires
