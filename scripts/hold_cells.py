@@ -42,7 +42,10 @@ def main():
                 loads[net].append((name, pin))
 
     def endpoint_class(name, pin):
-        master = cells[name][0]
+        master, pins = cells[name]
+        output = pins.get("Y")
+        if name.startswith("port_buffer") and output is not None and re.sub(r"\[\d+\]$", "", output) in ports:
+            return "output port"
         if master.startswith("fakeram"):
             return "macro pin"
         if master.startswith("SDF") or master.startswith("DFF"):
