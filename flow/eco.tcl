@@ -44,14 +44,19 @@ puts [format "before: setup %.1f ps at SS, hold %.1f ps" $setup_before $hold_bef
 
 # ENDPOINTS TO FIX
 # An endpoint that misses hold at either corner gets a delay cell in front of its own pin, so that
-# nothing else on the net is slowed. Output ports are left out, since a cell there would stand
-# between the port and its buffer.
+# nothing else on the net is slowed. So does one within the ECO's hold margin that has setup slack
+# to spare, since sign-off's extraction reads the long wires of the header vector clock branches
+# slower than the router's does, by up to 11 ps at FF. Output ports are left out, since a cell there
+# would stand between the port and its buffer.
 set hold_pins {}
 foreach corner {ss ff} {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-                          -endpoint_path_count 1 -slack_max 0] {
+                          -endpoint_path_count 1 -slack_max $eco_hold_margin] {
         set pin [get_property $path_end endpoint]
-        if {![get_property $pin is_port]} {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        if {[get_property $path_end slack] < 0 || [get_property $pin slack_max] >= $eco_hold_setup_reserve} {
             dict set hold_pins [get_full_name $pin] 1
         }
     }

@@ -229,6 +229,8 @@ foreach tag {R L SL} {
 
 # ECO
 set eco_slew_margin 5                   ;# percent, on extracted wires
+set eco_hold_margin 12                  ;# ps
+set eco_hold_setup_reserve 100          ;# ps of setup slack for a delay cell within the margin
 
 # CHECKS
 # Utilization is standard-cell area with taps, no fill or decap, over the row area.
