@@ -5,7 +5,7 @@ import re
 import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "rd_out"}
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^(eco_)?hold\d+$")
 
 
 def read_netlist(path):
