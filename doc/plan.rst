@@ -434,10 +434,10 @@ routed base).
 
 * Cells: every switching port is buffered before placement, and each
   ``hv_in`` bit gets two delay cells beside its flop (Timing plan). Placement
-  then gives 32,042 cells and 9,084 taps and end caps in 5,223 um2. The clock
-  trees and hold repair bring this to 5,418 um2, and the routed base has
-  5,467 um2 (33,904 cells). For scale, a scan flip-flop (SDFHx1) is 0.36 um2
-  and a two-input gate 0.06 um2 in the kit's cell LEF.
+  then gives 31,641 cells and 9,084 taps and end caps in 5,156 um2, and the
+  routed base has 32,806 cells in about 5,340 um2 (runs, closure of both
+  revisions). For scale, a scan flip-flop (SDFHx1) is 0.36 um2 and a
+  two-input gate 0.06 um2 in the kit's cell LEF.
 * Rows: the rows are sized so that the base is within 2 points of 50% both
   as placed and as routed, which needs about 10,660 um2.
 * Macros: 8 x 20.33 x 166.6 + 4 x 16.72 x 84.0 = 32,714 um2.
@@ -448,10 +448,10 @@ routed base).
   rows. The die adds a margin of 2.16 um (8 rows) on each side, which makes
   it 261.0 x 184.1 um.
 
-The base fills 49.0% of the rows as placed and 51.3% as routed. The label
+The base fills 48.4% of the rows as placed and 50.1% as routed. The label
 columns with their halos leave about 11 um for the north and south bands
-together. The final revision adds about 8% of cells, which fill about 53% of
-the same rows as placed and 55% as routed, against the final target of 54%.
+together. The final revision adds about 10% of cells, which fill 53.6% of
+the same rows as placed and 55.7% as routed, against the final target of 54%.
 
 The outline is frozen at RTL freeze, and it does not grow after that.
 
@@ -461,7 +461,7 @@ less the macros, their halos and any placement blockage. Our floorplan check
 (``scripts/check_floorplan``) measures this figure on the placed layout in CI
 and on the routed layout in ``make signoff``. The sign-off command reports
 ``utilisation_pct``, which counts the macros as well, over the whole core. It
-reads about (5,467 + 32,714) / 46,163 = 83% for the base and is not the
+reads about (5,073 + 32,714) / 46,163 = 82% for the base and is not the
 target.
 
 Power grid
@@ -524,8 +524,19 @@ reference clock early and the register's clock late. At FF that is about 45
 ps on ``hv_in``, whose flops capture the port directly. Each ``hv_in`` bit
 gets two delay cells in series (HB4 and HB2, about 55 ps at FF), fixed beside
 its flop in the west column, so that no hold repair is needed there. The
-port path from ``rst_n`` through one gate to ``evt_ready`` is the tightest
-port path for setup, and its two port buffers are SLVT.
+``hv_out`` ports take an HB2 delay cell as their port buffer for the same
+reason on the output side. The port path from ``rst_n`` through one gate to
+``evt_ready`` is the tightest port path for setup, and its two port buffers
+are SLVT.
+
+The delay cells only fit if the header vector flops are clocked at a known
+time against the mean. Each column therefore has a clock branch of its own,
+fixed at the floorplan and kept out of the tree builder's way: a root buffer
+under the ``clk`` pin, a chain of buffers at the column's top that sets the
+branch's delay, a driver at the column's middle, four trunks and sixteen
+leaves of 64 flops. Extracted, the west column sits about 19 ps before the
+mean of ``clk`` at SS and the east column about 22 ps after it, the same
+structure in both revisions (runs, closure of both revisions).
 
 The macros' clock-to-output is 218 ps, or 240 ps with the derate. A read path
 into C4, C7 or W1 then has 943 - 240 - 28 = 675 ps, which leaves about 620 ps
@@ -619,9 +630,11 @@ The change adds about 8% of cells, which the outline already allows for at
 unit that one register sets for all ports, from 64 cycles to 2M cycles.
 The review of that specification (Design review, F1 to F6) asked for the
 size to be measured again before the layout. The second cut has 8.5% more
-cells and 10.6% more cell area than the base in synthesis, and it fills
+cells and 10.6% more cell area than the base in synthesis, and it filled
 53.6% of the rows as placed and 56.6% as routed (runs, final revision,
-second cut).
+second cut). The clock branches of the header vector columns, the scan order
+by clock leaf and the removal of the engine's request copies took it to
+55.7% routed (runs, closure of both revisions).
 
 The final revision keeps the outline, all pin positions and the macro
 placement of the base. The frozen base stays as it is:

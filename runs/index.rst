@@ -101,17 +101,35 @@ the typical-only fakeram models, so every slack here is an estimate.
      - 6
      - 0
      - 6,040
+   * - Base, closure (closure of both revisions)
+     - ``95795e5``
+     - GDS, sign-off
+     - +65.2
+     - 0
+     - +7.7 (FF)
+     - 32
+     - 0
+     - 5,340
+   * - Final revision, closure (closure of both revisions)
+     - ``06a88c0``
+     - GDS, sign-off
+     - +39.7
+     - 0
+     - +7.5 (FF)
+     - 51
+     - 0
+     - 5,940
 
 The records beside this table are "First synthesis and the group count",
 "Trial placement at 1.06 GHz", "First routed base and whole sign-off run",
-"Rows sized for the routed base", "Final revision: first RTL and bench" and
-"Final revision: second cut, layout and sign-off". ``layout_final_revision.png``
-is the routed final revision of ``7e51987``. The layout pictures are
-``layout_place.png`` (placement) and ``layout_route.png`` (routed base), both
-of ``2f12d3b``, with the routing stage's congestion in
-``congestion_route.png``. ``signoff.csv`` holds the figures that the sign-off
-command recorded on that run and on the final revision's, against which its
-record check compares later runs.
+"Rows sized for the routed base", "Final revision: first RTL and bench",
+"Final revision: second cut, layout and sign-off" and "Closure of both
+revisions". ``layout_route.png`` and ``layout_final_revision.png`` are the
+routed base and final revision of the closure runs, and
+``congestion_route.png`` the base's congestion at the routing stage there.
+``layout_place.png`` is the placed base of ``2f12d3b``. ``signoff.csv`` holds
+the figures that the sign-off command recorded on the closure runs, against
+which its record check compares later runs.
 
 RTL freeze
 ----------
