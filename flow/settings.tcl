@@ -35,10 +35,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFAS
 # OUTLINE
 # The rows are sized so that both the placed and the routed base sit within 2 points of 50%. The
 # port buffers and the hv_in delay cells are placed with the logic, and the clock trees and hold
-# repair add about 2 points after placement. Measured through the clock tree stage: placement gives
-# 5,223 um2 of cells (32,042 cells, and 9,084 taps and end caps), and the clock tree stage 5,418. A
-# core of 256.7 x 179.8 um (1.43:1) has 10,664 um2 of rows, which puts the placed base at 49.0% and
-# the base after the tree at 50.8%. The final revision's 8% more cells fill about 53% and 55%.
+# repair add about 2 points after placement. A core of 256.7 x 179.8 um (1.43:1) has 10,664 um2 of
+# rows, which the base fills to 48.4% as placed and 50.1% as routed, and the final revision to 53.6%
+# and 55.7%.
 set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
