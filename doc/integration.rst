@@ -7,10 +7,11 @@ table of one packet pipeline. The chip places eight of them. It has two clocks
 lookup lanes, a port event input, an AXI4-Lite slave and a 1,024-bit header
 vector that passes straight through from the west edge to the east edge. Its
 die is 261.036 x 184.140 um, with a core of 256.716 x 179.820 um, and this
-outline was frozen with the RTL. The LEF gives the same one. The base revision (``lfib``) and the final revision
-(``lfib_revert``) have the same outline and the same pin positions, so either
-can be dropped into the same place. Behaviour at the ports is given in the
-interface specification (Interface).
+outline was frozen with the RTL. The LEF gives the same one. The base
+revision (``lfib``) and the final revision (``lfib_revert``) have the same
+outline and the same pin positions, and the views of both name the cell
+``lfib``, so either can be dropped into the same place. Behaviour at the ports
+is given in the interface specification (Interface).
 
 Clocks
 ------
@@ -27,8 +28,9 @@ it. A larger skew breaks hold on the paths from ``clk`` registers to
 
 We cannot check this skew in the block, so the chip must. Block sign-off times
 the block with ideal, aligned clock ports. The block's Liberty model has arcs
-from each clock pin to the data pins of its domain, and no path from one clock
-pin to the other. Chip timing on the model therefore does not see the internal
+from each clock pin to the data pins that it times (from both clocks for
+``rst_n``, ``axi_rst_n`` and ``scan_out``), and no path from one clock pin to
+the other. Chip timing on the model therefore does not see the internal
 paths between the two clocks, whose hold depends on this skew. The chip's
 clock report must show the arrival difference at the two clock pins of each
 ``lfib`` instance, at each corner, within 20 ps.
@@ -55,7 +57,7 @@ Port timing
 
 The table gives the delay that the chip's logic may take outside the block,
 before an input or after an output. All minimum delays are 0. The delays count
-from the mean clock arrival at the block's port registers. All ports, clocks
+from the mean clock arrival at the block's registers. All ports, clocks
 included, are timed with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load. A
 weaker driver or a larger load takes time from the chip's side.
 
@@ -95,6 +97,14 @@ weaker driver or a larger load takes time from the chip's side.
      - in
      - ``clk``
      - 300 ps
+   * - ``scan_in``
+     - in
+     - ``clk``
+     - 470 ps
+   * - ``scan_out``
+     - out
+     - ``clk``
+     - 470 ps
    * - ``axi_rst_n``
      - in
      - ``axi_clk``
@@ -109,12 +119,106 @@ weaker driver or a larger load takes time from the chip's side.
      - 940 ps
 
 The budgets that are left inside the block are derived in the plan (Block
-plan, section Timing plan). The specification gives no budget for the resets.
-We give both 300 ps in ``constraints/func.sdc``, because each fans out across
-the block, and ``axi_rst_n`` also reaches handshake registers on ``clk``. The
-scan ports are timed in shift mode only (``constraints/shift.sdc``). Chip
+plan, section Timing plan). The specification gives no budget for the resets
+or the scan ports, so we set them in ``constraints/func.sdc``. Both resets get
+300 ps, because each fans out across the block, and ``axi_rst_n`` also reaches
+handshake registers on ``clk``. The scan ports get the event ports' 470 ps.
+They carry no data in functional mode, but the stitched chains start at
+flip-flops on ``clk`` and end at flip-flops on either clock, and without a
+budget those paths would be left untimed. In shift mode
+(``constraints/shift.sdc``) every port gets 2 ns of the 10 ns shift cycle.
+``scan_en`` is held by case analysis in both modes and is not timed. Chip
 timing should use the block's Liberty views, which carry the routed block's
 clock tree, rather than these figures.
+
+Sign-off measured these mean arrivals over the registers of each clock, with
+the port's driver and midway between the early and late derates (``make
+signoff`` on ``95795e5`` and ``make revert-signoff`` on ``06a88c0``). The
+block's SDC takes the register nearest the mean as its reference, at that
+register's late arrival for setup and its early arrival for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 18 18 20
+
+   * - Clock
+     - Revision
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - base
+     - 338.1 ps
+     - 245.8 ps
+     - 195.4 ps
+   * - ``axi_clk``
+     - base
+     - 330.0 ps
+     - 247.8 ps
+     - 201.5 ps
+   * - ``clk``
+     - final
+     - 343.4 ps
+     - 250.2 ps
+     - 198.8 ps
+   * - ``axi_clk``
+     - final
+     - 343.2 ps
+     - 257.4 ps
+     - 209.0 ps
+
+Paths through the block
+-----------------------
+
+One input reaches an output without passing a register. ``rst_n`` gates
+``evt_ready``, so that ``evt_ready`` is low while the block is in reset. We
+looked for others on the routed netlist of both revisions, with the timer from
+every input other than the clocks to every output and no constraints at all.
+There are none. The same search found a path that we added to a copy of the
+netlist, from ``hv_in[0]`` to the port buffer of ``hv_out[0]``.
+
+The path is timed against both budgets, 300 ps before ``rst_n`` and 470 ps
+after ``evt_ready``, both counted from the mean clock arrival. A ``clk`` cycle
+leaves 915 ps after the setup uncertainty. The block takes its own delay and
+about 5 ps in the ``BUFx2_ASAP7_75t_R`` that drives ``rst_n``, and the rest
+belongs to the chip. Either side may take the spare time while the other keeps
+to its budget. The table gives the side's limit in that case, and the hold
+margin left at FF by minimum outside delays of 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 18 18 20
+
+   * - Revision
+     - Delay at SS
+     - Delay at FF
+     - Before ``rst_n``
+     - After ``evt_ready``
+     - Hold margin at FF
+   * - base
+     - 61 to 75 ps
+     - 37 to 42 ps
+     - 365 ps
+     - 535 ps
+     - 31 ps
+   * - final
+     - 63 to 77 ps
+     - 38 to 43 ps
+     - 339 ps
+     - 530 ps
+     - 33 ps
+
+The delays run from pin to pin, early to late, with the block's derates and
+sign-off's parasitics. The limits follow from the sign-off setup slack at SS
+(``make signoff`` on ``95795e5`` and ``make revert-signoff`` on ``06a88c0``),
+which is 65.2 ps on the path in the base and 60.3 ps in the final revision.
+Before ``rst_n`` counts up to the driver's input, and after ``evt_ready``
+counts from the pin.
+
+In the final revision ``rst_n`` has a tighter path than this one, to the
+enable of lane 1's clock gate for stage C8, with 39.7 ps of setup at SS. That
+path sets the limit before ``rst_n`` in the final revision. In the base the
+through path is the tightest from ``rst_n``.
 
 Pins
 ----
@@ -143,8 +247,8 @@ Pins
      - ``hv_out[1023:0]``
 
 The pin order file gives all positions. It is the same for both revisions.
-Signal pins are on M7 or below, and the block routes signals on M1 to M7
-only.
+Signal pins are on M5 on the north and south edges and on M4 on the west and
+east edges, and the block routes signals on M2 to M7 only.
 
 Header vector
 -------------
@@ -155,6 +259,16 @@ The first stage sits along the west edge and the second along the east edge.
 The vector has no valid bit and no reset, and it keeps flowing through both
 resets.
 
+Each column has a clock branch of its own, built and fixed at the floorplan,
+which the clock tree builder leaves alone. At SS the west column is clocked
+within 6 ps of the registers' mean arrival, and the east column about 23 ps
+after it, in both revisions. Each ``hv_in`` pin passes two delay cells fixed
+beside its flop, and each ``hv_out`` pin is driven by a delay cell
+(``HB2xp67_ASAP7_75t_R``) in place of a buffer. Both give the hold that a
+minimum outside delay of 0 needs. The delay cell is a weaker driver than the
+other ports' buffers, so a load above 4 fF costs ``hv_out`` more than the
+other outputs.
+
 Power
 -----
 
@@ -163,25 +277,44 @@ grid must feed them. We analyse the block's drop with feed points only where
 M9 straps cross the M8 straps. The M8 straps run east to west at a pitch of
 10.8 um. We assume north-to-south M9 straps at a pitch of 43.2 um, so each M8
 strap is fed about every 43 um along its length. The feed points are listed
-for the sign-off IR drop check in ``signoff/feed_points.toml``, which
-``make feed-points`` writes from the floorplan. A chip grid with a coarser M9 pitch leaves the
-block with fewer feed points and a larger drop.
+for the sign-off IR drop check in ``signoff/feed_points.toml``, which ``make
+feed-points`` writes from the floorplan. A chip grid with a coarser M9 pitch
+leaves the block with fewer feed points and a larger drop.
 
 The specification's limit is a static drop of 3% per rail at SS (0.63 V), with
 7 mW for each label macro and 10 mW for each group macro. The drop inside the
 block and the drop in the chip grid up to the feed points add, so the 3% is
 split between the two levels.
 
-**The block's own drop is 0.94% on VDD and 1.44% on VSS** at SS with the
-specification's macro power, fed only at those points (routed base, runs,
-first routed base). The figure is an estimate, because the macro models are
-typical only. The chip's drop from the bumps to the feed points must stay
-within 3% less the block's drop, that is 1.5% on VSS.
+The block's own drop at SS with the specification's macro power, fed only at
+those points, is given below (``make signoff`` on ``95795e5`` and ``make
+revert-signoff`` on ``06a88c0``). The figures are estimates, because the macro
+models are typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Revision
+     - VDD
+     - VSS
+   * - base
+     - 0.91% (5.75 mV)
+     - 1.43% (9.00 mV)
+   * - final
+     - 0.92% (5.79 mV)
+     - 1.55% (9.75 mV)
+
+**The chip's drop from the bumps to the feed points must stay within 3% less
+the block's drop**, that is 2.08% on VDD and 1.45% on VSS for the final
+revision, which also covers the base.
 
 Scan
 ----
 
-* Eight chains, from ``scan_in[i]`` to ``scan_out[i]``, of equal length.
+* Eight chains, from ``scan_in[i]`` to ``scan_out[i]``, whose lengths differ
+  by one flip-flop at most (868 and 869 in the base, 1,052 and 1,053 in the
+  final revision).
 * ``scan_en`` must be held at 0 in functional mode. It is 1 in shift mode.
 * Shift runs at 100 MHz (10 ns) on both clock ports, in phase.
 * Each stage inverts the shifted data, because ASAP7's SDFH scan flip-flop
@@ -189,41 +322,257 @@ Scan
   from the chain list.
 * A lockup latch sits wherever a chain passes from one clock to the other.
 
-We deliver the chain list (each chain's cells in order) with the netlist.
+The chain list (Hand-off views) gives each chain's cells in order, with the
+clock and the output of each stage.
 
 Hand-off views
 --------------
 
+Both revisions deliver the same set of files. The timing views, abstract, pin
+order and chain list are committed, one folder a revision (``views/base`` and
+``views/final``), and each begins with a line that says ``make views`` wrote
+it. The layout, netlist and parasitics are build outputs and are not
+committed. ``make views`` writes all of them for the base into
+``build/views``, and ``make revert-views`` for the final revision into
+``build/revert/layout/views``. The release record (Runs, release 1.0) lists
+the GDS, netlist and SPEF of each revision with its size and checksum.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 24 52 24
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+     - Corner and mode
+   * - ``lfib.gds``
      - Routed layout, merged with the kit's cells and the macros
-   * - LEF
-     - Abstract with the frozen outline, signal pins, supply pins on M8, and
-       obstructions on M1 to M7
-   * - Liberty
-     - One timing view per corner (SS, TT, FF), written one corner a session
-       from an SDC without the driving-cell lines
-   * - Netlist
+     - --
+   * - ``lfib.v``
      - Routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - Parasitics extracted from the routed layout
-   * - SDC
-     - One file per mode (``func``, ``shift``)
-   * - Pin order
-     - Edge and position of each pin, the same in both revisions
+     - --
+   * - ``lfib.spef``
+     - Parasitics that the router extracted from the routed layout, which the
+       timing views were written from
+     - One set for all corners
+   * - ``lfib.lef``
+     - Abstract with the frozen outline, signal pins, supply pins on the M8
+       straps, and obstructions over the whole outline on M1 to M8
+     - --
+   * - ``lfib_SS.lib``, ``lfib_TT.lib``, ``lfib_FF.lib``
+     - Timing model, one corner a file
+     - ``func`` at SS, TT and FF
+   * - ``lfib_func.sdc``, ``lfib_shift.sdc``
+     - The block's constraints as the timer resolved them, one mode a file
+     - ``func`` and ``shift``, resolved at SS
+   * - ``lfib_pins.txt``
+     - Edge, layer and position of each pin
+     - --
+   * - ``lfib_scan_chains.txt``
+     - Each chain's cells in order (Scan)
+     - --
 
-``make views`` builds all of them for the base revision from a clean
-checkout into ``build/views``, and ``make revert-views`` for the final
-revision into ``build/revert/layout/views``. It runs synthesis, layout and extraction as
-needed, and it writes the views from the same databases that ``make
-signoff`` checks. The SDC files are written as the timer resolved the
-constraints, with the port delays counted from a register clock pin inside
-the block.
+``make views`` runs synthesis, layout and extraction as needed, and it writes
+the views from the layout that ``make signoff`` checks, after the ECO stage.
+Each corner's timing model is written in a session of its own. The models and
+the SDC files are written from a copy of the block's SDC without its
+driving-cell line, because the port drivers belong to the chip. The SDC files
+count the port delays from a register clock pin inside the block.
+
+The LEF and the pin order file are identical in both revisions, and CI
+compares them. Sign-off's rebuilt check compares every committed view with the
+one that ``make views`` or ``make revert-views`` has just built, so a layout
+that changes a view fails sign-off until the new view is committed. Both runs
+of ``95795e5`` and ``06a88c0`` passed it. The GDS, netlist and SPEF are not
+compared there.
+
+Liberty views
+-------------
+
+Each view gives every delay arc twice, with the early delays in the group
+that has an ``sdf_cond`` and the late delays in the other. The delays are
+underated, so the chip's derates apply to the block as to any cell. Derated by
+0.95 and 1.05, the through arc gives the delays of the routed netlist on the
+router's parasitics within 0.4 ps, the view being the slower.
+
+The through arc from ``rst_n`` to ``evt_ready`` is the only combinational arc
+in every view. The table gives its delay at a ``BUFx2_ASAP7_75t_R`` driver and
+a 4 fF load, early to late and underated, and the slack of the through path
+when the view is timed as described below, against the sign-off slack
+(``make signoff`` on ``95795e5`` and ``make revert-signoff`` on ``06a88c0``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 20 28 28
+
+   * - Revision
+     - View
+     - Arc delay
+     - Setup and hold on the view
+     - Setup and hold at sign-off
+   * - base
+     - SS
+     - 63.9 to 71.3 ps
+     - 65.4 and 57.0 ps
+     - 65.2 and 57.4 ps
+   * - base
+     - TT
+     - 48.1 to 51.0 ps
+     - 88.3 and 40.6 ps
+     - 88.2 and 40.9 ps
+   * - base
+     - FF
+     - 39.1 to 40.3 ps
+     - 100.2 and 31.1 ps
+     - 100.1 and 31.3 ps
+   * - final
+     - SS
+     - 66.8 to 73.8 ps
+     - 59.6 and 63.1 ps
+     - 60.3 and 62.5 ps
+   * - final
+     - TT
+     - 50.0 to 52.8 ps
+     - 84.4 and 44.5 ps
+     - 84.9 and 44.1 ps
+   * - final
+     - FF
+     - 40.4 to 41.7 ps
+     - 97.2 and 33.7 ps
+     - 97.6 and 33.4 ps
+
+The clock pins carry the clock tree's latency as its earliest and latest sink,
+not as the mean that the budgets count from. On ``clk`` the earliest sink is
+an SRAM macro, whose clock is hung ahead of the registers, and the latest is a
+flop of the second header vector stage, whose column is clocked late (Header
+vector). The range is therefore wide at SS (175.5 to 371.4 ps in the base and
+163.7 to 376.1 ps in the final revision, port driver included). Its midpoint
+lies 64.6 ps before the registers' mean in the base and 73.5 ps in the final
+revision. To check the budgets on a view,
+take the mean arrival from the table in Port timing.
+
+Checking a Liberty view
+-----------------------
+
+``tests/liberty_check/run.sh VIEW_DIR`` times a view as an integrator would,
+and ``--corner`` picks TT or FF instead of SS. A wrapper passes every port of
+``lfib`` straight through. The timer reads the view and the kit's buffers,
+applies the block's clocks, uncertainties, derates, case analysis, driver,
+loads and port budgets at the wrapper's ports, and reports the worst setup and
+hold slack of each port group and of the through path. Having no mean, the
+check counts the budgets from the view's latest sink. The run fails when a
+file is missing or when a group, or the through path, has no timed path. A
+copy of the base's SS view without the through arc failed with ``rst_n >
+evt_ready`` untimed.
+
+All six committed views pass. For the base SS view the check and sign-off
+(``make signoff`` on ``95795e5``) give these slacks. Sign-off lists each
+endpoint's worst path only, so an input group's figure is the worst of the
+paths that it lists from that group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Ports
+     - Setup on the view
+     - Hold on the view
+     - Setup at sign-off
+     - Hold at sign-off
+   * - ``req0_*``, ``req1_*``
+     - 225.5 ps
+     - 92.8 ps
+     - 231.7 ps
+     - 36.5 ps
+   * - ``evt_valid``, ``evt_port``, ``evt_up``
+     - 101.9 ps
+     - 100.1 ps
+     - 128.1 ps
+     - 42.5 ps
+   * - ``hv_in``
+     - 150.0 ps
+     - 133.6 ps
+     - 163.3 ps
+     - 59.8 ps
+   * - ``rst_n``
+     - 65.4 ps
+     - 57.0 ps
+     - 65.2 ps
+     - 57.4 ps
+   * - ``scan_in``
+     - 100.8 ps
+     - 100.6 ps
+     - 106.1 ps
+     - 37.2 ps
+   * - ``s_axi_*`` inputs
+     - 466.2 ps
+     - 79.8 ps
+     - 469.7 ps
+     - 43.8 ps
+   * - ``axi_rst_n``
+     - 298.6 ps
+     - 98.1 ps
+     - 290.5 ps
+     - 59.7 ps
+   * - ``rsp0_*``, ``rsp1_*``
+     - 214.0 ps
+     - 61.8 ps
+     - 220.8 ps
+     - 120.0 ps
+   * - ``evt_ready``
+     - 65.4 ps
+     - 57.0 ps
+     - 65.2 ps
+     - 57.4 ps
+   * - ``hv_out``
+     - 145.8 ps
+     - 124.4 ps
+     - 141.1 ps
+     - 188.5 ps
+   * - ``scan_out``
+     - 172.4 ps
+     - 72.0 ps
+     - 176.8 ps
+     - 136.8 ps
+   * - ``s_axi_*`` outputs
+     - 625.3 ps
+     - 100.0 ps
+     - 647.1 ps
+     - 136.5 ps
+
+The worst paths of ``rst_n`` and ``evt_ready`` are the through path. Four
+things separate the other figures:
+
+* The counting point. The check counts from the view's latest sink, 371.4 ps
+  on ``clk`` and 343.5 ps on ``axi_clk``. Sign-off counts from its reference
+  register, at 367.5 ps for setup and 308.7 ps for hold on ``clk``, and at
+  353.7 and 306.3 ps on ``axi_clk``. On ``clk`` the view's inputs therefore
+  lose about 4 ps of setup and gain about 63 ps of hold, and its outputs do
+  the reverse. On ``axi_clk`` the inputs gain about 10 ps of setup and 37 ps
+  of hold, and the outputs lose as much. The through path counts from the same
+  point at both ends and is not moved.
+* The listing. The worst path from the event inputs, ``evt_valid`` to the
+  walker's ``event_down`` register, ends where a path from ``rst_n`` is worse,
+  so sign-off does not list it. Timed with the block's SDC on sign-off's
+  parasitics it has 103.1 ps of setup. The worst path from the lane inputs,
+  ``req0_valid`` to lane 0's ``c1_valid`` register, is hidden the same way,
+  with 227.5 ps.
+* Extraction. The views are written from the router's parasitics, and
+  sign-off extracts its own. With the same netlist and SDC, and counted from
+  the same point, sign-off's parasitics clock the west column about 10 ps
+  later, which gives ``hv_in`` 9 ps more setup and 11 ps less hold. They also
+  give the ``rsp*``, ``scan_out`` and ``s_axi_*`` outputs 8 to 12 ps more
+  setup, the ``s_axi_*`` inputs 8 ps more setup, and the lane and event inputs
+  5 to 7 ps more hold. The other figures move by 4 ps or less.
+* The model. On the router's parasitics and with the block's SDC, the routed
+  netlist gives the check's figures within 3 ps once the counting point is
+  taken out, except the setup of the ``s_axi_*`` inputs, which the view reads
+  6 ps lower.
+
+In the final revision's SS view the worst setup from ``rst_n`` is 29.3 ps, on
+the pin's own setup arc, which stands for the path to lane 1's clock gate
+(Paths through the block). Sign-off gives that path 39.7 ps. The view's
+later counting point (376.1 against 370.7 ps) takes 5 ps of the difference,
+and the model about 5 ps.
 
 Checks left to the chip
 -----------------------
@@ -239,3 +588,5 @@ The block cannot check these itself, and chip integration must cover them:
 * ``scan_en`` is held at 0 in functional mode.
 * No port is driven more weakly than by a ``BUFx2_ASAP7_75t_R`` or loaded with
   more than 4 fF.
+* The chip's logic before ``rst_n`` and after ``evt_ready`` fits the limits
+  in Paths through the block.

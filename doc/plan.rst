@@ -534,9 +534,9 @@ time against the mean. Each column therefore has a clock branch of its own,
 fixed at the floorplan and kept out of the tree builder's way: a root buffer
 under the ``clk`` pin, a chain of buffers at the column's top that sets the
 branch's delay, a driver at the column's middle, four trunks and sixteen
-leaves of 64 flops. Extracted, the west column sits about 19 ps before the
-mean of ``clk`` at SS and the east column about 22 ps after it, the same
-structure in both revisions (runs, closure of both revisions).
+leaves of 64 flops. At sign-off the west column's clock sits within about
+6 ps of the mean of ``clk`` at SS and the east column's about 26 ps after it,
+from the same structure in both revisions (runs, closure of both revisions).
 
 The macros' clock-to-output is 218 ps, or 240 ps with the derate. A read path
 into C4, C7 or W1 then has 943 - 240 - 28 = 675 ps, which leaves about 620 ps

@@ -76,10 +76,10 @@ set hv_in_delay_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
 # Each column's clock branch: a root under the clk pin, offset toward its column, a chain of buffers
 # at the column's top, a driver at the column's middle, four trunk buffers and sixteen leaves of 64
-# flops each. The chains set the branches near the tree's mean latency, at SS on extracted wires about
-# 20 ps early in the west column and 25 to 35 ps late in the east one. Global routes read the tree
-# about 25 ps slower against the branches than extraction does, and an east column that is early
-# there gets a hold cell on every hv_out path.
+# flops each. The chains set the branches near the tree's mean latency, at SS at sign-off within
+# about 6 ps of it in the west column and about 26 ps late in the east one. Global routes read the
+# tree about 25 ps slower against the branches than extraction does, and an east column that is
+# early there gets a hold cell on every hv_out path.
 set hv_clock_root_cell BUFx12f_ASAP7_75t_L
 set hv_clock_trunk_cell BUFx8_ASAP7_75t_L
 set hv_clock_leaf_cell BUFx8_ASAP7_75t_L
