@@ -1,0 +1,123 @@
+Release 1.0
+===========
+
+Release 1.0 is commit ``c83cad2``, marked by the tag ``v1.0``. We cloned the
+repository afresh at that commit, with an empty ``build/``, and ran the four
+steps below in sequence on 2026-12-21, on a machine of 15 cores. Each step
+ended with exit 0. Both sign-off runs used ``--release``, under which nothing
+may stay open, and both compared their figures with ``runs/signoff.csv``
+(record) and the committed views with the ones just built (rebuilt).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - Command
+     - Wall time
+     - Result
+   * - ``make signoff SIGNOFF_FLAGS=--release``
+     - 21 min 30 s
+     - own checks 6 passed, 0 failed; SIGNOFF PASS, 30 checks
+   * - ``make revert-signoff SIGNOFF_FLAGS=--release``
+     - 22 min 36 s
+     - own checks 6 passed, 0 failed; SIGNOFF PASS, 31 checks
+   * - ``make views``
+     - 2 s
+     - views already built by ``make signoff``
+   * - ``make revert-views``
+     - 2 s
+     - views already built by ``make revert-signoff``
+
+The first step includes synthesis and the layout from the floorplan to GDS,
+and the second the final revision's patched copy, synthesis and layout.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   signoff run signoff/lfib.toml -j 8 --release --out build/signoff/run
+   PASS  rebuilt      8 of 8 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS lfib: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   signoff run signoff/lfib_revert.toml -j 8 -D build=build --release --out build/revert/layout/signoff/run
+   PASS  rebuilt      8 of 8 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS lfib_revert: 31 passed; not applicable: antenna, levels, faults
+
+Antenna is not applicable because ASAP7 states no antenna rules, and levels
+because no macro is a hardened block of the project's own. No fault cases are
+listed.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   base   PASS  utilization: 50.1% of 10664 um2 of rows (base target 50% +- 2)
+          scan_shift: 13275186 stage values checked against the chain list, 0 wrong
+          scan_shift: PASS, 8 chains shift 1024 pattern bits each, every stage as listed
+          reset_x: PASS, control outputs known and idle in 256 cycles after reset (from X, and seed 1)
+          slvt_share: PASS, SLVT 3.17% of 32806 cells, limit 25%
+          PASS  skew_clk: 41.1 ps over the registers, limit 60 ps
+          PASS  clock_offset: mean arrivals -8.2 ps apart, limit 20 ps either way
+   final  PASS  utilization: 55.7% of 10664 um2 of rows (final target 54% +- 2)
+          scan_shift: 17635618 stage values checked against the chain list, 0 wrong
+          reset_x: PASS, control outputs known and idle in 256 cycles after reset (from X, and seed 1)
+          slvt_share: PASS, SLVT 8.24% of 36153 cells, limit 25%
+          PASS  skew_clk: 43.0 ps over the registers, limit 60 ps
+          PASS  clock_offset: mean arrivals 1.2 ps apart, limit 20 ps either way
+
+The figures of both runs equal those of ``make signoff`` on ``95795e5`` and
+``make revert-signoff`` on ``06a88c0`` (runs, closure of both revisions): the
+worst setup slack is +65.2 and +39.7 ps, the worst hold slack +7.7 and
++7.5 ps at FF.
+
+Views
+-----
+
+Every committed view in ``views/base`` and ``views/final`` is byte for byte
+the one that the release run built. Both revisions' LEF and pin order files
+are identical. The views that are not committed are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - base ``lfib.gds``
+     - 61,484,922
+     - ``bbaaf2d87077802c72d59bf9330ccf22e0a0f12c71e5423b47671ad3ec9e5d64``
+   * - base ``lfib.v``
+     - 6,314,099
+     - ``e9314df5c69698efe90207ac545cab2e977a8a19f0627bda5c86c395f31ceb11``
+   * - base ``lfib.spef``
+     - 71,712,023
+     - ``d9266b5e82227b0fb4548e6124c7c20aa20d1d4d2275c5a2e6732d23a9fba87b``
+   * - final ``lfib.gds``
+     - 65,330,182
+     - ``19b6253fb4ced4a2c3e786a86621aaa869403ae6132676ebdea49c0fabbf620b``
+   * - final ``lfib.v``
+     - 6,622,826
+     - ``e00ee74433ebfcf332bc26093043c1a637eab2ceee99368c8158f5009d0e6f1e``
+   * - final ``lfib.spef``
+     - 78,762,377
+     - ``e1aa22c1dd115b5cbe4f1ac5df5ad6e2a099005dbc0c4bb1764dcb6cbba03297``
+
+The netlist of an earlier build of the same commit's layout had the same
+checksum. A GDS file carries the time at which it was written, so its
+checksum changes from one build to the next.
+
+Not covered
+-----------
+
+* The netlists are build outputs only, as every netlist of the project is,
+  and so are the GDS and SPEF.
+* CI does not run the layout or either sign-off run, which take about 45
+  minutes together.
