@@ -124,9 +124,10 @@ The records beside this table are "First synthesis and the group count",
 "Trial placement at 1.06 GHz", "First routed base and whole sign-off run",
 "Rows sized for the routed base", "Final revision: first RTL and bench",
 "Final revision: second cut, layout and sign-off", "Closure of both
-revisions" and "Release 1.0". ``layout_route.png`` and ``layout_final_revision.png`` are the
-routed base and final revision of the closure runs, and
-``congestion_route.png`` the base's congestion at the routing stage there.
+revisions" and "Release 1.0". ``layout_route.png`` and
+``layout_final_revision.png`` are the routed base and final revision of the
+closure runs, and ``congestion_route.png`` the base's congestion at the
+routing stage there.
 ``layout_place.png`` is the placed base of ``2f12d3b``. ``signoff.csv`` holds
 the figures that the sign-off command recorded on the closure runs, against
 which its record check compares later runs.
