@@ -120,11 +120,11 @@ weaker driver or a larger load takes time from the chip's side.
 
 The budgets that are left inside the block are derived in the plan (Block
 plan, section Timing plan). The specification gives no budget for the resets
-or the scan ports, so we set them in ``constraints/func.sdc``. Both resets get
-300 ps, because each fans out across the block, and ``axi_rst_n`` also reaches
-handshake registers on ``clk``. The scan ports get the event ports' 470 ps.
-They carry no data in functional mode, but the stitched chains start at
-flip-flops on ``clk`` and end at flip-flops on either clock, and without a
+or the scan ports, so they are set in ``constraints/func.sdc``. Both resets
+get 300 ps, because each fans out across the block, and ``axi_rst_n`` also
+reaches handshake registers on ``clk``. The scan ports get the event ports'
+470 ps. They carry no data in functional mode, but the stitched chains start
+at flip-flops on ``clk`` and end at flip-flops on either clock, and without a
 budget those paths would be left untimed. In shift mode
 (``constraints/shift.sdc``) every port gets 2 ns of the 10 ns shift cycle.
 ``scan_en`` is held by case analysis in both modes and is not timed. Chip
@@ -171,11 +171,11 @@ Paths through the block
 -----------------------
 
 One input reaches an output without passing a register. ``rst_n`` gates
-``evt_ready``, so that ``evt_ready`` is low while the block is in reset. We
-looked for others on the routed netlist of both revisions, with the timer from
-every input other than the clocks to every output and no constraints at all.
-There are none. The same search found a path that we added to a copy of the
-netlist, from ``hv_in[0]`` to the port buffer of ``hv_out[0]``.
+``evt_ready``, so that ``evt_ready`` is low while the block is in reset. The
+routed netlists of both revisions were searched for others, with the timer
+from every input other than the clocks to every output and no constraints at
+all. There are none. The same search found a path that was added to a copy of
+the netlist, from ``hv_in[0]`` to the port buffer of ``hv_out[0]``.
 
 The path is timed against both budgets, 300 ps before ``rst_n`` and 470 ps
 after ``evt_ready``, both counted from the mean clock arrival. A ``clk`` cycle
@@ -273,10 +273,10 @@ Power
 -----
 
 The supply pins (``VDD``, ``VSS``) are on the block's M8 straps. The chip's M9
-grid must feed them. We analyse the block's drop with feed points only where
+grid must feed them. The block's drop is analysed with feed points only where
 M9 straps cross the M8 straps. The M8 straps run east to west at a pitch of
-10.8 um. We assume north-to-south M9 straps at a pitch of 43.2 um, so each M8
-strap is fed about every 43 um along its length. The feed points are listed
+10.8 um. North-to-south M9 straps are assumed at a pitch of 43.2 um, so each
+M8 strap is fed about every 43 um along its length. The feed points are listed
 for the sign-off IR drop check in ``signoff/feed_points.toml``, which ``make
 feed-points`` writes from the floorplan. A chip grid with a coarser M9 pitch
 leaves the block with fewer feed points and a larger drop.

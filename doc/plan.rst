@@ -479,8 +479,8 @@ The pitches are set in the power grid script.
 
 The specification's limit is a static drop of 3% per rail at SS (0.63 V),
 18.9 mV, assuming 7 mW for each label macro and 10 mW for each group macro.
-The macros alone draw 8 x 7 + 4 x 10 = 96 mW, about 150 mA at 0.63 V. We feed
-the grid in the drop analysis only at the points where the chip's M9 straps
+The macros alone draw 8 x 7 + 4 x 10 = 96 mW, about 150 mA at 0.63 V. The
+drop analysis feeds the grid only at the points where the chip's M9 straps
 would cross our M8 straps, not along the whole M8 strap, which would hide the
 drop along M8 between crossings.
 

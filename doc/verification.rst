@@ -1,7 +1,7 @@
 Verification plan
 =================
 
-We check the block against the interface specification (Interface), not
+The block is checked against the interface specification (Interface), not
 against its RTL. A reference model and a self-checking testbench are written
 from the specification alone, by someone other than the RTL's author, and they
 touch the design only through its ports. The sign-off command then runs the
@@ -38,7 +38,7 @@ passes in (``+period_ns``), and ``axi_clk`` at twice that, with aligned rising
 edges. A run passes when its last line is ``BENCH PASS``. The header vector
 checker is on in every run.
 
-We run the bench in Verilator, as sign-off builds it, and in the four-state
+The bench is run in Verilator, as sign-off builds it, and in the four-state
 simulator. All twelve runs together stay under 40 seconds, because the
 gate-level and mutant checks repeat them many times.
 
@@ -196,7 +196,7 @@ Walker read gaps
 
 The walker must issue each group read within 4 cycles of the previous read of
 the same walk while the banks are free. A per-walk total would let one long
-gap pass, so the bench judges each read. We define the gap of a read as
+gap pass, so the bench judges each read. The gap of a read is defined as
 follows:
 
 * It is the number of cycles from the previous group read of the same walk to
@@ -264,7 +264,9 @@ Sign-off checks on function
   from three random start states and from all ones.
 * Coverage: all runs together reach 90% of the RTL's lines and branches.
 * Mutants: the runs catch 26 of 30 mutants drawn over all modules, and 14 of
-  20 in control logic. A survivor is answered with a better test.
+  20 more in control logic. These are the sign-off command's default bars
+  ``mutants_percent`` = 85 and ``control_mutants_percent`` = 70, which no
+  limit of either revision changes. A survivor is answered with a better test.
 
 CI runs the bench at every landing, with mutants from the first landing whose
 bench passes and coverage from RTL freeze on.
@@ -316,7 +318,7 @@ Row utilization (``scripts/check_floorplan.tcl``)
    orientation, chains and routing layers.
 
 Equivalence
-   The synthesized netlist is proved equal to the RTL by our equivalence
+   The synthesized netlist is proved equal to the RTL by the equivalence
    checker (``make eq``), with both clocks listed, ``scan_en`` held at 0 and
    the scan outputs left out. CI proves the placed netlist, with its scan
    chains, in the same way. With two clocks the checker's clock-domain

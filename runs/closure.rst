@@ -5,9 +5,9 @@ The base was signed off on ``2f12d3b``, but the final revision's routed rows
 were 56.6% full against 54% (``make revert-signoff`` on ``a3683a3``). The run
 record named two causes: hold repair added 517 cells more than in the base
 (196 of them on ``hv_in``, where the base needed 17), and the hold-off state
-added 1,472 flip-flops. We worked the causes in order, measured each after
-placement and after routing, and signed both revisions off again with the
-result.
+added 1,472 flip-flops. The causes were worked in order, each was measured
+after placement and after routing, and both revisions were signed off again
+with the result.
 
 Causes and fixes
 ----------------

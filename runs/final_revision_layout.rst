@@ -110,11 +110,11 @@ all eight chains (1,068 to 1,069 flip-flops each), the four-state reset check
 on the final netlist, the SLVT share (1.7%) and the clock report (``clk``
 343.7 ps and 50.3 ps of skew, macro leads of 73 to 173 ps).
 
-The routed rows are 56.6% full, 0.6 points over the band that we hold the
-final revision to, though the placed figure of 53.6% meets 54%. The flip-flops
-that the hold-off state needs are larger than the average cell, so the cell
-area grows 10.6% for 8.5% more cells, and hold repair added 517 cells more
-than in the base, 196 of them on ``hv_in`` where the base's tree needed 17.
+The routed rows are 56.6% full, 0.6 points over the band that the final
+revision is held to, though the placed figure of 53.6% meets 54%. The
+flip-flops that the hold-off state needs are larger than the average cell, so
+the cell area grows 10.6% for 8.5% more cells, and hold repair added 517 cells
+more than in the base, 196 of them on ``hv_in`` where the base's tree needed 17.
 The final revision keeps the base's scripts and settings, which are frozen,
 so this stands as a listed miss in ``signoff/pending``. The macro timing and
 the power rest on the typical-only fakeram models, so those figures are

@@ -1,7 +1,7 @@
 First synthesis and the group count
 ===================================
 
-We synthesized the full block at the SS corner with the real clock, at both
+The full block was synthesized at the SS corner with the real clock, at both
 ends of the accepted group range, to set ``NUM_GROUPS`` (Design review, R8).
 Both runs used the RTL of commit ``085bf07`` and the settings of
 ``tools/synth.tcl``.
@@ -38,9 +38,9 @@ Decision
 --------
 
 The requirements expect about 47,000 placed cells. The nearest value in the
-range is 1,024, and it is still about 18,000 cells short. We keep
-``NUM_GROUPS`` at 1,024 and correct the planned size in the plan (Sizing)
-rather than add logic. Values above 1,024 would need a third group macro in
+range is 1,024, and it is still about 18,000 cells short. ``NUM_GROUPS`` is
+kept at 1,024, and the planned size is corrected in the plan (Sizing), with
+no logic added. Values above 1,024 would need a third group macro in
 each copy, which the floorplan cannot hold.
 
 What was not checked: the counts are before layout. Only the 1,024 value was

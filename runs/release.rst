@@ -1,12 +1,12 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``c83cad2``, marked by the tag ``v1.0``. We cloned the
-repository afresh at that commit, with an empty ``build/``, and ran the four
-steps below in sequence on 2026-12-21, on a machine of 15 cores. Each step
-ended with exit 0. Both sign-off runs used ``--release``, under which nothing
-may stay open, and both compared their figures with ``runs/signoff.csv``
-(record) and the committed views with the ones just built (rebuilt).
+Release 1.0 is commit ``c83cad2``. The repository was cloned afresh at that
+commit, with an empty ``build/``, and the four steps below were run in
+sequence on 2026-12-21, on a machine of 15 cores. Each step ended with
+exit 0. Both sign-off runs used ``--release``, under which nothing may stay
+open, and both compared their figures with ``runs/signoff.csv`` (record) and
+the committed views with the ones just built (rebuilt).
 
 .. list-table::
    :header-rows: 1

@@ -182,7 +182,7 @@ Not done
 Second run: hold repair
 -----------------------
 
-We counted each hold cell of the first run by the driver of its chain and
+Each hold cell of the first run was counted by the driver of its chain and
 the endpoint that it feeds. No hold cell fed a macro pin, so the short macro
 lead was failing the clock report without costing cells. Most went to the
 ``hv_in`` ports (2,270), to scan hops from one flop's output to the next

@@ -52,8 +52,8 @@ That asks for 37 ps of delay on every bit, 47 ps with the repair's margin, and
 hold repair gave each bit two delay cells. The port buffers came at the
 routing stage, after the other cells had been placed.
 
-What we tried
--------------
+What was tried
+--------------
 
 * Moving the leaf buffers of ``u_hv_stage1`` up the tree until the flops
   led the mean latency by 20 ps. Each level moved a leaf by 25 to 80 ps, so

@@ -106,18 +106,18 @@ The floorplan check passed all seven lines:
 Checks seen failing
 -------------------
 
-We gave the stages bad inputs once each. Placement failed on an SDC with a
+The stages were given bad inputs once each. Placement failed on an SDC with a
 misspelled port, on an SDC without the ``hv_out`` delays (unconstrained
 endpoints), on a macro moved onto another, on a macro moved outside the core,
 on supply vias removed, and on the M1 rails removed. The last needed a rail
-check of our own, because the grid check only asks that the shapes present
-are joined. A macro moved 10 nm off its grid passed the placement stage, so
-``make place`` also runs the floorplan check, which failed on it. The
-floorplan check also failed on the base layout judged as the final revision
-(50% against 54%), on a label macro turned from N to FN, on an M8 wire on a
-signal net, and on a missing layout or chain list. Equivalence of the placed
-netlist failed on a copy with one AND2 turned into an OR2. The commands and
-the lines that each trial printed are kept with the tool notes
+check of the project's own, because the grid check only asks that the shapes
+present are joined. A macro moved 10 nm off its grid passed the placement
+stage, so ``make place`` also runs the floorplan check, which failed on it.
+The floorplan check also failed on the base layout judged as the final
+revision (50% against 54%), on a label macro turned from N to FN, on an M8
+wire on a signal net, and on a missing layout or chain list. Equivalence of
+the placed netlist failed on a copy with one AND2 turned into an OR2. The
+commands and the lines that each trial printed are kept with the tool notes
 (``tools/logs/bad_input_trials.txt``).
 
 Not checked

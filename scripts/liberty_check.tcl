@@ -41,7 +41,7 @@ puts "combinational arcs in lfib_$corner.lib: [expr {[dict size $through] ? [joi
 
 # VIEW LATENCY
 # The port budgets count from the mean clock arrival at the registers, which the view does not give.
-# We count from its latest sink, because on clk its earliest sink is an SRAM macro, clocked well
+# Latency is counted from its latest sink, because on clk its earliest sink is an SRAM macro, clocked well
 # ahead of the registers on purpose. The timer reports internal latency only for a primary clock,
 # so both clocks are primary while it is read.
 create_clock -name clk -period 943 [get_ports clk]
