@@ -91,7 +91,7 @@ views-update: views
 # Every step runs, even after a failure, so that one log shows all that is broken. The flow stops at
 # global placement, and equivalence takes the netlist that placement wrote.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function revert-function bench-4state walk-gap views-check synth place check-floorplan equivalence early scan-shift slvt-share reset-x
+CI_STEPS := function revert-function bench-4state walk-gap engine-hold views-check synth place check-floorplan equivalence early scan-shift slvt-share reset-x
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -123,6 +123,11 @@ ci-bench-4state:
 # The bench must fail on a copy of the RTL whose walker stalls one read.
 ci-walk-gap:
 	tests/walk_gap/run.sh $(CI_DIR)/walk_gap
+
+# The engine's hold check must fail a copy of the RTL whose register file flips a request bit during
+# table reads, which the bench's own checks cannot see.
+ci-engine-hold:
+	tests/engine_hold/run.sh $(CI_DIR)/engine_hold
 
 # The committed views as an integrator reads them: both revisions' LEF and pin order are the same,
 # and each SS timing view, read with a wrapper and timed with the port budgets, has a timed path

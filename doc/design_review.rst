@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed independently. The readers got only the requirements and
 the plan, worked concrete cases through them step by step, and reported only
-faults that they could show with a failing case. We then fixed the plan for
+faults that they could show with a failing case. The plan was then fixed for
 each finding. Findings R1 to R9 come from a first review before any design
 work, C1 to C5 from a second review of the plan, and F1 to F6 from a review
-of the final revision's specification after its first cut.
+of the final revision's specification after its first cut. L1 to L4 come from
+a review of release 1.0 (``c83cad2``).
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +208,49 @@ of the final revision's specification after its first cut.
      - The final revision is built by the same flow from its patched RTL, on
        the base's floorplan, so the chains are stitched over every flip-flop.
      - Scan shift check on the final revision's netlist
+   * - L1 Release named by a tag
+     - The README and the release record name release 1.0 by a tag as well
+       as by its commit, but the repository carries no tags, so a checkout
+       by that name fails.
+     - Low
+     - Each release is named by its commit alone (release 1.0 is
+       ``c83cad2``), and no file mentions the tag.
+     - No check (documents only)
+   * - L2 Run records in the first person
+     - The release and closure records, and several other records and
+       notes, tell in the first person plural who cloned, ran, measured
+       and signed off. They read as one person's account, not as a record
+       of the runs.
+     - Low
+     - Every sentence that tells what was run, measured, chosen or found
+       states it impersonally, with the run or its object as the subject.
+       Notes that state the design itself keep their voice.
+     - No check (wording is not checked)
+   * - L3 Mutant bar without a source
+     - The README gives 26 of 30 mutants, and 14 of 20 in control, as the
+       specification, but neither the interface specification nor the
+       limits of either revision state it, so a reader cannot tell where
+       the bar is set or what may change it.
+     - Low
+     - The README and the verification plan name it as the sign-off
+       command's default bars ``mutants_percent`` = 85 and
+       ``control_mutants_percent`` = 70, which no limit of either revision
+       changes.
+     - Sign-off mutants check, whose items print both bars in every run
+       (``at least 85``, ``at least 70``)
+   * - L4 Held request unchecked in the engine
+     - Since the engine change that removed its request copies, the engine
+       uses the register file's held request and injection value directly,
+       and nothing checked that they stay still from the engine's start
+       until it is idle again. A request that moved during an access could
+       reach the macros as a word mixed from two requests.
+     - Medium
+     - A simulation-only assertion in the engine fails every bench run in
+       which they change.
+     - CI step ``engine-hold``, which applies
+       ``tests/cases/engine_read_data_flip.patch`` (a request data bit that
+       flips during table reads, which no read result shows) and expects the
+       assertion to fail the bench, and every bench run of both revisions
 
 The review also recomputed the plan's budgets. These hold on its figures:
 

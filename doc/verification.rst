@@ -313,6 +313,20 @@ Walker read gap on a bad input (``tests/walk_gap``)
    if the bench fails on the read gap. The walk's rate stays at 3.047 cycles
    a group with that stall, so only the read gap check catches it.
 
+Engine request hold (``tests/engine_hold``)
+   The engine uses the register file's request and injection value without
+   registering them. An assertion in the engine (for simulation only, so the
+   netlist is unchanged) fails any bench run, in either simulator, in which
+   ``start_group``, ``start_write``, ``start_index``, ``start_data`` or
+   ``inject`` differ from the cycle before in a cycle in which the engine is
+   out of IDLE, back to the start cycle. Reset cycles are left out. The CI
+   step applies ``tests/cases/engine_read_data_flip.patch`` to a copy of the
+   sources, which flips bit 56 of the request data during table reads, and
+   runs ``test=ecc`` in the four-state simulator. It passes only if the
+   unpatched copy passes and the patched one fails with the assertion's
+   message. No read result shows the flipped bit, so only the assertion
+   catches it.
+
 Row utilization (``scripts/check_floorplan.tcl``)
    Part of the floorplan check, with the halos, pin sides, macro order and
    orientation, chains and routing layers.

@@ -470,4 +470,15 @@ module lfib_engine (
     end
   end
 
+  // HELD REQUEST CHECK
+  // Simulation only. Every busy cycle must see the request and the injection
+  // value of the cycle before it, back to the start cycle. A reset cycle is
+  // left out, because it ends the access and an AXI reset clears the request
+  // in that cycle.
+`ifndef SYNTHESIS
+  held_request: assert property (@(posedge clk)
+    (alive && state != IDLE) |-> $stable({start_group, start_write, start_index, start_data, inject}))
+    else $error("engine request or injection value changed while busy");
+`endif
+
 endmodule
