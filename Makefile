@@ -57,7 +57,7 @@ signoff:
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
 signoff-floorplan:
-	CHECK_LAYOUT=$(BUILD)/pnr/$(FINAL_STAGE).odb CHECK_CHAINS=$(BUILD)/pnr/3_cts_scan_chains.txt CHECK_REVISION=$(PNR_REVISION) \
+	CHECK_LAYOUT=$(BUILD)/pnr/$(FINAL_STAGE).odb CHECK_STAGE=routed CHECK_CHAINS=$(BUILD)/pnr/3_cts_scan_chains.txt CHECK_REVISION=$(PNR_REVISION) \
 		$(PNR_TOOL) scripts/check_floorplan.tcl
 
 signoff-scan-shift:

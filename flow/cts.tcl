@@ -65,7 +65,8 @@ foreach side {west east} {
 
 # CLOCK TREES
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 foreach iterm $hv_clock_roots {
     $iterm connect [[$block findBTerm clk] getNet]
     set_dont_touch [get_cells [[$iterm getInst] getName]]
@@ -211,6 +212,68 @@ foreach iterm $macro_clock_pins {
     puts [format "%s on %s, %.1f ps ahead" [$inst getName] [$net getName] $lead]
 }
 
+# The ports count from the mean register latency from here on.
+read_constraints
+set_propagated_clock [all_clocks]
+
+# HEADER VECTOR BRANCH DELAY
+# The tree's latency differs from run to run by up to 30 ps, and the branches are fixed. The ports
+# count from the mean register latency, so a late west column costs hv_in a hold cell a bit and an
+# early east column costs hv_out the same. Each chain is laid out at the floorplan with more stages
+# than it needs, and stages are taken off its end until the column sits no later than its limit
+# against the mean, read on global routes, where hold is repaired. A stage is worth about 16 ps.
+proc column_offset {side} {
+    set stage [expr {$side eq "west" ? "u_hv_stage1" : "u_hv_stage2"}]
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical $stage.*/CLK] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    if {!$count} {
+        error "no clock pins in $stage"
+    }
+    return [expr {$total / $count - [register_latency clk]}]
+}
+
+set_routing_layers -signal $signal_layers
+foreach {layer share} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $share
+}
+set stages $hv_clock_root_stages
+while {1} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    set removed 0
+    foreach side {west east} {
+        set offset [column_offset $side]
+        set count [dict get $stages $side]
+        puts [format "%s column %.1f ps against the mean with %d stages" $side $offset $count]
+        if {$offset <= [dict get $hv_clock_offset_limit $side]} {
+            continue
+        }
+        if {$count == 1} {
+            error [format "the $side column is still %.1f ps against the mean with one stage" $offset]
+        }
+        set last [$block findInst hv_clock_${side}_stage$count]
+        set middle [$block findInst hv_clock_${side}_middle]
+        unset_dont_touch [get_cells [list [$last getName] [$middle getName]]]
+        set input [[$last findITerm A] getNet]
+        set output [[$last findITerm Y] getNet]
+        [$middle findITerm A] disconnect
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $output
+        [$middle findITerm A] connect $input
+        set_dont_touch [get_cells [$middle getName]]
+        dict incr stages $side -1
+        incr removed
+    }
+    if {!$removed} {
+        break
+    }
+}
+estimate_parasitics -placement
+
 # CLOCK BALANCE
 # axi_clk arrives on its own port but is timed as synchronous to clk, so the mean latencies of the
 # two trees are evened out with buffers at the root of the earlier one, to the offset that the
@@ -241,7 +304,8 @@ if {abs($gap) > 2 * $clock_balance_tolerance} {
 }
 
 # CONSTRAINTS AGAINST THE TREE
-# Port delays now count from the mean register latency, so the SDC is read again.
+# The balance moved the mean register latency, which the port delays count from, so the SDC is read
+# again.
 read_constraints
 set_propagated_clock [all_clocks]
 detailed_placement

@@ -299,3 +299,78 @@ foreach stage {u_hv_stage1 u_hv_stage2} side {west east} {
     }
     puts "$stage: [llength $flops] flops fixed and [llength $port_cells] port cells fenced in the $side column"
 }
+
+# REPEATERS
+# Each bit's wire from stage to stage crosses about 250 um of macros. Synthesis puts one inverter on
+# it, which is resized here and fixed in the pin channel of the second label pair, about 72 um east of
+# the first stage, which is about as far as that stage's flop can drive. Both halves of the wire are
+# kept from repair. The estimate prices them on the lower layers, and repair took two or three more
+# inverters a bit (about 0.23 um2 a bit, against 0.09 now), where the routed wires on M4 to M6 need
+# none. The bits are spread over lanes a few sites apart, to keep their via stacks apart.
+lassign $hv_repeater_channel west_name east_name
+set west_macro [$block findInst $west_name]
+set east_macro [$block findInst $east_name]
+if {$west_macro eq "NULL" || $east_macro eq "NULL"} {
+    error "no macros $hv_repeater_channel around the repeater channel"
+}
+set channel_low [[$west_macro getBBox] xMax]
+set channel_high [[$east_macro getBBox] xMin]
+set channel_x [expr {$channel_low + round($hv_repeater_offset * $dbu)}]
+
+set occupied {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+        set box [$inst getBBox]
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set site [expr {round($site_width * $dbu)}]
+set repeater_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $channel_low && [$box xMin] < $channel_high} {
+        set low [expr {[$box xMin] + int(ceil(double($channel_low - [$box xMin]) / $site)) * $site}]
+        set high [expr {[$box xMin] + int(floor(double($channel_high - [$box xMin]) / $site)) * $site}]
+        lappend repeater_rows [list [expr {([$box yMin] + [$box yMax]) / 2}] $row \
+                                   [free_spans $row $occupied $low $high]]
+    }
+}
+
+set step [expr {round($hv_repeater_step * $dbu)}]
+set repeaters 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_hv_stage2[./]q\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
+        continue
+    }
+    set net [[$inst findITerm D] getNet]
+    set repeater ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set repeater [$iterm getInst]
+        }
+    }
+    if {$repeater eq "" || ![string match INV* [[$repeater getMaster] getName]]} {
+        error "[$inst getName] is not driven by an inverter"
+    }
+    set source ""
+    foreach iterm [[[$repeater findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set source [$iterm getInst]
+        }
+    }
+    if {$source eq "" || ![string match u_hv_stage1* [$source getName]]} {
+        error "the inverter before [$inst getName] is not driven by the first stage"
+    }
+    $repeater swapMaster [[ord::get_db] findMaster $hv_repeater_cell]
+    set x [expr {$channel_x + ($bit % $hv_repeater_lanes) * $step}]
+    set box [$inst getBBox]
+    place_fixed repeater_rows $repeater $x [expr {([$box yMin] + [$box yMax]) / 2}]
+    set_dont_touch [get_cells [$repeater getName]]
+    [[$repeater findITerm A] getNet] setDoNotTouch 1
+    [[$repeater findITerm Y] getNet] setDoNotTouch 1
+    incr repeaters
+}
+if {$repeaters != [llength $flops]} {
+    error "$repeaters header vector repeaters for [llength $flops] bits"
+}
+puts "$repeaters header vector repeaters fixed in the centre channel"

@@ -16,13 +16,22 @@ if {[regexp -line {^.*(WARNING|ERROR).*$} $sdc_messages line]} {
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# The header vector wires that the floorplan holds from repair
+set block [ord::get_db_block]
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend held_nets $net
+    }
+}
+
 # PORT BUFFERS
 # Every switching port meets a buffer before placement, so that the rows are sized with them, and
-# dont_touch keeps them from the repairs. The buffers of hv_out join the east column's fence. Ports
-# with more than a few loads (scan_en) are left to design repair, whose buffer tree starts at the
-# port. The scan ports are left to the routing stage, because the chains are stitched after global
-# placement.
-set block [ord::get_db_block]
+# dont_touch keeps them from the repairs, and an input's wire too, where setup repair once put two
+# inverters ahead of the rst_n buffer and the routing stage another buffer ahead of those. The
+# buffers of hv_out join the east column's fence. Ports with more than a few loads (scan_en) are left to design repair, whose
+# buffer tree starts at the port. The scan ports are left to the routing stage, because the chains
+# are stitched after global placement.
 set dbu [$block getDefUnits]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -47,9 +56,15 @@ foreach bterm [$block getBTerms] {
     if {[string match {hv_out\[*} [$bterm getName]]} {
         set cell $hv_out_port_buffer
     }
+    if {[regsub {\[\d+\]$} [$bterm getName] {}] in $delay_ports} {
+        set cell $delay_port_buffer
+    }
     set buffer [insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
                     -buffer_name port_buffer -net_name port_net]
     set_dont_touch $buffer
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$bterm getNet] setDoNotTouch 1
+    }
     if {[string match {hv_out\[*} [$bterm getName]]} {
         [$block findGroup u_hv_stage2] addInst [$block findInst [get_full_name $buffer]]
     }
@@ -59,10 +74,21 @@ puts "$port_buffers ports buffered"
 
 # GLOBAL PLACEMENT
 # Timing-driven at the real clock. The fences hold the header vector stages at the core edges.
+if {[info exists ::env(PRE_PLACE_TCL)]} {
+    source $::env(PRE_PLACE_TCL)
+}
 global_placement -timing_driven -density $place_density
 
 # SCAN STITCHING
+# The header vector wires are held from repair at placement, and the stitch may join a scan input
+# to them, so the hold is lifted for the stitch.
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 source [file join $flow_dir scan_stitch.tcl]
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
 
 # CONSTRAINT CHECK
 # Every endpoint must be constrained once the chains are stitched. check_setup prints only faults.
@@ -84,6 +110,11 @@ repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_m
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+
+# The later stages repair on global routes, which price these wires on their own layers.
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 
 # TIMING
 estimate_parasitics -placement

@@ -76,10 +76,11 @@ set hv_in_delay_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
 # Each column's clock branch: a root under the clk pin, offset toward its column, a chain of buffers
 # at the column's top, a driver at the column's middle, four trunk buffers and sixteen leaves of 64
-# flops each. The chains set the branches near the tree's mean latency, at SS at sign-off within
-# about 6 ps of it in the west column and about 26 ps late in the east one. Global routes read the
-# tree about 25 ps slower against the branches than extraction does, and an east column that is
-# early there gets a hold cell on every hv_out path.
+# flops each. The chains are laid out with more stages than any tree needed so far, and the clock
+# tree stage takes stages off until each column is no later against the mean register latency than
+# its limit, on global routes. There, hv_in took a hold cell a bit with the west column 10 ps late
+# and none at 1 ps, and hv_out took one a bit with the east column 21 ps late and none at 27. A stage
+# moved a column by 4 to 26 ps there, as the long wires of the branch are routed anew each time.
 set hv_clock_root_cell BUFx12f_ASAP7_75t_L
 set hv_clock_trunk_cell BUFx8_ASAP7_75t_L
 set hv_clock_leaf_cell BUFx8_ASAP7_75t_L
@@ -87,7 +88,16 @@ set hv_clock_trunks 4
 set hv_clock_leaves 16
 set hv_clock_root_reach 20              ;# um either side of the clk pin
 set hv_clock_root_offset 3              ;# um
-set hv_clock_root_stages {west 7 east 10}
+set hv_clock_root_stages {west 10 east 13}
+set hv_clock_offset_limit {west -8 east 46}   ;# ps, late at SS
+
+# One inverter a bit between the stages, fixed in lanes of the given step from the channel's west
+# edge.
+set hv_repeater_channel {u_core.u_label_l0_b2.u_macro u_core.u_label_l0_b3.u_macro}
+set hv_repeater_cell INVx4_ASAP7_75t_R
+set hv_repeater_offset 1.62             ;# um from the west macro to the first lane
+set hv_repeater_lanes 4
+set hv_repeater_step 0.81               ;# um
 
 # Stacked group banks stand one pin grid step apart. Abutted, the lowest pin of the upper bank lay
 # 0.048 um above the wide M4 obstruction of the lower one, which the router's check flags.
@@ -178,6 +188,11 @@ set fast_port_buffer BUFx4_ASAP7_75t_SL
 # The hv_out ports get a delay cell. Each sits one flop and one inverter from its port, and its output
 # hold otherwise needs an east column clock that is later than the clock skew limit allows.
 set hv_out_port_buffer HB2xp67_ASAP7_75t_R
+# The request data ports meet their first registers with nothing between, and took 100 to 340 hold
+# cells from run to run. Their port buffer is a delay cell of the same area instead, which leaves
+# more than 400 ps of setup.
+set delay_ports {req0_shim req0_ctx req1_shim req1_ctx}
+set delay_port_buffer HB4xp67_ASAP7_75t_R
 
 # Share of each layer kept from the global router for detailed routing. M6 is the only horizontal
 # layer over the macros and the header vector takes a quarter of it. At a flat 0.25 the group read
@@ -199,6 +214,11 @@ set clock_wire_layer M5
 # estimates. The derates scale with the latency, so port paths lost hold cells with it.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+# Left to itself, the tree builder gave about 11 registers to a leaf buffer, 770 buffers in all in
+# the final revision. Clusters of up to 28 within 60 um took that to 630, 0.25 points of the rows,
+# with the skew at the estimate still 23 ps.
+set clock_cluster_size 28
+set clock_cluster_diameter 60                 ;# um
 set macro_clock_buffer BUFx4_ASAP7_75t_R
 # The macros' clock is taken one level or more up the register tree, until it leads the earliest
 # register that feeds the macro by this much at SS. The 50 ps input hold of the macros comes from the
@@ -232,7 +252,10 @@ set eco_hold_margin 12                  ;# ps
 set eco_hold_setup_reserve 100          ;# ps of setup slack for a delay cell within the margin
 
 # CHECKS
-# Utilization is standard-cell area with taps, no fill or decap, over the row area.
+# Utilization is standard-cell area with taps, no fill or decap, over the row area. The targets are
+# the routed layout's. The clock trees, hold repair and the repairs on global routes add 1.7 to 2.4
+# points after placement, so a placed layout is held to the band 2 points lower.
 set utilization_target(base) 0.50
 set utilization_target(final) 0.54
 set utilization_tolerance 0.02
+set utilization_growth 0.02

@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set layout $::env(CHECK_LAYOUT)
 set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "routed"}]
+if {$stage ni {placed routed}} {
+    error "no stage $stage"
+}
 set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : ""}]
 
 # LAYOUT
@@ -85,14 +89,19 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
+# A placed layout is held to the band less what the later stages add.
 set target $utilization_target($revision)
+if {$stage eq "placed"} {
+    set target [expr {$target - $utilization_growth}]
+}
 if {$row_area <= 0} {
     verdict utilization 0 "no rows"
 } else {
     set utilization [expr {$cell_area / $row_area}]
     verdict utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
-        [format "%.1f%% of %.0f um2 of rows (%s target %.0f%% +- %.0f)" [expr {100 * $utilization}] \
-             [expr {$row_area / $dbu / $dbu}] $revision [expr {100 * $target}] [expr {100 * $utilization_tolerance}]]
+        [format "%.1f%% of %.0f um2 of rows (%s %s target %.0f%% +- %.0f)" [expr {100 * $utilization}] \
+             [expr {$row_area / $dbu / $dbu}] $revision $stage [expr {100 * $target}] \
+             [expr {100 * $utilization_tolerance}]]
 }
 
 # MACROS
