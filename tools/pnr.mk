@@ -7,6 +7,7 @@ PNR_SDC_SHIFT ?= constraints/shift.sdc
 PNR_REVISION ?= base
 PNR_TOOL := laypnr -threads $(TOOL_THREADS) -no_splash -exit
 PNR_PRE_RESIZE := tools/pnr_pre_resize.tcl
+PNR_PRE_PLACE := tools/pnr_pre_place.tcl
 
 # STAGE INPUTS
 # Each stage is keyed on the content of its inputs, not on their dates. A stamp holds a hash of every
@@ -14,7 +15,7 @@ PNR_PRE_RESIZE := tools/pnr_pre_resize.tcl
 FLOORPLAN_INPUTS := $(PNR_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/hv_columns.tcl tools/pnr.mk
 PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb $(PNR_SDC) flow/settings.tcl flow/place.tcl \
-	flow/scan_stitch.tcl $(PNR_PRE_RESIZE) tools/pnr.mk
+	flow/scan_stitch.tcl $(PNR_PRE_PLACE) $(PNR_PRE_RESIZE) tools/pnr.mk
 CHECK_INPUTS := $(PNR_DIR)/2_place.odb $(PNR_DIR)/scan_chains.txt flow/settings.tcl \
 	scripts/check_floorplan.tcl tools/pnr.mk
 PICTURE_INPUTS := $(PNR_DIR)/2_place.def flow/settings.tcl scripts/layout_picture.tcl tools/pnr.mk
@@ -71,7 +72,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha256
 # congestion estimate.
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/place.sha256
 	rm -f $@ $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v $(PNR_DIR)/scan_chains.txt
-	PNR_DIR=$(PNR_DIR) SDC=$(PNR_SDC) PRE_RESIZE_TCL=$(PNR_PRE_RESIZE) $(PNR_TOOL) flow/place.tcl > $(PNR_DIR)/2_place.log 2>&1 \
+	PNR_DIR=$(PNR_DIR) SDC=$(PNR_SDC) PRE_PLACE_TCL=$(PNR_PRE_PLACE) PRE_RESIZE_TCL=$(PNR_PRE_RESIZE) $(PNR_TOOL) flow/place.tcl > $(PNR_DIR)/2_place.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/2_place.log; rm -f $@; exit 1; }
 	@grep -h "chains, \|RSZ-0038\|RSZ-0040\|RSZ-0059\|GRT-9011" $(PNR_DIR)/2_place.log
 	@cat $(PNR_DIR)/2_place_summary.txt
@@ -87,7 +88,7 @@ $(PNR_DIR)/layout.png: $(PNR_DIR)/picture.sha256
 # FLOORPLAN CHECK
 $(PNR_DIR)/check_floorplan.pass: $(PNR_DIR)/check.sha256
 	rm -f $@
-	CHECK_LAYOUT=$(PNR_DIR)/2_place.odb CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt CHECK_REVISION=$(PNR_REVISION) \
+	CHECK_LAYOUT=$(PNR_DIR)/2_place.odb CHECK_STAGE=placed CHECK_CHAINS=$(PNR_DIR)/scan_chains.txt CHECK_REVISION=$(PNR_REVISION) \
 		$(PNR_TOOL) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E "^(PASS|FAIL) |passed, " $(PNR_DIR)/check_floorplan.log; \
 		test $$status -eq 0 || { tail -5 $(PNR_DIR)/check_floorplan.log; exit 1; }
