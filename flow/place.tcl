@@ -29,11 +29,12 @@ foreach net [$block getNets] {
 # Every switching port meets a buffer before placement, so that the rows are sized with them, and
 # dont_touch keeps them from the repairs, and an input's wire too, where setup repair once put two
 # inverters ahead of the rst_n buffer and the routing stage another buffer ahead of those. The
-# buffers of hv_out join the east column's fence. Ports with more than a few loads (scan_en) are left to design repair, whose
-# buffer tree starts at the port. The scan ports are left to the routing stage, because the chains
-# are stitched after global placement.
+# buffers of hv_out join the east column's fence. Ports with more than a few loads (scan_en) are
+# left to design repair, whose buffer tree starts at the port. The scan ports are left to the routing
+# stage, because the chains are stitched after global placement.
 set dbu [$block getDefUnits]
 set port_buffers 0
+set input_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $clock_ports
@@ -64,6 +65,7 @@ foreach bterm [$block getBTerms] {
     set_dont_touch $buffer
     if {[$bterm getIoType] eq "INPUT"} {
         [$bterm getNet] setDoNotTouch 1
+        lappend input_buffers [list [$block findInst [get_full_name $buffer]] [$pin xCenter] [$pin yCenter]]
     }
     if {[string match {hv_out\[*} [$bterm getName]]} {
         [$block findGroup u_hv_stage2] addInst [$block findInst [get_full_name $buffer]]
@@ -78,6 +80,18 @@ if {[info exists ::env(PRE_PLACE_TCL)]} {
     source $::env(PRE_PLACE_TCL)
 }
 global_placement -timing_driven -density $place_density
+
+# The placer pulls an input's buffer toward its loads, up to 180 um from the pin for some AXI data
+# ports, and the wire from the port is kept from repair. Each goes back to the core's edge beside
+# its pin, and the later legalization finds it a site there.
+set core [$block getCoreArea]
+foreach input_buffer $input_buffers {
+    lassign $input_buffer inst pin_x pin_y
+    set master [$inst getMaster]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $pin_x - [$master getWidth] / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $pin_y - [$master getHeight] / 2))}]
+    $inst setLocation $x $y
+}
 
 # SCAN STITCHING
 # The header vector wires are held from repair at placement, and the stitch may join a scan input

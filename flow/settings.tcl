@@ -249,7 +249,9 @@ foreach tag {R L SL} {
 # ECO
 set eco_slew_margin 5                   ;# percent, on extracted wires
 set eco_hold_margin 12                  ;# ps
-set eco_hold_setup_reserve 100          ;# ps of setup slack for a delay cell within the margin
+# A delay cell within the margin goes only where setup keeps 25 ps after it. The HB4 costs about
+# 104 ps at SS, and with a reserve of 100 ps one such cell left a register 17 ps of setup.
+set eco_hold_setup_reserve 130          ;# ps of setup slack for a delay cell within the margin
 
 # CHECKS
 # Utilization is standard-cell area with taps, no fill or decap, over the row area. The targets are
