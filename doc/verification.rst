@@ -300,7 +300,12 @@ SLVT share (``scripts/slvt_share.py``)
 Clock tree (``scripts/clock_report.tcl``)
    On a database with clock trees, at SS with propagated clocks, it reports
    and judges for ``clk`` and ``axi_clk`` the insertion delay (400 ps at
-   most) and skew (60 ps at most) at the register clock pins, the mean offset
+   most) at the register clock pins and the skew (60 ps at most) over the
+   registers of the trees. The two header vector columns are left out of the
+   skew and reported apart, with their mean against the mean of ``clk``,
+   since their branches set them early and late on purpose (Block plan,
+   section Timing plan) and sign-off's port check bounds them. It also
+   judges the mean offset
    between the two clocks (20 ps at most, the port skew that the SDC already
    allows), and each macro's clock lead over the earliest register that
    feeds it (50 ps at least, the macros' input hold, which the plan takes

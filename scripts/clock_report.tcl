@@ -2,6 +2,7 @@
 # Arrivals are at SS, at the rising edge, midway between the early and late derates.
 set max_insertion_ps 400        ;# setup loses about a tenth of an unshared tree to the 5% early and late derates
 set max_skew_ps 60              ;# over about twice the fastest scan clock-to-QN (34 ps at FF), many shift hops need hold buffers
+set column_pattern {^u_hv_stage[12][./]}   ;# header vector columns, set against the mean on purpose
 set min_macro_lead_ps 50        ;# the macros' 50 ps input hold is taken from the tree, not from buffers on 968 inputs
 set max_clock_offset_ps 20      ;# the trees may add no more between clk and axi_clk than the port skew the SDC allows
 
@@ -130,7 +131,10 @@ foreach clock_name $clock_ports {
     }
     set low {}
     set high {}
+    set tree_low {}
+    set tree_high {}
     set total 0.0
+    set columns {}
     foreach pin $pins {
         set value [arrival $pin]
         set total [expr {$total + $value}]
@@ -140,21 +144,46 @@ foreach clock_name $clock_ports {
         if {$high eq "" || $value > [lindex $high 0]} {
             set high [list $value $pin]
         }
+        if {[regexp $column_pattern [dict get $db_name $pin]]} {
+            dict lappend columns [string range [dict get $db_name $pin] 0 10] $value
+            continue
+        }
+        if {$tree_low eq "" || $value < [lindex $tree_low 0]} {
+            set tree_low [list $value $pin]
+        }
+        if {$tree_high eq "" || $value > [lindex $tree_high 0]} {
+            set tree_high [list $value $pin]
+        }
     }
     set mean [expr {$total / [llength $pins]}]
-    dict set summary $clock_name [list [lindex $low 0] $mean [lindex $high 0]]
+    dict set summary $clock_name [list [lindex $low 0] $mean [lindex $high 0] [lindex $tree_low 0] [lindex $tree_high 0]]
     puts [format "%-8s %9d %9s %9s %9s %9s" $clock_name [llength $pins] [ps [lindex $low 0]] [ps $mean] \
-              [ps [lindex $high 0]] [ps [expr {[lindex $high 0] - [lindex $low 0]}]]]
+              [ps [lindex $high 0]] [ps [expr {[lindex $tree_high 0] - [lindex $tree_low 0]}]]]
     puts "         earliest [get_full_name [lindex $low 1]], latest [get_full_name [lindex $high 1]]"
+    if {[dict size $columns]} {
+        puts "         tree registers from [get_full_name [lindex $tree_low 1]] to [get_full_name [lindex $tree_high 1]]"
+        foreach {column values} $columns {
+            set sum 0.0
+            foreach value $values {
+                set sum [expr {$sum + $value}]
+            }
+            puts [format "         %s column: %d registers, mean %s ps, %s ps against the mean" $column \
+                      [llength $values] [ps [expr {$sum / [llength $values]}]] \
+                      [ps [expr {$sum / [llength $values] - $mean}]]]
+        }
+    }
 }
 puts ""
 
+# The header vector columns hang on branches of their own, set early and late against the mean for
+# their ports, so the skew limit covers the tree's registers, and sign-off's port check bounds the
+# columns.
 foreach clock_name $clock_ports {
-    lassign [dict get $summary $clock_name] low mean high
+    lassign [dict get $summary $clock_name] low mean high tree_low tree_high
     verdict insertion_$clock_name [expr {$high <= $max_insertion_ps}] \
         "latest register at [ps $high] ps, limit $max_insertion_ps ps"
-    verdict skew_$clock_name [expr {$high - $low <= $max_skew_ps}] \
-        "[ps [expr {$high - $low}]] ps over the registers, limit $max_skew_ps ps"
+    verdict skew_$clock_name [expr {$tree_high - $tree_low <= $max_skew_ps}] \
+        "[ps [expr {$tree_high - $tree_low}]] ps over the tree's registers, limit $max_skew_ps ps"
 }
 
 # BETWEEN THE CLOCKS
