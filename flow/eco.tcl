@@ -62,7 +62,7 @@ foreach corner {ss ff} {
     }
 }
 set hold_pins [dict keys $hold_pins]
-set setup_fix [expr {$setup_before < 0}]
+set setup_fix [expr {$setup_before < $eco_setup_margin}]
 
 # Design repair leaves the nets of a port under case analysis alone, so the case on scan_en is
 # lifted while its tree is counted and repaired.
@@ -98,7 +98,7 @@ if {$edits} {
         set_case_analysis 0 [get_ports scan_en]
     }
     if {$setup_fix} {
-        repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
     }
 
     detailed_placement

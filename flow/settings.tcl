@@ -249,6 +249,9 @@ foreach tag {R L SL} {
 # ECO
 set eco_slew_margin 5                   ;# percent, on extracted wires
 set eco_hold_margin 12                  ;# ps
+# Cells on paths under this setup slack are sized up. Sign-off read the reset path into a lane's C8
+# clock gate 3 ps worse than the router, at +17 ps, and about two endpoints sit under it.
+set eco_setup_margin 30                 ;# ps
 # A delay cell within the margin goes only where setup keeps 25 ps after it. The HB4 costs about
 # 104 ps at SS, and with a reserve of 100 ps one such cell left a register 17 ps of setup.
 set eco_hold_setup_reserve 130          ;# ps of setup slack for a delay cell within the margin
