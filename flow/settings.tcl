@@ -36,8 +36,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFAS
 # The rows are sized so that both the placed and the routed base sit within 2 points of 50%. The
 # port buffers and the hv_in delay cells are placed with the logic, and the clock trees and hold
 # repair add about 2 points after placement. A core of 256.7 x 179.8 um (1.43:1) has 10,664 um2 of
-# rows, which the base fills to 48.4% as placed and 50.1% as routed, and the final revision to 53.6%
-# and 55.7%.
+# rows, which the base fills to 47.4% as placed and 49.6% as routed, and the final revision to 51.6%
+# and 53.8% (runs, area recovery for release 1.1).
 set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
