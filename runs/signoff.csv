@@ -7,18 +7,18 @@ lfib,bench_walk_cycles_per_group,3.311
 lfib,bench_walk_idle_cycles_per_group,3.047
 lfib,bench_walk_read_gap_cycles,3
 lfib,bench_walk_skew_cycles_per_group,384.5
-lfib,cell_area_um2,5073.29
+lfib,cell_area_um2,5026.25
 lfib,core_area_um2,46162.7
 lfib,die_area_um2,48067.2
 lfib,excepted_endpoints,0
 lfib,exceptions,2
-lfib,hold_slack_ns,0.007732
+lfib,hold_slack_ns,0.007286
 lfib,period_ns,0.943
-lfib,power_mw,146.521
-lfib,setup_slack_ns,0.065164
+lfib,power_mw,145.724
+lfib,setup_slack_ns,0.057452
 lfib,synth_cells,23602
-lfib,timed_endpoints,32516
-lfib,wire_length_um,617024
+lfib,timed_endpoints,32520
+lfib,wire_length_um,657011
 lfib_revert,bench_activity_end_ns,29950
 lfib_revert,bench_activity_start_ns,26184
 lfib_revert,bench_latency_cycles,8
@@ -29,15 +29,15 @@ lfib_revert,bench_walk_cycles_per_group,3.311
 lfib_revert,bench_walk_idle_cycles_per_group,3.047
 lfib_revert,bench_walk_read_gap_cycles,3
 lfib_revert,bench_walk_skew_cycles_per_group,384.5
-lfib_revert,cell_area_um2,5670.93
+lfib_revert,cell_area_um2,5476.85
 lfib_revert,core_area_um2,46162.7
 lfib_revert,die_area_um2,48067.2
 lfib_revert,excepted_endpoints,0
 lfib_revert,exceptions,2
-lfib_revert,hold_slack_ns,0.007471
+lfib_revert,hold_slack_ns,0.009379
 lfib_revert,period_ns,0.943
-lfib_revert,power_mw,150.3
-lfib_revert,setup_slack_ns,0.039726
+lfib_revert,power_mw,148.442
+lfib_revert,setup_slack_ns,0.047704
 lfib_revert,synth_cells,25621
-lfib_revert,timed_endpoints,38406
-lfib_revert,wire_length_um,674019
+lfib_revert,timed_endpoints,38408
+lfib_revert,wire_length_um,661927
