@@ -249,8 +249,13 @@ Header vector
 ``hv_out`` after two register stages, as the neighbouring block's latency
 budget requires. ``u_hv_stage1`` is a column of 1,024 flip-flops along the
 west edge and ``u_hv_stage2`` a column along the east edge. The wires between
-them cross the macro row on M6, with repeaters in the channels. The vector has
-no valid, no reset and no clock gate, and it passes through both resets.
+them cross the macro row on M6. Each bit's wire has one inverter, fixed in
+the pin channel of the second lane-0 label pair about 72 um east of its first
+stage, which is about as far as that stage's scan flip-flop can drive. The
+placement estimate prices these wires on the lower layers, so they are kept
+from repair until the routing stage, whose repair on global routes adds a
+buffer after the first stage where the wire needs one. The vector has no
+valid, no reset and no clock gate, and it passes through both resets.
 
 Clocks, resets and modes
 ------------------------
@@ -432,14 +437,15 @@ assumed 47,000 cells of 6,500 um2 and a core of about 260 x 186 um. The
 figures below are measured on the routed base (runs, rows sized for the
 routed base).
 
-* Cells: every switching port is buffered before placement, and each
-  ``hv_in`` bit gets two delay cells beside its flop (Timing plan). Placement
-  then gives 31,641 cells and 9,084 taps and end caps in 5,156 um2, and the
-  routed base has 32,806 cells in about 5,340 um2 (runs, closure of both
-  revisions). For scale, a scan flip-flop (SDFHx1) is 0.36 um2 and a
-  two-input gate 0.06 um2 in the kit's cell LEF.
-* Rows: the rows are sized so that the base is within 2 points of 50% both
-  as placed and as routed, which needs about 10,660 um2.
+* Cells: every switching port is buffered before placement, each ``hv_in`` bit
+  gets two delay cells beside its flop (Timing plan), and each header vector
+  wire one fixed inverter (Header vector). Placement then gives 30,307 cells
+  and 9,084 taps and end caps in 5,059 um2, and the routed base has 32,017
+  cells in about 5,291 um2 (runs, area recovery for release 1.1). For scale, a
+  scan flip-flop (SDFHx1) is 0.36 um2 and a two-input gate 0.06 um2 in the
+  kit's cell LEF.
+* Rows: the rows were sized so that the base of release 1.0 was within 2
+  points of 50% both as placed and as routed, which needs about 10,660 um2.
 * Macros: 8 x 20.33 x 166.6 + 4 x 16.72 x 84.0 = 32,714 um2.
 * Channels: the label pairs face each other across 6.48 um, the header
   vector columns are 4.86 um wide, and the centre channel takes the rest
@@ -448,18 +454,22 @@ routed base).
   rows. The die adds a margin of 2.16 um (8 rows) on each side, which makes
   it 261.0 x 184.1 um.
 
-The base fills 48.4% of the rows as placed and 50.1% as routed. The label
+The base fills 47.4% of the rows as placed and 49.6% as routed. The label
 columns with their halos leave about 11 um for the north and south bands
-together. The final revision adds about 10% of cells, which fill 53.6% of
-the same rows as placed and 55.7% as routed, against the final target of 54%.
+together. The final revision adds about 10% of cells, which fill 51.6% of
+the same rows as placed and 53.8% as routed, against the final target of 54%
+(runs, area recovery for release 1.1).
 
 The outline is frozen at RTL freeze, and it does not grow after that.
 
 Utilization, as the project defines it, is the standard-cell area (taps
 included, fill and decap excluded) over the row area. The row area is the core
-less the macros, their halos and any placement blockage. Our floorplan check
-(``scripts/check_floorplan``) measures this figure on the placed layout in CI
-and on the routed layout in ``make signoff``. The sign-off command reports
+less the macros, their halos and any placement blockage. The floorplan check
+(``scripts/check_floorplan``) measures this figure on the routed layout in
+``make signoff`` against the target and 2 points either way. In CI it measures
+the placed layout against a band 2 points lower, since the clock trees, hold
+repair and the repairs on global routes add 1.7 to 2.4 points after placement
+(runs, area recovery for release 1.1). The sign-off command reports
 ``utilisation_pct``, which counts the macros as well, over the whole core. It
 reads about (5,073 + 32,714) / 46,163 = 82% for the base and is not the
 target.
@@ -525,18 +535,29 @@ ps on ``hv_in``, whose flops capture the port directly. Each ``hv_in`` bit
 gets two delay cells in series (HB4 and HB2, about 55 ps at FF), fixed beside
 its flop in the west column, so that no hold repair is needed there. The
 ``hv_out`` ports take an HB2 delay cell as their port buffer for the same
-reason on the output side. The port path from ``rst_n`` through one gate to
-``evt_ready`` is the tightest port path for setup, and its two port buffers
-are SLVT.
+reason on the output side. The request data ports (``req*_shim``,
+``req*_ctx``) also meet their C1 registers directly, and take an HB4 delay
+cell as their port buffer, which has the area of the plain buffer and leaves
+more than 400 ps of their 535 ps budget. The port path from ``rst_n`` through
+one gate to ``evt_ready`` is the tightest port path for setup, and its two
+port buffers are SLVT.
 
 The delay cells only fit if the header vector flops are clocked at a known
 time against the mean. Each column therefore has a clock branch of its own,
 fixed at the floorplan and kept out of the tree builder's way: a root buffer
 under the ``clk`` pin, a chain of buffers at the column's top that sets the
 branch's delay, a driver at the column's middle, four trunks and sixteen
-leaves of 64 flops. At sign-off the west column's clock sits within about
-6 ps of the mean of ``clk`` at SS and the east column's about 26 ps after it,
-from the same structure in both revisions (runs, closure of both revisions).
+leaves of 64 flops. The tree builder's latency differs from one layout to the
+next by up to 30 ps, so the chains are laid out with spare stages, and once
+the tree is built, stages are taken off each chain until its column is no
+later against the mean than its limit on global routes, where hold is
+repaired: 8 ps early for the west column and 46 ps late for the east one. The
+``hv_in`` paths took a hold cell a bit with the west column 10 ps late there,
+and the ``hv_out`` paths with the east column 21 ps late (runs, area recovery
+for release 1.1). The two columns therefore stand 54 to 68 ps apart at SS, and
+the project's clock skew limit of 60 ps covers the registers of the tree
+alone. Sign-off holds every register on a port path, the columns included,
+within 47 ps (5% of the period) of the mean.
 
 The macros' clock-to-output is 218 ps, or 240 ps with the derate. A read path
 into C4, C7 or W1 then has 943 - 240 - 28 = 675 ps, which leaves about 620 ps
@@ -634,7 +655,9 @@ cells and 10.6% more cell area than the base in synthesis, and it filled
 53.6% of the rows as placed and 56.6% as routed (runs, final revision,
 second cut). The clock branches of the header vector columns, the scan order
 by clock leaf and the removal of the engine's request copies took it to
-55.7% routed (runs, closure of both revisions).
+55.7% routed (runs, closure of both revisions), and the fixed header vector
+repeaters, the clock branches trimmed after the tree and the delay cells at
+the request data ports to 53.8% (runs, area recovery for release 1.1).
 
 The final revision keeps the outline, all pin positions and the macro
 placement of the base. The frozen base stays as it is:

@@ -179,10 +179,9 @@ Both revisions keep 0 router violations, 0 DRC violations judged and LVS
 passes. IR drop is 0.91% and 1.43% (base) and 0.92% and 1.55% (final) at the
 assumed M9 feed points, and the power of the workload at SS is 146.5 and
 150.3 mW. The macro timing and power rest on the typical-only fakeram models
-and are estimates. The pictures ``layout_route.png`` and
-``layout_final_revision.png`` are of these two layouts, and
-``congestion_route.png`` shows the base's 29 gcells over capacity at the
-routing stage.
+and are estimates. ``congestion_route.png`` shows the base's 29 gcells over
+capacity at the routing stage. The pictures of these two layouts have since
+been replaced by those of the area recovery for release 1.1.
 
 What failed or was left open
 ----------------------------

@@ -119,18 +119,36 @@ the typical-only fakeram models, so every slack here is an estimate.
      - 51
      - 0
      - 5,940
+   * - Base, area recovery (area recovery for release 1.1)
+     - ``76e3a94``
+     - GDS, sign-off
+     - +57.5
+     - 0
+     - +7.3 (FF)
+     - 52
+     - 0
+     - 5,291
+   * - Final revision, area recovery (area recovery for release 1.1)
+     - ``76e3a94``
+     - GDS, sign-off
+     - +47.7
+     - 0
+     - +9.4 (FF)
+     - 25
+     - 0
+     - 5,742
 
 The records beside this table are "First synthesis and the group count",
 "Trial placement at 1.06 GHz", "First routed base and whole sign-off run",
 "Rows sized for the routed base", "Final revision: first RTL and bench",
 "Final revision: second cut, layout and sign-off", "Closure of both
-revisions" and "Release 1.0". ``layout_route.png`` and
-``layout_final_revision.png`` are the routed base and final revision of the
-closure runs, and ``congestion_route.png`` the base's congestion at the
-routing stage there.
+revisions", "Release 1.0", "Area recovery for release 1.1" and "Release 1.1".
+``layout_route.png`` and ``layout_final_revision.png`` are the routed base
+and final revision of the area recovery runs, and ``congestion_route.png``
+the base's congestion at the routing stage of the closure runs.
 ``layout_place.png`` is the placed base of ``2f12d3b``. ``signoff.csv`` holds
-the figures that the sign-off command recorded on the closure runs, against
-which its record check compares later runs.
+the figures that the sign-off command recorded on the area recovery runs,
+against which its record check compares later runs.
 
 RTL freeze
 ----------
