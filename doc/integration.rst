@@ -133,9 +133,9 @@ clock tree, rather than these figures.
 
 Sign-off measured these mean arrivals over the registers of each clock, with
 the port's driver and midway between the early and late derates (``make
-signoff`` on ``95795e5`` and ``make revert-signoff`` on ``06a88c0``). The
-block's SDC takes the register nearest the mean as its reference, at that
-register's late arrival for setup and its early arrival for hold.
+signoff`` and ``make revert-signoff`` on ``76e3a94``). The block's SDC takes
+the register nearest the mean as its reference, at that register's late
+arrival for setup and its early arrival for hold.
 
 .. list-table::
    :header-rows: 1
@@ -148,24 +148,24 @@ register's late arrival for setup and its early arrival for hold.
      - FF
    * - ``clk``
      - base
-     - 338.1 ps
-     - 245.8 ps
-     - 195.4 ps
+     - 326.3 ps
+     - 238.6 ps
+     - 190.3 ps
    * - ``axi_clk``
      - base
-     - 330.0 ps
-     - 247.8 ps
-     - 201.5 ps
+     - 334.4 ps
+     - 252.1 ps
+     - 205.5 ps
    * - ``clk``
      - final
-     - 343.4 ps
-     - 250.2 ps
-     - 198.8 ps
+     - 360.2 ps
+     - 263.3 ps
+     - 210.3 ps
    * - ``axi_clk``
      - final
-     - 343.2 ps
-     - 257.4 ps
-     - 209.0 ps
+     - 353.7 ps
+     - 266.0 ps
+     - 216.1 ps
 
 Paths through the block
 -----------------------
@@ -180,10 +180,10 @@ the netlist, from ``hv_in[0]`` to the port buffer of ``hv_out[0]``.
 The path is timed against both budgets, 300 ps before ``rst_n`` and 470 ps
 after ``evt_ready``, both counted from the mean clock arrival. A ``clk`` cycle
 leaves 915 ps after the setup uncertainty. The block takes its own delay and
-about 5 ps in the ``BUFx2_ASAP7_75t_R`` that drives ``rst_n``, and the rest
-belongs to the chip. Either side may take the spare time while the other keeps
-to its budget. The table gives the side's limit in that case, and the hold
-margin left at FF by minimum outside delays of 0.
+5 to 7 ps at SS in the ``BUFx2_ASAP7_75t_R`` that drives ``rst_n``, and the
+rest belongs to the chip. Either side may take the spare time while the other
+keeps to its budget. The table gives the side's limit in that case, and the
+hold margin left at FF by minimum outside delays of 0.
 
 .. list-table::
    :header-rows: 1
@@ -196,29 +196,29 @@ margin left at FF by minimum outside delays of 0.
      - After ``evt_ready``
      - Hold margin at FF
    * - base
-     - 61 to 75 ps
-     - 37 to 42 ps
-     - 365 ps
-     - 535 ps
+     - 62 to 76 ps
+     - 38 to 43 ps
+     - 363 ps
+     - 533 ps
      - 31 ps
    * - final
-     - 63 to 77 ps
-     - 38 to 43 ps
-     - 339 ps
-     - 530 ps
-     - 33 ps
+     - 71 to 86 ps
+     - 42 to 47 ps
+     - 353 ps
+     - 523 ps
+     - 36 ps
 
 The delays run from pin to pin, early to late, with the block's derates and
 sign-off's parasitics. The limits follow from the sign-off setup slack at SS
-(``make signoff`` on ``95795e5`` and ``make revert-signoff`` on ``06a88c0``),
-which is 65.2 ps on the path in the base and 60.3 ps in the final revision.
-Before ``rst_n`` counts up to the driver's input, and after ``evt_ready``
-counts from the pin.
+(``make signoff`` and ``make revert-signoff`` on ``76e3a94``), which is
+63.9 ps on the path in the base and 53.1 ps in the final revision. Limits and
+margins are rounded down. Before ``rst_n`` counts up to the driver's input,
+and after ``evt_ready`` counts from the pin.
 
-In the final revision ``rst_n`` has a tighter path than this one, to the
-enable of lane 1's clock gate for stage C8, with 39.7 ps of setup at SS. That
-path sets the limit before ``rst_n`` in the final revision. In the base the
-through path is the tightest from ``rst_n``.
+In both revisions the through path is the tightest from ``rst_n``, so it sets
+the limit before ``rst_n``. The next has 68.2 ps of setup at SS in the base,
+to lane 1's response registers, and 72.1 ps in the final revision, to the
+enable of lane 1's clock gate for stage C8.
 
 Pins
 ----
@@ -259,15 +259,17 @@ The first stage sits along the west edge and the second along the east edge.
 The vector has no valid bit and no reset, and it keeps flowing through both
 resets.
 
-Each column has a clock branch of its own, built and fixed at the floorplan,
-which the clock tree builder leaves alone. At SS the west column is clocked
-within 6 ps of the registers' mean arrival, and the east column about 23 ps
-after it, in both revisions. Each ``hv_in`` pin passes two delay cells fixed
-beside its flop, and each ``hv_out`` pin is driven by a delay cell
-(``HB2xp67_ASAP7_75t_R``) in place of a buffer. Both give the hold that a
-minimum outside delay of 0 needs. The delay cell is a weaker driver than the
-other ports' buffers, so a load above 4 fF costs ``hv_out`` more than the
-other outputs.
+Each column has a clock branch of its own, built at the floorplan and left
+alone by the clock tree builder, and stages come off each branch once the tree
+is built. At SS the west column is clocked 23.0 ps before the registers' mean
+arrival in the base and 39.9 ps before it in the final revision, and the east
+column 31.4 and 27.8 ps after it (the project's clock report on the router's
+parasitics, ``make signoff`` and ``make revert-signoff`` on ``76e3a94``). Each
+``hv_in`` pin passes two delay cells fixed beside its flop, and each ``hv_out``
+pin is driven by a delay cell (``HB2xp67_ASAP7_75t_R``) in place of a buffer.
+Both give the hold that a minimum outside delay of 0 needs. The delay cell is a
+weaker driver than the other ports' buffers, so a load above 4 fF costs
+``hv_out`` more than the other outputs.
 
 Power
 -----
@@ -287,9 +289,9 @@ block and the drop in the chip grid up to the feed points add, so the 3% is
 split between the two levels.
 
 The block's own drop at SS with the specification's macro power, fed only at
-those points, is given below (``make signoff`` on ``95795e5`` and ``make
-revert-signoff`` on ``06a88c0``). The figures are estimates, because the macro
-models are typical only.
+those points, is given below (``make signoff`` and ``make revert-signoff`` on
+``76e3a94``). The figures are estimates, because the macro models are typical
+only.
 
 .. list-table::
    :header-rows: 1
@@ -300,14 +302,14 @@ models are typical only.
      - VSS
    * - base
      - 0.91% (5.75 mV)
-     - 1.43% (9.00 mV)
+     - 1.51% (9.53 mV)
    * - final
-     - 0.92% (5.79 mV)
-     - 1.55% (9.75 mV)
+     - 0.91% (5.76 mV)
+     - 1.52% (9.60 mV)
 
 **The chip's drop from the bumps to the feed points must stay within 3% less
-the block's drop**, that is 2.08% on VDD and 1.45% on VSS for the final
-revision, which also covers the base.
+the block's drop**, that is 2.08% on VDD and 1.47% on VSS for the final
+revision, rounded down, which also covers the base.
 
 Scan
 ----
@@ -334,7 +336,7 @@ order and chain list are committed, one folder a revision (``views/base`` and
 it. The layout, netlist and parasitics are build outputs and are not
 committed. ``make views`` writes all of them for the base into
 ``build/views``, and ``make revert-views`` for the final revision into
-``build/revert/layout/views``. The release record (Runs, release 1.0) lists
+``build/revert/layout/views``. The release record (Runs, release 1.1) lists
 the GDS, netlist and SPEF of each revision with its size and checksum.
 
 .. list-table::
@@ -382,8 +384,7 @@ The LEF and the pin order file are identical in both revisions, and CI
 compares them. Sign-off's rebuilt check compares every committed view with the
 one that ``make views`` or ``make revert-views`` has just built, so a layout
 that changes a view fails sign-off until the new view is committed. Both runs
-of ``95795e5`` and ``06a88c0`` passed it. The GDS, netlist and SPEF are not
-compared there.
+on ``76e3a94`` passed it. The GDS, netlist and SPEF are not compared there.
 
 Liberty views
 -------------
@@ -392,13 +393,13 @@ Each view gives every delay arc twice, with the early delays in the group
 that has an ``sdf_cond`` and the late delays in the other. The delays are
 underated, so the chip's derates apply to the block as to any cell. Derated by
 0.95 and 1.05, the through arc gives the delays of the routed netlist on the
-router's parasitics within 0.4 ps, the view being the slower.
+router's parasitics within 0.5 ps, the view being the slower.
 
 The through arc from ``rst_n`` to ``evt_ready`` is the only combinational arc
 in every view. The table gives its delay at a ``BUFx2_ASAP7_75t_R`` driver and
 a 4 fF load, early to late and underated, and the slack of the through path
 when the view is timed as described below, against the sign-off slack
-(``make signoff`` on ``95795e5`` and ``make revert-signoff`` on ``06a88c0``).
+(``make signoff`` and ``make revert-signoff`` on ``76e3a94``).
 
 .. list-table::
    :header-rows: 1
@@ -411,44 +412,45 @@ when the view is timed as described below, against the sign-off slack
      - Setup and hold at sign-off
    * - base
      - SS
-     - 63.9 to 71.3 ps
-     - 65.4 and 57.0 ps
-     - 65.2 and 57.4 ps
+     - 65.4 to 73.3 ps
+     - 62.9 and 58.9 ps
+     - 63.9 and 57.9 ps
    * - base
      - TT
-     - 48.1 to 51.0 ps
-     - 88.3 and 40.6 ps
-     - 88.2 and 40.9 ps
+     - 49.3 to 52.5 ps
+     - 86.5 and 42.0 ps
+     - 87.2 and 41.4 ps
    * - base
      - FF
-     - 39.1 to 40.3 ps
-     - 100.2 and 31.1 ps
-     - 100.1 and 31.3 ps
+     - 40.1 to 41.6 ps
+     - 98.7 and 32.2 ps
+     - 99.2 and 31.8 ps
    * - final
      - SS
-     - 66.8 to 73.8 ps
-     - 59.6 and 63.1 ps
-     - 60.3 and 62.5 ps
+     - 74.9 to 82.1 ps
+     - 52.6 and 69.0 ps
+     - 53.1 and 68.5 ps
    * - final
      - TT
-     - 50.0 to 52.8 ps
-     - 84.4 and 44.5 ps
-     - 84.9 and 44.1 ps
+     - 55.4 to 58.7 ps
+     - 79.3 and 48.5 ps
+     - 79.8 and 48.1 ps
    * - final
      - FF
-     - 40.4 to 41.7 ps
-     - 97.2 and 33.7 ps
-     - 97.6 and 33.4 ps
+     - 44.4 to 45.6 ps
+     - 94.1 and 36.9 ps
+     - 94.5 and 36.5 ps
 
 The clock pins carry the clock tree's latency as its earliest and latest sink,
 not as the mean that the budgets count from. On ``clk`` the earliest sink is
-an SRAM macro, whose clock is hung ahead of the registers, and the latest is a
-flop of the second header vector stage, whose column is clocked late (Header
-vector). The range is therefore wide at SS (175.5 to 371.4 ps in the base and
-163.7 to 376.1 ps in the final revision, port driver included). Its midpoint
-lies 64.6 ps before the registers' mean in the base and 73.5 ps in the final
-revision. To check the budgets on a view,
-take the mean arrival from the table in Port timing.
+an SRAM macro, whose clock is hung ahead of the registers. The latest is a
+flop of the second header vector stage in the final revision, whose column is
+clocked late (Header vector), and a scan lockup latch in the base. The range
+is therefore wide at SS (177.3 to 373.4 ps in the base and 185.8 to 404.1 ps
+in the final revision, port driver included). Its midpoint lies 51.0 ps
+before the registers' mean in the base and 65.2 ps in the final revision. To
+check the budgets on a view, take the mean arrival from the table in Port
+timing.
 
 Checking a Liberty view
 -----------------------
@@ -465,7 +467,7 @@ copy of the base's SS view without the through arc failed with ``rst_n >
 evt_ready`` untimed.
 
 All six committed views pass. For the base SS view the check and sign-off
-(``make signoff`` on ``95795e5``) give these slacks. Sign-off lists each
+(``make signoff`` on ``76e3a94``) give these slacks. Sign-off lists each
 endpoint's worst path only, so an input group's figure is the worst of the
 paths that it lists from that group.
 
@@ -479,100 +481,102 @@ paths that it lists from that group.
      - Setup at sign-off
      - Hold at sign-off
    * - ``req0_*``, ``req1_*``
-     - 225.5 ps
-     - 92.8 ps
-     - 231.7 ps
-     - 36.5 ps
+     - 191.9 ps
+     - 125.9 ps
+     - 209.4 ps
+     - 54.7 ps
    * - ``evt_valid``, ``evt_port``, ``evt_up``
-     - 101.9 ps
-     - 100.1 ps
-     - 128.1 ps
-     - 42.5 ps
+     - 150.9 ps
+     - 126.6 ps
+     - 201.0 ps
+     - 56.7 ps
    * - ``hv_in``
-     - 150.0 ps
-     - 133.6 ps
-     - 163.3 ps
-     - 59.8 ps
+     - 132.1 ps
+     - 153.2 ps
+     - 155.4 ps
+     - 74.2 ps
    * - ``rst_n``
-     - 65.4 ps
-     - 57.0 ps
-     - 65.2 ps
-     - 57.4 ps
+     - 49.7 ps
+     - 58.9 ps
+     - 63.9 ps
+     - 57.9 ps
    * - ``scan_in``
-     - 100.8 ps
-     - 100.6 ps
-     - 106.1 ps
-     - 37.2 ps
+     - 122.1 ps
+     - 124.9 ps
+     - 136.6 ps
+     - 53.9 ps
    * - ``s_axi_*`` inputs
-     - 466.2 ps
-     - 79.8 ps
-     - 469.7 ps
-     - 43.8 ps
+     - 409.3 ps
+     - 86.8 ps
+     - 414.4 ps
+     - 59.3 ps
    * - ``axi_rst_n``
-     - 298.6 ps
-     - 98.1 ps
-     - 290.5 ps
-     - 59.7 ps
+     - 206.8 ps
+     - 113.5 ps
+     - 190.6 ps
+     - 78.2 ps
    * - ``rsp0_*``, ``rsp1_*``
-     - 214.0 ps
-     - 61.8 ps
-     - 220.8 ps
-     - 120.0 ps
+     - 162.6 ps
+     - 49.9 ps
+     - 157.6 ps
+     - 118.9 ps
    * - ``evt_ready``
-     - 65.4 ps
-     - 57.0 ps
-     - 65.2 ps
-     - 57.4 ps
+     - 62.9 ps
+     - 58.9 ps
+     - 63.9 ps
+     - 57.9 ps
    * - ``hv_out``
-     - 145.8 ps
-     - 124.4 ps
-     - 141.1 ps
-     - 188.5 ps
+     - 134.6 ps
+     - 125.5 ps
+     - 114.4 ps
+     - 200.9 ps
    * - ``scan_out``
-     - 172.4 ps
-     - 72.0 ps
-     - 176.8 ps
-     - 136.8 ps
+     - 146.2 ps
+     - 50.1 ps
+     - 110.1 ps
+     - 121.9 ps
    * - ``s_axi_*`` outputs
-     - 625.3 ps
-     - 100.0 ps
-     - 647.1 ps
-     - 136.5 ps
+     - 648.5 ps
+     - 94.8 ps
+     - 668.4 ps
+     - 127.0 ps
 
-The worst paths of ``rst_n`` and ``evt_ready`` are the through path. Four
-things separate the other figures:
+At sign-off the worst paths of ``rst_n`` and ``evt_ready`` are the through
+path, and so are those of the view, except the setup of ``rst_n`` (below).
+Four things separate the other figures:
 
-* The counting point. The check counts from the view's latest sink, 371.4 ps
+* The counting point. The check counts from the view's latest sink, 373.4 ps
   on ``clk`` and 343.5 ps on ``axi_clk``. Sign-off counts from its reference
-  register, at 367.5 ps for setup and 308.7 ps for hold on ``clk``, and at
-  353.7 and 306.3 ps on ``axi_clk``. On ``clk`` the view's inputs therefore
-  lose about 4 ps of setup and gain about 63 ps of hold, and its outputs do
-  the reverse. On ``axi_clk`` the inputs gain about 10 ps of setup and 37 ps
+  register, at 353.9 ps for setup and 298.7 ps for hold on ``clk``, and at
+  358.0 and 311.7 ps on ``axi_clk``. On ``clk`` the view's inputs therefore
+  lose about 20 ps of setup and gain about 75 ps of hold, and its outputs do
+  the reverse. On ``axi_clk`` the inputs gain about 15 ps of setup and 32 ps
   of hold, and the outputs lose as much. The through path counts from the same
   point at both ends and is not moved.
 * The listing. The worst path from the event inputs, ``evt_valid`` to the
-  walker's ``event_down`` register, ends where a path from ``rst_n`` is worse,
+  walker's ``event_rise`` register, ends where a path from ``rst_n`` is worse,
   so sign-off does not list it. Timed with the block's SDC on sign-off's
-  parasitics it has 103.1 ps of setup. The worst path from the lane inputs,
-  ``req0_valid`` to lane 0's ``c1_valid`` register, is hidden the same way,
-  with 227.5 ps.
+  parasitics it has 167.6 ps of setup. The worst paths of the other groups are
+  listed.
 * Extraction. The views are written from the router's parasitics, and
   sign-off extracts its own. With the same netlist and SDC, and counted from
-  the same point, sign-off's parasitics clock the west column about 10 ps
-  later, which gives ``hv_in`` 9 ps more setup and 11 ps less hold. They also
-  give the ``rsp*``, ``scan_out`` and ``s_axi_*`` outputs 8 to 12 ps more
-  setup, the ``s_axi_*`` inputs 8 ps more setup, and the lane and event inputs
-  5 to 7 ps more hold. The other figures move by 4 ps or less.
+  the same point, sign-off's parasitics clock the west column about 4 ps
+  later, which gives ``hv_in`` 4 ps more setup and 4 ps less hold. They also
+  give the ``rsp*`` outputs 14 ps more setup and 6 ps less hold, the
+  ``s_axi_*`` inputs 16 ps and the ``s_axi_*`` outputs 6 ps more setup,
+  ``scan_out`` 17 ps and ``scan_in`` 6 ps less setup, and the event inputs
+  5 ps more hold. The other figures move by 4 ps or less.
 * The model. On the router's parasitics and with the block's SDC, the routed
-  netlist gives the check's figures within 3 ps once the counting point is
-  taken out, except the setup of the ``s_axi_*`` inputs, which the view reads
-  6 ps lower.
+  netlist gives the check's figures within 1 ps once the counting point is
+  taken out, except the ``s_axi_*`` inputs, which the view reads 4 ps lower
+  in setup and 8 ps lower in hold.
 
-In the final revision's SS view the worst setup from ``rst_n`` is 29.3 ps, on
-the pin's own setup arc, which stands for the path to lane 1's clock gate
-(Paths through the block). Sign-off gives that path 39.7 ps. The view's
-later counting point (376.1 against 370.7 ps) takes 5 ps of the difference,
-and the model about 5 ps.
+In the base's SS view the worst setup from ``rst_n`` is 49.7 ps, on the pin's
+own setup arc, which stands for the paths to lane 1's response registers
+(Paths through the block). Sign-off gives the worst of them 68.2 ps. The
+view's later counting point (373.4 against 353.9 ps) takes 19.5 ps of the
+difference, and the router's parasitics give about 1 ps back. In the final
+revision's SS view the through path is the worst from ``rst_n``.
 
 Checks left to the chip
 -----------------------
