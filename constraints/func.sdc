@@ -1,5 +1,26 @@
+# SPEED GRADES
+# One layout is signed off at two grades, chosen by the Tcl variable LFIB_GRADE: 1060 (the default)
+# runs clk at 943 ps, and 1120 runs it at 893 ps. At 1.06 GHz the port budgets are the
+# specification's figures. At 1.12 GHz each is the specification's at the same share of the period,
+# rounded up to 0.1 ps: lanes 40.30%, events and results 49.85% and the header vector 54.09% of the
+# clk period, and AXI4-Lite 49.85% of the axi_clk period.
+if {![info exists LFIB_GRADE]} {
+    set LFIB_GRADE 1060
+}
+switch -- $LFIB_GRADE {
+    1060 {
+        lassign {943 380 470 510 940} clk_period lane_budget event_budget hv_budget axi_budget
+    }
+    1120 {
+        lassign {893 359.9 445.2 483.1 890.4} clk_period lane_budget event_budget hv_budget axi_budget
+    }
+    default {
+        error "no speed grade $LFIB_GRADE"
+    }
+}
+
 # CLOCKS
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # axi_clk is divided from clk outside the block and arrives on its own port, edge-aligned with every other clk edge.
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
@@ -36,48 +57,50 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set lanes [get_ports {req0_* req1_*}]
-set_input_delay {*}$outside -max 380 $lanes
+set_input_delay {*}$outside -max $lane_budget $lanes
 set_input_delay {*}$outside -min 0 $lanes
 
 set results [get_ports {rsp0_* rsp1_*}]
-set_output_delay {*}$outside -max 470 $results
+set_output_delay {*}$outside -max $event_budget $results
 set_output_delay {*}$outside -min 0 $results
 
 set events [get_ports {evt_valid evt_port evt_up}]
-set_input_delay {*}$outside -max 470 $events
+set_input_delay {*}$outside -max $event_budget $events
 set_input_delay {*}$outside -min 0 $events
-set_output_delay {*}$outside -max 470 [get_ports evt_ready]
+set_output_delay {*}$outside -max $event_budget [get_ports evt_ready]
 set_output_delay {*}$outside -min 0 [get_ports evt_ready]
 
-set_input_delay {*}$outside -max 510 [get_ports hv_in]
+set_input_delay {*}$outside -max $hv_budget [get_ports hv_in]
 set_input_delay {*}$outside -min 0 [get_ports hv_in]
-set_output_delay {*}$outside -max 510 [get_ports hv_out]
+set_output_delay {*}$outside -max $hv_budget [get_ports hv_out]
 set_output_delay {*}$outside -min 0 [get_ports hv_out]
 
 # rst_n comes from the chip's reset synchronizer on clk and fans out to most of the block.
-# It gets 300 ps outside, which leaves about 600 ps for the reset buffer tree.
+# It gets 300 ps outside at both grades, since the synchronizer's clock-to-output and the chip's wire
+# to the block do not shrink with the period. That leaves about 600 ps for the reset buffer tree at
+# 1.06 GHz and 565 ps at 1.12 GHz.
 set_input_delay {*}$outside -max 300 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # The scan ports carry nothing in this mode, but once the chains are stitched they reach flip-flops on clk.
 # They get the event ports' budget so that no endpoint is left untimed.
-set_input_delay {*}$outside -max 470 [get_ports scan_in]
+set_input_delay {*}$outside -max $event_budget [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
-set_output_delay {*}$outside -max 470 [get_ports scan_out]
+set_output_delay {*}$outside -max $event_budget [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # AXI_CLK INTERFACES
 set axi_outside [at_mean_arrival axi_clk]
 
 set axi_inputs [get_ports -filter "direction == input" s_axi_*]
-set_input_delay {*}$axi_outside -max 940 $axi_inputs
+set_input_delay {*}$axi_outside -max $axi_budget $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
 
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_output_delay {*}$axi_outside -max 940 $axi_outputs
+set_output_delay {*}$axi_outside -max $axi_budget $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # axi_rst_n is also registered on clk in the core, and that register captures it one clk period after an axi_clk edge.
-# It therefore gets the same 300 ps as rst_n rather than the AXI ports' 940 ps.
+# It therefore gets the same 300 ps as rst_n at both grades, rather than the AXI ports' budget.
 set_input_delay {*}$axi_outside -max 300 [get_ports axi_rst_n]
 set_input_delay {*}$axi_outside -min 0 [get_ports axi_rst_n]

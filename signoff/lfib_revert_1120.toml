@@ -1,0 +1,22 @@
+include = ["signoff/lfib_revert_1120.limits.toml", "signoff/feed_points.toml", "signoff/final_layout.toml"]
+
+# MODES
+# The same layout at the 1.12 GHz grade, clk at 893 ps, which the functional constraints take from
+# LFIB_GRADE.
+[[mode]]
+name = "func"
+sdc = ["$build/revert/src/constraints/func.sdc"]
+vars = { LFIB_GRADE = "1120" }
+
+[[mode]]
+name = "shift"
+sdc = ["$build/revert/src/constraints/shift.sdc"]
+
+# PORT BUDGETS THE SPECIFICATION LEAVES OPEN
+# Scan ports carry no data in function, but the chains reach registers on clk. They get the event
+# ports' budget, the specification's share of the period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 49.85]
+output_pct = [0.0, 49.85]
