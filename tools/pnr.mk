@@ -13,15 +13,16 @@ PNR_PRE_PLACE := tools/pnr_pre_place.tcl
 # Each stage is keyed on the content of its inputs, not on their dates. A stamp holds a hash of every
 # input and the router's version, and is rewritten only when that list changes.
 FLOORPLAN_INPUTS := $(PNR_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl \
-	flow/scan_swap.tcl flow/hv_columns.tcl tools/pnr.mk
+	views/base/lfib_pins.txt flow/scan_swap.tcl flow/hv_columns.tcl tools/pnr.mk
 PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb $(PNR_SDC) flow/settings.tcl flow/place.tcl \
-	flow/scan_stitch.tcl $(PNR_PRE_PLACE) $(PNR_PRE_RESIZE) tools/pnr.mk
+	flow/scan_stitch.tcl flow/scan_enable.tcl $(PNR_PRE_PLACE) $(PNR_PRE_RESIZE) tools/pnr.mk
 CHECK_INPUTS := $(PNR_DIR)/2_place.odb $(PNR_DIR)/scan_chains.txt flow/settings.tcl \
-	scripts/check_floorplan.tcl tools/pnr.mk
+	views/base/lfib_pins.txt scripts/check_floorplan.tcl tools/pnr.mk
 PICTURE_INPUTS := $(PNR_DIR)/2_place.def flow/settings.tcl scripts/layout_picture.tcl tools/pnr.mk
 CTS_INPUTS := $(PNR_DIR)/2_place.odb $(PNR_SDC) flow/settings.tcl flow/cts.tcl flow/scan_order.tcl tools/pnr.mk
 ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(PNR_SDC) flow/settings.tcl flow/route.tcl tools/pnr.mk
 ECO_INPUTS := $(PNR_DIR)/4_route.odb $(PNR_SDC) flow/settings.tcl flow/eco.tcl tools/pnr.mk
+GRADE_INPUTS := $(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco.spef $(PNR_SDC) flow/settings.tcl flow/grade.tcl tools/pnr.mk
 
 define pnr_stamp
 	@mkdir -p $(@D)
@@ -58,6 +59,9 @@ $(PNR_DIR)/route.sha256: $(PNR_DIR)/3_cts.odb pnr-always
 
 $(PNR_DIR)/eco.sha256: $(PNR_DIR)/4_route.odb pnr-always
 	$(call pnr_stamp,$(ECO_INPUTS))
+
+$(PNR_DIR)/grade.sha256: $(PNR_DIR)/5_eco.odb pnr-always
+	$(call pnr_stamp,$(GRADE_INPUTS))
 
 # FLOORPLAN
 # Outline, macros, halos, taps, power grid, pins, scan flop swap and the header vector columns.
@@ -99,7 +103,7 @@ $(PNR_DIR)/check_floorplan.pass: $(PNR_DIR)/check.sha256
 cts: $(PNR_DIR)/3_cts.odb
 route: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 eco:
-	$(MAKE) --no-print-directory route PNR_FINAL=5_eco
+	$(MAKE) --no-print-directory route PNR_FINAL=6_grade
 
 # Trees for clk and axi_clk, macros hung ahead of the registers, scan_en, repair at SS and FF.
 $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.sha256
@@ -129,8 +133,17 @@ $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.sha256
 	echo "wall_s                   $$(( $$(date +%s) - start ))" >> $(PNR_DIR)/5_eco_summary.txt
 	@cat $(PNR_DIR)/5_eco_summary.txt
 
+# Threshold swaps that close the routed layout at the 1.12 GHz grade, with nothing else changed.
+$(PNR_DIR)/6_grade.odb: $(PNR_DIR)/grade.sha256
+	rm -f $@ $(PNR_DIR)/6_grade.def $(PNR_DIR)/6_grade.v $(PNR_DIR)/6_grade.spef
+	start=$$(date +%s); \
+	PNR_DIR=$(PNR_DIR) SDC=$(PNR_SDC) $(PNR_TOOL) flow/grade.tcl > $(PNR_DIR)/6_grade.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/6_grade.log; rm -f $@; exit 1; }; \
+	echo "wall_s                   $$(( $$(date +%s) - start ))" >> $(PNR_DIR)/6_grade_summary.txt
+	@cat $(PNR_DIR)/6_grade_summary.txt
+
 # FINAL LAYOUT
-# final.def and final.v come from the routed stage, or from the ECO stage with make eco.
+# final.def and final.v come from the routed stage, or from the speed grade stage with make eco.
 PNR_FINAL ?= 4_route
 PNR_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PNR_CELL_GDS := $(foreach tag,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
@@ -160,16 +173,17 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/gds.sha256
 	@tail -3 $(PNR_DIR)/gds_merge.log
 
 # HAND-OFF VIEWS
-# From the ECO stage: GDS, netlist, parasitics and pin order as they are, a router session for each
-# corner's timing model, the first of which also writes the LEF abstract and the resolved SDC, and
-# one for the shift mode's SDC.
+# From the speed grade stage: GDS, netlist, parasitics and pin order as they are, a router session for
+# each corner's timing model, the first of which also writes the LEF abstract and the resolved SDC,
+# one for the functional SDC of the 1.12 GHz grade, and one for the shift mode's SDC, which serves
+# both grades. The timing models hold no period or port budget, so one set serves both grades.
 VIEW_DIR := $(BUILD)/views
-VIEW_INPUTS := $(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco.spef $(PNR_DIR)/final.gds $(PNR_DIR)/final.v \
+VIEW_INPUTS := $(PNR_DIR)/6_grade.odb $(PNR_DIR)/6_grade.spef $(PNR_DIR)/final.gds $(PNR_DIR)/final.v \
 	$(PNR_DIR)/pin_order.txt $(PNR_DIR)/3_cts_scan_chains.txt $(PNR_SDC) $(PNR_SDC_SHIFT) flow/settings.tcl \
 	flow/views.tcl scripts/view_header.py tools/pnr.mk
 # The views that are committed under views/, each with the project's header in place of the router's
-VIEW_COMMITTED := lfib.lef lfib_SS.lib lfib_TT.lib lfib_FF.lib lfib_func.sdc lfib_shift.sdc lfib_pins.txt \
-	lfib_scan_chains.txt
+VIEW_COMMITTED := lfib.lef lfib_SS.lib lfib_TT.lib lfib_FF.lib lfib_func.sdc lfib_func_1120.sdc lfib_shift.sdc \
+	lfib_pins.txt lfib_scan_chains.txt
 
 .PHONY: views
 views:
@@ -182,18 +196,22 @@ $(VIEW_DIR)/views.sha256: pnr-always
 $(VIEW_DIR)/lfib.lef: $(VIEW_DIR)/views.sha256
 	rm -f $(VIEW_DIR)/lfib*
 	for corner in SS TT FF; do \
-		PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_STAGE=5_eco VIEW_CORNER=$$corner VIEW_MODE=func \
+		PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_STAGE=6_grade VIEW_CORNER=$$corner VIEW_MODE=func \
 			SDC=$(PNR_SDC) $(PNR_TOOL) flow/views.tcl > $(VIEW_DIR)/func_$$corner.log 2>&1 \
 			|| { tail -20 $(VIEW_DIR)/func_$$corner.log; rm -f $@; exit 1; }; \
 		test -s $(VIEW_DIR)/lfib_$$corner.lib || { echo "no timing model for $$corner"; rm -f $@; exit 1; }; \
 	done
-	PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_STAGE=5_eco VIEW_CORNER=SS VIEW_MODE=shift \
+	PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_STAGE=6_grade VIEW_CORNER=SS VIEW_MODE=func VIEW_GRADE=1120 \
+		SDC=$(PNR_SDC) $(PNR_TOOL) flow/views.tcl > $(VIEW_DIR)/func_1120_SS.log 2>&1 \
+		|| { tail -20 $(VIEW_DIR)/func_1120_SS.log; rm -f $@; exit 1; }
+	test -s $(VIEW_DIR)/lfib_func_1120.sdc || { echo "no SDC for the 1.12 GHz grade"; rm -f $@; exit 1; }
+	PNR_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_STAGE=6_grade VIEW_CORNER=SS VIEW_MODE=shift \
 		SDC=$(PNR_SDC_SHIFT) $(PNR_TOOL) flow/views.tcl > $(VIEW_DIR)/shift_SS.log 2>&1 \
 		|| { tail -20 $(VIEW_DIR)/shift_SS.log; rm -f $@; exit 1; }
 	test -s $(VIEW_DIR)/lfib_shift.sdc || { echo "no SDC for shift"; rm -f $@; exit 1; }
 	cp $(PNR_DIR)/final.gds $(VIEW_DIR)/lfib.gds
 	cp $(PNR_DIR)/final.v $(VIEW_DIR)/lfib.v
-	cp $(PNR_DIR)/5_eco.spef $(VIEW_DIR)/lfib.spef
+	cp $(PNR_DIR)/6_grade.spef $(VIEW_DIR)/lfib.spef
 	cp $(PNR_DIR)/pin_order.txt $(VIEW_DIR)/lfib_pins.txt
 	cp $(PNR_DIR)/3_cts_scan_chains.txt $(VIEW_DIR)/lfib_scan_chains.txt
 	python3 scripts/view_header.py $(addprefix $(VIEW_DIR)/,$(VIEW_COMMITTED))
