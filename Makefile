@@ -31,13 +31,15 @@ feed-points: $(BUILD)/pnr/1_floorplan.def
 	python3 scripts/feed_points.py $< > signoff/feed_points.toml
 
 # SIGN-OFF
-# From the sources through the ECO stage to GDS, then the project's own checks on the final layout
-# and the sign-off command. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_DIR := $(BUILD)/signoff
+# From the sources through the speed grade stage to GDS, then the project's own checks on the final
+# layout and the sign-off command. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The one layout is
+# signed off at both grades: make signoff at 1.06 GHz and make signoff-1120 at 1.12 GHz, each with its
+# own folder.
+SIGNOFF_DIR ?= $(BUILD)/signoff
 SIGNOFF_STEPS := floorplan scan-shift reset-x slvt-share clocks command
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
-FINAL_STAGE := 5_eco
+FINAL_STAGE := 6_grade
 
 signoff:
 	$(MAKE) --no-print-directory views
@@ -55,7 +57,10 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
+.PHONY: signoff-1120 $(addprefix signoff-,$(SIGNOFF_STEPS))
+signoff-1120:
+	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/$(DESIGN)_1120.toml SIGNOFF_DIR=$(BUILD)/signoff_1120
+
 signoff-floorplan:
 	CHECK_LAYOUT=$(BUILD)/pnr/$(FINAL_STAGE).odb CHECK_STAGE=routed CHECK_CHAINS=$(BUILD)/pnr/3_cts_scan_chains.txt CHECK_REVISION=$(PNR_REVISION) \
 		$(PNR_TOOL) scripts/check_floorplan.tcl
@@ -77,6 +82,23 @@ signoff-clocks:
 signoff-command:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/run
 
+# TIMING BY CLASS
+# The worst setup path of each class of path at SS in both grades, and the worst hold path at FF, on
+# the netlist and parasitics of a sign-off run. OpenSTA times them.
+CLASS_RUN ?= $(SIGNOFF_DIR)/run
+CLASS_SDC ?= constraints/func.sdc
+
+.PHONY: timing-classes
+timing-classes:
+	for spec in SS:1060 SS:1120 FF:1120; do \
+		corner=$${spec%:*}; grade=$${spec#*:}; \
+		CLASS_NETLIST=$(CLASS_RUN)/layout/final.v CLASS_SPEF=$(CLASS_RUN)/parasitics/$$corner.spef \
+			CLASS_CORNER=$$corner CLASS_GRADE=$$grade CLASS_SDC=$(CLASS_SDC) \
+			sta -no_splash -exit scripts/timing_classes.tcl > $(CLASS_RUN)/classes_$${corner}_$$grade.log 2>&1 \
+			|| { tail -5 $(CLASS_RUN)/classes_$${corner}_$$grade.log; exit 1; }; \
+		grep -E "^(setup|hold) " $(CLASS_RUN)/classes_$${corner}_$$grade.log | sed "s/^/$$corner $$grade /"; \
+	done
+
 # COMMITTED VIEWS
 # The views that chip integration reads are committed under views/, and sign-off compares them with
 # the ones just built. make views-update copies a fresh build into the folder for a commit.
@@ -91,7 +113,7 @@ views-update: views
 # Every step runs, even after a failure, so that one log shows all that is broken. The flow stops at
 # global placement, and equivalence takes the netlist that placement wrote.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function revert-function bench-4state walk-gap engine-hold views-check synth place check-floorplan equivalence early scan-shift slvt-share reset-x
+CI_STEPS := function revert-function bench-4state walk-gap engine-hold views-check synth place check-floorplan equivalence early early-1120 scan-shift slvt-share reset-x
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -150,6 +172,10 @@ ci-equivalence:
 ci-early:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/pnr/2_place.def -j $(TOOL_THREADS) --out $(CI_DIR)/early
 
+# The 1.12 GHz grade's constraints on the same placement.
+ci-early-1120:
+	signoff run signoff/$(DESIGN)_1120.toml --early $(BUILD)/pnr/2_place.def -j $(TOOL_THREADS) --out $(CI_DIR)/early_1120
+
 # Every chain of the placed netlist flushed in shift mode, and the SLVT share of its cells.
 ci-scan-shift:
 	tests/scan_shift/run.sh --work $(CI_DIR)/scan_shift --netlist $(BUILD)/pnr/2_place.v --chains $(BUILD)/pnr/scan_chains.txt
@@ -171,9 +197,11 @@ help:
 	@echo "make synth-clean  remove $(BUILD)/synth and $(BUILD)/eq"
 	@echo "make ci           the checks of every landing, through global placement"
 	@echo "make feed-points  regenerate signoff/feed_points.toml from the floorplan"
-	@echo "make signoff      build to GDS through the ECO stage, run the own checks and the sign-off command"
+	@echo "make signoff      build to GDS through the speed grade stage, own checks and sign-off at 1.06 GHz (lfib)"
+	@echo "make signoff-1120 the same layout's own checks and sign-off at 1.12 GHz (lfib_1120)"
 	@echo "make views        hand-off views of the base: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order"
 	@echo "make revert-src   the final revision's sources: the frozen ones with the patches in eco/"
 	@echo "make revert-function  sign-off function checks of the final revision"
 	@echo "make revert-layout    the final revision's layout, by the same flow in build/revert/layout"
-	@echo "make revert-signoff   the final revision's own checks and sign-off"
+	@echo "make revert-signoff   the final revision's own checks and sign-off at 1.06 GHz (lfib_revert)"
+	@echo "make revert-signoff-1120  the same at 1.12 GHz (lfib_revert_1120)"

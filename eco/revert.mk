@@ -48,7 +48,7 @@ revert-function: $(REVERT_DIR)/design.json
 REVERT_LAYOUT := $(REVERT_DIR)/layout
 REVERT_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVERT_DIR)/design.json)
 
-.PHONY: revert-layout revert-signoff revert-views revert-views-update
+.PHONY: revert-layout revert-signoff revert-signoff-1120 revert-views revert-views-update
 revert-layout: $(REVERT_DIR)/design.json
 	$(MAKE) --no-print-directory BUILD=$(REVERT_LAYOUT) RTL_FILES="$(REVERT_FILES)" PNR_REVISION=final eco
 
@@ -56,6 +56,12 @@ revert-signoff: $(REVERT_DIR)/design.json
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory BUILD=$(REVERT_LAYOUT) RTL_FILES="$(REVERT_FILES)" PNR_REVISION=final \
 		SIGNOFF_CONFIG=signoff/lfib_revert.toml SIGNOFF_FLAGS="-D build=$(BUILD) $(SIGNOFF_FLAGS)" signoff
+
+revert-signoff-1120: $(REVERT_DIR)/design.json
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory BUILD=$(REVERT_LAYOUT) RTL_FILES="$(REVERT_FILES)" PNR_REVISION=final \
+		SIGNOFF_CONFIG=signoff/lfib_revert_1120.toml SIGNOFF_DIR=$(REVERT_LAYOUT)/signoff_1120 \
+		SIGNOFF_FLAGS="-D build=$(BUILD) $(SIGNOFF_FLAGS)" signoff
 
 revert-views: $(REVERT_DIR)/design.json
 	$(MAKE) --no-print-directory BUILD=$(REVERT_LAYOUT) RTL_FILES="$(REVERT_FILES)" PNR_REVISION=final views

@@ -344,8 +344,8 @@ estimate_parasitics -global_routing
 check_placement
 
 # SCAN ENABLE TREE
-# scan_en is held constant in both modes, so no timing repair looks at it. Its tree, built by design
-# repair after placement, is counted here.
+# scan_en is held constant in both modes, so no timing repair looks at it. Its tree, built after
+# global placement, is counted here.
 set scan_buffers 0
 set scan_loads 0
 set scan_fanout 0

@@ -98,18 +98,27 @@ if {$group_gap < $label_gap} {
 puts [format "centre channel %.3f um" [expr {$group_gap / double($dbu)}]]
 
 # MACRO PLACEMENT
-# Each column starts on a site, so that the rows end exactly at the halos. Abutted backs are then
-# up to one site apart, and their halos fall on the neighbour, where there are no rows anyway.
+# Each column starts on a site, so that the rows end exactly at the halos. Backs that turn to each
+# other are then up to one site apart, and their halos fall on the neighbour, where there are no
+# rows anyway. The macros' M4 obstructions are wide metal, which must stand 0.072 um from other
+# metal, so a gap under that is widened by whole sites until it is not.
 set x [expr {$core_x0 + $hv_width + $halo}]
 set stack_gap [expr {round($macro_stack_gap * $dbu)}]
 set y0 [expr {$core_y0 + round($macro_south_band * $dbu)}]
+set back_spacing [expr {round($macro_back_spacing * $dbu)}]
 set previous_orient ""
 foreach column $columns {
     lassign $column table orient stack
     if {$previous_orient eq "FN" && $orient eq "N"} {
         incr x [expr {$table eq "label" ? $label_gap : $group_gap}]
     }
+    set back_edge $x
     set x [expr {$core_x0 + int(ceil(($x - $core_x0) / double($site))) * $site}]
+    if {$previous_orient eq "N" && $orient eq "FN"} {
+        while {$x > $back_edge && $x - $back_edge < $back_spacing} {
+            incr x $site
+        }
+    }
     set y $y0
     set width 0
     foreach inst $stack {
@@ -123,6 +132,9 @@ foreach column $columns {
     }
     incr x $width
     set previous_orient $orient
+}
+if {$x + $halo + $hv_width > $core_x1} {
+    error "the macro columns end [expr {($x + $halo + $hv_width - $core_x1) / double($dbu)}] um past the east column"
 }
 
 # HALOS

@@ -18,36 +18,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# SPANS
-# A span is the stretch of edge over the macros that it names, or the whole core edge.
-proc macro_span {block patterns} {
-    set lo ""
-    set hi ""
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        foreach pattern $patterns {
-            if {[regexp $pattern [$inst getName]]} {
-                set box [$inst getBBox]
-                set lo [expr {$lo eq "" ? [$box xMin] : min($lo, [$box xMin])}]
-                set hi [expr {$hi eq "" ? [$box xMax] : max($hi, [$box xMax])}]
-            }
-        }
-    }
-    if {$lo eq ""} {
-        error "no macro matches $patterns"
-    }
-    return [list $lo $hi]
-}
-
-set spans {}
-dict for {span_name patterns} $pin_spans {
-    dict set spans $span_name [macro_span $block $patterns]
-}
-
-# BLOCKED TRACKS
-# Pins keep clear of the supply straps on their layer, so that each pin's first wire runs straight in.
+# STRAPS
+# The supply straps on a layer, as intervals across their run, widened by a clearance. Fill shapes
+# that the grid generator adds between its vias are not straps.
 proc strap_intervals {block layer clearance} {
     set intervals {}
     foreach net_name {VDD VSS} {
@@ -57,7 +30,7 @@ proc strap_intervals {block layer clearance} {
         }
         foreach swire [$net getSWires] {
             foreach wire [$swire getWires] {
-                if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer || [$wire getWireShapeType] ne "STRIPE"} {
                     continue
                 }
                 if {[[$wire getTechLayer] getDirection] eq "VERTICAL"} {
@@ -71,100 +44,96 @@ proc strap_intervals {block layer clearance} {
     return [dict keys $intervals]
 }
 
-# SLOTS
-# Spreads count pins evenly over the free tracks of lo..hi.
-proc edge_slots {block layer lo hi count} {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    set grid [$block findTrackGrid $tech_layer]
-    if {[$tech_layer getDirection] eq "VERTICAL"} {
-        set tracks [$grid getGridX]
-    } else {
-        set tracks [$grid getGridY]
+# PLAN
+# The pins were frozen with the outline, so each is placed where the committed pin list puts it: side,
+# layer and location on the die edge. The floorplan of release 1.0 spread each group of pin_groups
+# evenly over the free tracks beside the macros it names, and the list holds where those pins were
+# placed. It is read here rather than spread again, since the grid's fill shapes, which the spread
+# kept clear of, move with the macros. Each pin must be in the list once, on its group's side and
+# layer, on a track, and clear of the straps on its layer by two pitches.
+set planned_side {}
+foreach group $pin_groups {
+    lassign $group side span_name bases
+    foreach base $bases {
+        dict set planned_side $base $side
     }
-    set clearance [expr {2 * [$tech_layer getPitch]}]
-    set blocked [strap_intervals $block $layer $clearance]
-    set free {}
-    foreach track $tracks {
-        if {$track < $lo || $track > $hi} {
+}
+set plan {}
+set handle [open $pin_plan]
+foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} {
+        continue
+    }
+    if {[llength $line] != 5} {
+        error "pin list line not understood: $line"
+    }
+    lassign $line side layer x y name
+    if {[dict exists $plan $name]} {
+        error "$name is listed twice in $pin_plan"
+    }
+    dict set plan $name [list $side $layer $x $y]
+}
+close $handle
+
+set problems {}
+set blocked {}
+dict for {base bits} $ports {
+    foreach bit $bits {
+        set name [lindex $bit 1]
+        if {![dict exists $plan $name]} {
+            lappend problems "$name is not in the list"
             continue
         }
-        set ok 1
-        foreach interval $blocked {
-            if {$track >= [lindex $interval 0] && $track <= [lindex $interval 1]} {
-                set ok 0
-                break
+        lassign [dict get $plan $name] side layer x y
+        if {![dict exists $planned_side $base] || [dict get $planned_side $base] ne $side || $pin_layer($side) ne $layer} {
+            lappend problems "$name is listed on the $side edge in $layer, against its group's plan"
+            continue
+        }
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        set grid [$block findTrackGrid $tech_layer]
+        set along [expr {round(($side in {north south} ? $x : $y) * $dbu)}]
+        set tracks [expr {[$tech_layer getDirection] eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}]
+        if {$along ni $tracks} {
+            lappend problems "$name at $x $y is off the $layer tracks"
+        }
+        if {![dict exists $blocked $layer]} {
+            dict set blocked $layer [strap_intervals $block $layer [expr {2 * [$tech_layer getPitch]}]]
+        }
+        foreach interval [dict get $blocked $layer] {
+            if {$along >= [lindex $interval 0] && $along <= [lindex $interval 1]} {
+                lappend problems "$name at $x $y is within two pitches of a strap"
             }
         }
-        if {$ok} {
-            lappend free $track
-        }
     }
-    if {[llength $free] < 2 * $count} {
-        error "$count pins need twice as many free $layer tracks between $lo and $hi, found [llength $free]"
-    }
-    set slots {}
-    for {set index 0} {$index < $count} {incr index} {
-        set pick [expr {$count == 1 ? [llength $free] / 2 : round($index * ([llength $free] - 1) / double($count - 1))}]
-        lappend slots [lindex $free $pick]
-    }
-    return $slots
+}
+if {[dict size $plan] != [llength [concat {*}[dict values $ports]]]} {
+    lappend problems "the list holds [dict size $plan] pins, the block has [expr {[llength [concat {*}[dict values $ports]]]}]"
+}
+if {[llength $problems]} {
+    error "pin list $pin_plan: [llength $problems] faults: [join [lrange $problems 0 4] {; }]"
 }
 
 # PLACEMENT
-# Each location is given on the die edge, and the pin is drawn inside it. The note for every such move
-# is silenced.
+# Each location is on the die edge, and the pin is drawn inside it. The note for every such move is
+# silenced. The order file is written back from the placed pins.
 suppress_message PPL 70
+dict for {name entry} $plan {
+    lassign $entry side layer x y
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+}
 set order_file [open $pnr_dir/pin_order.txt w]
-set placed [dict create]
-foreach group $pin_groups {
-    lassign $group side span_name bases
-    set names {}
-    foreach base $bases {
-        if {![dict exists $ports $base]} {
-            error "no port $base"
-        }
-        foreach bit [lsort -integer -index 0 [dict get $ports $base]] {
-            lappend names [lindex $bit 1]
-        }
+dict for {name entry} $plan {
+    lassign $entry side layer
+    set bterm [$block findBTerm $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    switch $side {
+        north { set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [$die yMax]] }
+        south { set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [$die yMin]] }
+        west  { set location [list [$die xMin] [expr {([$box yMin] + [$box yMax]) / 2}]] }
+        east  { set location [list [$die xMax] [expr {([$box yMin] + [$box yMax]) / 2}]] }
     }
-
-    set layer $pin_layer($side)
-    if {$span_name eq "core"} {
-        if {$side in {north south}} {
-            set span [list [$core xMin] [$core xMax]]
-        } else {
-            set span [list [$core yMin] [$core yMax]]
-        }
-    } else {
-        set span [dict get $spans $span_name]
-    }
-    set slots [edge_slots $block $layer {*}$span [llength $names]]
-
-    foreach name $names slot $slots {
-        switch $side {
-            north { set location [list $slot [$die yMax]] }
-            south { set location [list $slot [$die yMin]] }
-            west  { set location [list [$die xMin] $slot] }
-            east  { set location [list [$die xMax] $slot] }
-        }
-        set microns [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
-        place_pin -pin_name $name -layer $layer -location $microns -force_to_die_boundary
-        puts $order_file [format "%-5s %-3s %9.3f %9.3f %s" $side $layer {*}$microns $name]
-        dict set placed $name 1
-    }
+    puts $order_file [format "%-5s %-3s %9.3f %9.3f %s" $side $layer \
+                          [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}] $name]
 }
 close $order_file
-
-# Every signal port needs a planned place.
-set missing {}
-dict for {base bits} $ports {
-    foreach bit $bits {
-        if {![dict exists $placed [lindex $bit 1]]} {
-            lappend missing [lindex $bit 1]
-        }
-    }
-}
-if {[llength $missing]} {
-    error "ports without a planned side: [lrange $missing 0 9]"
-}
-puts "[dict size $placed] pins placed"
+puts "[dict size $plan] pins placed from $pin_plan"

@@ -29,9 +29,9 @@ foreach net [$block getNets] {
 # Every switching port meets a buffer before placement, so that the rows are sized with them, and
 # dont_touch keeps them from the repairs, and an input's wire too, where setup repair once put two
 # inverters ahead of the rst_n buffer and the routing stage another buffer ahead of those. The
-# buffers of hv_out join the east column's fence. Ports with more than a few loads (scan_en) are
-# left to design repair, whose buffer tree starts at the port. The scan ports are left to the routing
-# stage, because the chains are stitched after global placement.
+# buffers of hv_out join the east column's fence. scan_en gets a tree of its own after global
+# placement. The scan ports are left to the routing stage, because the chains are stitched after
+# global placement.
 set dbu [$block getDefUnits]
 set port_buffers 0
 set input_buffers {}
@@ -103,6 +103,7 @@ source [file join $flow_dir scan_stitch.tcl]
 foreach net $held_nets {
     $net setDoNotTouch 1
 }
+source [file join $flow_dir scan_enable.tcl]
 
 # CONSTRAINT CHECK
 # Every endpoint must be constrained once the chains are stitched. check_setup prints only faults.

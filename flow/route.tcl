@@ -32,7 +32,7 @@ set start_cells [llength [$block getInsts]]
 # SCAN ENABLE TREE
 # scan_en is constant in both modes, and the router's timer put its slews well under what sign-off
 # reads (155 against 366 ps at one pin), so timing repair left INVx1 and INVx2 cells driving a dozen
-# loads there. Every cell of the tree is sized up by its fanout instead.
+# loads there. Every smaller cell of the tree is sized up by its fanout instead.
 set resized_tree 0
 set pending [list [[$block findBTerm scan_en] getNet]]
 while {[llength $pending]} {
@@ -40,7 +40,7 @@ while {[llength $pending]} {
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)x[0-9p]+f?_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind tag]} {
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)x(\d+)(p\d+)?f?_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind drive fraction tag]} {
             continue
         }
         set output [$inst findITerm Y]
@@ -51,7 +51,7 @@ while {[llength $pending]} {
         set loads [expr {[llength [[$output getNet] getITerms]] - 1}]
         set size [expr {$loads > 16 ? 8 : 4}]
         set master [[ord::get_db] findMaster ${kind}x${size}_ASAP7_75t_$tag]
-        if {$master ne "NULL" && [$master getName] ne [[$inst getMaster] getName]} {
+        if {$master ne "NULL" && $size > $drive} {
             $inst swapMaster $master
             incr resized_tree
         }

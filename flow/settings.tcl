@@ -99,16 +99,23 @@ set hv_repeater_offset 1.62             ;# um from the west macro to the first l
 set hv_repeater_lanes 4
 set hv_repeater_step 0.81               ;# um
 
+# Columns that turn their backs to each other stand at least the M4 spacing of wide metal apart,
+# since the macros' obstructions are wide metal.
+set macro_back_spacing 0.072            ;# um
+
 # Stacked group banks stand one pin grid step apart. Abutted, the lowest pin of the upper bank lay
 # 0.048 um above the wide M4 obstruction of the lower one, which the router's check flags.
 set macro_stack_gap 2.16
 
 # PINS
-# Each group is spread evenly over the span of the macros its span names, or over the whole core
-# edge, in the order given, bits ascending west to east or south to north, on free tracks clear of
-# the supply straps. The AXI group spans the group pair and the two label banks beside it, which cut
-# the global router's overflow in the south band by about a third against the group pair alone. The
-# final revision keeps every position, so nothing here changes after the outline is frozen.
+# The pins were frozen with the outline, and the floorplan places each where the committed pin list
+# puts it, on its group's side and layer as planned below. The list was made from this plan: each
+# group spread evenly over the span of the macros its span names, or over the whole core edge, in the
+# order given, bits ascending west to east or south to north, on free tracks clear of the supply
+# straps. The AXI group spans the group pair and the two label banks beside it, which cut the global
+# router's overflow in the south band by about a third against the group pair alone. Both revisions
+# keep every position.
+set pin_plan views/base/lfib_pins.txt
 set pin_spans {
     label_l0 {u_label_l0_}
     label_l1 {u_label_l1_}
@@ -201,6 +208,13 @@ set delay_port_buffer HB4xp67_ASAP7_75t_R
 # 0.10, and M4 0.20 at the pin edges. That left 15 tracks on the same placement.
 set route_adjustment {M2 0.25 M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.25}
 
+# SCAN ENABLE TREE
+# Leaf buffers drive up to 64 flip-flops, and each buffer above them up to 16 buffers.
+set scan_enable_leaf_cell BUFx8_ASAP7_75t_R
+set scan_enable_leaf_fanout 64
+set scan_enable_upper_cell BUFx12f_ASAP7_75t_R
+set scan_enable_upper_fanout 16
+
 # REPAIR AFTER PLACEMENT
 set max_wire_length 200                 ;# um
 set slew_margin 10                      ;# percent of each limit
@@ -254,7 +268,17 @@ set eco_hold_margin 12                  ;# ps
 set eco_setup_margin 30                 ;# ps
 # A delay cell within the margin goes only where setup keeps 25 ps after it. The HB4 costs about
 # 104 ps at SS, and with a reserve of 100 ps one such cell left a register 17 ps of setup.
+# The reserve holds at the 1.12 GHz grade, whose period is 50 ps shorter. A path inside a clock loses
+# all of that, and a port path part of it, so the ECO stage, which times the 1.06 GHz grade, asks for
+# the reserve above 50 ps.
 set eco_hold_setup_reserve 130          ;# ps of setup slack for a delay cell within the margin
+set eco_grade_period_cut 50             ;# ps, 943 less 893
+
+# SPEED GRADE
+# Threshold swaps aim for this much setup slack at 1.12 GHz on the router's extraction.
+set grade_setup_margin 12               ;# ps
+# Sign-off's window for port registers is 44.65 ps at 1.12 GHz. The columns are held a little inside.
+set grade_column_window 42              ;# ps
 
 # CHECKS
 # Utilization is standard-cell area with taps, no fill or decap, over the row area. The targets are

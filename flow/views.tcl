@@ -3,6 +3,10 @@ set pnr_dir $::env(PNR_DIR)
 set view_dir $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
+# The functional constraints take the speed grade from LFIB_GRADE, 1060 unless VIEW_GRADE says 1120.
+set grade [expr {[info exists ::env(VIEW_GRADE)] ? $::env(VIEW_GRADE) : 1060}]
+set ::LFIB_GRADE $grade
+set suffix [expr {$grade == 1060 ? "" : "_$grade"}]
 
 # LIBRARIES
 # One corner a session, since with several corners loaded a timing model takes the slow corner's
@@ -31,7 +35,7 @@ read_spef $pnr_dir/$::env(VIEW_STAGE).spef
 set source [open $::env(SDC)]
 set lines [split [read $source] \n]
 close $source
-set copy [open $view_dir/views_${mode}_$corner.sdc w]
+set copy [open $view_dir/views_${mode}${suffix}_$corner.sdc w]
 set dropped 0
 foreach line $lines {
     if {[regexp {^\s*set_driving_cell\s} $line]} {
@@ -45,18 +49,18 @@ if {$dropped != 1} {
     error "expected one set_driving_cell line in $::env(SDC), found $dropped"
 }
 set ::clock_tree_built 1
-read_sdc $view_dir/views_${mode}_$corner.sdc
+read_sdc $view_dir/views_${mode}${suffix}_$corner.sdc
 set_propagated_clock [all_clocks]
 
 # VIEWS
-# The timing models are of the functional mode. Each mode's SDC is written as the timer resolved
-# it, with the port delays counted from a register clock pin.
-if {$mode eq "func"} {
+# The timing models are of the functional mode. Each mode's and grade's SDC is written as the timer
+# resolved it, with the port delays counted from a register clock pin.
+if {$mode eq "func" && $grade == 1060} {
     write_timing_model -library_name lfib_$corner -cell_name lfib $view_dir/lfib_$corner.lib
 }
 if {$corner eq "SS"} {
-    write_sdc $view_dir/lfib_$mode.sdc
+    write_sdc $view_dir/lfib_$mode$suffix.sdc
 }
-if {$mode eq "func" && $corner eq "SS"} {
+if {$mode eq "func" && $corner eq "SS" && $grade == 1060} {
     write_abstract_lef -bloat_occupied_layers $view_dir/lfib.lef
 }

@@ -147,7 +147,8 @@ for {set index 1} {$index < [llength $column_x]} {incr index} {
     if {$facing && $gap < 2 * $halo} {
         lappend problems "channel of [microns $gap] um east of [$west getName]"
     }
-    if {!$facing && $gap >= $site} {
+    set back_spacing [expr {round($macro_back_spacing * $dbu)}]
+    if {!$facing && (($gap > 0 && $gap < $back_spacing) || $gap >= $back_spacing + $site)} {
         lappend problems "backs [microns $gap] um apart east of [$west getName]"
     }
 }
@@ -232,26 +233,17 @@ verdict keep-outs [expr {![llength $problems]}] \
     [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$macro_halo um halos clear of rows and cells on [llength $macros] macros$legalized"}]
 
 # PINS
-# Each port on its planned edge and layer, within the span of the macros it is planned over.
-proc macro_span {patterns} {
-    global macros
-    set lo ""
-    set hi ""
-    foreach inst $macros {
-        foreach pattern $patterns {
-            if {[regexp $pattern [$inst getName]]} {
-                set box [$inst getBBox]
-                set lo [expr {$lo eq "" ? [$box xMin] : min($lo, [$box xMin])}]
-                set hi [expr {$hi eq "" ? [$box xMax] : max($hi, [$box xMax])}]
-            }
-        }
+# Each port on its planned edge and layer, at the place that the committed pin list, frozen with the
+# outline, gives it.
+set frozen {}
+set handle [open $pin_plan]
+foreach line [split [read $handle] \n] {
+    if {[string trim $line] ne "" && ![string match "#*" $line]} {
+        lassign $line side layer x y name
+        dict set frozen $name [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
     }
-    return [list $lo $hi]
 }
-set spans {}
-dict for {span_name patterns} $pin_spans {
-    dict set spans $span_name [macro_span $patterns]
-}
+close $handle
 
 set planned {}
 foreach group $pin_groups {
@@ -272,7 +264,7 @@ foreach bterm [$block getBTerms] {
         lappend problems "$name has no planned side"
         continue
     }
-    lassign [dict get $planned $base] side span_name
+    lassign [dict get $planned $base] side
     set pins [$bterm getBPins]
     if {![llength $pins]} {
         lappend problems "$name has no pin"
@@ -287,15 +279,14 @@ foreach bterm [$block getBTerms] {
                 west  { set on_edge [expr {[$box xMin] == [$die xMin]}]; set along [expr {([$box yMin] + [$box yMax]) / 2}] }
                 east  { set on_edge [expr {[$box xMax] == [$die xMax]}]; set along [expr {([$box yMin] + [$box yMax]) / 2}] }
             }
-            if {$span_name eq "core"} {
-                set span [expr {$side in {north south} ? [list [$core xMin] [$core xMax]] : [list [$core yMin] [$core yMax]]}]
-            } else {
-                set span [dict get $spans $span_name]
+            set listed ""
+            if {[dict exists $frozen $name]} {
+                set listed [lindex [dict get $frozen $name] [expr {$side in {north south} ? 0 : 1}]]
             }
             if {!$on_edge} {
                 lappend problems "$name is not on the $side edge"
-            } elseif {$along < [lindex $span 0] || $along > [lindex $span 1]} {
-                lappend problems "$name at [microns $along] um is outside its $span_name span"
+            } elseif {$along != $listed} {
+                lappend problems "$name at [microns $along] um is not where the pin list puts it"
             } elseif {$layer ne $pin_layer($side)} {
                 lappend problems "$name is on $layer, planned $pin_layer($side)"
             }
@@ -304,7 +295,7 @@ foreach bterm [$block getBTerms] {
     incr checked
 }
 verdict pins [expr {![llength $problems]}] \
-    [expr {[llength $problems] ? "[llength $problems] faults: [join [lrange $problems 0 4] {; }]" : "$checked ports on their planned edges and spans"}]
+    [expr {[llength $problems] ? "[llength $problems] faults: [join [lrange $problems 0 4] {; }]" : "$checked ports on their planned edges, at their places in the pin list"}]
 
 # SCAN CHAINS
 # Traced through the netlist from each scan_in to its scan_out. A chain continues at the one SI pin,

@@ -167,9 +167,10 @@ foreach clock_name $clock_ports {
             foreach value $values {
                 set sum [expr {$sum + $value}]
             }
-            puts [format "         %s column: %d registers, mean %s ps, %s ps against the mean" $column \
-                      [llength $values] [ps [expr {$sum / [llength $values]}]] \
-                      [ps [expr {$sum / [llength $values] - $mean}]]]
+            puts [format "         %s column: %d registers, mean %s ps, %s ps against the mean, from %s to %s ps" \
+                      $column [llength $values] [ps [expr {$sum / [llength $values]}]] \
+                      [ps [expr {$sum / [llength $values] - $mean}]] \
+                      [ps [expr {[tcl::mathfunc::min {*}$values] - $mean}]] [ps [expr {[tcl::mathfunc::max {*}$values] - $mean}]]]
         }
     }
 }
