@@ -37,10 +37,11 @@ foreach corner {ss ff} {
     read_spef -corner $corner $pnr_dir/5_eco.spef
 }
 
-# The router's timer reads the rst_n to evt_ready through path about 55 ps worse than sign-off does,
-# so a repair towards the margin would work a path that it cannot shorten, and that sign-off passes.
-# The path is left out of this session's setup repair and its worst slack, not out of sign-off.
-set_false_path -setup -from [get_ports rst_n] -to [get_ports evt_ready]
+# The router's timer reads the rst_n to evt_ready through path about 55 ps worse than sign-off does
+# for setup, and about 70 ps worse for hold, so a repair towards the margin would work a path that it
+# cannot shorten, and that sign-off passes. The path is left out of this session's repair, its hold
+# guard and its worst slacks, not out of sign-off.
+set_false_path -from [get_ports rst_n] -to [get_ports evt_ready]
 
 set block [ord::get_db_block]
 proc layout_state {} {
@@ -77,11 +78,12 @@ set hold_ends_before [hold_ends]
 # HEADER VECTOR COLUMNS
 # Sign-off holds each port register within 5% of the period of the mean register latency at every
 # corner, 44.65 ps at 1.12 GHz. The clock tree stage sets each column by whole stages of its branch on
-# global routes, so an extracted column can stand outside that window. Here the buffer that drives the
-# latest east or the earliest west register, or the next one up its branch, takes a faster or slower
-# flavour, leaf first, until both columns are within the window less a margin.
-# The offset of each column register against the mean register latency, at each corner. The mean
-# moves by well under a picosecond with a column, so it is taken once a round of swaps.
+# global routes, so an extracted column can stand outside that window. Here the buffers over the
+# latest east or the earliest west register take a faster or a slower flavour, one at a time, until
+# both columns are within the window less a margin. The chain's stages go first, from the root's end,
+# since each moves the whole column by a little. The root, which drives the long wire to the column,
+# moved the west column by 12 ps and goes last, and a leaf moves only its own 64 registers.
+# The offset of each column register against the mean register latency, at each corner.
 proc corner_means {} {
     set means {}
     dict for {corner pins} [::clock_arrival::sinks clk] {
@@ -111,7 +113,7 @@ proc column_extremes {means} {
     return $extremes
 }
 
-# The buffers from a register's clock pin up to the clk port, nearest first.
+# The buffers from the clk port down to a register's clock pin, root last.
 proc branch_buffers {pin_name} {
     set inst [$::block findInst [file dirname $pin_name]]
     set net [[$inst findITerm [file tail $pin_name]] getNet]
@@ -126,17 +128,16 @@ proc branch_buffers {pin_name} {
         if {$driver eq "" || ![string match hv_clock_* [$driver getName]]} {
             error "$pin_name is not clocked through its column's branch"
         }
-        lappend buffers $driver
+        set buffers [linsert $buffers 0 $driver]
         set net [[$driver findITerm A] getNet]
     }
-    return $buffers
+    return [concat [lrange $buffers 1 end] [lindex $buffers 0]]
 }
 
 set flavour_step {east {R L L SL} west {SL L L R}}
 set column_swaps {west {} east {}}
-set means [corner_means]
 for {set step 0} {$step < 40} {incr step} {
-    set extremes [column_extremes $means]
+    set extremes [column_extremes [corner_means]]
     lassign [dict get $extremes east] late late_pin late_corner
     lassign [dict get $extremes west] early early_pin early_corner
     puts [format "columns: west earliest %.1f ps (%s), east latest %.1f ps (%s)" $early $early_corner $late $late_corner]
@@ -170,6 +171,7 @@ for {set step 0} {$step < 40} {incr step} {
 if {$step == 40} {
     error "the header vector columns are still outside the window after 40 swaps"
 }
+set column_after [column_extremes [corner_means]]
 
 # After the column swaps no hold end may fall under the ECO's hold margin, nor one already under it
 # lower than it was. The guard of the setup swaps below can take back only cells on data paths.
@@ -277,7 +279,6 @@ foreach corner {ss ff} {
 }
 
 # SUMMARY
-set column_after [column_extremes [corner_means]]
 set summary [open $pnr_dir/6_grade_summary.txt w]
 set swap_count 0
 dict for {kind count} $swaps {

@@ -24,13 +24,15 @@ read_liberty $lib_dir/fakeram_256x128.lib
 # DESIGN
 read_verilog $netlist
 link_design lfib
+# The parasitics come first, since the constraints count the port delays from the register nearest
+# the mean clock arrival, which they find as they are read.
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(CLASS_SDC)
 set_propagated_clock [all_clocks]
-read_spef $spef
 
 # CLASSES
-# Name, start pattern, end pattern; "*" matches anything.
+# Name, start pattern, end pattern; "*" matches anything. The macros' class is filled apart below.
 set classes {
     reset          {rst_n|axi_rst_n}                      *
     crossing       axi_clk                                 clk
@@ -76,6 +78,15 @@ foreach delay {max min} {
         if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
             dict set worst $class [list $slack $start $end]
         }
+    }
+    # A macro's read data meets a mux before its register, whose worst path often starts elsewhere,
+    # so the macros' own worst path is asked for apart.
+    set macro_outputs [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == output"]
+    foreach path_end [find_timing_paths -path_delay $delay -through $macro_outputs -group_path_count 1 \
+                          -endpoint_path_count 1] {
+        dict set worst macro_output [list [get_property $path_end slack] \
+                                         [get_full_name [get_property $path_end startpoint]] \
+                                         [get_full_name [get_property $path_end endpoint]]]
     }
     foreach class {walker_loop lookup macro_output ports header_vector crossing reset scan other} {
         if {[dict exists $worst $class]} {
