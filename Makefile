@@ -58,8 +58,16 @@ signoff:
 	test $$failed -eq 0
 
 .PHONY: signoff-1120 $(addprefix signoff-,$(SIGNOFF_STEPS))
-signoff-1120:
-	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/$(DESIGN)_1120.toml SIGNOFF_DIR=$(BUILD)/signoff_1120
+signoff-1120: grade-design
+	$(MAKE) --no-print-directory signoff SIGNOFF_CONFIG=signoff/$(DESIGN)_1120.toml SIGNOFF_DIR=$(BUILD)/signoff_1120 \
+		SIGNOFF_FLAGS="-D build=$(BUILD) $(SIGNOFF_FLAGS)"
+
+# Sign-off reads the clock periods from the design description, so the 1.12 GHz grade has one of its
+# own, written from design.json each time.
+.PHONY: grade-design
+grade-design:
+	@mkdir -p $(BUILD)
+	python3 scripts/grade_design.py design.json $(BUILD)/design_1120.json
 
 signoff-floorplan:
 	CHECK_LAYOUT=$(BUILD)/pnr/$(FINAL_STAGE).odb CHECK_STAGE=routed CHECK_CHAINS=$(BUILD)/pnr/3_cts_scan_chains.txt CHECK_REVISION=$(PNR_REVISION) \
@@ -173,8 +181,8 @@ ci-early:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/pnr/2_place.def -j $(TOOL_THREADS) --out $(CI_DIR)/early
 
 # The 1.12 GHz grade's constraints on the same placement.
-ci-early-1120:
-	signoff run signoff/$(DESIGN)_1120.toml --early $(BUILD)/pnr/2_place.def -j $(TOOL_THREADS) --out $(CI_DIR)/early_1120
+ci-early-1120: grade-design
+	signoff run signoff/$(DESIGN)_1120.toml -D build=$(BUILD) --early $(BUILD)/pnr/2_place.def -j $(TOOL_THREADS) --out $(CI_DIR)/early_1120
 
 # Every chain of the placed netlist flushed in shift mode, and the SLVT share of its cells.
 ci-scan-shift:

@@ -58,6 +58,7 @@ revert-signoff: $(REVERT_DIR)/design.json
 		SIGNOFF_CONFIG=signoff/lfib_revert.toml SIGNOFF_FLAGS="-D build=$(BUILD) $(SIGNOFF_FLAGS)" signoff
 
 revert-signoff-1120: $(REVERT_DIR)/design.json
+	python3 scripts/grade_design.py $(REVERT_DIR)/design.json $(REVERT_DIR)/design_1120.json
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory BUILD=$(REVERT_LAYOUT) RTL_FILES="$(REVERT_FILES)" PNR_REVISION=final \
 		SIGNOFF_CONFIG=signoff/lfib_revert_1120.toml SIGNOFF_DIR=$(REVERT_LAYOUT)/signoff_1120 \

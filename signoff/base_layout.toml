@@ -1,5 +1,3 @@
-design = "design.json"
-
 [files]
 synth = "build/synth/lfib.v"
 def = "build/pnr/final.def"

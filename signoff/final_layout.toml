@@ -1,5 +1,3 @@
-design = "$build/revert/design.json"
-
 # The patched copy of the sources, written by make revert-src
 [vars]
 build = "build"

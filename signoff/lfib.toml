@@ -1,4 +1,5 @@
 include = ["signoff/lfib.limits.toml", "signoff/feed_points.toml", "signoff/base_layout.toml"]
+design = "design.json"
 
 # MODES
 # The functional constraints default to the 1.06 GHz grade, clk at 943 ps.

@@ -1,4 +1,9 @@
 include = ["signoff/lfib_1120.limits.toml", "signoff/feed_points.toml", "signoff/base_layout.toml"]
+# The design description with this grade's clocks, written by make signoff-1120
+design = "$build/design_1120.json"
+
+[vars]
+build = "build"
 
 # MODES
 # The same layout at the 1.12 GHz grade, clk at 893 ps, which the functional constraints take from
@@ -20,3 +25,8 @@ name = "scan_*"
 modes = ["func"]
 input_pct = [0.0, 49.85]
 output_pct = [0.0, 49.85]
+
+# POWER
+# The workload runs clk at this grade's period.
+[power]
+workload = "test=workload +period_ns=0.893"

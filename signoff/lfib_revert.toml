@@ -1,4 +1,5 @@
 include = ["signoff/lfib_revert.limits.toml", "signoff/feed_points.toml", "signoff/final_layout.toml"]
+design = "$build/revert/design.json"
 
 # MODES
 # The functional constraints default to the 1.06 GHz grade, clk at 943 ps.
