@@ -25,8 +25,3 @@ name = "scan_*"
 modes = ["func"]
 input_pct = [0.0, 49.85]
 output_pct = [0.0, 49.85]
-
-# POWER
-# The workload runs clk at this grade's period.
-[power]
-workload = "test=workload +period_ns=0.893"
