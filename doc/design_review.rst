@@ -7,7 +7,9 @@ faults that they could show with a failing case. The plan was then fixed for
 each finding. Findings R1 to R9 come from a first review before any design
 work, C1 to C5 from a second review of the plan, and F1 to F6 from a review
 of the final revision's specification after its first cut. L1 to L4 come from
-a review of release 1.0 (``c83cad2``).
+a review of release 1.0 (``c83cad2``). S1 to S3 come from a review of the
+plan's speed grade at 1.12 GHz, and M1 and M2 from a review of release 1.1
+(``8c30c16``).
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +253,73 @@ a review of release 1.0 (``c83cad2``).
        ``tests/cases/engine_read_data_flip.patch`` (a request data bit that
        flips during table reads, which no read result shows) and expects the
        assertion to fail the bench, and every bench run of both revisions
+   * - S1 Port register window moves with the period
+     - Sign-off holds port registers within 5% of the period of the mean
+       register latency, 47.15 ps at 943 ps but 44.65 ps at 893 ps. The
+       base's latest ``hv_stage2`` register stood at 39.65 ps, and the clock
+       tree stage trims the east column on its mean up to 46 ps on global
+       routes, 16 ps a stage. A tree 6.6 ps later keeps a column mean of
+       38 ps, whose latest register at about 46 ps fails at 893 ps.
+     - High
+     - The speed grade stage measures both columns on the extracted wires
+       at SS and FF and, while the latest east or the earliest west
+       register stands more than 42 ps from the mean, gives a buffer of its
+       branch a faster or a slower threshold flavour, the chain's stages
+       first, each about 8 ps a swap. No cell is added. The stage stops if these swaps
+       leave any hold end lower than it was, ``hv_in`` and ``hv_out``
+       included.
+     - Sign-off ``clocks`` (port registers) at ``lfib_1120`` and
+       ``lfib_revert_1120``, the stage's column figures and the clock
+       report's earliest and latest column registers
+   * - S2 Final revision has 17 um2 of rows left
+     - 53.84% of 10,664 um2 leaves 16.7 um2 under 54.0%. A fresh closure at
+       893 ps starts without spare slack, so the 0.2 points that the slack
+       give-back recovered come back, and the ECO's margin-driven sizing
+       reaches more paths than the step that cost 0.2 points.
+     - High
+     - The flow still closes each revision at 943 ps. A scripted stage after
+       the ECO closes the routed database at 893 ps by same-footprint
+       threshold swaps alone, and it stops if a cell is added, removed,
+       moved or resized.
+     - Floorplan check on the routed final revision, and the speed grade
+       record's before-and-after table
+   * - S3 Router's reading of ``rst_n`` to ``evt_ready``
+     - The router reads this through path about 55 ps worse than sign-off.
+       At 893 ps the project's 300 ps reset budget stays while ``evt_ready``
+       falls to 445 ps, so the path loses 25 ps. The ECO's setup repair to
+       a 30 ps margin then works a path that it cannot shorten, and the
+       flow's own worst slack never turns positive.
+     - Medium
+     - Closure is judged by the sign-off command's timing. The ECO stage and
+       the speed grade stage set a setup false path from ``rst_n`` to
+       ``evt_ready`` in their own sessions, with the reason beside it, so
+       their repair and worst slack leave it out. Sign-off times it.
+     - Sign-off ``slack`` at both grades, and the speed grade record's table
+       by class
+   * - M1 Router flags between macro backs
+     - The README gives 0 router violations, while the open list and the
+       recovery record give 6 M4 spacing flags from the router's last
+       check. Each column was placed on a site, so macros standing back to
+       back were left up to one site apart, 28 nm at ``u_label_l0_b1`` and
+       ``u_label_l0_b2`` (x = 55.27 um). Their M4 obstructions are wide
+       metal, which must stand 72 nm from other metal.
+     - Low
+     - Each column still starts on a site, and a gap between backs that is
+       under 72 nm is widened by whole sites until it is not, to 74 to
+       82 nm. The rows lose 37 um2 to the four wider gaps. The pins keep
+       their frozen places, since the floorplan now places each from the
+       committed pin list.
+     - The router's last check in both revisions, given in the README beside
+       sign-off's ``routing`` and ``drc`` counts
+   * - M2 Pending row of an old release
+     - The ``placed_cells`` row in the pending list gives release 1.0's
+       figures (31,641 placed, ``95795e5``), not those of the release that
+       it stands in.
+     - Low
+     - The row gives the figures of the sign-off runs of this release, with
+       their commit.
+     - Sign-off ``size`` at each level, and the pending list read against
+       ``runs/signoff.csv``
 
 The review also recomputed the plan's budgets. These hold on its figures:
 

@@ -3,27 +3,44 @@ Integration notes
 
 The ``lfib`` block is a flat hard block in ASAP7 that holds the MPLS label
 table of one packet pipeline. The chip places eight of them. It has two clocks
-(``clk`` at 1.06 GHz and ``axi_clk`` at half that), two synchronous resets, two
-lookup lanes, a port event input, an AXI4-Lite slave and a 1,024-bit header
-vector that passes straight through from the west edge to the east edge. Its
-die is 261.036 x 184.140 um, with a core of 256.716 x 179.820 um, and this
-outline was frozen with the RTL. The LEF gives the same one. The base
-revision (``lfib``) and the final revision (``lfib_revert``) have the same
-outline and the same pin positions, and the views of both name the cell
-``lfib``, so either can be dropped into the same place. Behaviour at the ports
-is given in the interface specification (Interface).
+(``clk`` and ``axi_clk`` at half its rate), two synchronous resets, two lookup
+lanes, a port event input, an AXI4-Lite slave and a 1,024-bit header vector
+that passes straight through from the west edge to the east edge. The block
+comes in two speed grades, with ``clk`` at 1.06 GHz or 1.12 GHz. Each
+revision has one layout, which is signed off at both grades, so the two grades
+share the layout and its views and differ only in their constraints. Its die
+is 261.036 x 184.140 um, with a core of 256.716 x 179.820 um, and this outline
+was frozen with the RTL. The LEF gives the same one. The base revision
+(``lfib``) and the final revision (``lfib_revert``) have the same outline and
+the same pin positions, and the views of both name the cell ``lfib``, so
+either can be dropped into the same place. Behaviour at the ports is given in
+the interface specification (Interface).
 
 Clocks
 ------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Grade
+     - ``clk`` period
+     - ``axi_clk`` period
+   * - 1.06 GHz
+     - 943 ps
+     - 1,886 ps
+   * - 1.12 GHz
+     - 893 ps
+     - 1,786 ps
 
 ``axi_clk`` must be ``clk`` divided by 2 outside the block, with each rising
 edge of ``axi_clk`` on a rising edge of ``clk``. Inside the block the two are
 timed as one synchronous system, and there are no synchronizers between them.
 
 The skew between the ``clk`` and ``axi_clk`` ports at the block edge must
-stay within 20 ps, either way. The block's SDC adds these 20 ps to the
-uncertainty of the paths between the two clocks, and the block is timed with
-it. A larger skew breaks hold on the paths from ``clk`` registers to
+stay within 20 ps, either way, at both grades. The block's SDC adds these
+20 ps to the uncertainty of the paths between the two clocks, and the block is
+timed with it. A larger skew breaks hold on the paths from ``clk`` registers to
 ``axi_clk`` registers inside the block.
 
 We cannot check this skew in the block, so the chip must. Block sign-off times
@@ -56,86 +73,109 @@ Port timing
 -----------
 
 The table gives the delay that the chip's logic may take outside the block,
-before an input or after an output. All minimum delays are 0. The delays count
-from the mean clock arrival at the block's registers. All ports, clocks
-included, are timed with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load. A
-weaker driver or a larger load takes time from the chip's side.
+before an input or after an output, at each grade. All minimum delays are 0.
+The delays count from the mean clock arrival at the block's registers. All
+ports, clocks included, are timed with a ``BUFx2_ASAP7_75t_R`` driver and a
+4 fF load. A weaker driver or a larger load takes time from the chip's side.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 12 16 22
+   :widths: 36 8 14 21 21
 
    * - Ports
      - Dir
      - Clock
-     - Outside delay
+     - Outside delay at 1.06 GHz
+     - Outside delay at 1.12 GHz
    * - ``req0_*``, ``req1_*``
      - in
      - ``clk``
      - 380 ps
+     - 359.9 ps
    * - ``evt_valid``, ``evt_port``, ``evt_up``
      - in
      - ``clk``
      - 470 ps
+     - 445.2 ps
    * - ``evt_ready``
      - out
      - ``clk``
      - 470 ps
+     - 445.2 ps
    * - ``rsp0_*``, ``rsp1_*``
      - out
      - ``clk``
      - 470 ps
+     - 445.2 ps
    * - ``hv_in``
      - in
      - ``clk``
      - 510 ps
+     - 483.1 ps
    * - ``hv_out``
      - out
      - ``clk``
      - 510 ps
+     - 483.1 ps
    * - ``rst_n``
      - in
      - ``clk``
+     - 300 ps
      - 300 ps
    * - ``scan_in``
      - in
      - ``clk``
      - 470 ps
+     - 445.2 ps
    * - ``scan_out``
      - out
      - ``clk``
      - 470 ps
+     - 445.2 ps
    * - ``axi_rst_n``
      - in
      - ``axi_clk``
+     - 300 ps
      - 300 ps
    * - ``s_axi_*`` inputs
      - in
      - ``axi_clk``
      - 940 ps
+     - 890.4 ps
    * - ``s_axi_*`` outputs
      - out
      - ``axi_clk``
      - 940 ps
+     - 890.4 ps
 
-The budgets that are left inside the block are derived in the plan (Block
-plan, section Timing plan). The specification gives no budget for the resets
-or the scan ports, so they are set in ``constraints/func.sdc``. Both resets
-get 300 ps, because each fans out across the block, and ``axi_rst_n`` also
-reaches handshake registers on ``clk``. The scan ports get the event ports'
-470 ps. They carry no data in functional mode, but the stitched chains start
-at flip-flops on ``clk`` and end at flip-flops on either clock, and without a
-budget those paths would be left untimed. In shift mode
-(``constraints/shift.sdc``) every port gets 2 ns of the 10 ns shift cycle.
-``scan_en`` is held by case analysis in both modes and is not timed. Chip
-timing should use the block's Liberty views, which carry the routed block's
-clock tree, rather than these figures.
+At 1.12 GHz each data port keeps the specification's share of the period,
+rounded up to 0.1 ps. The specification's own table (Interface, section
+Ports) rounds these to whole picoseconds, and the block is timed with the
+figures above. The budgets that are left inside the block are derived in the
+plan (Block plan, sections Timing plan and Speed grade 1.12 GHz). The
+specification gives no budget for the resets or the scan ports, so they are
+set in ``constraints/func.sdc``, which takes the grade from the Tcl variable
+``LFIB_GRADE`` (1060 by default, or 1120). Both resets get 300 ps at both
+grades, because each fans out across the block, and the chip's reset
+synchronizer and its wire to the block do not get faster with the clock.
+``axi_rst_n`` also reaches handshake registers on ``clk``. The scan ports get
+the event ports' budget. They carry no data in functional mode, but the
+stitched chains start at flip-flops on ``clk`` and end at flip-flops on either
+clock, and without a budget those paths would be left untimed. In shift mode
+(``constraints/shift.sdc``) every port gets 2 ns of the 10 ns shift cycle at
+either grade. ``scan_en`` is held by case analysis in both modes and is not
+timed. Chip timing should use the block's Liberty views, which carry the
+routed block's clock tree, rather than these figures.
 
 Sign-off measured these mean arrivals over the registers of each clock, with
 the port's driver and midway between the early and late derates (``make
-signoff`` and ``make revert-signoff`` on ``76e3a94``). The block's SDC takes
-the register nearest the mean as its reference, at that register's late
-arrival for setup and its early arrival for hold.
+signoff`` and ``make revert-signoff`` on ``4bfbb93``). Both grades time the
+same clock trees on the same parasitics, so the means do not depend on the
+grade. The 1.12 GHz runs (``make signoff-1120`` on ``4bfbb93`` and ``make
+revert-signoff-1120`` on ``be396cf``, which only changed the sign-off
+configuration) measured the same figures. The block's SDC takes the register
+nearest the mean as its reference, at that register's late arrival for setup
+and its early arrival for hold.
 
 .. list-table::
    :header-rows: 1
@@ -148,77 +188,106 @@ arrival for setup and its early arrival for hold.
      - FF
    * - ``clk``
      - base
-     - 326.3 ps
-     - 238.6 ps
-     - 190.3 ps
+     - 349.2 ps
+     - 254.0 ps
+     - 201.6 ps
    * - ``axi_clk``
      - base
-     - 334.4 ps
-     - 252.1 ps
-     - 205.5 ps
+     - 345.9 ps
+     - 260.4 ps
+     - 212.1 ps
    * - ``clk``
      - final
-     - 360.2 ps
-     - 263.3 ps
-     - 210.3 ps
+     - 348.9 ps
+     - 254.4 ps
+     - 202.5 ps
    * - ``axi_clk``
      - final
-     - 353.7 ps
-     - 266.0 ps
-     - 216.1 ps
+     - 336.1 ps
+     - 250.8 ps
+     - 203.1 ps
 
 Paths through the block
 -----------------------
 
 One input reaches an output without passing a register. ``rst_n`` gates
 ``evt_ready``, so that ``evt_ready`` is low while the block is in reset. The
-routed netlists of both revisions were searched for others, with the timer
-from every input other than the clocks to every output and no constraints at
-all. There are none. The same search found a path that was added to a copy of
-the netlist, from ``hv_in[0]`` to the port buffer of ``hv_out[0]``.
+routed netlists of both revisions (``make signoff`` and ``make
+revert-signoff`` on ``4bfbb93``) were searched for others, with the timer from
+every input other than the clocks to every output and no constraints at all.
+There are none. The same search found a path that was added to a copy of the
+base's netlist, an AND gate from ``hv_in[0]`` into the port buffer of
+``hv_out[0]``.
 
-The path is timed against both budgets, 300 ps before ``rst_n`` and 470 ps
-after ``evt_ready``, both counted from the mean clock arrival. A ``clk`` cycle
-leaves 915 ps after the setup uncertainty. The block takes its own delay and
-5 to 7 ps at SS in the ``BUFx2_ASAP7_75t_R`` that drives ``rst_n``, and the
-rest belongs to the chip. Either side may take the spare time while the other
-keeps to its budget. The table gives the side's limit in that case, and the
-hold margin left at FF by minimum outside delays of 0.
+The path is timed against both budgets, 300 ps before ``rst_n`` and the event
+ports' budget after ``evt_ready``, both counted from the mean clock arrival. A
+``clk`` cycle leaves 915 ps after the setup uncertainty at 1.06 GHz and 865 ps
+at 1.12 GHz. The block takes its own delay and 4 to 7 ps at SS in the
+``BUFx2_ASAP7_75t_R`` that drives ``rst_n``, and the rest belongs to the chip.
+The block's delay runs from pin to pin, early to late, with the block's
+derates and sign-off's parasitics. The hold margin is what minimum outside
+delays of 0 leave at FF, at either grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 16 18 18 20
+   :widths: 25 25 25 25
 
    * - Revision
      - Delay at SS
      - Delay at FF
-     - Before ``rst_n``
-     - After ``evt_ready``
      - Hold margin at FF
    * - base
      - 62 to 76 ps
      - 38 to 43 ps
-     - 363 ps
-     - 533 ps
-     - 31 ps
+     - 32 ps
    * - final
-     - 71 to 86 ps
-     - 42 to 47 ps
-     - 353 ps
-     - 523 ps
-     - 36 ps
+     - 60 to 75 ps
+     - 37 to 42 ps
+     - 31 ps
 
-The delays run from pin to pin, early to late, with the block's derates and
-sign-off's parasitics. The limits follow from the sign-off setup slack at SS
-(``make signoff`` and ``make revert-signoff`` on ``76e3a94``), which is
-63.9 ps on the path in the base and 53.1 ps in the final revision. Limits and
-margins are rounded down. Before ``rst_n`` counts up to the driver's input,
-and after ``evt_ready`` counts from the pin.
+Either side may take the spare time while the other keeps to its budget. The
+next table gives the side's limit in that case. The limits follow from the
+sign-off setup slack at SS of the paths from ``rst_n`` and of the paths to
+``evt_ready`` (``make signoff`` and ``make revert-signoff`` on ``4bfbb93``,
+``make signoff-1120`` on ``4bfbb93`` and ``make revert-signoff-1120`` on
+``be396cf``). Limits and margins are rounded down. Before ``rst_n`` counts up
+to the driver's input, and after ``evt_ready`` counts from the pin.
 
-In both revisions the through path is the tightest from ``rst_n``, so it sets
-the limit before ``rst_n``. The next has 68.2 ps of setup at SS in the base,
-to lane 1's response registers, and 72.1 ps in the final revision, to the
-enable of lane 1's clock gate for stage C8.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Revision
+     - Grade
+     - Before ``rst_n``
+     - After ``evt_ready``
+   * - base
+     - 1.06 GHz
+     - 362 ps
+     - 532 ps
+   * - base
+     - 1.12 GHz
+     - 318 ps
+     - 482 ps
+   * - final
+     - 1.06 GHz
+     - 365 ps
+     - 535 ps
+   * - final
+     - 1.12 GHz
+     - 328 ps
+     - 485 ps
+
+At 1.06 GHz the through path is the tightest from ``rst_n`` in both
+revisions, with 62.8 ps of setup in the base and 65.3 ps in the final
+revision, so it sets both limits. The next path from ``rst_n`` has 68.5 ps in
+the base, to the enable of a clock gate in the group selector, and 78.5 ps in
+the final revision, to the walker's group counter. At 1.12 GHz the paths from
+``rst_n`` to registers lose the whole 50 ps, while the through path loses
+25.2 ps, since the budget of ``evt_ready`` gives back 24.8 ps. Those two
+register paths then have 18.5 and 28.5 ps and set the limit before ``rst_n``,
+and the through path, with 37.6 and 40.1 ps, still sets the limit after
+``evt_ready``.
 
 Pins
 ----
@@ -246,9 +315,16 @@ Pins
      - 1,024
      - ``hv_out[1023:0]``
 
-The pin order file gives all positions. It is the same for both revisions.
-Signal pins are on M5 on the north and south edges and on M4 on the west and
-east edges, and the block routes signals on M2 to M7 only.
+The pin order file gives all positions, as the pins were placed. It is the
+same for both revisions. Signal pins are on M5 on the north and south edges
+and on M4 on the west and east edges, and the block routes signals on M2 to M7
+only.
+
+Release 1.1's pin order file gave four south pins 48 nm west of where they
+stood (``s_axi_awaddr[2]``, ``s_axi_awaddr[13]``, ``s_axi_wdata[3]`` and
+``rsp1_label[11]``). The LEF and the GDS always had them right, and the LEF
+has not changed since release 1.1. A chip that took pin positions from the
+old file must take these four again.
 
 Header vector
 -------------
@@ -261,10 +337,10 @@ resets.
 
 Each column has a clock branch of its own, built at the floorplan and left
 alone by the clock tree builder, and stages come off each branch once the tree
-is built. At SS the west column is clocked 23.0 ps before the registers' mean
-arrival in the base and 39.9 ps before it in the final revision, and the east
-column 31.4 and 27.8 ps after it (the project's clock report on the router's
-parasitics, ``make signoff`` and ``make revert-signoff`` on ``76e3a94``). Each
+is built. At SS the west column is clocked 26.3 ps before the registers' mean
+arrival in the base and 32.0 ps before it in the final revision, and the east
+column 27.1 and 27.2 ps after it (the project's clock report on the router's
+parasitics, ``make signoff`` and ``make revert-signoff`` on ``4bfbb93``). Each
 ``hv_in`` pin passes two delay cells fixed beside its flop, and each ``hv_out``
 pin is driven by a delay cell (``HB2xp67_ASAP7_75t_R``) in place of a buffer.
 Both give the hold that a minimum outside delay of 0 needs. The delay cell is a
@@ -284,32 +360,50 @@ feed-points`` writes from the floorplan. A chip grid with a coarser M9 pitch
 leaves the block with fewer feed points and a larger drop.
 
 The specification's limit is a static drop of 3% per rail at SS (0.63 V), with
-7 mW for each label macro and 10 mW for each group macro. The drop inside the
-block and the drop in the chip grid up to the feed points add, so the 3% is
-split between the two levels.
+7 mW for each label macro and 10 mW for each group macro at 1.06 GHz. At
+1.12 GHz the macro power is scaled with the clock, to 7.4 and 10.6 mW, and the
+workload runs ``clk`` at that grade's period. The drop inside the block and
+the drop in the chip grid up to the feed points add, so the 3% is split
+between the two levels.
 
 The block's own drop at SS with the specification's macro power, fed only at
 those points, is given below (``make signoff`` and ``make revert-signoff`` on
-``76e3a94``). The figures are estimates, because the macro models are typical
-only.
+``4bfbb93``, and ``make revert-signoff-1120`` on ``be396cf``). The power check
+of ``make signoff-1120`` on ``4bfbb93`` refused a workload that ran ``clk`` at
+944 ps, so that run has no drop. The base's drop at 1.12 GHz comes from
+sign-off's power and IR drop checks alone on ``be396cf`` (``--only
+bench,power,ir`` with the ``lfib_1120`` configuration), on the same layout.
+The figures are estimates, because the macro models are typical only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 20 20 30 30
 
    * - Revision
+     - Grade
      - VDD
      - VSS
    * - base
-     - 0.91% (5.75 mV)
-     - 1.51% (9.53 mV)
-   * - final
+     - 1.06 GHz
      - 0.91% (5.76 mV)
-     - 1.52% (9.60 mV)
+     - 1.52% (9.57 mV)
+   * - base
+     - 1.12 GHz
+     - 0.97% (6.09 mV)
+     - 1.60% (10.1 mV)
+   * - final
+     - 1.06 GHz
+     - 0.92% (5.78 mV)
+     - 1.52% (9.58 mV)
+   * - final
+     - 1.12 GHz
+     - 0.97% (6.12 mV)
+     - 1.61% (10.1 mV)
 
 **The chip's drop from the bumps to the feed points must stay within 3% less
-the block's drop**, that is 2.08% on VDD and 1.47% on VSS for the final
-revision, rounded down, which also covers the base.
+the block's drop**, that is 2.08% on VDD and 1.47% on VSS at 1.06 GHz, and
+2.02% and 1.39% at 1.12 GHz. Each figure is taken from the revision with the
+larger drop and rounded down, so it covers both revisions.
 
 Scan
 ----
@@ -318,7 +412,8 @@ Scan
   by one flip-flop at most (868 and 869 in the base, 1,052 and 1,053 in the
   final revision).
 * ``scan_en`` must be held at 0 in functional mode. It is 1 in shift mode.
-* Shift runs at 100 MHz (10 ns) on both clock ports, in phase.
+* Shift runs at 100 MHz (10 ns) on both clock ports, in phase, at either
+  grade.
 * Each stage inverts the shifted data, because ASAP7's SDFH scan flip-flop
   has only a QN output. The pattern tools must take each chain's inversions
   from the chain list.
@@ -330,22 +425,23 @@ clock and the output of each stage.
 Hand-off views
 --------------
 
-Both revisions deliver the same set of files. The timing views, abstract, pin
-order and chain list are committed, one folder a revision (``views/base`` and
-``views/final``), and each begins with a line that says ``make views`` wrote
-it. The layout, netlist and parasitics are build outputs and are not
-committed. ``make views`` writes all of them for the base into
-``build/views``, and ``make revert-views`` for the final revision into
-``build/revert/layout/views``. The release record (Runs, release 1.1) lists
-the GDS, netlist and SPEF of each revision with its size and checksum.
+Both revisions deliver the same set of files, and one set serves both grades
+except for the functional SDC, which is written once for each grade. The
+timing views, abstract, pin order and chain list are committed, one folder a
+revision (``views/base`` and ``views/final``), and each begins with a line
+that says ``make views`` wrote it. The layout, netlist and parasitics are
+build outputs and are not committed. ``make views`` writes all of them for the
+base into ``build/views``, and ``make revert-views`` for the final revision
+into ``build/revert/layout/views``. The release record (Runs) lists the GDS,
+netlist and SPEF of each revision of a release with its size and checksum.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 52 24
+   :widths: 24 46 30
 
    * - File
      - Contents
-     - Corner and mode
+     - Corner, mode and grade
    * - ``lfib.gds``
      - Routed layout, merged with the kit's cells and the macros
      - --
@@ -353,8 +449,8 @@ the GDS, netlist and SPEF of each revision with its size and checksum.
      - Routed Verilog netlist with the scan chains stitched
      - --
    * - ``lfib.spef``
-     - Parasitics that the router extracted from the routed layout, which the
-       timing views were written from
+     - Parasitics that the router extracted from the routed layout after the
+       speed grade stage, which the timing views were written from
      - One set for all corners
    * - ``lfib.lef``
      - Abstract with the frozen outline, signal pins, supply pins on the M8
@@ -362,10 +458,16 @@ the GDS, netlist and SPEF of each revision with its size and checksum.
      - --
    * - ``lfib_SS.lib``, ``lfib_TT.lib``, ``lfib_FF.lib``
      - Timing model, one corner a file
-     - ``func`` at SS, TT and FF
-   * - ``lfib_func.sdc``, ``lfib_shift.sdc``
-     - The block's constraints as the timer resolved them, one mode a file
-     - ``func`` and ``shift``, resolved at SS
+     - ``func`` at SS, TT and FF, either grade
+   * - ``lfib_func.sdc``
+     - The block's functional constraints as the timer resolved them
+     - ``func`` at 1.06 GHz, resolved at SS
+   * - ``lfib_func_1120.sdc``
+     - The same for the faster grade
+     - ``func`` at 1.12 GHz, resolved at SS
+   * - ``lfib_shift.sdc``
+     - The block's shift constraints as the timer resolved them
+     - ``shift`` at either grade, resolved at SS
    * - ``lfib_pins.txt``
      - Edge, layer and position of each pin
      - --
@@ -374,17 +476,25 @@ the GDS, netlist and SPEF of each revision with its size and checksum.
      - --
 
 ``make views`` runs synthesis, layout and extraction as needed, and it writes
-the views from the layout that ``make signoff`` checks, after the ECO stage.
-Each corner's timing model is written in a session of its own. The models and
-the SDC files are written from a copy of the block's SDC without its
-driving-cell line, because the port drivers belong to the chip. The SDC files
-count the port delays from a register clock pin inside the block.
+the views from the layout that ``make signoff`` and ``make signoff-1120``
+check, which is that of the speed grade stage after the ECO stage. Each
+corner's timing model is written in a session of its own. The models and the
+SDC files are written from a copy of the block's SDC without its driving-cell
+line, because the port drivers belong to the chip. The SDC files count the
+port delays from a register clock pin inside the block.
+
+The timing models hold no period and no port budget, and they are written at
+1.06 GHz. A model written at 1.12 GHz for the base at SS differed from the
+1.06 GHz one only in its header line. The TT and FF models were not compared
+that way.
 
 The LEF and the pin order file are identical in both revisions, and CI
 compares them. Sign-off's rebuilt check compares every committed view with the
 one that ``make views`` or ``make revert-views`` has just built, so a layout
-that changes a view fails sign-off until the new view is committed. Both runs
-on ``76e3a94`` passed it. The GDS, netlist and SPEF are not compared there.
+that changes a view fails sign-off until the new view is committed. ``make
+signoff``, ``make signoff-1120`` and ``make revert-signoff`` on ``4bfbb93``
+and ``make revert-signoff-1120`` on ``be396cf`` passed it, the SDC of the
+1.12 GHz grade included. The GDS, netlist and SPEF are not compared there.
 
 Liberty views
 -------------
@@ -393,190 +503,248 @@ Each view gives every delay arc twice, with the early delays in the group
 that has an ``sdf_cond`` and the late delays in the other. The delays are
 underated, so the chip's derates apply to the block as to any cell. Derated by
 0.95 and 1.05, the through arc gives the delays of the routed netlist on the
-router's parasitics within 0.5 ps, the view being the slower.
+router's parasitics within 0.5 ps in both revisions, the view being the
+slower.
 
 The through arc from ``rst_n`` to ``evt_ready`` is the only combinational arc
 in every view. The table gives its delay at a ``BUFx2_ASAP7_75t_R`` driver and
 a 4 fF load, early to late and underated, and the slack of the through path
 when the view is timed as described below, against the sign-off slack
-(``make signoff`` and ``make revert-signoff`` on ``76e3a94``).
+(``make signoff`` and ``make revert-signoff`` on ``4bfbb93``, ``make
+signoff-1120`` on ``4bfbb93`` and ``make revert-signoff-1120`` on
+``be396cf``). The 1.12 GHz figures on the view come from the check below with
+that grade's periods and budgets. Hold does not depend on the grade, and the
+1.12 GHz runs give the same hold as the 1.06 GHz ones.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 20 28 28
+   :widths: 11 7 16 17 17 16 16
 
    * - Revision
      - View
      - Arc delay
-     - Setup and hold on the view
-     - Setup and hold at sign-off
+     - Setup and hold on the view, 1.06 GHz
+     - Setup and hold at sign-off, 1.06 GHz
+     - Setup on the view, 1.12 GHz
+     - Setup at sign-off, 1.12 GHz
    * - base
      - SS
-     - 65.4 to 73.3 ps
-     - 62.9 and 58.9 ps
-     - 63.9 and 57.9 ps
+     - 65.9 to 73.2 ps
+     - 62.3 and 60.1 ps
+     - 62.8 and 59.7 ps
+     - 37.1 ps
+     - 37.6 ps
    * - base
      - TT
-     - 49.3 to 52.5 ps
-     - 86.5 and 42.0 ps
-     - 87.2 and 41.4 ps
+     - 49.6 to 52.5 ps
+     - 86.0 and 42.7 ps
+     - 86.4 and 42.5 ps
+     - 60.8 ps
+     - 61.2 ps
    * - base
      - FF
-     - 40.1 to 41.6 ps
-     - 98.7 and 32.2 ps
-     - 99.2 and 31.8 ps
+     - 40.3 to 41.6 ps
+     - 98.3 and 32.7 ps
+     - 98.6 and 32.5 ps
+     - 73.1 ps
+     - 73.4 ps
    * - final
      - SS
-     - 74.9 to 82.1 ps
-     - 52.6 and 69.0 ps
-     - 53.1 and 68.5 ps
+     - 64.2 to 71.6 ps
+     - 64.4 and 58.1 ps
+     - 65.3 and 57.2 ps
+     - 39.2 ps
+     - 40.1 ps
    * - final
      - TT
-     - 55.4 to 58.7 ps
-     - 79.3 and 48.5 ps
-     - 79.8 and 48.1 ps
+     - 48.3 to 51.2 ps
+     - 87.7 and 41.3 ps
+     - 88.3 and 40.7 ps
+     - 62.5 ps
+     - 63.1 ps
    * - final
      - FF
-     - 44.4 to 45.6 ps
-     - 94.1 and 36.9 ps
-     - 94.5 and 36.5 ps
+     - 39.2 to 40.5 ps
+     - 99.7 and 31.5 ps
+     - 100.1 and 31.2 ps
+     - 74.5 ps
+     - 74.9 ps
 
 The clock pins carry the clock tree's latency as its earliest and latest sink,
 not as the mean that the budgets count from. On ``clk`` the earliest sink is
 an SRAM macro, whose clock is hung ahead of the registers. The latest is a
-flop of the second header vector stage in the final revision, whose column is
-clocked late (Header vector), and a scan lockup latch in the base. The range
-is therefore wide at SS (177.3 to 373.4 ps in the base and 185.8 to 404.1 ps
-in the final revision, port driver included). Its midpoint lies 51.0 ps
-before the registers' mean in the base and 65.2 ps in the final revision. To
-check the budgets on a view, take the mean arrival from the table in Port
-timing.
+flop of the second header vector stage, whose column is clocked late (Header
+vector). The range is therefore wide at SS (177.9 to 390.0 ps in the base and
+176.8 to 389.9 ps in the final revision, port driver included). Its midpoint
+lies 65.2 ps before the registers' mean in the base and 65.6 ps in the final
+revision. To check the budgets on a view, take the mean arrival from the table
+in Port timing.
 
 Checking a Liberty view
 -----------------------
 
 ``tests/liberty_check/run.sh VIEW_DIR`` times a view as an integrator would,
-and ``--corner`` picks TT or FF instead of SS. A wrapper passes every port of
-``lfib`` straight through. The timer reads the view and the kit's buffers,
-applies the block's clocks, uncertainties, derates, case analysis, driver,
-loads and port budgets at the wrapper's ports, and reports the worst setup and
-hold slack of each port group and of the through path. Having no mean, the
-check counts the budgets from the view's latest sink. The run fails when a
-file is missing or when a group, or the through path, has no timed path. A
-copy of the base's SS view without the through arc failed with ``rst_n >
-evt_ready`` untimed.
+at the 1.06 GHz grade, and ``--corner`` picks TT or FF instead of SS. A
+wrapper passes every port of ``lfib`` straight through. The timer reads the
+view and the kit's buffers, applies the block's clocks, uncertainties,
+derates, case analysis, driver, loads and port budgets at the wrapper's ports,
+and reports the worst setup and hold slack of each port group and of the
+through path. Having no mean, the check counts the budgets from the view's
+latest sink. The run fails when a file is missing or when a group, or the
+through path, has no timed path. A copy of the base's SS view without the
+through arc failed with ``rst_n > evt_ready`` untimed.
 
-All six committed views pass. For the base SS view the check and sign-off
-(``make signoff`` on ``76e3a94``) give these slacks. Sign-off lists each
+All six committed views pass. The check has no setting for the grade. A copy
+of its script with ``clk`` at 893 ps, ``axi_clk`` at 1,786 ps and the
+1.12 GHz budgets passes on all six views as well. For the base SS view the
+check and sign-off (``make signoff`` and ``make signoff-1120`` on ``4bfbb93``)
+give these slacks. Hold is the same at both grades. Sign-off lists each
 endpoint's worst path only, so an input group's figure is the worst of the
 paths that it lists from that group.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 22 13 13 13 13 13 13
 
    * - Ports
      - Setup on the view
      - Hold on the view
      - Setup at sign-off
      - Hold at sign-off
+     - Setup on the view, 1.12 GHz
+     - Setup at sign-off, 1.12 GHz
    * - ``req0_*``, ``req1_*``
-     - 191.9 ps
-     - 125.9 ps
-     - 209.4 ps
-     - 54.7 ps
+     - 189.4 ps
+     - 105.9 ps
+     - 210.5 ps
+     - 35.2 ps
+     - 159.5 ps
+     - 180.6 ps
    * - ``evt_valid``, ``evt_port``, ``evt_up``
-     - 150.9 ps
-     - 126.6 ps
-     - 201.0 ps
-     - 56.7 ps
-   * - ``hv_in``
-     - 132.1 ps
-     - 153.2 ps
-     - 155.4 ps
-     - 74.2 ps
-   * - ``rst_n``
-     - 49.7 ps
-     - 58.9 ps
-     - 63.9 ps
-     - 57.9 ps
-   * - ``scan_in``
-     - 122.1 ps
-     - 124.9 ps
-     - 136.6 ps
-     - 53.9 ps
-   * - ``s_axi_*`` inputs
-     - 409.3 ps
-     - 86.8 ps
-     - 414.4 ps
-     - 59.3 ps
-   * - ``axi_rst_n``
-     - 206.8 ps
-     - 113.5 ps
-     - 190.6 ps
-     - 78.2 ps
-   * - ``rsp0_*``, ``rsp1_*``
-     - 162.6 ps
+     - 162.5 ps
+     - 117.1 ps
+     - 171.0 ps
      - 49.9 ps
-     - 157.6 ps
-     - 118.9 ps
+     - 137.3 ps
+     - 145.8 ps
+   * - ``hv_in``
+     - 131.6 ps
+     - 151.1 ps
+     - 151.3 ps
+     - 69.7 ps
+     - 108.5 ps
+     - 128.2 ps
+   * - ``rst_n``
+     - 55.3 ps
+     - 60.1 ps
+     - 62.8 ps
+     - 59.7 ps
+     - 5.3 ps
+     - 18.5 ps
+   * - ``scan_in``
+     - 72.6 ps
+     - 119.0 ps
+     - 88.6 ps
+     - 43.2 ps
+     - 47.4 ps
+     - 63.4 ps
+   * - ``s_axi_*`` inputs
+     - 236.5 ps
+     - 64.3 ps
+     - 243.0 ps
+     - 41.9 ps
+     - 186.1 ps
+     - 192.6 ps
+   * - ``axi_rst_n``
+     - 298.6 ps
+     - 97.5 ps
+     - 284.0 ps
+     - 85.4 ps
+     - 248.6 ps
+     - 234.0 ps
+   * - ``rsp0_*``, ``rsp1_*``
+     - 148.9 ps
+     - 52.3 ps
+     - 148.9 ps
+     - 117.2 ps
+     - 123.7 ps
+     - 123.7 ps
    * - ``evt_ready``
-     - 62.9 ps
-     - 58.9 ps
-     - 63.9 ps
-     - 57.9 ps
+     - 62.3 ps
+     - 60.1 ps
+     - 62.8 ps
+     - 59.7 ps
+     - 37.1 ps
+     - 37.6 ps
    * - ``hv_out``
-     - 134.6 ps
-     - 125.5 ps
-     - 114.4 ps
-     - 200.9 ps
+     - 139.0 ps
+     - 123.6 ps
+     - 126.2 ps
+     - 195.1 ps
+     - 115.9 ps
+     - 103.1 ps
    * - ``scan_out``
+     - 171.4 ps
+     - 48.2 ps
+     - 145.4 ps
+     - 116.0 ps
      - 146.2 ps
-     - 50.1 ps
-     - 110.1 ps
-     - 121.9 ps
+     - 120.2 ps
    * - ``s_axi_*`` outputs
-     - 648.5 ps
-     - 94.8 ps
-     - 668.4 ps
-     - 127.0 ps
+     - 600.1 ps
+     - 91.4 ps
+     - 620.7 ps
+     - 123.8 ps
+     - 549.7 ps
+     - 570.3 ps
 
-At sign-off the worst paths of ``rst_n`` and ``evt_ready`` are the through
-path, and so are those of the view, except the setup of ``rst_n`` (below).
-Four things separate the other figures:
+At 1.06 GHz the worst paths of ``rst_n`` and ``evt_ready`` at sign-off are the
+through path, and so are those of the view, except the setup of ``rst_n``
+(below). Four things separate the other figures, at either grade:
 
-* The counting point. The check counts from the view's latest sink, 373.4 ps
-  on ``clk`` and 343.5 ps on ``axi_clk``. Sign-off counts from its reference
-  register, at 353.9 ps for setup and 298.7 ps for hold on ``clk``, and at
-  358.0 and 311.7 ps on ``axi_clk``. On ``clk`` the view's inputs therefore
-  lose about 20 ps of setup and gain about 75 ps of hold, and its outputs do
-  the reverse. On ``axi_clk`` the inputs gain about 15 ps of setup and 32 ps
-  of hold, and the outputs lose as much. The through path counts from the same
-  point at both ends and is not moved.
-* The listing. The worst path from the event inputs, ``evt_valid`` to the
-  walker's ``event_rise`` register, ends where a path from ``rst_n`` is worse,
-  so sign-off does not list it. Timed with the block's SDC on sign-off's
-  parasitics it has 167.6 ps of setup. The worst paths of the other groups are
-  listed.
+* The counting point. The check counts from the view's latest sink, 390.0 ps
+  on ``clk`` and 357.6 ps on ``axi_clk``. Sign-off counts from its reference
+  register, at 378.9 ps for setup and 319.5 ps for hold on ``clk``, and at
+  369.8 and 321.6 ps on ``axi_clk``. On ``clk`` the view's inputs therefore
+  lose about 11 ps of setup and gain about 71 ps of hold, and its outputs do
+  the reverse. On ``axi_clk`` the inputs gain about 12 ps of setup and 36 ps
+  of hold, and the outputs lose as much. The through path counts from the
+  same point at both ends and is not moved.
+* The listing. The worst hold path from ``axi_rst_n``, with 61.8 ps to an AXI
+  write data register (``w_data[3]``), ends where a path from
+  ``s_axi_wdata[3]`` is worse, so sign-off does not list it. The worst paths
+  of the other groups are listed.
 * Extraction. The views are written from the router's parasitics, and
   sign-off extracts its own. With the same netlist and SDC, and counted from
-  the same point, sign-off's parasitics clock the west column about 4 ps
-  later, which gives ``hv_in`` 4 ps more setup and 4 ps less hold. They also
-  give the ``rsp*`` outputs 14 ps more setup and 6 ps less hold, the
-  ``s_axi_*`` inputs 16 ps and the ``s_axi_*`` outputs 6 ps more setup,
-  ``scan_out`` 17 ps and ``scan_in`` 6 ps less setup, and the event inputs
-  5 ps more hold. The other figures move by 4 ps or less.
+  the same point, sign-off's parasitics clock the west column about 9 ps
+  later, which gives ``hv_in`` 9 ps more setup and 11 ps less hold. They also
+  give the ``s_axi_*`` inputs 15 ps, the ``req*`` inputs and the ``rsp*``
+  outputs 10 ps and the ``s_axi_*`` outputs 8 ps more setup, ``scan_out``
+  15 ps less setup, and the ``rsp*`` outputs 5 ps less hold. The other
+  figures move by 4 ps or less.
 * The model. On the router's parasitics and with the block's SDC, the routed
-  netlist gives the check's figures within 1 ps once the counting point is
-  taken out, except the ``s_axi_*`` inputs, which the view reads 4 ps lower
-  in setup and 8 ps lower in hold.
+  netlist gives the check's figures within 1.4 ps once the counting point is
+  taken out, except for the ``s_axi_*`` inputs, which the view reads 4 ps
+  lower in setup and 15 ps lower in hold, and for ``scan_in``, which it reads
+  4 ps lower in setup.
 
-In the base's SS view the worst setup from ``rst_n`` is 49.7 ps, on the pin's
-own setup arc, which stands for the paths to lane 1's response registers
-(Paths through the block). Sign-off gives the worst of them 68.2 ps. The
-view's later counting point (373.4 against 353.9 ps) takes 19.5 ps of the
-difference, and the router's parasitics give about 1 ps back. In the final
-revision's SS view the through path is the worst from ``rst_n``.
+In the base's SS view the worst setup from ``rst_n`` is 55.3 ps, on the pin's
+own setup arc, which stands for the paths from the pin to the group
+selector's registers and clock gates (Paths through the block). Sign-off
+gives the worst of them 68.5 ps. The view's later counting point (390.0
+against 378.9 ps) takes 11.1 ps of the difference, and the router's
+parasitics about 2 ps.
+
+In the final revision's SS view the pin's setup arc is the worst from
+``rst_n`` as well, with 62.2 ps against 64.4 ps on the through path. The worst
+register path from ``rst_n`` at sign-off, to the walker's group counter, has
+78.5 ps. The counting point (389.9 against 376.2 ps) takes 13.7 ps of the
+difference, and the view reads the path about 3 ps lower than the routed
+netlist does on the router's parasitics.
+
+At 1.12 GHz the pin's setup arc loses 50 ps and the through path 25.2 ps, so
+the arc is the worst from ``rst_n`` in both views, with 5.3 ps in the base
+and 12.2 ps in the final revision.
 
 Checks left to the chip
 -----------------------
@@ -587,10 +755,10 @@ The block cannot check these itself, and chip integration must cover them:
   within 20 ps at each corner.
 * ``axi_clk`` is ``clk`` divided by 2, with aligned rising edges.
 * The chip's IR drop up to the feed points is within 3% less the block's
-  measured drop.
+  measured drop at the chip's grade.
 * Each reset is held low for at least 4 ``clk`` cycles.
 * ``scan_en`` is held at 0 in functional mode.
 * No port is driven more weakly than by a ``BUFx2_ASAP7_75t_R`` or loaded with
   more than 4 fF.
 * The chip's logic before ``rst_n`` and after ``evt_ready`` fits the limits
-  in Paths through the block.
+  of its grade in Paths through the block.

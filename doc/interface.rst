@@ -33,7 +33,8 @@ the cycle in which the reset starts.
    * - ``clk``
      - in
      -
-     - Core clock, 1.06 GHz (0.943 ns)
+     - Core clock, 1.06 GHz (0.943 ns), or 1.12 GHz (0.893 ns) in the faster
+       speed grade
    * - ``rst_n``
      - in
      - ``clk``
@@ -131,6 +132,44 @@ The clock relation is fixed. Every rising edge of ``axi_clk`` coincides with a
 rising edge of ``clk``, and the skew between the two clock ports must stay
 within 20 ps at the block's boundary. Paths between the two clocks are timed
 as synchronous with this skew added to their uncertainty.
+
+The block comes in two speed grades on the same layout. The port delays
+outside the block are given as a share of the period of the port's clock, and
+they count from the mean clock arrival at the block's registers. At
+1.12 GHz each delay is the share of the period rounded up to 0.1 ps. The least
+delay outside the block is 0 ps at every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Ports
+     - Share of the period
+     - 1.06 GHz (``clk`` 943 ps, ``axi_clk`` 1,886 ps)
+     - 1.12 GHz (``clk`` 893 ps, ``axi_clk`` 1,786 ps)
+   * - ``req*`` inputs
+     - 40.30%
+     - 380 ps
+     - 359.9 ps
+   * - ``evt_valid``, ``evt_port``, ``evt_up`` inputs, ``evt_ready`` output
+     - 49.85%
+     - 470 ps
+     - 445.2 ps
+   * - ``rsp*`` outputs
+     - 49.85%
+     - 470 ps
+     - 445.2 ps
+   * - ``hv_in`` inputs, ``hv_out`` outputs
+     - 54.09%
+     - 510 ps
+     - 483.1 ps
+   * - ``s_axi_*`` inputs and outputs (``axi_clk``)
+     - 49.85%
+     - 940 ps
+     - 890.4 ps
+
+Every port is driven by a ``BUFx2_ASAP7_75t_R`` and each output drives 4 fF.
+Scan shift runs at 100 MHz in both grades.
 
 Lookup
 ------

@@ -343,7 +343,10 @@ lockup latch (DLLx1) is placed wherever a chain passes from one clock to the
 other. ASAP7's SDFH has only a QN output, so each stage inverts the shifted
 data. The scan ports are declared in the RTL, where ``scan_out`` is tied to 0
 until stitching connects it to the chain ends. ``scan_en`` is driven through
-a buffer tree.
+a buffer tree that the flow builds after the first global placement, in place
+of the one that the timing-driven placer makes: ``BUFx8`` leaves over groups
+of up to 64 scan enable pins, ``BUFx12f`` buffers over up to 16 leaves and one
+root by the pin, about 120 cells in the base and 150 in the final revision.
 
 Clock gates are ICG cells behind the wrapper ``lfib_clock_gate``, with the
 test enable on ``scan_en``. They gate the lane stage data registers, the
@@ -360,7 +363,10 @@ utilization is about 180 um tall. Two label macros cannot stand one above the
 other, so the twelve macros stand as one row of columns across the core. Pairs
 of columns face each other across a pin channel (FN on the west side, N on the
 east side), because all macro pins lie on one edge (M4). Neighbouring pairs
-abut at their backs with only the power and halo gap between them.
+stand back to back. Every column starts on a site, and the macros' M4
+obstructions are wide metal that must stand 72 nm from other metal, so two
+backs stand 74 to 82 nm apart, the least number of whole sites past the
+snapping that clears the rule.
 
 .. list-table::
    :header-rows: 1
@@ -557,7 +563,9 @@ and the ``hv_out`` paths with the east column 21 ps late (runs, area recovery
 for release 1.1). The two columns therefore stand 54 to 68 ps apart at SS, and
 the project's clock skew limit of 60 ps covers the registers of the tree
 alone. Sign-off holds every register on a port path, the columns included,
-within 47 ps (5% of the period) of the mean.
+within 5% of the period of the mean, 47.15 ps at 943 ps and 44.65 ps at 893
+ps. The speed grade stage (below) holds the columns' latest and earliest
+registers within 42 ps.
 
 The macros' clock-to-output is 218 ps, or 240 ps with the derate. A read path
 into C4, C7 or W1 then has 943 - 240 - 28 = 675 ps, which leaves about 620 ps
@@ -580,6 +588,63 @@ derates scale with the insertion delay, so the shorter tree also needs fewer
 hold cells on the port paths. LVT and SLVT are
 used where a path needs them, with SLVT held to the specification's cap of 25%
 of cells.
+
+Speed grade 1.12 GHz
+--------------------
+
+The faster grade runs ``clk`` at 893 ps and ``axi_clk`` at 1,786 ps on the
+same RTL, outline, pins, macros and layout. Each revision keeps one layout,
+signed off at both grades. The port delays keep their share of the period
+(interface specification, Ports), so every budget inside the block shrinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Path
+     - Budget inside the block at 893 ps
+   * - ``req*`` pins to C1
+     - 893 - 359.9 - 28 = 505.1 ps
+   * - ``evt_*`` pins to their first register, and back to ``evt_ready``
+     - 893 - 445.2 - 28 = 419.8 ps
+   * - ``hv_in`` to ``u_hv_stage1``, ``u_hv_stage2`` to ``hv_out``
+     - 893 - 483.1 - 28 = 381.9 ps each
+   * - C8 to ``rsp*`` pins
+     - 893 - 445.2 - 28 = 419.8 ps
+   * - ``s_axi_*`` pins to and from their registers (``axi_clk``)
+     - 1,786 - 890.4 - 28 = 867.6 ps
+   * - Register to register on ``clk``
+     - 50 ps less than at 943 ps
+
+The 300 ps budget of ``rst_n`` and ``axi_rst_n`` stays, since the chip's reset
+synchronizer and its wire to the block do not get faster with the clock. The
+``rst_n`` to ``evt_ready`` path then loses the 25.2 ps that ``evt_ready`` loses.
+The assumed macro power scales with the clock, to 7.4 and 10.6 mW. The
+uncertainties, OCV, corners, SLVT cap, IR drop limit and utilization targets
+are those of the 1.06 GHz grade.
+
+The flow still closes each layout at 943 ps, where its sizing and hold repair
+are settled, and a stage after the ECO closes the routed database at 893 ps.
+That stage changes no cell but its threshold flavour: it takes faster
+flavours of the same footprint on the paths under 12 ps of setup at 893 ps,
+and it stops if anything else changes. The final revision had only about
+17 um2 of rows to spare under 54% in release 1.1, and a fresh closure at 893
+ps would give back the area that spare slack recovered at 943 ps. The same
+stage holds the header vector columns within 42 ps of the mean, since
+sign-off's window for port registers narrows to 44.65 ps. It gives a buffer of
+a column's branch a slower flavour while the earliest west register is too
+early, or a faster one while the latest east register is too late, starting
+with the chain's stages, each of which moves the whole column by about 8 ps.
+
+The macro columns moved by a few sites in release 1.2 (Floorplan), so both
+layouts were placed and routed again with the 943 ps targets. The re-placed
+layouts met 893 ps before the speed grade stage made any setup swap (runs,
+speed grade 1.12 GHz for release 1.2).
+
+The router's timer reads the ``rst_n`` to ``evt_ready`` path about 55 ps
+worse than sign-off. The ECO stage and the speed grade stage leave that path
+out of their setup repair, and closure at both grades is judged by the
+sign-off command's timing.
 
 Sizing
 ------

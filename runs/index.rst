@@ -137,18 +137,38 @@ the typical-only fakeram models, so every slack here is an estimate.
      - 25
      - 0
      - 5,742
+   * - Base, 1.06 and 1.12 GHz (speed grade 1.12 GHz for release 1.2)
+     - ``4bfbb93``
+     - GDS, sign-off at both grades
+     - +62.8, +18.5 at 1.12 GHz
+     - 0
+     - +5.9 (FF)
+     - 60
+     - 0
+     - 5,246
+   * - Final revision, 1.06 and 1.12 GHz (speed grade 1.12 GHz for release
+       1.2)
+     - ``4bfbb93``
+     - GDS, sign-off at both grades
+     - +65.3, +27.9 at 1.12 GHz
+     - 0
+     - +7.2 (FF)
+     - 8
+     - 0
+     - 5,714
 
 The records beside this table are "First synthesis and the group count",
 "Trial placement at 1.06 GHz", "First routed base and whole sign-off run",
 "Rows sized for the routed base", "Final revision: first RTL and bench",
 "Final revision: second cut, layout and sign-off", "Closure of both
-revisions", "Release 1.0", "Area recovery for release 1.1" and "Release 1.1".
-``layout_route.png`` and ``layout_final_revision.png`` are the routed base
-and final revision of the area recovery runs, and ``congestion_route.png``
-the base's congestion at the routing stage of the closure runs.
-``layout_place.png`` is the placed base of ``2f12d3b``. ``signoff.csv`` holds
-the figures that the sign-off command recorded on the area recovery runs,
-against which its record check compares later runs.
+revisions", "Release 1.0", "Area recovery for release 1.1", "Speed grade
+1.12 GHz for release 1.2" and the releases. ``layout_route.png`` and
+``layout_final_revision.png`` are the routed base and final revision of the
+speed grade runs on ``4bfbb93``, and ``congestion_route.png`` the base's
+congestion at the routing stage of the closure runs. ``layout_place.png`` is
+the placed base of ``2f12d3b``. ``signoff.csv`` holds the figures that the
+sign-off command recorded on the speed grade runs of all four levels, against
+which its record check compares later runs.
 
 RTL freeze
 ----------
