@@ -1,3 +1,162 @@
+Release 1.2
+===========
+
+Release 1.2 is commit ``0b8981a``. It adds the 1.12 GHz grade, with one
+layout of each revision for both grades (runs, speed grade 1.12 GHz for
+release 1.2). The repository was
+cloned afresh at that commit under the project's parent folder, with an empty
+``build/``, and the steps below were run on 2026-12-21, on a machine of 15
+cores. The final revision's layout was built with ``make revert-views`` beside
+the first sign-off run, and each sign-off run then ran alone. Every step ended
+with exit 0. All four sign-off runs used ``--release``, under which nothing may
+stay open, and each compared its figures with ``runs/signoff.csv`` (record),
+the locked files with their reference (lock) and the committed views with the
+ones just built (rebuilt).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - Command
+     - Wall time
+     - Result
+   * - ``make signoff SIGNOFF_FLAGS=--release``
+     - 31 min 7 s
+     - own checks 6 passed, 0 failed; SIGNOFF PASS, 30 checks
+   * - ``make revert-views``, beside the step above
+     - 8 min 48 s
+     - the final revision's synthesis, layout and views
+   * - ``make signoff-1120 SIGNOFF_FLAGS=--release``
+     - 23 min 3 s
+     - own checks 6 passed, 0 failed; SIGNOFF PASS, 30 checks
+   * - ``make revert-signoff SIGNOFF_FLAGS=--release``
+     - 27 min 31 s
+     - own checks 6 passed, 0 failed; SIGNOFF PASS, 31 checks
+   * - ``make revert-signoff-1120 SIGNOFF_FLAGS=--release``
+     - 25 min 49 s
+     - own checks 6 passed, 0 failed; SIGNOFF PASS, 31 checks
+   * - ``make views`` and ``make revert-views``
+     - 5 s each
+     - views already built by the steps above
+
+The first step includes synthesis and the base's layout from the floorplan to
+GDS.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   signoff run signoff/lfib.toml -j 8 --release --out build/signoff/run
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      9 of 9 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS lfib: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   signoff run signoff/lfib_1120.toml -j 8 -D build=build --release --out build/signoff_1120/run
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      9 of 9 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS lfib_1120: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   signoff run signoff/lfib_revert.toml -j 8 -D build=build --release --out build/revert/layout/signoff/run
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      9 of 9 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS lfib_revert: 31 passed; not applicable: antenna, levels, faults
+
+.. code-block:: text
+
+   signoff run signoff/lfib_revert_1120.toml -j 8 -D build=build --release --out build/revert/layout/signoff_1120/run
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      9 of 9 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS lfib_revert_1120: 31 passed; not applicable: antenna, levels, faults
+
+Antenna is not applicable because ASAP7 states no antenna rules, levels
+because no macro is a hardened block of the project's own, and frozen for the
+base, which freezes nothing. No fault cases are listed.
+
+Own checks
+----------
+
+The project's own checks ran before each sign-off run, on the same layout at
+both grades, and gave the same results at both.
+
+.. code-block:: text
+
+   base   PASS  utilization: 49.4% of 10627 um2 of rows (base routed target 50% +- 2)
+          scan_shift: 13277095 stage values checked against the chain list, 0 wrong
+          scan_shift: PASS, 8 chains shift 1024 pattern bits each, every stage as listed
+          reset_x: PASS, control outputs known and idle in 256 cycles after reset (from X, and seed 1)
+          slvt_share: PASS, SLVT 4.48% of 31226 cells, limit 25%
+          PASS  skew_clk: 47.6 ps over the tree's registers, limit 60 ps
+          PASS  clock_offset: mean arrivals -3.4 ps apart, limit 20 ps either way
+   final  PASS  utilization: 53.8% of 10627 um2 of rows (final routed target 54% +- 2)
+          scan_shift: 17637711 stage values checked against the chain list, 0 wrong
+          scan_shift: PASS, 8 chains shift 1024 pattern bits each, every stage as listed
+          reset_x: PASS, control outputs known and idle in 256 cycles after reset (from X, and seed 1)
+          slvt_share: PASS, SLVT 3.82% of 33295 cells, limit 25%
+          PASS  skew_clk: 48.1 ps over the tree's registers, limit 60 ps
+          PASS  clock_offset: mean arrivals -12.5 ps apart, limit 20 ps either way
+
+The figures of all four runs equal those of the record runs (runs, speed
+grade 1.12 GHz for release 1.2): the worst setup slack is +62.8 and +18.5 ps
+in the base at 1.06 and 1.12 GHz, and +65.3 and +27.9 ps in the final
+revision, and the worst hold slack +5.9 and +7.2 ps at FF.
+
+Views
+-----
+
+Every committed view in ``views/base`` and ``views/final``, 18 files, is
+byte for byte the one that the release run built. Both revisions' LEF and pin
+order files are identical. The views that are not committed are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - base ``lfib.gds``
+     - 63,027,150
+     - ``19a8f63b3c7083dfa268d35021b3495927829ed1360384b70b0a8616cb504c61``
+   * - base ``lfib.v``
+     - 6,290,062
+     - ``91de361a0401c2e08a4202cbe0db14e1f52ede5783593b419c737e707d055c67``
+   * - base ``lfib.spef``
+     - 78,021,469
+     - ``df0b91144153199abbf91ff4423ba2b9bb24b9b02a42f389979293f34ad5ed01``
+   * - final ``lfib.gds``
+     - 63,151,550
+     - ``e150c0196fc5158c078bc52d15cd1bf2d568816d50d6e1976f038c89fcf5d6f7``
+   * - final ``lfib.v``
+     - 6,512,414
+     - ``a884f693a894fc784c70845bd9df5a8003a146aa49d0800c7615ae0324a76e07``
+   * - final ``lfib.spef``
+     - 78,899,560
+     - ``18e3d4070030832370baf8ece0f3964e3d3b5e7577463fab1de70c88741de38d``
+
+The netlists and parasitics equal those of the record runs' builds. A GDS file
+carries the time at which it was written, so its checksum changes from one
+build to the next.
+
+Not covered
+-----------
+
+* The netlists are build outputs only, as every netlist of the project is,
+  and so are the GDS and SPEF.
+* CI does not run the layout or any sign-off run, which take about two hours
+  together on this machine.
+
+
 Release 1.1
 ===========
 

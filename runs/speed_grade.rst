@@ -93,16 +93,17 @@ Causes and fixes
 * ``rst_n`` to ``evt_ready`` (design review S3). The ECO stage sets a setup
   false path on it in its own session, and the speed grade stage a false path,
   so their repair, hold guard and worst slacks leave it out. Timed on
-  sign-off's parasitics it is the base's worst reset path at 1.06 GHz
-  (+62.8 ps) and the final revision's (+65.3 ps), and sign-off passes it at
-  both grades. The router's hold reading of the path, below its hold margin
-  where sign-off's stands well above zero, stopped the stage's first column swap on
-  its hold guard, so the stage leaves it out of that guard too.
+  sign-off's parasitics it is the worst reset path at 1.06 GHz in both
+  revisions (+62.8 ps in the base, +65.3 ps in the final revision), and it
+  keeps +37.6 and +40.1 ps at 1.12 GHz. The router's hold reading of the
+  path, below its hold margin where sign-off's stands well above zero,
+  stopped the stage's first column swap on its hold guard, so the stage
+  leaves it out of that guard too.
 * ECO delay cells. The ECO stage times the 1.06 GHz grade, and it now puts a
   delay cell within the hold margin only where the setup slack less the 50 ps
-  of the shorter period keeps its 130 ps reserve. The least setup slack at
-  893 ps through any delay cell is 61.1 ps in the base and 134.3 ps in the
-  final revision.
+  of the shorter period keeps its 130 ps reserve. On the router's extraction
+  the least setup slack at 893 ps through any delay cell is 61.1 ps in the
+  base and 134.3 ps in the final revision.
 
 Before and after
 ----------------
@@ -110,7 +111,7 @@ Before and after
 Setup is the worst slack at SS in ``func``, hold the worst at FF. The rows of
 each class are the worst path whose endpoint or start falls in it, from
 ``make timing-classes`` (OpenSTA on sign-off's netlist and parasitics).
-Before is release 1.1 (``8c30c16``), after is ``f79b759``.
+Before is release 1.1 (``8c30c16``), after is ``4bfbb93``.
 
 .. list-table:: Base, worst slack by class (ps), before and after
    :header-rows: 1
