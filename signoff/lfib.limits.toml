@@ -13,6 +13,9 @@ top_layer = "M7"
 corner = "SS"
 macro_mw.fakeram7_2048x39 = 7.0
 macro_mw.fakeram_256x128 = 10.0
+# Power and IR drop over the workload's traffic window, both lanes full and a walk running
+from_ns = "activity_start_ns"
+to_ns = "activity_end_ns"
 
 # CLOCKS
 [[timing.clock]]
@@ -90,3 +93,8 @@ max = 4
 [[goal]]
 figure = "die_area_um2"
 max = 48068
+
+# Power over the traffic window, 90% of release 1.2's 152.0 mW
+[[goal]]
+figure = "power_mw"
+max = 136.8

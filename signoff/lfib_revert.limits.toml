@@ -13,6 +13,9 @@ top_layer = "M7"
 corner = "SS"
 macro_mw.fakeram7_2048x39 = 7.0
 macro_mw.fakeram_256x128 = 10.0
+# Power and IR drop over the workload's traffic window, both lanes full and a walk running
+from_ns = "activity_start_ns"
+to_ns = "activity_end_ns"
 
 # CLOCKS
 [[timing.clock]]
@@ -94,3 +97,8 @@ max = 6.0
 [[goal]]
 figure = "die_area_um2"
 max = 48068
+
+# Power over the traffic window, 90% of release 1.2's 154.3 mW
+[[goal]]
+figure = "power_mw"
+max = 138.8

@@ -16,6 +16,9 @@ top_layer = "M7"
 corner = "SS"
 macro_mw.fakeram7_2048x39 = 7.4
 macro_mw.fakeram_256x128 = 10.6
+# Power and IR drop over the workload's traffic window, both lanes full and a walk running
+from_ns = "activity_start_ns"
+to_ns = "activity_end_ns"
 
 # CLOCKS
 [[timing.clock]]
@@ -98,3 +101,8 @@ max = 6.0
 [[goal]]
 figure = "die_area_um2"
 max = 48068
+
+# Power over the traffic window, 90% of release 1.2's 163.0 mW
+[[goal]]
+figure = "power_mw"
+max = 146.7
