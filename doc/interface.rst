@@ -367,6 +367,14 @@ An access that has not finished 1,024 ``clk`` cycles after it started is
 cancelled, commits nothing, and is answered with SLVERR. This keeps the
 register interface usable under traffic that holds a bank.
 
+Each table macro is clocked through a clock gate of its own, which is open
+only in cycles with a lane lookup, a walker read or an engine access claiming
+that copy and bank. A gated macro holds its contents and its last read word,
+so the gating cannot be seen at the ports. The gates' test enable is tied
+low. In scan shift a macro is clocked, and may be written, whenever the scan
+registers that hold its claims happen to shift a claim in, so the tables'
+contents are undefined after scan test and software must load them again.
+
 Error injection
 ---------------
 

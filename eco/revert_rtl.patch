@@ -27,7 +27,7 @@ diff -ruN a/rtl/lfib_core.sv b/rtl/lfib_core.sv
        end
      end
    end
-@@ -393,6 +397,7 @@
+@@ -420,6 +424,7 @@
  
    // SELECTORS
    logic        selector_write;
@@ -35,7 +35,7 @@ diff -ruN a/rtl/lfib_core.sv b/rtl/lfib_core.sv
    logic [31:0] selector_word_select;
    logic [31:0] selector_bit_select;
    logic        commit_selector;
-@@ -414,10 +419,9 @@
+@@ -441,10 +446,9 @@
      .walker_write       (selector_write),
      .walker_word_select (selector_word_select),
      .walker_bit_select  (selector_bit_select),
@@ -47,7 +47,7 @@ diff -ruN a/rtl/lfib_core.sv b/rtl/lfib_core.sv
      .commit_value       (commit_selector)
    );
  
-@@ -427,6 +431,12 @@
+@@ -454,6 +458,12 @@
    logic [10:0] head_data;
    logic [10:0] head_read_data;
    logic [63:0] head_read_select;
@@ -60,7 +60,7 @@ diff -ruN a/rtl/lfib_core.sv b/rtl/lfib_core.sv
    logic        clear_walk_error;
    logic [63:0] port_up;
    logic [63:0] pending;
-@@ -452,10 +462,17 @@
+@@ -479,10 +489,17 @@
      .head_data            (head_data),
      .head_read_select     (head_read_select),
      .head_read_data       (head_read_data),
@@ -78,7 +78,7 @@ diff -ruN a/rtl/lfib_core.sv b/rtl/lfib_core.sv
      .commit_selector      (commit_selector),
      .lane_group_busy      (lane_group_busy),
      .walk_request         (walk_request),
-@@ -464,7 +481,9 @@
+@@ -491,7 +508,9 @@
      .walk_bank            (walk_bank),
      .walk_word            (walk_word),
      .group_rdata          (group_rdata),
@@ -88,7 +88,7 @@ diff -ruN a/rtl/lfib_core.sv b/rtl/lfib_core.sv
      .selector_word_select (selector_word_select),
      .selector_bit_select  (selector_bit_select),
      .clear_error          (clear_walk_error),
-@@ -513,6 +532,12 @@
+@@ -540,6 +559,12 @@
      .head_data           (head_data),
      .head_read_select    (head_read_select),
      .head_read_data      (head_read_data),

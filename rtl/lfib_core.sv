@@ -194,10 +194,12 @@ module lfib_core #(
   logic [56:0]      engine_read_data;
   logic             engine_committed;
   logic [1:0][3:0]  engine_label_enable;   // [copy][bank]
+  logic [1:0][3:0]  engine_label_claim;
   logic             engine_label_write;
   logic [10:0]      engine_label_word;
   logic [1:0][38:0] engine_label_wdata;
   logic [1:0][1:0]  engine_group_enable;   // [copy][bank]
+  logic [1:0][1:0]  engine_group_claim;
   logic             engine_group_write;
   logic [7:0]       engine_group_word;
   logic [1:0][127:0] engine_group_wdata;
@@ -225,11 +227,13 @@ module lfib_core #(
     .label_busy         (lane_label_busy),
     .group_busy         (group_busy),
     .label_enable       (engine_label_enable),
+    .label_claim        (engine_label_claim),
     .label_write        (engine_label_write),
     .label_word         (engine_label_word),
     .label_wdata        (engine_label_wdata),
     .label_rdata        (label_rdata),
     .group_enable       (engine_group_enable),
+    .group_claim        (engine_group_claim),
     .group_write        (engine_group_write),
     .group_word         (engine_group_word),
     .group_wdata        (engine_group_wdata),
@@ -246,94 +250,110 @@ module lfib_core #(
   // The lane of a copy has the bank first, and the engine only uses it when
   // it does not, so the lane flag alone selects the address. The engine
   // enables come per copy and bank, already qualified by the bank use.
+  // The clock gate of each macro opens on every registered claim on its copy
+  // and bank, a superset of the chip enable that needs no bank-use logic.
   logic [1:0][3:0]       label_ce;
+  logic [1:0][3:0]       label_clock_enable;
   logic [1:0][3:0]       label_we;
   logic [1:0][3:0][10:0] label_addr;
 
   always_comb begin
     for (int copy = 0; copy < 2; copy++) begin
       for (int bank = 0; bank < 4; bank++) begin
-        label_ce[copy][bank]   = lane_label_busy[copy][bank] | engine_label_enable[copy][bank];
-        label_we[copy][bank]   = ~lane_label_busy[copy][bank] & engine_label_write;
-        label_addr[copy][bank] = lane_label_busy[copy][bank] ? lane_label_word[copy] : engine_label_word;
+        label_ce[copy][bank]           = lane_label_busy[copy][bank] | engine_label_enable[copy][bank];
+        label_clock_enable[copy][bank] = lane_label_busy[copy][bank] | engine_label_claim[copy][bank];
+        label_we[copy][bank]           = ~lane_label_busy[copy][bank] & engine_label_write;
+        label_addr[copy][bank]         = lane_label_busy[copy][bank] ? lane_label_word[copy] : engine_label_word;
       end
     end
   end
 
   lfib_sram_label u_label_l0_b0 (
-    .clk   (clk),
-    .ce    (label_ce[0][0]),
-    .we    (label_we[0][0]),
-    .addr  (label_addr[0][0]),
-    .wdata (engine_label_wdata[0]),
-    .rdata (label_rdata[0][0])
+    .clk          (clk),
+    .clock_enable (label_clock_enable[0][0]),
+    .ce           (label_ce[0][0]),
+    .we           (label_we[0][0]),
+    .addr         (label_addr[0][0]),
+    .wdata        (engine_label_wdata[0]),
+    .rdata        (label_rdata[0][0])
   );
 
   lfib_sram_label u_label_l0_b1 (
-    .clk   (clk),
-    .ce    (label_ce[0][1]),
-    .we    (label_we[0][1]),
-    .addr  (label_addr[0][1]),
-    .wdata (engine_label_wdata[0]),
-    .rdata (label_rdata[0][1])
+    .clk          (clk),
+    .clock_enable (label_clock_enable[0][1]),
+    .ce           (label_ce[0][1]),
+    .we           (label_we[0][1]),
+    .addr         (label_addr[0][1]),
+    .wdata        (engine_label_wdata[0]),
+    .rdata        (label_rdata[0][1])
   );
 
   lfib_sram_label u_label_l0_b2 (
-    .clk   (clk),
-    .ce    (label_ce[0][2]),
-    .we    (label_we[0][2]),
-    .addr  (label_addr[0][2]),
-    .wdata (engine_label_wdata[0]),
-    .rdata (label_rdata[0][2])
+    .clk          (clk),
+    .clock_enable (label_clock_enable[0][2]),
+    .ce           (label_ce[0][2]),
+    .we           (label_we[0][2]),
+    .addr         (label_addr[0][2]),
+    .wdata        (engine_label_wdata[0]),
+    .rdata        (label_rdata[0][2])
   );
 
   lfib_sram_label u_label_l0_b3 (
-    .clk   (clk),
-    .ce    (label_ce[0][3]),
-    .we    (label_we[0][3]),
-    .addr  (label_addr[0][3]),
-    .wdata (engine_label_wdata[0]),
-    .rdata (label_rdata[0][3])
+    .clk          (clk),
+    .clock_enable (label_clock_enable[0][3]),
+    .ce           (label_ce[0][3]),
+    .we           (label_we[0][3]),
+    .addr         (label_addr[0][3]),
+    .wdata        (engine_label_wdata[0]),
+    .rdata        (label_rdata[0][3])
   );
 
   lfib_sram_label u_label_l1_b0 (
-    .clk   (clk),
-    .ce    (label_ce[1][0]),
-    .we    (label_we[1][0]),
-    .addr  (label_addr[1][0]),
-    .wdata (engine_label_wdata[1]),
-    .rdata (label_rdata[1][0])
+    .clk          (clk),
+    .clock_enable (label_clock_enable[1][0]),
+    .ce           (label_ce[1][0]),
+    .we           (label_we[1][0]),
+    .addr         (label_addr[1][0]),
+    .wdata        (engine_label_wdata[1]),
+    .rdata        (label_rdata[1][0])
   );
 
   lfib_sram_label u_label_l1_b1 (
-    .clk   (clk),
-    .ce    (label_ce[1][1]),
-    .we    (label_we[1][1]),
-    .addr  (label_addr[1][1]),
-    .wdata (engine_label_wdata[1]),
-    .rdata (label_rdata[1][1])
+    .clk          (clk),
+    .clock_enable (label_clock_enable[1][1]),
+    .ce           (label_ce[1][1]),
+    .we           (label_we[1][1]),
+    .addr         (label_addr[1][1]),
+    .wdata        (engine_label_wdata[1]),
+    .rdata        (label_rdata[1][1])
   );
 
   lfib_sram_label u_label_l1_b2 (
-    .clk   (clk),
-    .ce    (label_ce[1][2]),
-    .we    (label_we[1][2]),
-    .addr  (label_addr[1][2]),
-    .wdata (engine_label_wdata[1]),
-    .rdata (label_rdata[1][2])
+    .clk          (clk),
+    .clock_enable (label_clock_enable[1][2]),
+    .ce           (label_ce[1][2]),
+    .we           (label_we[1][2]),
+    .addr         (label_addr[1][2]),
+    .wdata        (engine_label_wdata[1]),
+    .rdata        (label_rdata[1][2])
   );
 
   lfib_sram_label u_label_l1_b3 (
-    .clk   (clk),
-    .ce    (label_ce[1][3]),
-    .we    (label_we[1][3]),
-    .addr  (label_addr[1][3]),
-    .wdata (engine_label_wdata[1]),
-    .rdata (label_rdata[1][3])
+    .clk          (clk),
+    .clock_enable (label_clock_enable[1][3]),
+    .ce           (label_ce[1][3]),
+    .we           (label_we[1][3]),
+    .addr         (label_addr[1][3]),
+    .wdata        (engine_label_wdata[1]),
+    .rdata        (label_rdata[1][3])
   );
 
   // GROUP MACRO PORTS
+  // The walker's term in the clock enable is its registered read request in
+  // the bank, in both copies, which keeps the copy choice of the walker loop
+  // off the gates.
   logic [1:0][1:0]      group_ce;
+  logic [1:0][1:0]      group_clock_enable;
   logic [1:0][1:0]      group_we;
   logic [1:0][1:0][7:0] group_addr;
 
@@ -343,6 +363,9 @@ module lfib_core #(
         group_ce[copy][bank] = lane_group_busy[copy][bank]
                              | walker_group_busy[copy][bank]
                              | engine_group_enable[copy][bank];
+        group_clock_enable[copy][bank] = lane_group_busy[copy][bank]
+                                       | walker_group_intent[bank]
+                                       | engine_group_claim[copy][bank];
         group_we[copy][bank] = ~group_busy[copy][bank] & engine_group_write;
         if (lane_group_busy[copy][bank]) begin
           group_addr[copy][bank] = lane_group_index[copy][9:2];
@@ -356,39 +379,43 @@ module lfib_core #(
   end
 
   lfib_sram_group u_group_l0_b0 (
-    .clk   (clk),
-    .ce    (group_ce[0][0]),
-    .we    (group_we[0][0]),
-    .addr  (group_addr[0][0]),
-    .wdata (engine_group_wdata[0]),
-    .rdata (group_rdata[0][0])
+    .clk          (clk),
+    .clock_enable (group_clock_enable[0][0]),
+    .ce           (group_ce[0][0]),
+    .we           (group_we[0][0]),
+    .addr         (group_addr[0][0]),
+    .wdata        (engine_group_wdata[0]),
+    .rdata        (group_rdata[0][0])
   );
 
   lfib_sram_group u_group_l0_b1 (
-    .clk   (clk),
-    .ce    (group_ce[0][1]),
-    .we    (group_we[0][1]),
-    .addr  (group_addr[0][1]),
-    .wdata (engine_group_wdata[0]),
-    .rdata (group_rdata[0][1])
+    .clk          (clk),
+    .clock_enable (group_clock_enable[0][1]),
+    .ce           (group_ce[0][1]),
+    .we           (group_we[0][1]),
+    .addr         (group_addr[0][1]),
+    .wdata        (engine_group_wdata[0]),
+    .rdata        (group_rdata[0][1])
   );
 
   lfib_sram_group u_group_l1_b0 (
-    .clk   (clk),
-    .ce    (group_ce[1][0]),
-    .we    (group_we[1][0]),
-    .addr  (group_addr[1][0]),
-    .wdata (engine_group_wdata[1]),
-    .rdata (group_rdata[1][0])
+    .clk          (clk),
+    .clock_enable (group_clock_enable[1][0]),
+    .ce           (group_ce[1][0]),
+    .we           (group_we[1][0]),
+    .addr         (group_addr[1][0]),
+    .wdata        (engine_group_wdata[1]),
+    .rdata        (group_rdata[1][0])
   );
 
   lfib_sram_group u_group_l1_b1 (
-    .clk   (clk),
-    .ce    (group_ce[1][1]),
-    .we    (group_we[1][1]),
-    .addr  (group_addr[1][1]),
-    .wdata (engine_group_wdata[1]),
-    .rdata (group_rdata[1][1])
+    .clk          (clk),
+    .clock_enable (group_clock_enable[1][1]),
+    .ce           (group_ce[1][1]),
+    .we           (group_we[1][1]),
+    .addr         (group_addr[1][1]),
+    .wdata        (engine_group_wdata[1]),
+    .rdata        (group_rdata[1][1])
   );
 
   // SELECTORS

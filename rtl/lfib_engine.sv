@@ -22,6 +22,7 @@ module lfib_engine (
 
   // LABEL MACROS
   output logic [1:0][3:0]        label_enable,     // [copy][bank]
+  output logic [1:0][3:0]        label_claim,      // registered read or commit request, [copy][bank]
   output logic                   label_write,
   output logic [10:0]            label_word,
   output logic [1:0][38:0]       label_wdata,      // [copy]
@@ -29,6 +30,7 @@ module lfib_engine (
 
   // GROUP MACROS
   output logic [1:0][1:0]        group_enable,     // [copy][bank]
+  output logic [1:0][1:0]        group_claim,      // registered read or commit request, [copy][bank]
   output logic                   group_write,
   output logic [7:0]             group_word,
   output logic [1:0][127:0]      group_wdata,      // [copy]
@@ -282,6 +284,8 @@ module lfib_engine (
     for (int copy = 0; copy < 2; copy++) begin
       label_enable[copy] = label_read_enable[copy] | label_commit_enable;
       group_enable[copy] = group_read_enable[copy] | group_commit_enable;
+      label_claim[copy]  = label_read_request[copy] | label_commit_request;
+      group_claim[copy]  = group_read_request[copy] | group_commit_request;
     end
   end
 
