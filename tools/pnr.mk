@@ -19,10 +19,10 @@ PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb $(PNR_SDC) flow/settings.tcl flow/pla
 CHECK_INPUTS := $(PNR_DIR)/2_place.odb $(PNR_DIR)/scan_chains.txt flow/settings.tcl \
 	views/base/lfib_pins.txt scripts/check_floorplan.tcl tools/pnr.mk
 PICTURE_INPUTS := $(PNR_DIR)/2_place.def flow/settings.tcl scripts/layout_picture.tcl tools/pnr.mk
-CTS_INPUTS := $(PNR_DIR)/2_place.odb $(PNR_SDC) flow/settings.tcl flow/cts.tcl flow/scan_order.tcl tools/pnr.mk
-ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(PNR_SDC) flow/settings.tcl flow/route.tcl tools/pnr.mk
-ECO_INPUTS := $(PNR_DIR)/4_route.odb $(PNR_SDC) flow/settings.tcl flow/eco.tcl tools/pnr.mk
-GRADE_INPUTS := $(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco.spef $(PNR_SDC) flow/settings.tcl flow/grade.tcl tools/pnr.mk
+CTS_INPUTS := $(PNR_DIR)/2_place.odb $(PNR_SDC) flow/settings.tcl flow/corners.tcl flow/cts.tcl flow/scan_order.tcl tools/pnr.mk
+ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(PNR_SDC) flow/settings.tcl flow/corners.tcl flow/route.tcl tools/pnr.mk
+ECO_INPUTS := $(PNR_DIR)/4_route.odb $(PNR_SDC) flow/settings.tcl flow/corners.tcl flow/eco.tcl tools/pnr.mk
+GRADE_INPUTS := $(PNR_DIR)/5_eco.odb $(PNR_DIR)/5_eco.spef $(PNR_SDC) flow/settings.tcl flow/corners.tcl flow/grade.tcl tools/pnr.mk
 
 define pnr_stamp
 	@mkdir -p $(@D)
@@ -216,6 +216,27 @@ $(VIEW_DIR)/lfib.lef: $(VIEW_DIR)/views.sha256
 	cp $(PNR_DIR)/3_cts_scan_chains.txt $(VIEW_DIR)/lfib_scan_chains.txt
 	python3 scripts/view_header.py $(addprefix $(VIEW_DIR)/,$(VIEW_COMMITTED))
 	@ls $(VIEW_DIR)/lfib*
+
+# GRADE MODELS
+# One set of timing models serves both grades. Models are written from the same layout at each grade
+# and corner, in a folder of their own, and must be the same file.
+GRADE_MODEL_DIR := $(BUILD)/grade_models
+.PHONY: grade-models
+grade-models: views
+	rm -rf $(GRADE_MODEL_DIR)
+	for grade in 1060 1120; do \
+		mkdir -p $(GRADE_MODEL_DIR)/$$grade; \
+		for corner in SS TT FF; do \
+			PNR_DIR=$(PNR_DIR) VIEW_DIR=$(GRADE_MODEL_DIR)/$$grade VIEW_STAGE=6_grade VIEW_CORNER=$$corner \
+				VIEW_MODE=func VIEW_GRADE=$$grade VIEW_MODEL=1 SDC=$(PNR_SDC) $(PNR_TOOL) flow/views.tcl \
+				> $(GRADE_MODEL_DIR)/$$grade/func_$$corner.log 2>&1 \
+				|| { tail -20 $(GRADE_MODEL_DIR)/$$grade/func_$$corner.log; exit 1; }; \
+		done; \
+	done
+	for corner in SS TT FF; do \
+		cmp $(GRADE_MODEL_DIR)/1060/lfib_$$corner.lib $(GRADE_MODEL_DIR)/1120/lfib_$$corner.lib || exit 1; \
+		echo "lfib_$$corner.lib: the same at 1.06 and 1.12 GHz"; \
+	done
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/*.sha256 $(PNR_DIR)/*.txt \
