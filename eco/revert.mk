@@ -48,7 +48,7 @@ revert-function: $(REVERT_DIR)/design.json
 REVERT_LAYOUT := $(REVERT_DIR)/layout
 REVERT_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVERT_DIR)/design.json)
 
-.PHONY: revert-layout revert-signoff revert-signoff-1120 revert-views revert-views-update
+.PHONY: revert-layout revert-signoff revert-signoff-1120 revert-views revert-views-update revert-grade-models
 revert-layout: $(REVERT_DIR)/design.json
 	$(MAKE) --no-print-directory BUILD=$(REVERT_LAYOUT) RTL_FILES="$(REVERT_FILES)" PNR_REVISION=final eco
 
@@ -70,3 +70,6 @@ revert-views: $(REVERT_DIR)/design.json
 revert-views-update: $(REVERT_DIR)/design.json
 	$(MAKE) --no-print-directory BUILD=$(REVERT_LAYOUT) RTL_FILES="$(REVERT_FILES)" PNR_REVISION=final \
 		VIEWS_DIR=views/final views-update
+
+revert-grade-models: $(REVERT_DIR)/design.json
+	$(MAKE) --no-print-directory BUILD=$(REVERT_LAYOUT) RTL_FILES="$(REVERT_FILES)" PNR_REVISION=final grade-models

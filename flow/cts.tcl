@@ -1,28 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 set pnr_dir $::env(PNR_DIR)
 
-# LIBRARIES
-define_corners ss ff
-foreach lib $liberty_files {
-    read_liberty -corner ss $lib
-}
-foreach lib $liberty_files_fast {
-    read_liberty -corner ff $lib
-}
+source [file join [file dirname [info script]] corners.tcl]
 read_db $pnr_dir/2_place.odb
 
 # CONSTRAINTS
-# Once the clocks are propagated, the timer warns that axi_clk, which is generated on its own port,
-# has no path from clk (STA-1062), which is how the SDC declares it. The fast XOR and XNOR cells have
-# an arc group that the slow ones lack (STA-1122). Only these two warnings are let by.
-proc read_constraints {} {
-    tee -variable messages [list read_sdc $::env(SDC)]
-    foreach line [split $messages \n] {
-        if {[regexp {WARNING|ERROR} $line] && ![regexp {STA-1062.* axi_clk |STA-1122\] } $line]} {
-            error "constraints: $line"
-        }
-    }
-}
 read_constraints
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -31,21 +13,39 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# MACRO CLOCK PINS
-# The twelve macros are taken off the clock before the tree is built, so that the tree builder does
-# not balance them on its own terms. They are hung on the register tree below, ahead of the registers
-# that feed them.
+proc driver_iterms {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# MACRO CLOCK GATES
+# Each macro is clocked through a gate of its own. The twelve gates are taken off the clock before the
+# tree is built, so that the tree builder does not balance them with the registers. They are hung on
+# the register tree below, ahead of the registers that feed their macros.
 set macro_clock_pins {}
+set macro_gate_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set iterm [$inst findITerm clk]
-    if {[[$iterm getNet] getName] ne "clk"} {
-        error "[$inst getName] is not clocked by clk"
+    set drivers [driver_iterms [$iterm getNet]]
+    set gate [expr {[llength $drivers] == 1 ? [[lindex $drivers 0] getInst] : "NULL"}]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName] is not clocked through a clock gate"
     }
-    $iterm disconnect
+    set gate_clock [$gate findITerm CLK]
+    if {[[$gate_clock getNet] getName] ne "clk"} {
+        error "[$gate getName] is not clocked by clk"
+    }
+    $gate_clock disconnect
     lappend macro_clock_pins $iterm
+    lappend macro_gate_pins $gate_clock
 }
 
 # HEADER VECTOR BRANCHES
@@ -91,16 +91,6 @@ proc pin_latency {pin} {
 # CLOCK TREE WALK
 # The parent of a tree net is the input net of its buffer. Clock gates end the walk, so that no macro
 # hangs behind one.
-proc driver_iterms {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend found $iterm
-        }
-    }
-    return $found
-}
-
 proc driver_input_net {net} {
     foreach iterm [driver_iterms $net] {
         set inst [$iterm getInst]
@@ -126,9 +116,11 @@ proc on_plain_branch {net root} {
 }
 
 # MACROS ON THE TREE
-# Each macro gets a buffer of its own at its clock pin, driven from the tree above the registers
-# nearest to it: from the leaf net of the nearest register, the tree is climbed one level at a time
-# until the macro comes out at least macro_clock_lead ahead of the earliest register that feeds it.
+# Each macro's gate is placed beside its clock pin with a buffer between them, since the gate cannot
+# drive the 25 fF pin within the slew limit. The gate is driven from the tree above the registers
+# nearest to the macro: from the leaf net of the nearest register, the tree is climbed one level at a
+# time until the macro pin comes out at least macro_clock_lead ahead of the earliest register that
+# feeds the macro.
 proc feeding_clock_pins {macro} {
     set found {}
     set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
@@ -160,7 +152,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-foreach iterm $macro_clock_pins {
+foreach iterm $macro_clock_pins gate_clock $macro_gate_pins {
     set inst [$iterm getInst]
     set box [$inst getBBox]
     set pin_box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
@@ -182,13 +174,15 @@ foreach iterm $macro_clock_pins {
     }
     set net [lindex $nearest 1]
 
-    $iterm connect $net
+    $gate_clock connect $net
     set name [string map {u_core. {} .u_macro {}} [$inst getName]]
     set side [expr {[$inst getOrient] eq "MY" ? 1.5 : -1.5}]
-    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list [$inst getName]/clk] \
-                    -buffer_name clock_macro_$name -net_name clock_macro_$name \
-                    -location [list [expr {$pin_x / double($dbu) + $side}] [expr {$pin_y / double($dbu)}]]]
-    set buffer_input [[$block findInst [get_full_name $buffer]] findITerm A]
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list [$inst getName]/clk] \
+        -buffer_name clock_macro_$name -net_name clock_macro_$name \
+        -location [list [expr {$pin_x / double($dbu) + $side}] [expr {$pin_y / double($dbu)}]]
+    set gate [$gate_clock getInst]
+    $gate setLocation [expr {$pin_x + round(2 * $side * $dbu)}] $pin_y
+    $gate setPlacementStatus PLACED
     set pin [get_pins [$inst getName]/clk]
     set feeding [feeding_clock_pins [$inst getName]]
     if {![llength $feeding]} {
@@ -201,8 +195,8 @@ foreach iterm $macro_clock_pins {
         if {$net eq ""} {
             error "[$inst getName] is only [format %.1f $lead] ps ahead at the root of the tree"
         }
-        $buffer_input disconnect
-        $buffer_input connect $net
+        $gate_clock disconnect
+        $gate_clock connect $net
         estimate_parasitics -placement
         set lead [expr {[earliest_latency $feeding] - [pin_latency $pin]}]
         if {$lead >= $macro_clock_lead} {

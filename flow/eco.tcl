@@ -1,26 +1,12 @@
 source [file join [file dirname [info script]] settings.tcl]
 set pnr_dir $::env(PNR_DIR)
 
-# LIBRARIES
-define_corners ss ff
-foreach lib $liberty_files {
-    read_liberty -corner ss $lib
-}
-foreach lib $liberty_files_fast {
-    read_liberty -corner ff $lib
-}
+source [file join [file dirname [info script]] corners.tcl]
 read_db $pnr_dir/4_route.odb
 
 # CONSTRAINTS
-# STA-1062 on axi_clk, which is generated on its own port, is expected with propagated clocks, and
-# STA-1122 on the fast XOR and XNOR cells, whose arc groups differ from the slow ones.
 set ::clock_tree_built 1
-tee -variable messages [list read_sdc $::env(SDC)]
-foreach line [split $messages \n] {
-    if {[regexp {WARNING|ERROR} $line] && ![regexp {STA-1062.* axi_clk |STA-1122\] } $line]} {
-        error "constraints: $line"
-    }
-}
+read_constraints
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3

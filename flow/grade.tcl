@@ -7,28 +7,14 @@ set pnr_dir $::env(PNR_DIR)
 # of the margin may take a faster flavour of the same footprint. No cell is added, removed, moved or
 # resized, and no wire changes, so the routing and the rows stay as the ECO stage left them.
 
-# LIBRARIES
-define_corners ss ff
-foreach lib $liberty_files {
-    read_liberty -corner ss $lib
-}
-foreach lib $liberty_files_fast {
-    read_liberty -corner ff $lib
-}
+source [file join [file dirname [info script]] corners.tcl]
 read_db $pnr_dir/5_eco.odb
 
 # CONSTRAINTS
-# The functional constraints at the 1.12 GHz grade. STA-1062 on axi_clk, which is generated on its
-# own port, is expected with propagated clocks, and STA-1122 on the fast XOR and XNOR cells, whose
-# arc groups differ from the slow ones.
+# The functional constraints at the 1.12 GHz grade.
 set ::LFIB_GRADE 1120
 set ::clock_tree_built 1
-tee -variable messages [list read_sdc $::env(SDC)]
-foreach line [split $messages \n] {
-    if {[regexp {WARNING|ERROR} $line] && ![regexp {STA-1062.* axi_clk |STA-1122\] } $line]} {
-        error "constraints: $line"
-    }
-}
+read_constraints
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -54,8 +54,9 @@ set_propagated_clock [all_clocks]
 
 # VIEWS
 # The timing models are of the functional mode. Each mode's and grade's SDC is written as the timer
-# resolved it, with the port delays counted from a register clock pin.
-if {$mode eq "func" && $grade == 1060} {
+# resolved it, with the port delays counted from a register clock pin. VIEW_MODEL asks for a model at
+# the other grade too, in a folder of its own, to compare the two.
+if {$mode eq "func" && ($grade == 1060 || [info exists ::env(VIEW_MODEL)])} {
     write_timing_model -library_name lfib_$corner -cell_name lfib $view_dir/lfib_$corner.lib
 }
 if {$corner eq "SS"} {
