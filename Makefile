@@ -160,13 +160,15 @@ ci-engine-hold:
 	tests/engine_hold/run.sh $(CI_DIR)/engine_hold
 
 # The committed views as an integrator reads them: both revisions' LEF and pin order are the same,
-# and each SS timing view, read with a wrapper and timed with the port budgets, has a timed path
-# for every port group and the rst_n to evt_ready arc.
+# and each SS timing view, read with a wrapper and timed with the port budgets of each grade, has a
+# timed path for every port group and the rst_n to evt_ready arc.
 ci-views-check:
 	cmp views/base/lfib.lef views/final/lfib.lef
 	cmp views/base/lfib_pins.txt views/final/lfib_pins.txt
-	tests/liberty_check/run.sh views/base --work $(CI_DIR)/liberty_base
-	tests/liberty_check/run.sh views/final --work $(CI_DIR)/liberty_final
+	for grade in 1060 1120; do \
+		tests/liberty_check/run.sh views/base --grade $$grade --work $(CI_DIR)/liberty_base || exit 1; \
+		tests/liberty_check/run.sh views/final --grade $$grade --work $(CI_DIR)/liberty_final || exit 1; \
+	done
 
 ci-synth: synth
 

@@ -2,6 +2,7 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 set view_dir [expr {[info exists ::env(LIBERTY_VIEW_DIR)] ? $::env(LIBERTY_VIEW_DIR) : ""}]
 set corner [expr {[info exists ::env(LIBERTY_CORNER)] ? $::env(LIBERTY_CORNER) : "SS"}]
+set grade [expr {[info exists ::env(LIBERTY_GRADE)] ? $::env(LIBERTY_GRADE) : 1060}]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : ""}]
 if {$view_dir eq "" || $flow_home eq ""} {
     puts "FAIL  inputs: LIBERTY_VIEW_DIR and FLOW_HOME must both be set"
@@ -11,6 +12,18 @@ if {$view_dir eq "" || $flow_home eq ""} {
 set view_lib $view_dir/lfib_$corner.lib
 set cell_lib $flow_home/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
 set wrapper $root/tests/cases/lfib_wrapper.v
+# Periods and outside delays in ps at each grade, the latter as in constraints/func.sdc.
+set grades {
+    1060 {period 943 req 380 port 470 hv 510 axi 940}
+    1120 {period 893 req 359.9 port 445.2 hv 483.1 axi 890.4}
+}
+if {![dict exists $grades $grade]} {
+    puts "FAIL  inputs: no grade $grade"
+    exit 1
+}
+set budget [dict get $grades $grade]
+set period [dict get $budget period]
+
 foreach file [list $view_lib $cell_lib $wrapper] {
     if {![file isfile $file]} {
         puts "FAIL  inputs: $file is missing"
@@ -44,8 +57,8 @@ puts "combinational arcs in lfib_$corner.lib: [expr {[dict size $through] ? [joi
 # Latency is counted from its latest sink, because on clk its earliest sink is an SRAM macro, clocked well
 # ahead of the registers on purpose. The timer reports internal latency only for a primary clock,
 # so both clocks are primary while it is read.
-create_clock -name clk -period 943 [get_ports clk]
-create_clock -name axi_clk -period 1886 [get_ports axi_clk]
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name axi_clk -period [expr {2 * $period}] [get_ports axi_clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk axi_clk}]
 set_propagated_clock [all_clocks]
 with_output_to_variable text { report_clock_latency -include_internal_latency -digits 3 }
@@ -62,7 +75,7 @@ foreach clock {clk axi_clk} {
 delete_clock [all_clocks]
 
 # CLOCKS
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
 set_propagated_clock [all_clocks]
 
@@ -85,20 +98,20 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # PORT BUDGETS
 # Group, direction, clock, outside delay in ps and ports, as in constraints/func.sdc.
-set groups {
-    req*        in  clk     380 {req0_* req1_*}
-    rsp*        out clk     470 {rsp0_* rsp1_*}
-    evt_*       in  clk     470 {evt_valid evt_port* evt_up}
-    evt_*       out clk     470 evt_ready
-    hv_in       in  clk     510 hv_in*
-    hv_out      out clk     510 hv_out*
+set groups [subst {
+    req*        in  clk     [dict get $budget req] {req0_* req1_*}
+    rsp*        out clk     [dict get $budget port] {rsp0_* rsp1_*}
+    evt_*       in  clk     [dict get $budget port] {evt_valid evt_port* evt_up}
+    evt_*       out clk     [dict get $budget port] evt_ready
+    hv_in       in  clk     [dict get $budget hv] hv_in*
+    hv_out      out clk     [dict get $budget hv] hv_out*
     rst_n       in  clk     300 rst_n
-    scan        in  clk     470 scan_in*
-    scan        out clk     470 scan_out*
-    s_axi_*     in  axi_clk 940 s_axi_*
-    s_axi_*     out axi_clk 940 s_axi_*
+    scan        in  clk     [dict get $budget port] scan_in*
+    scan        out clk     [dict get $budget port] scan_out*
+    s_axi_*     in  axi_clk [dict get $budget axi] s_axi_*
+    s_axi_*     out axi_clk [dict get $budget axi] s_axi_*
     axi_rst_n   in  axi_clk 300 axi_rst_n
-}
+}]
 set checked {}
 foreach {name direction clock outside patterns} $groups {
     set ports [get_ports -quiet -filter "direction == [expr {$direction eq "in" ? "input" : "output"}]" $patterns]
@@ -166,6 +179,6 @@ foreach arc [dict keys $through] {
 }
 
 puts ""
-puts "liberty check of $view_lib"
+puts "liberty check of $view_lib at the $grade MHz grade"
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

@@ -1,15 +1,20 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-usage="usage: tests/liberty_check/run.sh VIEW_DIR [--corner SS|TT|FF] [--work DIR]"
+usage="usage: tests/liberty_check/run.sh VIEW_DIR [--corner SS|TT|FF] [--grade 1060|1120] [--work DIR]"
 
 view_dir=""
 corner=SS
+grade=1060
 work=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --corner)
       corner=$2
+      shift 2
+      ;;
+    --grade)
+      grade=$2
       shift 2
       ;;
     --work)
@@ -36,9 +41,9 @@ work=${work:-build/liberty_check}
 
 # TIMING
 mkdir -p "$work"
-log=$work/liberty_check_$corner.log
+log=$work/liberty_check_${corner}_$grade.log
 status=0
-LIBERTY_VIEW_DIR=$view_dir LIBERTY_CORNER=$corner \
+LIBERTY_VIEW_DIR=$view_dir LIBERTY_CORNER=$corner LIBERTY_GRADE=$grade \
   sta -no_splash -exit -threads 4 scripts/liberty_check.tcl > "$log" 2>&1 || status=$?
 grep -v '^Warning' "$log" || true
 
