@@ -9,7 +9,8 @@ work, C1 to C5 from a second review of the plan, and F1 to F6 from a review
 of the final revision's specification after its first cut. L1 to L4 come from
 a review of release 1.0 (``c83cad2``). S1 to S3 come from a review of the
 plan's speed grade at 1.12 GHz, and M1 and M2 from a review of release 1.1
-(``8c30c16``).
+(``8c30c16``). P1 to P4 come from a review of the plan's power recovery,
+and W1 to W5 from a review of release 1.2 (``0b8981a``).
 
 .. list-table::
    :header-rows: 1
@@ -320,6 +321,102 @@ plan's speed grade at 1.12 GHz, and M1 and M2 from a review of release 1.1
        their commit.
      - Sign-off ``size`` at each level, and the pending list read against
        ``runs/signoff.csv``
+   * - P1 Gate enables that leave out the table engine
+     - Each chip enable includes the engine's read and commit claims. A label
+       gate built from the lane's requests alone stays shut when a label
+       write from AXI4-Lite commits with idle lanes, so neither copy is
+       written and the write is still answered OKAY. Under traffic, an
+       engine read of a bank that the lane is not using gets no edge, and the
+       engine takes the word that the lane's last read left on the macro's
+       output, a valid codeword of another label, with no error.
+     - High
+     - Each gate opens on the OR of every registered claim on its copy and
+       bank: the lane's lookup, the engine's read and commit requests, and
+       for a group bank the walker's read request in that bank. The wrapper
+       asserts in simulation that a cycle which enables the macro also opens
+       its gate.
+     - Every bench run, among them ``test=coherence``, which writes both
+       tables with idle lanes and under traffic on both lanes and reads every
+       entry back. The assertion was seen to fail in 11 of the 12 runs with
+       the engine's claim left out of the label gates.
+   * - P2 The final revision's rows under an RTL change
+     - 53.77% of 10,627 um2 leaves 24.4 um2 under 54.0%. An RTL change means
+       a fresh synthesis and placement, so the swap-only route of the speed
+       grade does not apply. Twelve gates, the enable logic, any new flops
+       and the 0.2 points that a fresh closure cost before would give
+       54.04%.
+     - High
+     - The enables are ORs of existing registers, with no new flop, and the
+       gates reuse the macro clock buffers that the clock tree stage already
+       placed.
+     - The floorplan check on the routed final revision after the speed
+       grade stage, with cell area before and after in the power recovery
+       record
+   * - P3 A gated macro clock in the clock tree stage
+     - The clock tree stage stopped when a macro's clock pin was on a net
+       other than the tree's, and its climb ended at any driver that is not
+       a buffer or inverter. Left to the tree builder, each gate's clock pin
+       would be balanced with the registers, so the macro pin would arrive
+       one gate delay after its registers, not 50 ps ahead. A gate driving
+       the 25 fF macro pin directly takes about 190 ps with about 370 ps of
+       transition at SS, over the slew limit.
+     - Medium
+     - The stage takes each gate's clock pin off the tree before the tree is
+       built, places the gate beside the macro's pin with a buffer between
+       them, and climbs the tree with the gate's clock pin until the macro
+       pin leads its registers by 65 ps. The gate's enable is timed against
+       the gate's own early clock, with its 94 ps setup at SS.
+     - The clock tree stage's macro lead, the clock report's ``macro_lead``,
+       and sign-off ``slack`` (gating checks) and ``electrical`` on both
+       layouts
+   * - P4 The power goal over the whole run
+     - With no window, sign-off's power covers the whole run, 83% of it with
+       idle lanes. Gates that shut only when the lanes are idle would then
+       bring the base to about 118 mW and pass a 136.8 mW goal while the
+       traffic window stays near 146 mW.
+     - Medium
+     - The specification's limits set the window to the bench's
+       ``activity_start_ns`` and ``activity_end_ns`` at every level, so power
+       and IR drop are judged over traffic.
+     - Sign-off ``power`` and ``ir`` on the release 1.2 layouts at all four
+       levels, which read the window's figures before any change
+   * - W1 Power judged over the whole run
+     - The README's power row (145.9 mW for the base at 1.06 GHz) was the
+       average of the whole workload run, below the traffic window's
+       152.0 mW.
+     - Medium
+     - The window is set at every level. The README's power row and the
+       integration notes' power section name the window that each figure
+       covers.
+     - Sign-off ``power`` at all four levels
+   * - W2 Liberty check at one grade
+     - CI timed the committed views with the 1.06 GHz budgets only, while
+       the integration notes say that one set of timing models serves both
+       grades.
+     - Low
+     - CI's Liberty check times the views at both grades.
+     - ``tests/liberty_check`` in CI
+   * - W3 1.12 GHz model compared at SS only
+     - The 1.12 GHz timing model was compared with the 1.06 GHz one at SS
+       alone, so a difference at TT or FF would not have been seen.
+     - Low
+     - Both grades' models are compared at SS, TT and FF, and the
+       integration notes say which models serve which grade.
+     - The comparison in the power recovery record
+   * - W4 Repeated preamble in the flow scripts
+     - The clock tree, routing, ECO and speed grade stages each repeated the
+       same library-loading lines, so a change to one could be missed in
+       another.
+     - Low
+     - The lines stand once in a sourced file, and the layouts' checksums
+       before and after the change show that it alone moves no cell or wire.
+     - The checksum comparison in the power recovery record
+   * - W5 Two commits named for one picture
+     - The README named the picture's layout as ``4bfbb93`` while the speed
+       grade record named ``f79b759``.
+     - Low
+     - The README and the records name the same commit for each picture.
+     - Reading the README against ``runs/``
 
 The review also recomputed the plan's budgets. These hold on its figures:
 

@@ -169,11 +169,10 @@ routed block's clock tree, rather than these figures.
 
 Sign-off measured these mean arrivals over the registers of each clock, with
 the port's driver and midway between the early and late derates (``make
-signoff`` and ``make revert-signoff`` on ``4bfbb93``). Both grades time the
-same clock trees on the same parasitics, so the means do not depend on the
-grade. The 1.12 GHz runs (``make signoff-1120`` on ``4bfbb93`` and ``make
-revert-signoff-1120`` on ``be396cf``, which only changed the sign-off
-configuration) measured the same figures. The block's SDC takes the register
+signoff`` and ``make revert-signoff`` on ``448c6b8``). Both grades time
+the same clock trees on the same parasitics, so the means do not depend on the
+grade, and the 1.12 GHz runs (``make signoff-1120`` and ``make
+revert-signoff-1120`` on ``448c6b8``) measured the same figures. The block's SDC takes the register
 nearest the mean as its reference, at that register's late arrival for setup
 and its early arrival for hold.
 
@@ -188,24 +187,24 @@ and its early arrival for hold.
      - FF
    * - ``clk``
      - base
-     - 349.2 ps
-     - 254.0 ps
-     - 201.6 ps
+     - 352.0 ps
+     - 258.1 ps
+     - 206.9 ps
    * - ``axi_clk``
      - base
-     - 345.9 ps
-     - 260.4 ps
-     - 212.1 ps
+     - 347.9 ps
+     - 261.3 ps
+     - 212.4 ps
    * - ``clk``
      - final
-     - 348.9 ps
-     - 254.4 ps
-     - 202.5 ps
+     - 357.7 ps
+     - 262.8 ps
+     - 210.9 ps
    * - ``axi_clk``
      - final
-     - 336.1 ps
-     - 250.8 ps
-     - 203.1 ps
+     - 347.4 ps
+     - 261.1 ps
+     - 212.0 ps
 
 Paths through the block
 -----------------------
@@ -213,7 +212,8 @@ Paths through the block
 One input reaches an output without passing a register. ``rst_n`` gates
 ``evt_ready``, so that ``evt_ready`` is low while the block is in reset. The
 routed netlists of both revisions (``make signoff`` and ``make
-revert-signoff`` on ``4bfbb93``) were searched for others, with the timer from
+revert-signoff`` on ``4bfbb93``, and again on ``448c6b8``) were searched
+for others, with the timer from
 every input other than the clocks to every output and no constraints at all.
 There are none. The same search found a path that was added to a copy of the
 base's netlist, an AND gate from ``hv_in[0]`` into the port buffer of
@@ -224,8 +224,8 @@ ports' budget after ``evt_ready``, both counted from the mean clock arrival. A
 ``clk`` cycle leaves 915 ps after the setup uncertainty at 1.06 GHz and 865 ps
 at 1.12 GHz. The block takes its own delay and 4 to 7 ps at SS in the
 ``BUFx2_ASAP7_75t_R`` that drives ``rst_n``, and the rest belongs to the chip.
-The block's delay runs from pin to pin, early to late, with the block's
-derates and sign-off's parasitics. The hold margin is what minimum outside
+The block's delay runs from pin to pin, early to late, as the timing views
+give it with the block's 5% derates, and the hold margin is sign-off's. The hold margin is what minimum outside
 delays of 0 leave at FF, at either grade.
 
 .. list-table::
@@ -237,20 +237,19 @@ delays of 0 leave at FF, at either grade.
      - Delay at FF
      - Hold margin at FF
    * - base
-     - 62 to 76 ps
-     - 38 to 43 ps
-     - 32 ps
-   * - final
-     - 60 to 75 ps
+     - 61 to 75 ps
      - 37 to 42 ps
      - 31 ps
+   * - final
+     - 70 to 85 ps
+     - 41 to 47 ps
+     - 35 ps
 
 Either side may take the spare time while the other keeps to its budget. The
 next table gives the side's limit in that case. The limits follow from the
 sign-off setup slack at SS of the paths from ``rst_n`` and of the paths to
-``evt_ready`` (``make signoff`` and ``make revert-signoff`` on ``4bfbb93``,
-``make signoff-1120`` on ``4bfbb93`` and ``make revert-signoff-1120`` on
-``be396cf``). Limits and margins are rounded down. Before ``rst_n`` counts up
+``evt_ready`` (``make signoff``, ``make signoff-1120``, ``make
+revert-signoff`` and ``make revert-signoff-1120`` on ``448c6b8``). Limits and margins are rounded down. Before ``rst_n`` counts up
 to the driver's input, and after ``evt_ready`` counts from the pin.
 
 .. list-table::
@@ -263,31 +262,29 @@ to the driver's input, and after ``evt_ready`` counts from the pin.
      - After ``evt_ready``
    * - base
      - 1.06 GHz
-     - 362 ps
-     - 532 ps
+     - 352 ps
+     - 535 ps
    * - base
      - 1.12 GHz
-     - 318 ps
-     - 482 ps
+     - 302 ps
+     - 485 ps
    * - final
      - 1.06 GHz
-     - 365 ps
-     - 535 ps
+     - 354 ps
+     - 524 ps
    * - final
      - 1.12 GHz
-     - 328 ps
-     - 485 ps
+     - 329 ps
+     - 474 ps
 
-At 1.06 GHz the through path is the tightest from ``rst_n`` in both
-revisions, with 62.8 ps of setup in the base and 65.3 ps in the final
-revision, so it sets both limits. The next path from ``rst_n`` has 68.5 ps in
-the base, to the enable of a clock gate in the group selector, and 78.5 ps in
-the final revision, to the walker's group counter. At 1.12 GHz the paths from
-``rst_n`` to registers lose the whole 50 ps, while the through path loses
-25.2 ps, since the budget of ``evt_ready`` gives back 24.8 ps. Those two
-register paths then have 18.5 and 28.5 ps and set the limit before ``rst_n``,
-and the through path, with 37.6 and 40.1 ps, still sets the limit after
-``evt_ready``.
+In the base the tightest path from ``rst_n`` goes to the enable of a clock
+gate in the group selector, with 52.6 ps at 1.06 GHz against 65.7 ps on the
+through path, so it sets the limit before ``rst_n`` and the through path the
+limit after ``evt_ready``. At 1.12 GHz the paths from ``rst_n`` to registers
+and gates lose the whole 50 ps, while the through path loses 25.2 ps, since
+the budget of ``evt_ready`` gives back 24.8 ps. They then have 2.6 and 40.5
+ps. In the final revision the through path is the tightest from ``rst_n`` at
+both grades, with 54.5 and 29.3 ps, and sets both limits.
 
 Pins
 ----
@@ -337,12 +334,12 @@ resets.
 
 Each column has a clock branch of its own, built at the floorplan and left
 alone by the clock tree builder, and stages come off each branch once the tree
-is built. At SS the west column is clocked 26.3 ps before the registers' mean
-arrival in the base and 32.0 ps before it in the final revision, and the east
-column 27.1 and 27.2 ps after it (the project's clock report on the router's
-parasitics, ``make signoff`` and ``make revert-signoff`` on ``4bfbb93``). Each
-``hv_in`` pin passes two delay cells fixed beside its flop, and each ``hv_out``
-pin is driven by a delay cell (``HB2xp67_ASAP7_75t_R``) in place of a buffer.
+is built. At SS the west column is clocked 27.4 ps before the registers' mean
+arrival in the base and 36.6 ps before it in the final revision, and the east
+column 23.8 and 30.4 ps after it (the project's clock report on the router's
+parasitics, ``make signoff`` and ``make revert-signoff`` on
+``448c6b8``). Each ``hv_in`` pin passes two delay cells fixed beside its
+flop, and each ``hv_out`` pin is driven by a delay cell (``HB2xp67_ASAP7_75t_R``) in place of a buffer.
 Both give the hold that a minimum outside delay of 0 needs. The delay cell is a
 weaker driver than the other ports' buffers, so a load above 4 fF costs
 ``hv_out`` more than the other outputs.
@@ -366,14 +363,65 @@ workload runs ``clk`` at that grade's period. The drop inside the block and
 the drop in the chip grid up to the feed points add, so the 3% is split
 between the two levels.
 
-The block's own drop at SS with the specification's macro power, fed only at
-those points, is given below (``make signoff`` and ``make revert-signoff`` on
-``4bfbb93``, and ``make revert-signoff-1120`` on ``be396cf``). The power check
-of ``make signoff-1120`` on ``4bfbb93`` refused a workload that ran ``clk`` at
-944 ps, so that run has no drop. The base's drop at 1.12 GHz comes from
-sign-off's power and IR drop checks alone on ``be396cf`` (``--only
-bench,power,ir`` with the ``lfib_1120`` configuration), on the same layout.
-The figures are estimates, because the macro models are typical only.
+Power and the drop are judged over the workload's traffic window, from the
+bench's ``activity_start_ns`` to ``activity_end_ns`` (26.2 to 30.0 us of the
+run at 1.06 GHz), where both lanes take a request in every cycle and a
+1,024-group walk runs. The rest of the run is mostly register programming with
+idle lanes, so an average over the whole run would read lower.
+
+Each table macro is clocked through its own clock gate, which is open only in
+cycles with a claim on that macro. Over the window a label macro is clocked in
+22 to 24% of the cycles and a group macro in 47 to 59%. The sign-off figures
+take the macros' clock energy from the fakeram models, 1.345 pJ on each edge.
+A compiled memory draws less clock energy when deselected, so the saving on
+silicon is smaller than these figures show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Revision
+     - Grade
+     - Power over the window
+     - Macros
+     - Clock tree
+     - Registers
+     - Logic
+   * - base
+     - 1.06 GHz
+     - 129.2 mW
+     - 109.6 mW
+     - 3.7 mW
+     - 8.3 mW
+     - 7.6 mW
+   * - base
+     - 1.12 GHz
+     - 136.5 mW
+     - 115.9 mW
+     - 3.9 mW
+     - 8.7 mW
+     - 8.0 mW
+   * - final
+     - 1.06 GHz
+     - 131.0 mW
+     - 109.5 mW
+     - 4.1 mW
+     - 9.7 mW
+     - 7.6 mW
+   * - final
+     - 1.12 GHz
+     - 138.5 mW
+     - 115.8 mW
+     - 4.3 mW
+     - 10.3 mW
+     - 8.1 mW
+
+The block's own drop at SS over the window, with the specification's macro
+power and fed only at the feed points, is given below. The power and drop
+figures come from ``make signoff``, ``make signoff-1120``, ``make
+revert-signoff`` and ``make revert-signoff-1120`` with ``--record`` on
+``448c6b8``. They are estimates, because the macro models are typical
+only.
 
 .. list-table::
    :header-rows: 1
@@ -385,24 +433,24 @@ The figures are estimates, because the macro models are typical only.
      - VSS
    * - base
      - 1.06 GHz
-     - 0.91% (5.76 mV)
-     - 1.52% (9.57 mV)
+     - 0.86% (5.39 mV)
+     - 1.37% (8.64 mV)
    * - base
      - 1.12 GHz
-     - 0.97% (6.09 mV)
-     - 1.60% (10.1 mV)
+     - 0.90% (5.69 mV)
+     - 1.45% (9.13 mV)
    * - final
      - 1.06 GHz
-     - 0.92% (5.78 mV)
-     - 1.52% (9.58 mV)
+     - 0.91% (5.75 mV)
+     - 1.37% (8.65 mV)
    * - final
      - 1.12 GHz
-     - 0.97% (6.12 mV)
-     - 1.61% (10.1 mV)
+     - 0.96% (6.07 mV)
+     - 1.45% (9.14 mV)
 
 **The chip's drop from the bumps to the feed points must stay within 3% less
-the block's drop**, that is 2.08% on VDD and 1.47% on VSS at 1.06 GHz, and
-2.02% and 1.39% at 1.12 GHz. Each figure is taken from the revision with the
+the block's drop**, that is 2.08% on VDD and 1.62% on VSS at 1.06 GHz, and
+2.03% and 1.54% at 1.12 GHz. Each figure is taken from the revision with the
 larger drop and rounded down, so it covers both revisions.
 
 Scan
@@ -418,6 +466,10 @@ Scan
   has only a QN output. The pattern tools must take each chain's inversions
   from the chain list.
 * A lockup latch sits wherever a chain passes from one clock to the other.
+* The table macros' clock gates have their test enable tied low. In shift a
+  macro is clocked, and may be written, only when the scan registers behind
+  its gate's enable hold a claim, so the tables must be loaded again after
+  scan test.
 
 The chain list (Hand-off views) gives each chain's cells in order, with the
 clock and the output of each stage.
@@ -483,18 +535,19 @@ SDC files are written from a copy of the block's SDC without its driving-cell
 line, because the port drivers belong to the chip. The SDC files count the
 port delays from a register clock pin inside the block.
 
-The timing models hold no period and no port budget, and they are written at
-1.06 GHz. A model written at 1.12 GHz for the base at SS differed from the
-1.06 GHz one only in its header line. The TT and FF models were not compared
-that way.
+The timing models hold no period and no port budget, and one set serves both
+grades. ``make grade-models`` and ``make revert-grade-models`` write each
+revision's models at both grades and at SS, TT and FF, from the same layout in
+a folder of their own, and fail unless each corner's two files are the same.
+On ``448c6b8`` all six pairs were byte-identical.
 
 The LEF and the pin order file are identical in both revisions, and CI
 compares them. Sign-off's rebuilt check compares every committed view with the
 one that ``make views`` or ``make revert-views`` has just built, so a layout
 that changes a view fails sign-off until the new view is committed. ``make
-signoff``, ``make signoff-1120`` and ``make revert-signoff`` on ``4bfbb93``
-and ``make revert-signoff-1120`` on ``be396cf`` passed it, the SDC of the
-1.12 GHz grade included. The GDS, netlist and SPEF are not compared there.
+signoff``, ``make signoff-1120``, ``make revert-signoff`` and ``make
+revert-signoff-1120`` on ``448c6b8`` passed it, the SDC of the 1.12 GHz
+grade included. The GDS, netlist and SPEF are not compared there.
 
 Liberty views
 -------------
@@ -510,10 +563,9 @@ The through arc from ``rst_n`` to ``evt_ready`` is the only combinational arc
 in every view. The table gives its delay at a ``BUFx2_ASAP7_75t_R`` driver and
 a 4 fF load, early to late and underated, and the slack of the through path
 when the view is timed as described below, against the sign-off slack
-(``make signoff`` and ``make revert-signoff`` on ``4bfbb93``, ``make
-signoff-1120`` on ``4bfbb93`` and ``make revert-signoff-1120`` on
-``be396cf``). The 1.12 GHz figures on the view come from the check below with
-that grade's periods and budgets. Hold does not depend on the grade, and the
+(``make signoff``, ``make signoff-1120``, ``make revert-signoff`` and ``make
+revert-signoff-1120`` on ``448c6b8``). The 1.12 GHz figures on the view
+come from the check below with ``--grade 1120``. Hold does not depend on the grade, and the
 1.12 GHz runs give the same hold as the 1.06 GHz ones.
 
 .. list-table::
@@ -529,54 +581,54 @@ that grade's periods and budgets. Hold does not depend on the grade, and the
      - Setup at sign-off, 1.12 GHz
    * - base
      - SS
-     - 65.9 to 73.2 ps
-     - 62.3 and 60.1 ps
-     - 62.8 and 59.7 ps
-     - 37.1 ps
-     - 37.6 ps
+     - 64.4 to 71.8 ps
+     - 65.0 and 57.4 ps
+     - 65.7 and 56.9 ps
+     - 39.8 ps
+     - 40.5 ps
    * - base
      - TT
-     - 49.6 to 52.5 ps
-     - 86.0 and 42.7 ps
-     - 86.4 and 42.5 ps
-     - 60.8 ps
-     - 61.2 ps
+     - 48.5 to 51.4 ps
+     - 88.0 and 40.9 ps
+     - 88.5 and 40.5 ps
+     - 62.8 ps
+     - 63.3 ps
    * - base
      - FF
-     - 40.3 to 41.6 ps
-     - 98.3 and 32.7 ps
-     - 98.6 and 32.5 ps
-     - 73.1 ps
-     - 73.4 ps
+     - 39.4 to 40.6 ps
+     - 99.9 and 31.3 ps
+     - 100.3 and 31.1 ps
+     - 74.7 ps
+     - 75.1 ps
    * - final
      - SS
-     - 64.2 to 71.6 ps
-     - 64.4 and 58.1 ps
-     - 65.3 and 57.2 ps
-     - 39.2 ps
-     - 40.1 ps
+     - 74.5 to 81.8 ps
+     - 52.6 and 69.0 ps
+     - 54.5 and 67.1 ps
+     - 27.4 ps
+     - 29.3 ps
    * - final
      - TT
-     - 48.3 to 51.2 ps
-     - 87.7 and 41.3 ps
-     - 88.3 and 40.7 ps
-     - 62.5 ps
-     - 63.1 ps
+     - 55.0 to 58.3 ps
+     - 79.5 and 48.3 ps
+     - 80.9 and 47.1 ps
+     - 54.3 ps
+     - 55.7 ps
    * - final
      - FF
-     - 39.2 to 40.5 ps
-     - 99.7 and 31.5 ps
-     - 100.1 and 31.2 ps
-     - 74.5 ps
-     - 74.9 ps
+     - 44.0 to 45.2 ps
+     - 94.3 and 36.6 ps
+     - 95.3 and 35.8 ps
+     - 69.1 ps
+     - 70.1 ps
 
 The clock pins carry the clock tree's latency as its earliest and latest sink,
 not as the mean that the budgets count from. On ``clk`` the earliest sink is
 an SRAM macro, whose clock is hung ahead of the registers. The latest is a
 flop of the second header vector stage, whose column is clocked late (Header
-vector). The range is therefore wide at SS (177.9 to 390.0 ps in the base and
-176.8 to 389.9 ps in the final revision, port driver included). Its midpoint
-lies 65.2 ps before the registers' mean in the base and 65.6 ps in the final
+vector). The range is therefore wide at SS (192.1 to 387.6 ps in the base and
+198.6 to 404.3 ps in the final revision, port driver included). Its midpoint
+lies 62.1 ps before the registers' mean in the base and 56.3 ps in the final
 revision. To check the budgets on a view, take the mean arrival from the table
 in Port timing.
 
@@ -584,23 +636,23 @@ Checking a Liberty view
 -----------------------
 
 ``tests/liberty_check/run.sh VIEW_DIR`` times a view as an integrator would,
-at the 1.06 GHz grade, and ``--corner`` picks TT or FF instead of SS. A
-wrapper passes every port of ``lfib`` straight through. The timer reads the
-view and the kit's buffers, applies the block's clocks, uncertainties,
-derates, case analysis, driver, loads and port budgets at the wrapper's ports,
-and reports the worst setup and hold slack of each port group and of the
-through path. Having no mean, the check counts the budgets from the view's
-latest sink. The run fails when a file is missing or when a group, or the
-through path, has no timed path. A copy of the base's SS view without the
-through arc failed with ``rst_n > evt_ready`` untimed.
+at the 1.06 GHz grade, or at 1.12 GHz with ``--grade 1120``, and ``--corner``
+picks TT or FF instead of SS. A wrapper passes every port of ``lfib`` straight
+through. The timer reads the view and the kit's buffers, applies the block's
+clocks, uncertainties, derates, case analysis, driver, loads and port budgets
+of the grade at the wrapper's ports, and reports the worst setup and hold
+slack of each port group and of the through path. Having no mean, the check
+counts the budgets from the view's latest sink. The run fails when a file is
+missing, when the grade is unknown, or when a group, or the through path, has
+no timed path. A copy of the base's SS view without the through arc failed
+with ``rst_n > evt_ready`` untimed.
 
-All six committed views pass. The check has no setting for the grade. A copy
-of its script with ``clk`` at 893 ps, ``axi_clk`` at 1,786 ps and the
-1.12 GHz budgets passes on all six views as well. For the base SS view the
-check and sign-off (``make signoff`` and ``make signoff-1120`` on ``4bfbb93``)
-give these slacks. Hold is the same at both grades. Sign-off lists each
-endpoint's worst path only, so an input group's figure is the worst of the
-paths that it lists from that group.
+All six committed views pass at both grades, and CI runs the SS views of both
+revisions at both. For the base SS view the check and sign-off (``make
+signoff`` and ``make signoff-1120`` on ``448c6b8``) give these slacks.
+Hold is the same at both grades. Sign-off lists each endpoint's worst path
+only, so an input group's figure is the worst of the paths that it lists from
+that group.
 
 .. list-table::
    :header-rows: 1
@@ -614,137 +666,119 @@ paths that it lists from that group.
      - Setup on the view, 1.12 GHz
      - Setup at sign-off, 1.12 GHz
    * - ``req0_*``, ``req1_*``
-     - 189.4 ps
-     - 105.9 ps
-     - 210.5 ps
-     - 35.2 ps
-     - 159.5 ps
-     - 180.6 ps
+     - 166.7 ps
+     - 102.7 ps
+     - 183.3 ps
+     - 37.0 ps
+     - 136.8 ps
+     - 153.4 ps
    * - ``evt_valid``, ``evt_port``, ``evt_up``
-     - 162.5 ps
-     - 117.1 ps
-     - 171.0 ps
-     - 49.9 ps
-     - 137.3 ps
-     - 145.8 ps
+     - 164.5 ps
+     - 128.9 ps
+     - 170.9 ps
+     - 62.2 ps
+     - 139.3 ps
+     - 145.7 ps
    * - ``hv_in``
-     - 131.6 ps
-     - 151.1 ps
-     - 151.3 ps
-     - 69.7 ps
-     - 108.5 ps
-     - 128.2 ps
+     - 134.7 ps
+     - 148.6 ps
+     - 150.8 ps
+     - 68.3 ps
+     - 111.6 ps
+     - 127.7 ps
    * - ``rst_n``
-     - 55.3 ps
-     - 60.1 ps
-     - 62.8 ps
-     - 59.7 ps
-     - 5.3 ps
-     - 18.5 ps
+     - 49.8 ps
+     - 57.4 ps
+     - 52.6 ps
+     - 56.9 ps
+     - -0.2 ps
+     - 2.6 ps
    * - ``scan_in``
-     - 72.6 ps
-     - 119.0 ps
-     - 88.6 ps
-     - 43.2 ps
-     - 47.4 ps
-     - 63.4 ps
+     - 115.0 ps
+     - 106.6 ps
+     - 118.7 ps
+     - 27.0 ps
+     - 89.8 ps
+     - 93.5 ps
    * - ``s_axi_*`` inputs
-     - 236.5 ps
-     - 64.3 ps
-     - 243.0 ps
-     - 41.9 ps
-     - 186.1 ps
-     - 192.6 ps
+     - 309.8 ps
+     - 77.7 ps
+     - 317.2 ps
+     - 47.0 ps
+     - 259.4 ps
+     - 266.8 ps
    * - ``axi_rst_n``
-     - 298.6 ps
-     - 97.5 ps
-     - 284.0 ps
-     - 85.4 ps
-     - 248.6 ps
-     - 234.0 ps
+     - 280.9 ps
+     - 100.2 ps
+     - 273.1 ps
+     - 65.2 ps
+     - 230.9 ps
+     - 223.1 ps
    * - ``rsp0_*``, ``rsp1_*``
-     - 148.9 ps
-     - 52.3 ps
-     - 148.9 ps
-     - 117.2 ps
-     - 123.7 ps
-     - 123.7 ps
+     - 177.7 ps
+     - 54.7 ps
+     - 186.2 ps
+     - 117.4 ps
+     - 152.5 ps
+     - 161.0 ps
    * - ``evt_ready``
-     - 62.3 ps
-     - 60.1 ps
-     - 62.8 ps
-     - 59.7 ps
-     - 37.1 ps
-     - 37.6 ps
+     - 65.0 ps
+     - 57.4 ps
+     - 65.7 ps
+     - 56.9 ps
+     - 39.8 ps
+     - 40.5 ps
    * - ``hv_out``
-     - 139.0 ps
-     - 123.6 ps
-     - 126.2 ps
-     - 195.1 ps
-     - 115.9 ps
-     - 103.1 ps
+     - 123.3 ps
+     - 124.1 ps
+     - 124.7 ps
+     - 192.0 ps
+     - 100.2 ps
+     - 101.6 ps
    * - ``scan_out``
-     - 171.4 ps
-     - 48.2 ps
-     - 145.4 ps
-     - 116.0 ps
-     - 146.2 ps
-     - 120.2 ps
+     - 154.8 ps
+     - 60.6 ps
+     - 127.8 ps
+     - 123.0 ps
+     - 129.6 ps
+     - 102.6 ps
    * - ``s_axi_*`` outputs
-     - 600.1 ps
-     - 91.4 ps
-     - 620.7 ps
-     - 123.8 ps
-     - 549.7 ps
-     - 570.3 ps
+     - 668.5 ps
+     - 102.5 ps
+     - 684.6 ps
+     - 133.1 ps
+     - 618.1 ps
+     - 634.2 ps
 
-At 1.06 GHz the worst paths of ``rst_n`` and ``evt_ready`` at sign-off are the
-through path, and so are those of the view, except the setup of ``rst_n``
-(below). Four things separate the other figures, at either grade:
+The worst paths of ``evt_ready`` at sign-off and on the view are the through
+path. Four things separate the other figures, at either grade:
 
-* The counting point. The check counts from the view's latest sink, 390.0 ps
-  on ``clk`` and 357.6 ps on ``axi_clk``. Sign-off counts from its reference
-  register, at 378.9 ps for setup and 319.5 ps for hold on ``clk``, and at
-  369.8 and 321.6 ps on ``axi_clk``. On ``clk`` the view's inputs therefore
-  lose about 11 ps of setup and gain about 71 ps of hold, and its outputs do
-  the reverse. On ``axi_clk`` the inputs gain about 12 ps of setup and 36 ps
-  of hold, and the outputs lose as much. The through path counts from the
-  same point at both ends and is not moved.
-* The listing. The worst hold path from ``axi_rst_n``, with 61.8 ps to an AXI
-  write data register (``w_data[3]``), ends where a path from
-  ``s_axi_wdata[3]`` is worse, so sign-off does not list it. The worst paths
-  of the other groups are listed.
+* The counting point. The check counts from the view's latest sink, 387.6 ps
+  on ``clk`` and 358.2 ps on ``axi_clk``. Sign-off counts from its reference
+  register near the mean (352.0 and 347.9 ps), at that register's late
+  arrival for setup and its early arrival for hold. The view's inputs on
+  ``clk`` therefore read less setup and much more hold than sign-off, and its
+  outputs the reverse. The through path counts from the same point at both
+  ends and is not moved.
+* The listing. Sign-off lists each endpoint's worst path only, so a group's
+  worst path can hide behind another group's at the same endpoint.
 * Extraction. The views are written from the router's parasitics, and
-  sign-off extracts its own. With the same netlist and SDC, and counted from
-  the same point, sign-off's parasitics clock the west column about 9 ps
-  later, which gives ``hv_in`` 9 ps more setup and 11 ps less hold. They also
-  give the ``s_axi_*`` inputs 15 ps, the ``req*`` inputs and the ``rsp*``
-  outputs 10 ps and the ``s_axi_*`` outputs 8 ps more setup, ``scan_out``
-  15 ps less setup, and the ``rsp*`` outputs 5 ps less hold. The other
-  figures move by 4 ps or less.
-* The model. On the router's parasitics and with the block's SDC, the routed
-  netlist gives the check's figures within 1.4 ps once the counting point is
-  taken out, except for the ``s_axi_*`` inputs, which the view reads 4 ps
-  lower in setup and 15 ps lower in hold, and for ``scan_in``, which it reads
-  4 ps lower in setup.
+  sign-off extracts its own.
+* The model. The view stands for the routed netlist with the block's SDC,
+  and its arcs carry the netlist's delays to within a few picoseconds.
 
-In the base's SS view the worst setup from ``rst_n`` is 55.3 ps, on the pin's
-own setup arc, which stands for the paths from the pin to the group
-selector's registers and clock gates (Paths through the block). Sign-off
-gives the worst of them 68.5 ps. The view's later counting point (390.0
-against 378.9 ps) takes 11.1 ps of the difference, and the router's
-parasitics about 2 ps.
+In the base's SS view the worst setup from ``rst_n`` is on the pin's own setup
+arc, which stands for the paths from the pin to the group selector's clock
+gates. Sign-off gives the worst of them 52.6 ps at 1.06 GHz and 2.6 ps at
+1.12 GHz, and the view 49.8 and -0.2 ps. **A chip that times the base with
+the view at 1.12 GHz sees** ``rst_n`` **0.2 ps short**, because the view counts
+from a later point than the block's constraints do. The block's own sign-off,
+counted from the mean as the specification says, passes. Take the mean
+arrival from the table in Port timing to check the reset's budget.
 
-In the final revision's SS view the pin's setup arc is the worst from
-``rst_n`` as well, with 62.2 ps against 64.4 ps on the through path. The worst
-register path from ``rst_n`` at sign-off, to the walker's group counter, has
-78.5 ps. The counting point (389.9 against 376.2 ps) takes 13.7 ps of the
-difference, and the view reads the path about 3 ps lower than the routed
-netlist does on the router's parasitics.
-
-At 1.12 GHz the pin's setup arc loses 50 ps and the through path 25.2 ps, so
-the arc is the worst from ``rst_n`` in both views, with 5.3 ps in the base
-and 12.2 ps in the final revision.
+In the final revision's SS view the worst setup from ``rst_n`` is the through
+path, 52.6 ps on the view against 54.5 ps at sign-off at 1.06 GHz, and 27.4
+against 29.3 ps at 1.12 GHz.
 
 Checks left to the chip
 -----------------------
@@ -762,3 +796,5 @@ The block cannot check these itself, and chip integration must cover them:
   more than 4 fF.
 * The chip's logic before ``rst_n`` and after ``evt_ready`` fits the limits
   of its grade in Paths through the block.
+* Software loads both tables again after scan test, since shift can write
+  them (Scan).

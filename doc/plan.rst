@@ -124,6 +124,26 @@ The macros have no write mask, so a group write is a read-modify-write of the
 macro models in ``models/``, because the kit's model ORs a written word into
 the old one.
 
+The macro model's clock pin takes 1.345 pJ on every edge, selected or not,
+which is 2.85 mW a macro at 1.06 GHz. Each wrapper therefore clocks its macro
+through a clock gate (``u_gate``), opened by ``clock_enable``. The core forms
+that enable from registers only, as the OR of every claim on the copy and
+bank:
+
+* the lane's lookup (``c2_label_read`` and the bank bits, or the group read
+  and ``g[0]``)
+* the engine's registered read request for that copy and bank, and its commit
+  request for that bank
+* for a group bank, the walker's read request (``walk_request``) in that bank,
+  in both copies
+
+This is a superset of the macro's chip enable, which also weighs bank use and
+the walker's choice of copy, so no claim waits on the walker loop. A cycle
+that the gate shuts is one that the macro would ignore. An assertion in each
+wrapper checks in simulation that every cycle with the chip enable also opens
+the gate. A gate built from the lanes' requests alone would lose engine writes
+with idle lanes (Design review, P1).
+
 The time to read a banked array is set more by the wires that carry the
 address out to the banks and the data back than by the banks themselves. Tsai
 et al. show this for cache arrays. In their model the address wiring from the
@@ -350,7 +370,11 @@ root by the pin, about 120 cells in the base and 150 in the final revision.
 
 Clock gates are ICG cells behind the wrapper ``lfib_clock_gate``, with the
 test enable on ``scan_en``. They gate the lane stage data registers, the
-context delay lines, the selector words and the configuration registers.
+context delay lines, the selector words and the configuration registers. The
+twelve macro gates are the exception: their test enable is tied low, because a
+macro holds no scan register and needs no edge for shift. In shift a macro is
+clocked only when the claim registers behind its enable shift a claim in, and
+it can then be written, so the tables must be loaded again after scan test.
 Where the registers behind a gate have a reset value, ``rst_n`` is ORed into
 the gate's enable, because a synchronous reset cannot reach a register whose
 clock is stopped (Design review, R7).
@@ -580,6 +604,16 @@ paths gain the same time. Each macro's clock pin is moved up the register
 tree until it leads the earliest register that feeds it by 65 ps at SS
 estimates, which leaves the 50 ps after routing.
 
+With the macro clock gates, the climb moves the gate's clock pin and the lead
+is still measured at the macro pin. The clock tree stage takes each gate off
+the tree before the tree is built, places it beside its macro's clock pin
+with a ``BUFx4`` between them, since the gate cannot drive the 25 fF pin
+within the slew limit, and then climbs. The gate's clock therefore arrives
+ahead of the macro pin by the gate and buffer delays, and the gate's enable
+is timed against it with the ICG's setup of 82 to 94 ps at SS. The enables
+come straight from registers through two or three gates, which left them 96
+ps or more of slack at 1.12 GHz at sign-off.
+
 RVT is the base flavour for flip-flops and most logic, and the port drivers
 in the specification's limits are RVT cells. The clock tree uses LVT buffers,
 which cut the insertion delay of ``clk`` from about 400 to 340 ps and its skew
@@ -645,6 +679,44 @@ The router's timer reads the ``rst_n`` to ``evt_ready`` path about 55 ps
 worse than sign-off. The ECO stage and the speed grade stage leave that path
 out of their setup repair, and closure at both grades is judged by the
 sign-off command's timing.
+
+Power recovery
+--------------
+
+Power and the static IR drop are judged over the workload's traffic window,
+from the bench's ``activity_start_ns`` to ``activity_end_ns``, where both lanes
+are full and a 1,024-group walk runs. The rest of the workload run is mostly
+AXI4-Lite programming with idle lanes, and its average reads about 6 mW low.
+Over the window the release 1.2 layouts drew 152.0 mW (base) and 154.3 mW
+(final revision) at 1.06 GHz, and 160.6 and 163.0 mW at 1.12 GHz. Release 1.3
+must cut each of the four by 10%, with every other target kept.
+
+Of the base's 152.0 mW, the twelve macros take 132.6 mW. 96 mW of that is the
+specification's fixed figure per macro, 34.3 mW is the models' clock pins and
+2.3 mW their other pins and leakage. The standard cells take 19.4 mW, and
+leakage is under 1 mW of it, so threshold swaps stay a timing lever. The
+clock pins take their energy whether the macro is selected or not, while each
+label bank is selected in 22 to 23% of the window's cycles and each group bank
+in 40 to 58%.
+
+We therefore gate each macro's clock (section Memories), which the fakeram
+models credit at about 23 mW at 1.06 GHz, and we re-place both revisions from
+a fresh synthesis. The standard cells come next. In the base at 1.06 GHz the
+header vector takes 10.0 of their 19.4 mW: 3.8 mW in its 2,048 registers, 0.8
+mW in its two clock branches, 3.2 mW in the 1,053 inverters that drive its
+wires across the block, whose switching is mostly wire, and 0.9 mW in its
+delay and hold cells. The clock tree takes 2.7 mW and each lane 2.4 mW. None of this shrinks much by
+downsizing without giving away timing margin, so the gates carry the goal on
+their own (runs, power recovery for release 1.3).
+
+The final revision had 24 um2 of rows left under 54.0%. The gates reuse the
+macro clock buffers that the clock tree stage already placed, and the enables
+are ORs of existing registers, so the change adds twelve ICGs and about 40
+small gates.
+
+The saving rests on the fakeram models' clock-pin energy. A compiled memory
+draws less clock energy when deselected, so on silicon the saving is smaller
+than the sign-off figure.
 
 Sizing
 ------

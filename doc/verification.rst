@@ -332,6 +332,17 @@ Engine request hold (``tests/engine_hold``)
    message. No read result shows the flipped bit, so only the assertion
    catches it.
 
+Macro clock gates
+   Each table macro's wrapper asserts, in simulation only, that every cycle
+   with the macro's chip enable also has its clock gate's enable. The gate's
+   enable is formed apart from the chip enable, from the registered claims
+   on the macro, so a claim left out of it would let a macro miss an access
+   that the bench might not see at the ports. With the table engine's claim
+   left out of the label gates, the assertion failed 11 of the 12 bench runs
+   under sign-off's bench check. The coherence run writes both tables with
+   idle lanes and again under random traffic on both lanes, then reads every
+   entry back over AXI4-Lite, against the reference model.
+
 Row utilization (``scripts/check_floorplan.tcl``)
    Part of the floorplan check, with the halos, pin sides, macro order and
    orientation, chains and routing layers.

@@ -157,18 +157,40 @@ the typical-only fakeram models, so every slack here is an estimate.
      - 0
      - 5,714
 
+   * - Base, macro clock gates, 1.06 and 1.12 GHz (power recovery for release
+       1.3)
+     - ``448c6b8``
+     - GDS, sign-off at both grades
+     - +52.6, +2.6 at 1.12 GHz
+     - 0
+     - +7.6 (FF)
+     - 73
+     - 0
+     - 5,225
+   * - Final revision, macro clock gates, 1.06 and 1.12 GHz (power recovery
+       for release 1.3)
+     - ``448c6b8``
+     - GDS, sign-off at both grades
+     - +54.5, +23.0 at 1.12 GHz
+     - 0
+     - +4.6 (FF)
+     - 7
+     - 0
+     - 5,714
+
 The records beside this table are "First synthesis and the group count",
 "Trial placement at 1.06 GHz", "First routed base and whole sign-off run",
 "Rows sized for the routed base", "Final revision: first RTL and bench",
 "Final revision: second cut, layout and sign-off", "Closure of both
 revisions", "Release 1.0", "Area recovery for release 1.1", "Speed grade
-1.12 GHz for release 1.2" and the releases. ``layout_route.png`` and
-``layout_final_revision.png`` are the routed base and final revision of the
-speed grade runs on ``4bfbb93``, and ``congestion_route.png`` the base's
+1.12 GHz for release 1.2", "Power recovery for release 1.3" and the releases.
+``layout_route.png`` and ``layout_final_revision.png`` are the routed base and
+final revision of the power recovery runs on ``448c6b8``, and
+``congestion_route.png`` the base's
 congestion at the routing stage of the closure runs. ``layout_place.png`` is
 the placed base of ``2f12d3b``. ``signoff.csv`` holds the figures that the
-sign-off command recorded on the speed grade runs of all four levels, against
-which its record check compares later runs.
+sign-off command recorded on the power recovery runs of all four levels,
+against which its record check compares later runs.
 
 RTL freeze
 ----------

@@ -7,18 +7,18 @@ lfib,bench_walk_cycles_per_group,3.311
 lfib,bench_walk_idle_cycles_per_group,3.047
 lfib,bench_walk_read_gap_cycles,3
 lfib,bench_walk_skew_cycles_per_group,384.5
-lfib,cell_area_um2,4981.07
+lfib,cell_area_um2,4959.93
 lfib,core_area_um2,46162.7
 lfib,die_area_um2,48067.2
 lfib,excepted_endpoints,0
 lfib,exceptions,2
-lfib,hold_slack_ns,0.00585
+lfib,hold_slack_ns,0.007591
 lfib,period_ns,0.943
-lfib,power_mw,145.864
-lfib,setup_slack_ns,0.062774
-lfib,synth_cells,23602
-lfib,timed_endpoints,32518
-lfib,wire_length_um,668118
+lfib,power_mw,129.174
+lfib,setup_slack_ns,0.052551
+lfib,synth_cells,23642
+lfib,timed_endpoints,32542
+lfib,wire_length_um,658043
 lfib_1120,bench_activity_end_ns,28364
 lfib_1120,bench_activity_start_ns,24797
 lfib_1120,bench_latency_cycles,8
@@ -27,18 +27,18 @@ lfib_1120,bench_walk_cycles_per_group,3.311
 lfib_1120,bench_walk_idle_cycles_per_group,3.047
 lfib_1120,bench_walk_read_gap_cycles,3
 lfib_1120,bench_walk_skew_cycles_per_group,384.5
-lfib_1120,cell_area_um2,4981.07
+lfib_1120,cell_area_um2,4959.93
 lfib_1120,core_area_um2,46162.7
 lfib_1120,die_area_um2,48067.2
 lfib_1120,excepted_endpoints,0
 lfib_1120,exceptions,2
-lfib_1120,hold_slack_ns,0.00585
+lfib_1120,hold_slack_ns,0.007591
 lfib_1120,period_ns,0.893
-lfib_1120,power_mw,154.156
-lfib_1120,setup_slack_ns,0.018529
-lfib_1120,synth_cells,23602
-lfib_1120,timed_endpoints,32518
-lfib_1120,wire_length_um,668118
+lfib_1120,power_mw,136.531
+lfib_1120,setup_slack_ns,0.002551
+lfib_1120,synth_cells,23642
+lfib_1120,timed_endpoints,32542
+lfib_1120,wire_length_um,658043
 lfib_revert,bench_activity_end_ns,29950
 lfib_revert,bench_activity_start_ns,26184
 lfib_revert,bench_latency_cycles,8
@@ -49,18 +49,18 @@ lfib_revert,bench_walk_cycles_per_group,3.311
 lfib_revert,bench_walk_idle_cycles_per_group,3.047
 lfib_revert,bench_walk_read_gap_cycles,3
 lfib_revert,bench_walk_skew_cycles_per_group,384.5
-lfib_revert,cell_area_um2,5448.9
+lfib_revert,cell_area_um2,5449.07
 lfib_revert,core_area_um2,46162.7
 lfib_revert,die_area_um2,48067.2
 lfib_revert,excepted_endpoints,0
 lfib_revert,exceptions,2
-lfib_revert,hold_slack_ns,0.007176
+lfib_revert,hold_slack_ns,0.004555
 lfib_revert,period_ns,0.943
-lfib_revert,power_mw,148.655
-lfib_revert,setup_slack_ns,0.065282
-lfib_revert,synth_cells,25621
-lfib_revert,timed_endpoints,38408
-lfib_revert,wire_length_um,677526
+lfib_revert,power_mw,131.001
+lfib_revert,setup_slack_ns,0.054522
+lfib_revert,synth_cells,25658
+lfib_revert,timed_endpoints,38432
+lfib_revert,wire_length_um,666927
 lfib_revert_1120,bench_activity_end_ns,28364
 lfib_revert_1120,bench_activity_start_ns,24797
 lfib_revert_1120,bench_latency_cycles,8
@@ -71,15 +71,15 @@ lfib_revert_1120,bench_walk_cycles_per_group,3.311
 lfib_revert_1120,bench_walk_idle_cycles_per_group,3.047
 lfib_revert_1120,bench_walk_read_gap_cycles,3
 lfib_revert_1120,bench_walk_skew_cycles_per_group,384.5
-lfib_revert_1120,cell_area_um2,5448.9
+lfib_revert_1120,cell_area_um2,5449.07
 lfib_revert_1120,core_area_um2,46162.7
 lfib_revert_1120,die_area_um2,48067.2
 lfib_revert_1120,excepted_endpoints,0
 lfib_revert_1120,exceptions,2
-lfib_revert_1120,hold_slack_ns,0.007176
+lfib_revert_1120,hold_slack_ns,0.004555
 lfib_revert_1120,period_ns,0.893
-lfib_revert_1120,power_mw,157.103
-lfib_revert_1120,setup_slack_ns,0.02788
-lfib_revert_1120,synth_cells,25621
-lfib_revert_1120,timed_endpoints,38408
-lfib_revert_1120,wire_length_um,677526
+lfib_revert_1120,power_mw,138.459
+lfib_revert_1120,setup_slack_ns,0.023045
+lfib_revert_1120,synth_cells,25658
+lfib_revert_1120,timed_endpoints,38432
+lfib_revert_1120,wire_length_um,666927
