@@ -1,3 +1,168 @@
+Release 1.3
+===========
+
+Release 1.3 is commit ``2f6e417``. It adds a clock gate to each table macro
+and cuts the power over the traffic window by 15% at all four levels (runs,
+power recovery for release 1.3). The repository was cloned afresh at that
+commit under the project's parent folder, with an empty ``build/``, and the
+steps below were run on 2026-12-22, on a machine of 15 cores. The final
+revision's layout was built with ``make revert-views`` beside the first
+sign-off run, and each sign-off run then ran alone. Every step ended with exit
+0. All four sign-off runs used ``--release``, under which nothing may stay
+open, and each compared its figures with ``runs/signoff.csv`` (record), the
+locked files with their reference (lock) and the committed views with the
+ones just built (rebuilt).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - Command
+     - Wall time
+     - Result
+   * - ``make signoff SIGNOFF_FLAGS=--release``
+     - 34 min 27 s
+     - own checks 6 passed, 0 failed; SIGNOFF PASS, 30 checks
+   * - ``make revert-views``, beside the step above
+     - 5 min 59 s
+     - the final revision's synthesis, layout and views
+   * - ``make signoff-1120 SIGNOFF_FLAGS=--release``
+     - 23 min 18 s
+     - own checks 6 passed, 0 failed; SIGNOFF PASS, 30 checks
+   * - ``make revert-signoff SIGNOFF_FLAGS=--release``
+     - 26 min 34 s
+     - own checks 6 passed, 0 failed; SIGNOFF PASS, 31 checks
+   * - ``make revert-signoff-1120 SIGNOFF_FLAGS=--release``
+     - 21 min 56 s
+     - own checks 6 passed, 0 failed; SIGNOFF PASS, 31 checks
+   * - ``make views`` and ``make revert-views``
+     - 5 s each
+     - views already built by the steps above
+
+The first step includes synthesis and the base's layout from the floorplan to
+GDS. CI (``.ci/run``) passed from another clean clone of the same commit
+beside these runs, 15 steps of 15 in 17 min.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   signoff run signoff/lfib.toml -j 8 --release --out build/signoff/run
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      9 of 9 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS lfib: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   signoff run signoff/lfib_1120.toml -j 8 -D build=build --release --out build/signoff_1120/run
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      9 of 9 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS lfib_1120: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   signoff run signoff/lfib_revert.toml -j 8 -D build=build --release --out build/revert/layout/signoff/run
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      9 of 9 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS lfib_revert: 31 passed; not applicable: antenna, levels, faults
+
+.. code-block:: text
+
+   signoff run signoff/lfib_revert_1120.toml -j 8 -D build=build --release --out build/revert/layout/signoff_1120/run
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      9 of 9 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS lfib_revert_1120: 31 passed; not applicable: antenna, levels, faults
+
+Antenna is not applicable because ASAP7 states no antenna rules, levels
+because no macro is a hardened block of the project's own, and frozen for the
+base, which freezes nothing. No fault cases are listed.
+
+Own checks
+----------
+
+The project's own checks ran before each sign-off run, on the same layout at
+both grades, and gave the same results at both.
+
+.. code-block:: text
+
+   base   PASS  utilization: 49.2% of 10627 um2 of rows (base routed target 50% +- 2)
+          scan_shift: 13277095 stage values checked against the chain list, 0 wrong
+          scan_shift: PASS, 8 chains shift 1024 pattern bits each, every stage as listed
+          reset_x: PASS, control outputs known and idle in 256 cycles after reset (from X, and seed 1)
+          slvt_share: PASS, SLVT 3.19% of 31263 cells, limit 25%
+          PASS  skew_clk: 35.4 ps over the tree's registers, limit 60 ps
+          PASS  clock_offset: mean arrivals -3.2 ps apart, limit 20 ps either way
+          PASS  macro_lead: every macro leads its registers by 50 ps or more
+   final  PASS  utilization: 53.8% of 10627 um2 of rows (final routed target 54% +- 2)
+          scan_shift: 17637711 stage values checked against the chain list, 0 wrong
+          scan_shift: PASS, 8 chains shift 1024 pattern bits each, every stage as listed
+          reset_x: PASS, control outputs known and idle in 256 cycles after reset (from X, and seed 1)
+          slvt_share: PASS, SLVT 3.04% of 33431 cells, limit 25%
+          PASS  skew_clk: 37.1 ps over the tree's registers, limit 60 ps
+          PASS  clock_offset: mean arrivals -12.4 ps apart, limit 20 ps either way
+          PASS  macro_lead: every macro leads its registers by 50 ps or more
+
+The figures of all four runs equal those of the record runs on ``448c6b8``:
+the power over the traffic window is 129.2 and 136.5 mW in the base at 1.06
+and 1.12 GHz, and 131.0 and 138.5 mW in the final revision, against goals of
+136.8, 144.5, 138.8 and 146.7 mW. The worst setup slack is +52.6 and +2.6 ps
+in the base and +54.5 and +23.0 ps in the final revision, and the worst hold
+slack +7.6 and +4.6 ps at FF.
+
+Views
+-----
+
+Every committed view in ``views/base`` and ``views/final``, 18 files, is
+byte for byte the one that the release run built. Both revisions' LEF and pin
+order files are identical. The views that are not committed are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - base ``lfib.gds``
+     - 61,295,774
+     - ``1d29c441e2e6f47f873249682b5735b04e6fdf83902cd20ff4218aa722fd1e67``
+   * - base ``lfib.v``
+     - 6,281,633
+     - ``03f0e8592f88300360a7d0e60e6dcdf40d5210b76343ed504704de03125b13f5``
+   * - base ``lfib.spef``
+     - 76,903,662
+     - ``1cf6b1d2a10fa0930f1ae653e46aefc01af0219835066c44980064e7a4170a0b``
+   * - final ``lfib.gds``
+     - 62,744,402
+     - ``cf0892ce33051d9fc2c13b24c979fee6bf885d02de8ac6db9ac1d91bb8ea7859``
+   * - final ``lfib.v``
+     - 6,501,803
+     - ``2bc2f16bb5adb08e0f60960a26a225ea495a55d2eeb5e7968627f697594ccd86``
+   * - final ``lfib.spef``
+     - 78,836,447
+     - ``9f4d94c19434e7f3fd217364c87e53fdfeba207ef4dc46f96b1cce82f60838f0``
+
+The netlists and parasitics equal those of the record runs' builds. A GDS file
+carries the time at which it was written, so its checksum changes from one
+build to the next. With the date fields of its library and structure records
+zeroed, each GDS equals the one that the record runs' build wrote.
+
+Not covered
+-----------
+
+* The netlists are build outputs only, as every netlist of the project is,
+  and so are the GDS and SPEF.
+* CI does not run the layout or any sign-off run, which take about two hours
+  together on this machine.
+
+
 Release 1.2
 ===========
 
