@@ -161,7 +161,7 @@ ci-engine-hold:
 
 # The committed views as an integrator reads them: both revisions' LEF and pin order are the same,
 # and each SS timing view, read with a wrapper and timed with the port budgets of each grade, has a
-# timed path for every port group and the rst_n to evt_ready arc.
+# timed path with no negative setup or hold slack for every port group and the rst_n to evt_ready arc.
 ci-views-check:
 	cmp views/base/lfib.lef views/final/lfib.lef
 	cmp views/base/lfib_pins.txt views/final/lfib_pins.txt

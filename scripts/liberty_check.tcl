@@ -133,24 +133,36 @@ foreach {name direction clock outside patterns} $groups {
 lappend checked [list "rst_n > evt_ready" -from [get_ports rst_n] -to [get_ports evt_ready]]
 
 # SLACK
+# A side fails when it has no timed path or its slack, rounded to 0.01 ps, is below zero, so 0.00 ps passes.
 set passed 0
 set failed 0
 set rows {}
+set failures {}
 foreach entry $checked {
     set name [lindex $entry 0]
     set slack {}
     set worst ""
-    foreach side {max min} {
+    foreach side {max min} check {setup hold} {
         set paths [find_timing_paths {*}[lrange $entry 1 end] -path_delay $side -group_path_count 1 \
                        -sort_by_slack]
         if {[llength $paths] == 0} {
             lappend slack none
+            lappend failures "FAIL  $name: no timed $check path"
             incr failed
             continue
         }
-        incr passed
         set path [lindex $paths 0]
-        lappend slack [format %.1f [get_property $path slack]]
+        set value [expr {round([get_property $path slack] * 100) / 100.0}]
+        lappend slack [format %.2f $value]
+        if {$value < 0} {
+            lappend failures [format "FAIL  %s: %s slack %.2f ps" $name $check $value]
+            incr failed
+        } else {
+            incr passed
+        }
+        if {![info exists lowest($check)] || $value < [lindex $lowest($check) 0]} {
+            set lowest($check) [list $value $name]
+        }
         if {$side eq "max"} {
             set worst "[get_full_name [get_property $path startpoint]] to\
                 [get_full_name [get_property $path endpoint]]"
@@ -164,9 +176,10 @@ puts [format "%-18s %9s %9s   %s" ports setup_ps hold_ps "worst setup path"]
 foreach row $rows {
     puts [format "%-18s %9s %9s   %s" {*}$row]
 }
-foreach row $rows {
-    if {"none" in [lrange $row 1 2]} {
-        puts "FAIL  [lindex $row 0]: no timed path"
+puts ""
+foreach check {setup hold} {
+    if {[info exists lowest($check)]} {
+        puts [format "worst %s %.2f ps, %s" $check {*}$lowest($check)]
     }
 }
 
@@ -179,6 +192,9 @@ foreach arc [dict keys $through] {
 }
 
 puts ""
+foreach line $failures {
+    puts $line
+}
 puts "liberty check of $view_lib at the $grade MHz grade"
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]
