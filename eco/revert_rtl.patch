@@ -252,23 +252,26 @@ diff -ruN a/rtl/lfib_selector.sv b/rtl/lfib_selector.sv
    input  logic        commit_value
  );
  
-@@ -33,32 +32,29 @@
+@@ -33,41 +32,29 @@
  
    logic [31:0] words [32];
  
+-  // CLEAR
+-  // The words are cleared a cycle behind rst_n, from a register, which keeps the input delay of
+-  // rst_n off the 32 word clock gates and the 1,024 bits. No port reads a selector in that cycle.
 +  // WRITE PORT
 +  // A group commit never falls in a cycle that the walker claims, so the two
 +  // writers never meet, and they share the walker's bit select. The clock
 +  // gate of each word picks the word. The reset clears every word through the same
 +  // port a cycle behind rst_n, which keeps the input delay of rst_n off the
 +  // 1,024 bits.
-+  logic clear;
+   logic clear;
 +  logic write_value;
-+
-+  always_ff @(posedge clk) begin
-+    clear <= ~rst_n;
-+  end
-+
+ 
+   always_ff @(posedge clk) begin
+     clear <= ~rst_n;
+   end
+ 
 +  assign write_value = ~clear & (walker_write ? walker_value : commit_value);
 +
    // STORAGE
@@ -280,11 +283,11 @@ diff -ruN a/rtl/lfib_selector.sv b/rtl/lfib_selector.sv
        logic        word_clk;
        logic [31:0] stored;
 -      logic [31:0] next_word;
- 
+-
 -      assign walker_hit = walker_write & walker_word_select[word];
 -      assign commit_hit = commit_write & commit_word_select[word];
--      assign enable     = walker_hit | commit_hit | ~rst_n;
--
+-      assign enable     = walker_hit | commit_hit | clear;
+ 
 -      // A commit is applied after the walker, so it wins on the same bit.
 -      always_comb begin
 -        for (int position = 0; position < 32; position++) begin
@@ -301,11 +304,11 @@ diff -ruN a/rtl/lfib_selector.sv b/rtl/lfib_selector.sv
  
        lfib_clock_gate u_gate (
          .clk         (clk),
-@@ -68,10 +64,10 @@
+@@ -77,10 +64,10 @@
        );
  
        always_ff @(posedge word_clk) begin
--        if (!rst_n) begin
+-        if (clear) begin
 -          stored <= 32'd0;
 -        end else begin
 -          stored <= next_word;

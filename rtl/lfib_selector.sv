@@ -33,6 +33,15 @@ module lfib_selector #(
 
   logic [31:0] words [32];
 
+  // CLEAR
+  // The words are cleared a cycle behind rst_n, from a register, which keeps the input delay of
+  // rst_n off the 32 word clock gates and the 1,024 bits. No port reads a selector in that cycle.
+  logic clear;
+
+  always_ff @(posedge clk) begin
+    clear <= ~rst_n;
+  end
+
   // STORAGE
   for (genvar word = 0; word < 32; word++) begin : g_word
     if (word < NUM_WORDS) begin : g_used
@@ -45,7 +54,7 @@ module lfib_selector #(
 
       assign walker_hit = walker_write & walker_word_select[word];
       assign commit_hit = commit_write & commit_word_select[word];
-      assign enable     = walker_hit | commit_hit | ~rst_n;
+      assign enable     = walker_hit | commit_hit | clear;
 
       // A commit is applied after the walker, so it wins on the same bit.
       always_comb begin
@@ -68,7 +77,7 @@ module lfib_selector #(
       );
 
       always_ff @(posedge word_clk) begin
-        if (!rst_n) begin
+        if (clear) begin
           stored <= 32'd0;
         end else begin
           stored <= next_word;
