@@ -88,7 +88,28 @@ foreach delay {max min} {
                                          [get_full_name [get_property $path_end startpoint]] \
                                          [get_full_name [get_property $path_end endpoint]]]
     }
-    foreach class {walker_loop lookup macro_output ports header_vector crossing reset scan other} {
+    # The reset's own paths are asked for apart too, since a clock gate's or a register's worst path
+    # may start elsewhere, and each kind of rst_n endpoint has its own budget.
+    foreach path_end [find_timing_paths -path_delay $delay -from [get_ports rst_n] -group_path_count 200000 \
+                          -endpoint_path_count 1 -slack_max 1000] {
+        set end_pin [get_property $path_end endpoint]
+        set end [get_full_name $end_pin]
+        if {[get_property $end_pin is_port]} {
+            set kind reset_through
+        } elseif {[regexp {\.u_macro/} $end]} {
+            set kind reset_strobe
+        } elseif {[regexp {/ENA$} $end]} {
+            set kind reset_gate
+        } else {
+            set kind reset_register
+        }
+        set slack [get_property $path_end slack]
+        if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
+            dict set worst $kind [list $slack rst_n $end]
+        }
+    }
+    foreach class {walker_loop lookup macro_output ports header_vector crossing reset reset_through reset_strobe
+                   reset_gate reset_register scan other} {
         if {[dict exists $worst $class]} {
             lassign [dict get $worst $class] slack start end
             puts [format "%s %-14s %8.1f ps  %s -> %s" [expr {$delay eq "max" ? "setup" : "hold "}] $class $slack $start $end]
