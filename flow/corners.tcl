@@ -19,3 +19,13 @@ proc read_constraints {} {
         }
     }
 }
+
+# ROUTED TIMING
+proc prepare_routed_timing {} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    source $::platform_dir/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_dont_use $::dont_use_cells
+}

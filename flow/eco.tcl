@@ -5,16 +5,14 @@ source [file join [file dirname [info script]] corners.tcl]
 read_db $pnr_dir/4_route.odb
 
 # CONSTRAINTS
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_dont_use $dont_use_cells
+prepare_routed_timing
 
-# The router's timer reads the rst_n to evt_ready through path about 55 ps worse than sign-off does,
-# so a repair towards the setup margin would work a path that it cannot shorten, and that sign-off
-# passes. The path is left out of this session's setup repair and its worst slack, not out of sign-off.
+# The router's timer times an output delay against the late clock arrival of its reference register
+# for hold and the early one for setup, and gives no reconvergence credit against an input delay on the
+# same register. Sign-off takes both from the data's own side, where they cancel. The rst_n to evt_ready
+# through path therefore reads worse here by the gap between that register's late and early arrival
+# (about 63 ps at SS). It is left out of this session's setup repair and its worst slack, not out of
+# sign-off.
 set_false_path -setup -from [get_ports rst_n] -to [get_ports evt_ready]
 
 set block [ord::get_db_block]

@@ -13,20 +13,17 @@ read_db $pnr_dir/5_eco.odb
 # CONSTRAINTS
 # The functional constraints at the 1.12 GHz grade.
 set ::LFIB_GRADE 1120
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_dont_use $dont_use_cells
+prepare_routed_timing
 foreach corner {ss ff} {
     read_spef -corner $corner $pnr_dir/5_eco.spef
 }
 
-# The router's timer reads the rst_n to evt_ready through path about 55 ps worse than sign-off does
-# for setup, and about 70 ps worse for hold, so a repair towards the margin would work a path that it
-# cannot shorten, and that sign-off passes. The path is left out of this session's repair, its hold
-# guard and its worst slacks, not out of sign-off.
+# The router's timer times an output delay against the late clock arrival of its reference register
+# for hold and the early one for setup, and gives no reconvergence credit against an input delay on the
+# same register. Sign-off takes both from the data's own side, where they cancel. The rst_n to evt_ready
+# through path therefore reads worse here by the gap between that register's late and early arrival,
+# about 63 ps at SS and 34 ps at FF for setup and hold alike. It is left out of this session's repair,
+# its hold guard and its worst slacks, not out of sign-off.
 set_false_path -from [get_ports rst_n] -to [get_ports evt_ready]
 
 set block [ord::get_db_block]
