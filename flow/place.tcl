@@ -105,6 +105,9 @@ foreach net $held_nets {
 }
 source [file join $flow_dir scan_enable.tcl]
 
+# SPARE CELLS
+source [file join $flow_dir spares.tcl]
+
 # CONSTRAINT CHECK
 # Every endpoint must be constrained once the chains are stitched. check_setup prints only faults.
 tee -variable setup_messages [list check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops]
@@ -176,7 +179,9 @@ close $paths
 # Utilization counts taps and leaves out fill and decap, over the rows less hard placement blockages.
 set cells 0
 set taps 0
+set spares 0
 set cell_area 0.0
+set spare_area 0.0
 set square [expr {double([$block getDefUnits]) ** 2}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -188,7 +193,12 @@ foreach inst [$block getInsts] {
     } else {
         incr cells
     }
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + $area}]
+    }
 }
 set row_area 0.0
 foreach row [$block getRows] {
@@ -211,6 +221,9 @@ set summary [open $pnr_dir/2_place_summary.txt w]
 puts $summary [format "worst_setup_slack_ps  %.1f" $worst]
 puts $summary [format "setup_tns_ps          %.1f" $total]
 puts $summary [format "placed_cells          %d" $cells]
+puts $summary [format "cells_without_spares  %d" [expr {$cells - $spares}]]
+puts $summary [format "spare_cells           %d" $spares]
+puts $summary [format "spare_area_um2        %.1f" [expr {$spare_area / $square}]]
 puts $summary [format "tap_cells             %d" $taps]
 puts $summary [format "port_buffers          %d" $port_buffers]
 puts $summary [format "cell_area_um2         %.1f" [expr {$cell_area / $square}]]

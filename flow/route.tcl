@@ -168,7 +168,9 @@ report_clock_latency -digits 1 >> $pnr_dir/4_route_clocks.txt
 # Utilization counts taps and leaves out fill and decap, over the row area.
 set cells 0
 set fill 0
+set spares 0
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -181,7 +183,12 @@ foreach inst [$block getInsts] {
     if {[$master getType] ne "CORE_WELLTAP"} {
         incr cells
     }
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + $area}]
+    }
 }
 set row_area 0.0
 foreach row [$block getRows] {
@@ -202,6 +209,9 @@ puts $summary [format "setup_tns_ss_ps          %.1f" [total_negative_slack -max
 puts $summary [format "worst_hold_slack_ss_ps   %.1f" [worst_slack -min -corner ss]]
 puts $summary [format "worst_hold_slack_ff_ps   %.1f" [worst_slack -min -corner ff]]
 puts $summary [format "cells                    %d" $cells]
+puts $summary [format "cells_without_spares     %d" [expr {$cells - $spares}]]
+puts $summary [format "spare_cells              %d" $spares]
+puts $summary [format "spare_area_um2           %.1f" [expr {$spare_area / double([$block getDefUnits]) ** 2}]]
 puts $summary [format "fill_and_decap           %d" $fill]
 puts $summary [format "utilization              %.4f" [expr {$cell_area / $row_area}]]
 close $summary

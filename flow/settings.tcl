@@ -215,6 +215,28 @@ set scan_enable_leaf_fanout 64
 set scan_enable_upper_cell BUFx12f_ASAP7_75t_R
 set scan_enable_upper_fanout 16
 
+# SPARE CELLS
+# Gate groups for a metal-only fix, spread in proportion to the placed logic outside the header vector
+# columns and fixed on free sites after the scan enable tree. The kit has no mux, so a mux is made
+# from the AO22 and one of the inverters. Every input is tied to the group's TIELO. The groups hold
+# gates only, as the plan allows: a spare flip-flop would need a clock leaf, a place in its region's
+# chain and a register that equivalence pairs with nothing, and none was tried.
+set spare_cells {
+    NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R 2
+    INVx1_ASAP7_75t_R 3
+    BUFx2_ASAP7_75t_R 1
+    AO21x1_ASAP7_75t_R 1
+    AO22x1_ASAP7_75t_R 1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+# A group takes 0.816 um2 of rows. The base takes about 1% of its cell area. The final revision had
+# 24.7 um2 of rows left under 54% when routed, but the spares move the logic a little, and the repairs
+# after placement then took between 7 um2 less and 13 um2 more than without them. At 12, 16, 20 and
+# 24 groups the routed final revision filled 53.98, 53.82, 54.04 and 54.00% of its rows.
+set spare_groups(base) 64               ;# 52.2 um2
+set spare_groups(final) 16              ;# 13.1 um2
+
 # REPAIR AFTER PLACEMENT
 set max_wire_length 200                 ;# um
 set slew_margin 10                      ;# percent of each limit

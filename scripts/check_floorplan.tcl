@@ -82,12 +82,23 @@ foreach row [$block getRows] {
     }
 }
 set cell_area 0.0
+set cells 0
+set spares {}
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
         continue
     }
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] ne "CORE_WELLTAP"} {
+        incr cells
+    }
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares $inst
+        set spare_area [expr {$spare_area + $area}]
+    }
 }
 # A placed layout is held to the band less what the later stages add.
 set target $utilization_target($revision)
@@ -99,10 +110,95 @@ if {$row_area <= 0} {
 } else {
     set utilization [expr {$cell_area / $row_area}]
     verdict utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
-        [format "%.1f%% of %.0f um2 of rows (%s %s target %.0f%% +- %.0f)" [expr {100 * $utilization}] \
-             [expr {$row_area / $dbu / $dbu}] $revision $stage [expr {100 * $target}] \
-             [expr {100 * $utilization_tolerance}]]
+        [format "%.2f%% of %.0f um2 of rows (%s %s target %.0f%% +- %.0f), %d cells, %d without spares, %d spares of %.1f um2" \
+             [expr {100 * $utilization}] [expr {$row_area / $dbu / $dbu}] $revision $stage [expr {100 * $target}] \
+             [expr {100 * $utilization_tolerance}] $cells [expr {$cells - [llength $spares]}] [llength $spares] \
+             [expr {$spare_area / $dbu / $dbu}]]
 }
+
+# SPARE CELLS
+# The revision's number of groups, each with the planned gates and one tie cell, fixed and kept from
+# the repairs, outside the header vector fences. Every gate input hangs on its own group's tie net,
+# and no output drives anything. A DEF holds no dont_touch, so that is judged on a database only.
+set problems {}
+set group_cells [expr {1 + [tcl::mathop::+ {*}[dict values $spare_cells]]}]
+set expected [expr {$spare_groups($revision) * $group_cells}]
+if {[llength $spares] != $expected} {
+    lappend problems "[llength $spares] spare cells, planned $expected in $spare_groups($revision) groups"
+}
+set fences {}
+foreach region [$block getRegions] {
+    if {[string match u_hv_stage* [$region getName]]} {
+        foreach box [$region getBoundaries] {
+            lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+if {![llength $fences]} {
+    lappend problems "no header vector fences to judge against"
+}
+set groups {}
+foreach inst $spares {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^spare_g(\d+)_} $name -> group]} {
+        lappend problems "$name is not in a spare group"
+        continue
+    }
+    dict lappend groups $group $master
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend problems "$name is [$inst getPlacementStatus]"
+    }
+    if {[file extension $layout] eq ".odb" && ![$inst isDoNotTouch]} {
+        lappend problems "$name is not dont_touch"
+    }
+    set box [$inst getBBox]
+    foreach fence $fences {
+        lassign $fence x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            lappend problems "$name stands in a header vector fence"
+        }
+    }
+    set tie_net "spare_tie_g$group"
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$master eq $spare_tie_cell && [$iterm isOutputSignal]} {
+            if {$net eq "NULL" || [$net getName] ne $tie_net} {
+                lappend problems "$name does not drive $tie_net"
+            }
+        } elseif {[$iterm isInputSignal]} {
+            if {$net eq "NULL" || [$net getName] ne $tie_net} {
+                lappend problems "$name/[[$iterm getMTerm] getName] is not on $tie_net"
+            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend problems "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+        }
+    }
+}
+set planned [list $spare_tie_cell]
+dict for {cell count} $spare_cells {
+    lappend planned {*}[lrepeat $count $cell]
+}
+dict for {group masters} $groups {
+    if {[lsort $masters] ne [lsort $planned]} {
+        lappend problems "group $group holds [llength $masters] cells, not the planned set"
+    }
+}
+foreach net [$block getNets] {
+    if {![string match spare_tie_* [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![string match spare_* [[$iterm getInst] getName]]} {
+            lappend problems "[$net getName] reaches [[$iterm getInst] getName]"
+        }
+    }
+    if {[llength [$net getBTerms]]} {
+        lappend problems "[$net getName] reaches a port"
+    }
+}
+verdict spares [expr {![llength $problems]}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "[dict size $groups] groups of $group_cells cells, [llength $spares] in all, [format %.1f [expr {$spare_area / $dbu / $dbu}]] um2, fixed and tied off"}]
 
 # MACROS
 # Columns west to east, each with its planned banks and orientation. A column that faces the next

@@ -35,6 +35,40 @@ foreach inst [$block getInsts] {
     lappend labels -annotate [format "%+.0f%+.0f" $x $y] "[string toupper [string index $table 0]]$lane B$bank"
 }
 
+# SPARE CELLS
+# With PICTURE_SPARES=1 each spare group is ringed in yellow on black, which stands out on the routing
+# too, since a group is only a few pixels wide.
+set marks {}
+if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
+    set spare_boxes {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_g(\d+)_} [$inst getName] -> group]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set extent [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $spare_boxes $group]} {
+            lassign [dict get $spare_boxes $group] gx0 gy0 gx1 gy1
+            set extent [list [expr {min($gx0, [$box xMin])}] [expr {min($gy0, [$box yMin])}] \
+                            [expr {max($gx1, [$box xMax])}] [expr {max($gy1, [$box yMax])}]]
+        }
+        dict set spare_boxes $group $extent
+    }
+    if {![dict size $spare_boxes]} {
+        error "no spare cells in $::env(PICTURE_DEF)"
+    }
+    set rings {}
+    dict for {group extent} $spare_boxes {
+        lassign $extent gx0 gy0 gx1 gy1
+        set x [expr {(($gx0 + $gx1) / 2.0 / $dbu - $x0) * $scale}]
+        set y [expr {($y1 - ($gy0 + $gy1) / 2.0 / $dbu) * $scale}]
+        lappend rings -draw [format "circle %.1f,%.1f %.1f,%.1f" $x $y [expr {$x + 7}] $y]
+    }
+    lappend marks -fill none -stroke black -strokewidth 4 {*}$rings -stroke "#ffff00" -strokewidth 2 {*}$rings
+    lappend marks -stroke none -fill "#ffff00" -gravity northwest -font DejaVu-Sans-Bold -pointsize 12 \
+        -annotate +4+2 "[dict size $spare_boxes] spare groups"
+}
+
 # IMAGE
 # The supply straps cover the whole die from M5 up, so they are hidden to show macros and cells.
 set full_size [file rootname $::env(PICTURE_PNG)]_full.png
@@ -43,7 +77,7 @@ save_image -area [list $x0 $y0 $x1 $y1] -width [expr {2 * $width}] \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Names false} \
     $full_size
-exec magick $full_size -filter Box -resize ${width}x \
+exec magick $full_size -filter Box -resize ${width}x {*}$marks \
     -gravity center -font DejaVu-Sans-Bold -fill black -pointsize 13 {*}$labels \
     -colors 64 PNG8:$::env(PICTURE_PNG)
 file delete $full_size
