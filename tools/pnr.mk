@@ -15,7 +15,7 @@ PNR_PRE_PLACE := tools/pnr_pre_place.tcl
 FLOORPLAN_INPUTS := $(PNR_NETLIST) flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl \
 	views/base/lfib_pins.txt flow/scan_swap.tcl flow/hv_columns.tcl tools/pnr.mk
 PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb $(PNR_SDC) flow/settings.tcl flow/place.tcl \
-	flow/scan_stitch.tcl flow/scan_enable.tcl $(PNR_PRE_PLACE) $(PNR_PRE_RESIZE) tools/pnr.mk
+	flow/scan_stitch.tcl flow/scan_enable.tcl flow/spares.tcl $(PNR_PRE_PLACE) $(PNR_PRE_RESIZE) tools/pnr.mk
 CHECK_INPUTS := $(PNR_DIR)/2_place.odb $(PNR_DIR)/scan_chains.txt flow/settings.tcl \
 	views/base/lfib_pins.txt scripts/check_floorplan.tcl tools/pnr.mk
 PICTURE_INPUTS := $(PNR_DIR)/2_place.def flow/settings.tcl scripts/layout_picture.tcl tools/pnr.mk
@@ -72,11 +72,12 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha256
 	@cat $(PNR_DIR)/1_floorplan_area.txt
 
 # GLOBAL PLACEMENT
-# Timing-driven placement, scan stitching by location, design and setup repair, timing and a
-# congestion estimate.
+# Timing-driven placement, scan stitching by location, spare cells, design and setup repair, timing
+# and a congestion estimate. The revision sets the number of spare groups.
 $(PNR_DIR)/2_place.odb: $(PNR_DIR)/place.sha256
 	rm -f $@ $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v $(PNR_DIR)/scan_chains.txt
-	PNR_DIR=$(PNR_DIR) SDC=$(PNR_SDC) PRE_PLACE_TCL=$(PNR_PRE_PLACE) PRE_RESIZE_TCL=$(PNR_PRE_RESIZE) $(PNR_TOOL) flow/place.tcl > $(PNR_DIR)/2_place.log 2>&1 \
+	PNR_DIR=$(PNR_DIR) PNR_REVISION=$(PNR_REVISION) SDC=$(PNR_SDC) PRE_PLACE_TCL=$(PNR_PRE_PLACE) PRE_RESIZE_TCL=$(PNR_PRE_RESIZE) \
+		$(PNR_TOOL) flow/place.tcl > $(PNR_DIR)/2_place.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/2_place.log; rm -f $@; exit 1; }
 	@grep -h "chains, \|RSZ-0038\|RSZ-0040\|RSZ-0059\|GRT-9011" $(PNR_DIR)/2_place.log
 	@cat $(PNR_DIR)/2_place_summary.txt
