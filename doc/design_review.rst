@@ -10,7 +10,9 @@ of the final revision's specification after its first cut. L1 to L4 come from
 a review of release 1.0 (``c83cad2``). S1 to S3 come from a review of the
 plan's speed grade at 1.12 GHz, and M1 and M2 from a review of release 1.1
 (``8c30c16``). P1 to P4 come from a review of the plan's power recovery,
-and W1 to W5 from a review of release 1.2 (``0b8981a``).
+W1 to W5 from a review of release 1.2 (``0b8981a``), T1 to T3 from a review of
+the plan's reset margin and spare cells, and N1 to N6 from a review of
+release 1.3 (``2f6e417``).
 
 .. list-table::
    :header-rows: 1
@@ -417,6 +419,108 @@ and W1 to W5 from a review of release 1.2 (``0b8981a``).
      - Low
      - The README and the records name the same commit for each picture.
      - Reading the README against ``runs/``
+   * - T1 Spare flip-flops with tied clocks and off the chains
+     - A spare scan flip-flop with its clock pin tied is a register that no
+       clock reaches: the timer reports it as unclocked, so sign-off's
+       ``constrained`` check fails, the floorplan check counts a scan flop
+       in no chain, and equivalence has no RTL register to pair it with.
+     - High
+     - The spare groups hold gates only, as the plan allows: two NAND2, two
+       NOR2, three inverters, a buffer, an AO21 and an AO22 (with one of the
+       inverters, the kit's stand-in for a mux) around one TIELO. No spare
+       flip-flop was tried.
+     - Sign-off ``constrained``, ``structure``, ``equiv`` and ``rtl`` and
+       the floorplan check's ``scan`` and ``spares`` on both routed layouts
+       (record runs of release 1.4)
+   * - T2 A balanced reset tree starves the shortest reset budgets
+     - The ``evt_ready`` gate has 119.8 ps at 1.12 GHz and the engine's
+       write strobes reach macro pins clocked 65 to 150 ps early. A tree
+       balanced like the scan enable tree puts these gates two or three
+       buffers deep, about 100 ps more, and both fail.
+     - High
+     - No reset tree was built. The path reports showed the through path
+       already driven from the root net by the pin (one port buffer and
+       the AND gate, 89.8 of 119.8 ps), and the shortest class in the base
+       was the clock gates of the selector words. Those 32 gates now open
+       on a register of ``~rst_n``, one cycle behind the reset, as in the
+       final revision, so ``rst_n`` no longer reaches them. Each of the
+       four kinds of endpoint is held to 20 ps at SS at 1.12 GHz.
+     - The timing by class at SS at both grades and at FF, with the through
+       path, the strobes, the gate enables and the register resets apart
+       (reset margin and spare cells record); the view check at both grades
+   * - T3 Spare cells counted as design
+     - About 500 base spare cells would sit in the cell count that the
+       pending row compares with the requirements' figure of about 47,000.
+     - Low
+     - Spares carry names that start with ``spare_``, and the stage
+       summaries, the floorplan check, the README, the pending row and the
+       records give the count without spares and the spares' count and
+       area beside it.
+     - The floorplan check's ``utilization`` and ``spares`` lines; the
+       README and the pending row
+   * - N1 View check passes a negative slack
+     - ``tests/liberty_check`` failed only on a port group with no timed
+       path, so it passed release 1.3's base SS view at 1.12 GHz, which
+       reads ``rst_n`` at -0.22 ps.
+     - High
+     - The check fails on a setup or hold slack below zero of any port
+       group or of the through path, and on a missing path.
+     - ``tests/liberty_check`` in CI (SS views at both grades), seen to fail
+       on release 1.3's base SS view at 1.12 GHz; every committed view at
+       SS, TT and FF and both grades once by
+       ``tests/liberty_check/all_views.sh``
+   * - N2 The reset is the base's worst class and moves with placement
+     - Release 1.3's base met 1.12 GHz by 2.6 ps on ``rst_n`` into the clock
+       gate of selector word 1, where release 1.2 had 19.5 ps on the same
+       class.
+     - High
+     - The base's selector words are cleared a cycle behind ``rst_n``
+       (T2). The reset's four kinds of endpoint have at least 20 ps at SS
+       at 1.12 GHz in both revisions.
+     - Timing by class before and after (reset margin and spare cells
+       record); locked bench, mutants, coverage, equivalence and the
+       four-state reset check on the changed RTL
+   * - N3 A timer difference taken on trust
+     - The ECO and speed grade stages left ``rst_n`` to ``evt_ready`` out of
+       their repair because the router's timer read it 55 ps worse than
+       sign-off, with no cause found.
+     - Medium
+     - The cause was found in the two timers' reports of the path: the
+       router's timer takes an output delay's reference arrival from the
+       capture side (early for setup, late for hold) with no reconvergence
+       credit against the input delay on the same register, so it reads
+       the path worse by that register's late-to-early gap. The exception
+       stays, and its comment names the cause.
+     - The timer comparison in the reset margin and spare cells record;
+       sign-off ``slack`` at all four levels times the path in full
+   * - N4 No spare cells
+     - A fix found after the base layers are fixed needs a new placement.
+     - Medium
+     - Spare groups in both revisions: 64 in the base and 16 in the final
+       revision, placed in proportion to the logic and fixed before the
+       clock tree.
+     - The floorplan check's ``spares`` line, seen to fail on a layout with
+       a spare unfixed, one untied and two without dont_touch
+   * - N5 Macros clocked in scan shift
+     - The macro clock gates' test enable is tied low, so in shift a macro
+       is clocked and may be written whenever the claim registers behind
+       its gate shift a claim in.
+     - Medium
+     - None in this release. The specification says that the tables are
+       loaded again after scan test, and the README lists the item as
+       open.
+     - Not covered: no test writes a macro in shift
+   * - N6 Two small repeats
+     - The two memory wrappers repeat their clock gate instance, and the
+       ECO and speed grade stages shared six lines after their preamble.
+     - Low
+     - The six lines are folded into the stages' shared routed-timing
+       preamble; rerun from the same routed databases, the ECO and speed
+       grade stages gave byte-identical DEF, SPEF, databases and netlists
+       in both revisions. The wrappers' clock gate stays: each is one
+       instance of the shared gate module with its own enable, and a fold
+       would read no better.
+     - The checksum comparison in the reset margin and spare cells record
 
 The review also recomputed the plan's budgets. These hold on its figures:
 
