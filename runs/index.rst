@@ -183,13 +183,15 @@ The records beside this table are "First synthesis and the group count",
 "Rows sized for the routed base", "Final revision: first RTL and bench",
 "Final revision: second cut, layout and sign-off", "Closure of both
 revisions", "Release 1.0", "Area recovery for release 1.1", "Speed grade
-1.12 GHz for release 1.2", "Power recovery for release 1.3" and the releases.
+1.12 GHz for release 1.2", "Power recovery for release 1.3", "Reset margin
+and spare cells for release 1.4" and the releases.
 ``layout_route.png`` and ``layout_final_revision.png`` are the routed base and
-final revision of the power recovery runs on ``448c6b8``, and
+final revision of the release 1.4 record runs on ``391a3f0``, with the spare
+groups ringed, and
 ``congestion_route.png`` the base's
 congestion at the routing stage of the closure runs. ``layout_place.png`` is
 the placed base of ``2f12d3b``. ``signoff.csv`` holds the figures that the
-sign-off command recorded on the power recovery runs of all four levels,
+sign-off command recorded on the release 1.4 record runs of all four levels,
 against which its record check compares later runs.
 
 RTL freeze
