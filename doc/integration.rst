@@ -643,13 +643,24 @@ clocks, uncertainties, derates, case analysis, driver, loads and port budgets
 of the grade at the wrapper's ports, and reports the worst setup and hold
 slack of each port group and of the through path. Having no mean, the check
 counts the budgets from the view's latest sink. The run fails when a file is
-missing, when the grade is unknown, or when a group, or the through path, has
-no timed path. A copy of the base's SS view without the through arc failed
-with ``rst_n > evt_ready`` untimed.
+missing, when the grade is unknown, when a group, or the through path, has
+no timed path, or when any of them has a setup or hold slack below zero. A
+copy of the base's SS view without the through arc failed with ``rst_n >
+evt_ready`` untimed, and release 1.3's base SS view failed at 1.12 GHz with
+``rst_n`` at -0.22 ps. ``tests/liberty_check/all_views.sh`` times every
+committed view at SS, TT and FF at both grades and tables the worst slack of
+each.
 
-All six committed views pass at both grades, and CI runs the SS views of both
-revisions at both. For the base SS view the check and sign-off (``make
-signoff`` and ``make signoff-1120`` on ``448c6b8``) give these slacks.
+On the views of ``391a3f0`` ten of the twelve runs pass. The final
+revision's FF view fails output hold on ``rsp*`` by 3.54 ps at both grades,
+while sign-off reads the block's output hold at FF at +37.0 ps or more:
+counting from the latest sink is pessimistic for output hold and for input
+setup, and the same effect reads the base's ``rst_n`` through path at
+15.75 ps in its SS view at 1.12 GHz, against 40.9 ps at sign-off (``runs/``,
+reset margin and spare cells for release 1.4). CI runs the SS views of both
+revisions at both grades. For release 1.3's base SS view the check and
+sign-off (``make signoff`` and ``make signoff-1120`` on ``448c6b8``) gave
+these slacks.
 Hold is the same at both grades. Sign-off lists each endpoint's worst path
 only, so an input group's figure is the worst of the paths that it lists from
 that group.
@@ -798,3 +809,19 @@ The block cannot check these itself, and chip integration must cover them:
   of its grade in Paths through the block.
 * Software loads both tables again after scan test, since shift can write
   them (Scan).
+
+Spare cells
+-----------
+
+Both layouts carry spare cell groups for a metal-only fix: 64 groups in the
+base (704 cells, 52.3 um2) and 16 in the final revision (176 cells,
+13.1 um2). Each group holds two NAND2, two NOR2, three inverters, a buffer,
+an AO21 and an AO22, all RVT, beside one TIELO whose output ties every input
+of the group; outputs are open. A mux is made from the AO22 and an inverter,
+since the kit has none. All are named ``spare_g<group>_<kind>_<n>``, with the
+tie nets ``spare_tie_g<group>``, are fixed and dont_touch, and lie in the
+centre channel, the lane channels and the south band, none in the header
+vector columns (``runs/layout_route.png``). The groups hold no flip-flop. The
+netlist and the LEF views carry them like any cell; they add no port and no
+timing arc to the block's views.
+

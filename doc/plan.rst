@@ -377,10 +377,21 @@ clocked only when the claim registers behind its enable shift a claim in, and
 it can then be written, so the tables must be loaded again after scan test.
 Where the registers behind a gate have a reset value, ``rst_n`` is ORed into
 the gate's enable, because a synchronous reset cannot reach a register whose
-clock is stopped (Design review, R7).
+clock is stopped (Design review, R7). The selector word gates are the exception
+in both revisions: a register of ``~rst_n`` opens them and clears the words
+one cycle behind the reset, so ``rst_n`` does not reach those 32 enables
+(Design review, T2 and N2). No port reads a selector in that cycle.
 
 Floorplan
 ---------
+
+Spare cells for metal-only fixes are placed after the first global placement
+and fixed before the clock tree: 64 groups in the base (about 1% of the cell
+area) and 16 in the final revision, which is what fits under 54.0% of its
+rows. Each group holds two NAND2, two NOR2, three inverters, a buffer, an
+AO21 and an AO22 around one tie cell, anchored on the logic cell nearest the
+mean of an equal share of the logic, outside the header vector fences. They
+are counted apart from the design's cells (Design review, T1 and T3).
 
 The label macros are 166.6 um tall, and a 1.4:1 outline at the required
 utilization is about 180 um tall. Two label macros cannot stand one above the
@@ -532,7 +543,10 @@ Timing plan
 -----------
 
 Setup is timed at SS (0.63 V, 100 C) with 5% OCV and 28 ps of uncertainty,
-and hold at SS and FF with 8 ps. The fakeram macros have a typical view only,
+and hold at SS and FF with 8 ps. Each of the four kinds of ``rst_n`` endpoint (the
+``evt_ready`` through path, the macro write strobes, clock gate enables and
+register resets) is held to 20 ps of setup at SS at 1.12 GHz, the size of the
+move seen between two placements (Design review, T2). The fakeram macros have a typical view only,
 so they carry a 10% derate and their timing figures are estimates.
 
 .. list-table::
