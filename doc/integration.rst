@@ -822,6 +822,6 @@ since the kit has none. All are named ``spare_g<group>_<kind>_<n>``, with the
 tie nets ``spare_tie_g<group>``, are fixed and dont_touch, and lie in the
 centre channel, the lane channels and the south band, none in the header
 vector columns (``runs/layout_route.png``). The groups hold no flip-flop. The
-netlist and the LEF views carry them like any cell; they add no port and no
-timing arc to the block's views.
+netlist, GDS and SPEF carry them like any other cell; they add no port and no
+timing arc to the LEF and timing views.
 
