@@ -50,7 +50,8 @@ foreach inst $tree_cells {
 puts "scan_en: [llength $tree_cells] cells of the placer's tree taken out"
 
 # Splits {x y object} items into count groups of about equal size, cutting across the longer side.
-proc scan_enable_groups {items count} {
+# The spare cell groups use it too.
+proc location_groups {items count} {
     if {$count <= 1} {
         return [list $items]
     }
@@ -61,8 +62,8 @@ proc scan_enable_groups {items count} {
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
     set first_count [expr {$count / 2}]
     set cut [expr {round([llength $sorted] * $first_count / double($count))}]
-    return [concat [scan_enable_groups [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
-                [scan_enable_groups [lrange $sorted $cut end] [expr {$count - $first_count}]]]
+    return [concat [location_groups [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
+                [location_groups [lrange $sorted $cut end] [expr {$count - $first_count}]]]
 }
 
 proc scan_enable_buffer {name master x y input_net} {
@@ -93,7 +94,7 @@ set master $scan_enable_leaf_cell
 for {set level 1} {[llength $items] > 1} {incr level} {
     set next {}
     set index 0
-    foreach group [scan_enable_groups $items [expr {int(ceil([llength $items] / double($limit)))}]] {
+    foreach group [location_groups $items [expr {int(ceil([llength $items] / double($limit)))}]] {
         set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
         if {[llength $items] <= $limit} {

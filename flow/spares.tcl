@@ -50,26 +50,13 @@ foreach inst [$block getInsts] {
 }
 
 # GROUPS
-# Equal counts of logic cells, each set cut across the longer side of its spread.
-proc spare_partition {items count} {
-    if {$count <= 1} {
-        return [list $items]
-    }
-    set xs [lmap item $items {lindex $item 0}]
-    set ys [lmap item $items {lindex $item 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
-    set first_count [expr {$count / 2}]
-    set cut [expr {round([llength $sorted] * $first_count / double($count))}]
-    return [concat [spare_partition [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
-                [spare_partition [lrange $sorted $cut end] [expr {$count - $first_count}]]]
-}
+# Equal counts of logic cells, each set cut across the longer side of its spread, by the scan
+# enable tree's location_groups.
 
 # A set's mean can fall on a macro between two patches of logic, so each group is anchored on the
 # logic cell nearest to the mean.
 set anchors {}
-foreach members [spare_partition $logic $spare_group_count] {
+foreach members [location_groups $logic $spare_group_count] {
     set mean_x [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 0}]] / double([llength $members])}]
     set mean_y [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / double([llength $members])}]
     set nearest ""
