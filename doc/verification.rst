@@ -332,6 +332,24 @@ Engine request hold (``tests/engine_hold``)
    message. No read result shows the flipped bit, so only the assertion
    catches it.
 
+Error counters (``tests/error_count``)
+   The bench counts errors in tens of lookups, so a counter that loses the
+   carry out of its lower six bits passes it (the one control mutant that
+   survived in the base's draw, in the label uncorrectable count). A second
+   bench, ``lfib_count_tb``, loads one label and one group entry with a
+   single-bit error and one of each with a double-bit error, and looks each
+   up in fixed single- and dual-lane patterns. Its ``test=carry`` run reads
+   all four counters on both sides of each carry up to 320, after steps of
+   one and of two, and then clears one. Its ``test=saturate`` run takes the
+   label uncorrectable count to 65,537 lookups and expects 65,535. Every
+   response's operation is checked as well. The base's and the final
+   revision's sign-off configurations list it as an extra bench, so it
+   counts for coverage and mutants outside a release (at a release only the
+   specification's bench counts). The CI step also applies
+   ``tests/cases/label_uncorrectable_carry.patch`` to a copy of the sources,
+   which inverts bit 0 of that counter's upper increment, as the mutant
+   does, and passes only if the bench fails on that counter's value.
+
 Macro clock gates
    Each table macro's wrapper asserts, in simulation only, that every cycle
    with the macro's chip enable also has its clock gate's enable. The gate's

@@ -19,3 +19,11 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
+
+# EXTRA BENCH
+# The error counters across their six-bit carries and into saturation, which the bench's runs do not
+# reach.
+[[extra_bench]]
+top = "lfib_count_tb"
+files = ["tb/lfib_model_pkg.sv", "tests/error_count/lfib_count_tb.sv"]
+plusargs = ["+test=carry", "+test=saturate"]
