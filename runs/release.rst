@@ -1,3 +1,203 @@
+Release 1.4
+===========
+
+Release 1.4 is commit ``e28d73a``. It gives every kind of ``rst_n`` endpoint
+at least 20 ps of setup at SS at 1.12 GHz in both revisions, adds spare cell
+groups to both layouts, and makes the view check fail on a negative slack
+(runs, reset margin and spare cells for release 1.4). The repository was
+cloned afresh at that commit under the project's parent folder, with an empty
+``build/``, and the steps below were run on 2026-12-22, on a machine of 15
+cores. The final revision's layout was built with ``make revert-views`` beside
+the first sign-off run, and each sign-off run then ran alone. Every step ended
+with exit 0. All four sign-off runs used ``--release``, under which nothing may
+stay open, and each compared its figures with ``runs/signoff.csv`` (record),
+the locked files with their reference (lock) and the committed views with the
+ones just built (rebuilt).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - Command
+     - Wall time
+     - Result
+   * - ``make signoff SIGNOFF_FLAGS=--release``
+     - 13 min 58 s
+     - own checks 6 passed, 0 failed; SIGNOFF PASS, 30 checks
+   * - ``make revert-views``, beside the step above
+     - 2 min 56 s
+     - the final revision's synthesis, layout and views
+   * - ``make signoff-1120 SIGNOFF_FLAGS=--release``
+     - 11 min 29 s
+     - own checks 6 passed, 0 failed; SIGNOFF PASS, 30 checks
+   * - ``make revert-signoff SIGNOFF_FLAGS=--release``
+     - 13 min 46 s
+     - own checks 6 passed, 0 failed; SIGNOFF PASS, 31 checks
+   * - ``make revert-signoff-1120 SIGNOFF_FLAGS=--release``
+     - 14 min 47 s
+     - own checks 6 passed, 0 failed; SIGNOFF PASS, 31 checks
+   * - ``make timing-classes``, on the base's runs and on the final
+       revision's
+     - about 2 min each
+     - the four kinds of ``rst_n`` endpoint, as in the record runs
+
+The first step includes synthesis and the base's layout from the floorplan to
+GDS. CI (``.ci/run``) passed 16 steps of 16 in 8 min from another
+clean clone, of ``8b5a582``, beside these runs. That commit adds the counter
+bench (``tests/error_count``) and lists it in the sign-off configurations as
+an extra bench, which a release run does not count, and changes no source,
+constraint or layout script.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   signoff run signoff/lfib.toml -j 8 --release --out build/signoff/run
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      9 of 9 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS lfib: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   signoff run signoff/lfib_1120.toml -j 8 -D build=build --release --out build/signoff_1120/run
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      9 of 9 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS lfib_1120: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   signoff run signoff/lfib_revert.toml -j 8 -D build=build --release --out build/revert/layout/signoff/run
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      9 of 9 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS lfib_revert: 31 passed; not applicable: antenna, levels, faults
+
+.. code-block:: text
+
+   signoff run signoff/lfib_revert_1120.toml -j 8 -D build=build --release --out build/revert/layout/signoff_1120/run
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      9 of 9 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS lfib_revert_1120: 31 passed; not applicable: antenna, levels, faults
+
+Antenna is not applicable because ASAP7 states no antenna rules, levels
+because no macro is a hardened block of the project's own, and frozen for the
+base, which freezes nothing. No fault cases are listed.
+
+Own checks
+----------
+
+The project's own checks ran before each sign-off run, on the same layout at
+both grades, and gave the same results at both.
+
+.. code-block:: text
+
+   base   PASS  utilization: 49.35% of 10627 um2 of rows (base routed target 50% +- 2), 31910 cells,
+                31206 without spares, 704 spares of 52.3 um2
+          PASS  spares: 64 groups of 11 cells, 704 in all, 52.3 um2, fixed and tied off
+          scan_shift: 13277095 stage values checked against the chain list, 0 wrong
+          scan_shift: PASS, 8 chains shift 1024 pattern bits each, every stage as listed
+          reset_x: PASS, control outputs known and idle in 256 cycles after reset (from X, and seed 1)
+          slvt_share: PASS, SLVT 2.69% of 31910 cells, limit 25%
+          PASS  skew_clk: 49.6 ps over the tree's registers, limit 60 ps
+          PASS  clock_offset: mean arrivals -16.6 ps apart, limit 20 ps either way
+          PASS  macro_lead: every macro leads its registers by 50 ps or more
+   final  PASS  utilization: 53.82% of 10627 um2 of rows (final routed target 54% +- 2), 33437 cells,
+                33261 without spares, 176 spares of 13.1 um2
+          PASS  spares: 16 groups of 11 cells, 176 in all, 13.1 um2, fixed and tied off
+          scan_shift: 17637711 stage values checked against the chain list, 0 wrong
+          scan_shift: PASS, 8 chains shift 1024 pattern bits each, every stage as listed
+          reset_x: PASS, control outputs known and idle in 256 cycles after reset (from X, and seed 1)
+          slvt_share: PASS, SLVT 3.34% of 33437 cells, limit 25%
+          PASS  skew_clk: 35.9 ps over the tree's registers, limit 60 ps
+          PASS  clock_offset: mean arrivals 0.9 ps apart, limit 20 ps either way
+          PASS  macro_lead: every macro leads its registers by 50 ps or more
+
+The figures of all four runs equal those of the record runs on ``391a3f0``:
+the power over the traffic window is 128.8 and 136.2 mW in the base at 1.06
+and 1.12 GHz, and 131.0 and 138.5 mW in the final revision, against goals of
+136.8, 144.5, 138.8 and 146.7 mW. The worst setup slack is +66.1 and +23.7 ps
+in the base and +52.3 and +27.1 ps in the final revision, and the worst hold
+slack +2.9 and +2.1 ps at FF.
+
+The timing by class on the release runs' netlists and parasitics gives the
+same four kinds of ``rst_n`` endpoint at SS at 1.12 GHz as the record runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Revision
+     - Through path
+     - Write strobes
+     - Clock gate enables
+     - Register resets
+   * - Base
+     - 40.9 ps
+     - 82.8 ps
+     - 32.7 ps
+     - 39.0 ps
+   * - Final
+     - 27.1 ps
+     - 76.4 ps
+     - 64.5 ps
+     - 53.4 ps
+
+Views
+-----
+
+Every committed view in ``views/base`` and ``views/final``, 18 files, is
+byte for byte the one that the release run built, and ``git status`` showed
+the clone's tree unchanged after all the steps. Both revisions' LEF and pin
+order files are identical. The views that are not committed are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - base ``lfib.gds``
+     - 63,245,708
+     - ``a782fa19bc442a86de218661d7e31e170c46600c0ee00fd1bb0730e1edf676ec``
+   * - base ``lfib.v``
+     - 6,276,495
+     - ``3fc1309deed2680cacb3e44aeef08e7aa0e22172938c9dbe7ade6757ff5a5fde``
+   * - base ``lfib.spef``
+     - 77,501,109
+     - ``835905febec87f37bfbc4ca757dd510bc0a40153b4ab0894e1cb191d3626ad4b``
+   * - final ``lfib.gds``
+     - 62,887,672
+     - ``f1667a29c81a7131d386bd6016592b5d9c87a672c369d3d4ff0e4a9531c48bce``
+   * - final ``lfib.v``
+     - 6,500,952
+     - ``7abdf0830bf38ff482a060cc625b30d7c98f56ee923c17967a5bc8225fefac75``
+   * - final ``lfib.spef``
+     - 78,690,273
+     - ``a8b8c9f1972bd6370a1ca0c8ff9b89cccd60aeffc9290a081cf55b744b801d1b``
+
+No build of the record runs survives on this machine, so these checksums
+could not be compared with theirs. A GDS file carries the time at which it was
+written, so its checksum changes from one build to the next.
+
+Not covered
+-----------
+
+* The netlists are build outputs only, as every netlist of the project is,
+  and so are the GDS and SPEF.
+* CI does not run the layout or any sign-off run, which took 54 minutes
+  together here.
+* The final revision's FF timing view still fails the view check on ``rsp*``
+  output hold by 3.54 ps. The view check is the project's own and no part of
+  the sign-off command, and CI times the SS views only (README, Open).
+
+
 Release 1.3
 ===========
 
