@@ -107,6 +107,15 @@ timing-classes:
 		grep -E "^(setup|hold) " $(CLASS_RUN)/classes_$${corner}_$$grade.log | sed "s/^/$$corner $$grade /"; \
 	done
 
+# THROUGH PATHS
+# The routed netlist's paths from inputs to outputs that pass no register, which must be the
+# specification's rst_n to evt_ready alone.
+THROUGH_NETLIST ?= $(BUILD)/views/lfib.v
+
+.PHONY: through-paths
+through-paths:
+	THROUGH_NETLIST=$(THROUGH_NETLIST) sta -no_splash -exit scripts/through_paths.tcl
+
 # COMMITTED VIEWS
 # The views that chip integration reads are committed under views/, and sign-off compares them with
 # the ones just built. make views-update copies a fresh build into the folder for a commit.
@@ -215,6 +224,7 @@ help:
 	@echo "make signoff      build to GDS through the speed grade stage, own checks and sign-off at 1.06 GHz (lfib)"
 	@echo "make signoff-1120 the same layout's own checks and sign-off at 1.12 GHz (lfib_1120)"
 	@echo "make views        hand-off views of the base: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order"
+	@echo "make through-paths    paths from inputs to outputs that pass no register (THROUGH_NETLIST=, base views' netlist)"
 	@echo "make revert-src   the final revision's sources: the frozen ones with the patches in eco/"
 	@echo "make revert-function  sign-off function checks of the final revision"
 	@echo "make revert-layout    the final revision's layout, by the same flow in build/revert/layout"
