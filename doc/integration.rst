@@ -169,10 +169,11 @@ routed block's clock tree, rather than these figures.
 
 Sign-off measured these mean arrivals over the registers of each clock, with
 the port's driver and midway between the early and late derates (``make
-signoff`` and ``make revert-signoff`` on ``448c6b8``). Both grades time
-the same clock trees on the same parasitics, so the means do not depend on the
-grade, and the 1.12 GHz runs (``make signoff-1120`` and ``make
-revert-signoff-1120`` on ``448c6b8``) measured the same figures. The block's SDC takes the register
+signoff`` and ``make revert-signoff`` with ``--release`` on ``e28d73a``,
+release 1.4). Both grades time the same clock trees on the same parasitics, so
+the means do not depend on the grade, and the 1.12 GHz runs (``make
+signoff-1120`` and ``make revert-signoff-1120`` of the same release) measured
+the same figures. The block's SDC takes the register
 nearest the mean as its reference, at that register's late arrival for setup
 and its early arrival for hold.
 
@@ -187,37 +188,36 @@ and its early arrival for hold.
      - FF
    * - ``clk``
      - base
-     - 352.0 ps
-     - 258.1 ps
-     - 206.9 ps
+     - 349.8 ps
+     - 257.8 ps
+     - 207.4 ps
    * - ``axi_clk``
      - base
-     - 347.9 ps
-     - 261.3 ps
-     - 212.4 ps
+     - 335.8 ps
+     - 254.0 ps
+     - 207.4 ps
    * - ``clk``
      - final
-     - 357.7 ps
-     - 262.8 ps
-     - 210.9 ps
+     - 356.5 ps
+     - 261.6 ps
+     - 209.5 ps
    * - ``axi_clk``
      - final
-     - 347.4 ps
-     - 261.1 ps
-     - 212.0 ps
+     - 352.1 ps
+     - 265.7 ps
+     - 217.4 ps
 
 Paths through the block
 -----------------------
 
 One input reaches an output without passing a register. ``rst_n`` gates
 ``evt_ready``, so that ``evt_ready`` is low while the block is in reset. The
-routed netlists of both revisions (``make signoff`` and ``make
-revert-signoff`` on ``4bfbb93``, and again on ``448c6b8``) were searched
-for others, with the timer from
-every input other than the clocks to every output and no constraints at all.
-There are none. The same search found a path that was added to a copy of the
-base's netlist, an AND gate from ``hv_in[0]`` into the port buffer of
-``hv_out[0]``.
+routed netlists of both revisions of release 1.4 (``make views`` and ``make
+revert-views`` on ``e28d73a``) were searched for others by ``make
+through-paths``, which traces the timer's arcs back from every output to the
+inputs other than the clocks, with no constraints at all. There are none. The
+same search found a path that was added to a copy of the base's netlist, an
+AND gate from ``hv_in[0]`` into the port buffer of ``hv_out[0]``.
 
 The path is timed against both budgets, 300 ps before ``rst_n`` and the event
 ports' budget after ``evt_ready``, both counted from the mean clock arrival. A
@@ -237,19 +237,20 @@ delays of 0 leave at FF, at either grade.
      - Delay at FF
      - Hold margin at FF
    * - base
-     - 61 to 75 ps
+     - 60 to 74 ps
      - 37 to 42 ps
-     - 31 ps
+     - 30 ps
    * - final
-     - 70 to 85 ps
-     - 41 to 47 ps
-     - 35 ps
+     - 71 to 86 ps
+     - 42 to 48 ps
+     - 37 ps
 
 Either side may take the spare time while the other keeps to its budget. The
 next table gives the side's limit in that case. The limits follow from the
 sign-off setup slack at SS of the paths from ``rst_n`` and of the paths to
 ``evt_ready`` (``make signoff``, ``make signoff-1120``, ``make
-revert-signoff`` and ``make revert-signoff-1120`` on ``448c6b8``). Limits and margins are rounded down. Before ``rst_n`` counts up
+revert-signoff`` and ``make revert-signoff-1120`` with ``--release`` on
+``e28d73a``). Limits and margins are rounded down. Before ``rst_n`` counts up
 to the driver's input, and after ``evt_ready`` counts from the pin.
 
 .. list-table::
@@ -262,29 +263,29 @@ to the driver's input, and after ``evt_ready`` counts from the pin.
      - After ``evt_ready``
    * - base
      - 1.06 GHz
-     - 352 ps
-     - 535 ps
+     - 366 ps
+     - 536 ps
    * - base
      - 1.12 GHz
-     - 302 ps
-     - 485 ps
+     - 332 ps
+     - 486 ps
    * - final
      - 1.06 GHz
-     - 354 ps
-     - 524 ps
+     - 352 ps
+     - 522 ps
    * - final
      - 1.12 GHz
-     - 329 ps
-     - 474 ps
+     - 327 ps
+     - 472 ps
 
-In the base the tightest path from ``rst_n`` goes to the enable of a clock
-gate in the group selector, with 52.6 ps at 1.06 GHz against 65.7 ps on the
-through path, so it sets the limit before ``rst_n`` and the through path the
-limit after ``evt_ready``. At 1.12 GHz the paths from ``rst_n`` to registers
-and gates lose the whole 50 ps, while the through path loses 25.2 ps, since
-the budget of ``evt_ready`` gives back 24.8 ps. They then have 2.6 and 40.5
-ps. In the final revision the through path is the tightest from ``rst_n`` at
-both grades, with 54.5 and 29.3 ps, and sets both limits.
+In the base at 1.06 GHz the through path is the tightest path from ``rst_n``,
+with 66.1 ps, and sets both limits. At 1.12 GHz the paths from ``rst_n`` to
+registers and gates lose the whole 50 ps, while the through path loses 25.2
+ps, since the budget of ``evt_ready`` gives back 24.8 ps. The enable of a
+lane clock gate then has 32.4 ps against 40.9 ps on the through path, so it
+sets the limit before ``rst_n`` and the through path the limit after
+``evt_ready``. In the final revision the through path is the tightest from
+``rst_n`` at both grades, with 52.3 and 27.1 ps, and sets both limits.
 
 Pins
 ----
@@ -334,11 +335,11 @@ resets.
 
 Each column has a clock branch of its own, built at the floorplan and left
 alone by the clock tree builder, and stages come off each branch once the tree
-is built. At SS the west column is clocked 27.4 ps before the registers' mean
-arrival in the base and 36.6 ps before it in the final revision, and the east
-column 23.8 and 30.4 ps after it (the project's clock report on the router's
-parasitics, ``make signoff`` and ``make revert-signoff`` on
-``448c6b8``). Each ``hv_in`` pin passes two delay cells fixed beside its
+is built. At SS the west column is clocked 28.3 ps before the registers' mean
+arrival in the base and 33.1 ps before it in the final revision, and the east
+column 19.6 and 31.5 ps after it (the project's clock report on the router's
+parasitics, ``make signoff`` and ``make revert-signoff`` with ``--release``
+on ``e28d73a``). Each ``hv_in`` pin passes two delay cells fixed beside its
 flop, and each ``hv_out`` pin is driven by a delay cell (``HB2xp67_ASAP7_75t_R``) in place of a buffer.
 Both give the hold that a minimum outside delay of 0 needs. The delay cell is a
 weaker driver than the other ports' buffers, so a load above 4 fF costs
@@ -389,18 +390,18 @@ silicon is smaller than these figures show.
      - Logic
    * - base
      - 1.06 GHz
-     - 129.2 mW
+     - 128.8 mW
      - 109.6 mW
-     - 3.7 mW
+     - 3.6 mW
      - 8.3 mW
-     - 7.6 mW
+     - 7.4 mW
    * - base
      - 1.12 GHz
-     - 136.5 mW
-     - 115.9 mW
-     - 3.9 mW
-     - 8.7 mW
-     - 8.0 mW
+     - 136.2 mW
+     - 115.8 mW
+     - 3.8 mW
+     - 8.8 mW
+     - 7.8 mW
    * - final
      - 1.06 GHz
      - 131.0 mW
@@ -412,16 +413,16 @@ silicon is smaller than these figures show.
      - 1.12 GHz
      - 138.5 mW
      - 115.8 mW
-     - 4.3 mW
+     - 4.4 mW
      - 10.3 mW
-     - 8.1 mW
+     - 8.0 mW
 
 The block's own drop at SS over the window, with the specification's macro
 power and fed only at the feed points, is given below. The power and drop
 figures come from ``make signoff``, ``make signoff-1120``, ``make
-revert-signoff`` and ``make revert-signoff-1120`` with ``--record`` on
-``448c6b8``. They are estimates, because the macro models are typical
-only.
+revert-signoff`` and ``make revert-signoff-1120`` with ``--release`` on
+``e28d73a``, which equal those of the record runs on ``391a3f0``. They are
+estimates, because the macro models are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -433,24 +434,24 @@ only.
      - VSS
    * - base
      - 1.06 GHz
-     - 0.86% (5.39 mV)
-     - 1.37% (8.64 mV)
+     - 0.88% (5.54 mV)
+     - 1.36% (8.56 mV)
    * - base
      - 1.12 GHz
-     - 0.90% (5.69 mV)
-     - 1.45% (9.13 mV)
+     - 0.93% (5.85 mV)
+     - 1.43% (9.04 mV)
    * - final
      - 1.06 GHz
-     - 0.91% (5.75 mV)
-     - 1.37% (8.65 mV)
+     - 0.94% (5.89 mV)
+     - 1.38% (8.66 mV)
    * - final
      - 1.12 GHz
-     - 0.96% (6.07 mV)
-     - 1.45% (9.14 mV)
+     - 0.99% (6.22 mV)
+     - 1.45% (9.15 mV)
 
 **The chip's drop from the bumps to the feed points must stay within 3% less
-the block's drop**, that is 2.08% on VDD and 1.62% on VSS at 1.06 GHz, and
-2.03% and 1.54% at 1.12 GHz. Each figure is taken from the revision with the
+the block's drop**, that is 2.06% on VDD and 1.62% on VSS at 1.06 GHz, and
+2.01% and 1.54% at 1.12 GHz. Each figure is taken from the revision with the
 larger drop and rounded down, so it covers both revisions.
 
 Scan
@@ -539,15 +540,15 @@ The timing models hold no period and no port budget, and one set serves both
 grades. ``make grade-models`` and ``make revert-grade-models`` write each
 revision's models at both grades and at SS, TT and FF, from the same layout in
 a folder of their own, and fail unless each corner's two files are the same.
-On ``448c6b8`` all six pairs were byte-identical.
+On ``e28d73a`` (release 1.4) all six pairs were byte-identical.
 
 The LEF and the pin order file are identical in both revisions, and CI
 compares them. Sign-off's rebuilt check compares every committed view with the
 one that ``make views`` or ``make revert-views`` has just built, so a layout
 that changes a view fails sign-off until the new view is committed. ``make
 signoff``, ``make signoff-1120``, ``make revert-signoff`` and ``make
-revert-signoff-1120`` on ``448c6b8`` passed it, the SDC of the 1.12 GHz
-grade included. The GDS, netlist and SPEF are not compared there.
+revert-signoff-1120`` with ``--release`` on ``e28d73a`` passed it, the SDC of
+the 1.12 GHz grade included. The GDS, netlist and SPEF are not compared there.
 
 Liberty views
 -------------
@@ -556,15 +557,16 @@ Each view gives every delay arc twice, with the early delays in the group
 that has an ``sdf_cond`` and the late delays in the other. The delays are
 underated, so the chip's derates apply to the block as to any cell. Derated by
 0.95 and 1.05, the through arc gives the delays of the routed netlist on the
-router's parasitics within 0.5 ps in both revisions, the view being the
-slower.
+router's parasitics within 0.2 ps at SS and FF in both revisions, the view
+being the slower (both timed with the port driver and load below, release
+1.4's views).
 
 The through arc from ``rst_n`` to ``evt_ready`` is the only combinational arc
 in every view. The table gives its delay at a ``BUFx2_ASAP7_75t_R`` driver and
 a 4 fF load, early to late and underated, and the slack of the through path
 when the view is timed as described below, against the sign-off slack
 (``make signoff``, ``make signoff-1120``, ``make revert-signoff`` and ``make
-revert-signoff-1120`` on ``448c6b8``). The 1.12 GHz figures on the view
+revert-signoff-1120`` with ``--release`` on ``e28d73a``). The 1.12 GHz figures on the view
 come from the check below with ``--grade 1120``. Hold does not depend on the grade, and the
 1.12 GHz runs give the same hold as the 1.06 GHz ones.
 
@@ -581,54 +583,54 @@ come from the check below with ``--grade 1120``. Hold does not depend on the gra
      - Setup at sign-off, 1.12 GHz
    * - base
      - SS
-     - 64.4 to 71.8 ps
-     - 65.0 and 57.4 ps
-     - 65.7 and 56.9 ps
-     - 39.8 ps
-     - 40.5 ps
+     - 63.9 to 71.4 ps
+     - 65.4 and 57.0 ps
+     - 66.1 and 56.3 ps
+     - 40.2 ps
+     - 40.9 ps
    * - base
      - TT
-     - 48.5 to 51.4 ps
-     - 88.0 and 40.9 ps
-     - 88.5 and 40.5 ps
-     - 62.8 ps
-     - 63.3 ps
+     - 48.1 to 51.1 ps
+     - 88.3 and 40.6 ps
+     - 88.8 and 40.2 ps
+     - 63.1 ps
+     - 63.6 ps
    * - base
      - FF
-     - 39.4 to 40.6 ps
-     - 99.9 and 31.3 ps
-     - 100.3 and 31.1 ps
-     - 74.7 ps
-     - 75.1 ps
+     - 39.1 to 40.4 ps
+     - 100.2 and 31.1 ps
+     - 100.5 and 30.8 ps
+     - 75.0 ps
+     - 75.3 ps
    * - final
      - SS
-     - 74.5 to 81.8 ps
-     - 52.6 and 69.0 ps
-     - 54.5 and 67.1 ps
-     - 27.4 ps
-     - 29.3 ps
+     - 75.4 to 82.5 ps
+     - 51.8 and 69.9 ps
+     - 52.3 and 69.4 ps
+     - 26.6 ps
+     - 27.1 ps
    * - final
      - TT
-     - 55.0 to 58.3 ps
-     - 79.5 and 48.3 ps
-     - 80.9 and 47.1 ps
-     - 54.3 ps
-     - 55.7 ps
+     - 55.7 to 59.0 ps
+     - 78.7 and 49.1 ps
+     - 79.2 and 48.8 ps
+     - 53.5 ps
+     - 54.0 ps
    * - final
      - FF
-     - 44.0 to 45.2 ps
-     - 94.3 and 36.6 ps
-     - 95.3 and 35.8 ps
-     - 69.1 ps
-     - 70.1 ps
+     - 44.7 to 45.9 ps
+     - 93.6 and 37.3 ps
+     - 94.0 and 37.0 ps
+     - 68.4 ps
+     - 68.8 ps
 
 The clock pins carry the clock tree's latency as its earliest and latest sink,
 not as the mean that the budgets count from. On ``clk`` the earliest sink is
 an SRAM macro, whose clock is hung ahead of the registers. The latest is a
 flop of the second header vector stage, whose column is clocked late (Header
-vector). The range is therefore wide at SS (192.1 to 387.6 ps in the base and
-198.6 to 404.3 ps in the final revision, port driver included). Its midpoint
-lies 62.1 ps before the registers' mean in the base and 56.3 ps in the final
+vector). The range is therefore wide at SS (194.6 to 397.3 ps in the base and
+195.8 to 404.0 ps in the final revision, port driver included). Its midpoint
+lies 53.9 ps before the registers' mean in the base and 56.6 ps in the final
 revision. To check the budgets on a view, take the mean arrival from the table
 in Port timing.
 
@@ -651,19 +653,17 @@ evt_ready`` untimed, and release 1.3's base SS view failed at 1.12 GHz with
 committed view at SS, TT and FF at both grades and tables the worst slack of
 each.
 
-On the views of ``391a3f0`` ten of the twelve runs pass. The final
-revision's FF view fails output hold on ``rsp*`` by 3.54 ps at both grades,
-while sign-off reads the block's output hold at FF at +37.0 ps or more:
-counting from the latest sink is pessimistic for output hold and for input
-setup, and the same effect reads the base's ``rst_n`` through path at
-15.75 ps in its SS view at 1.12 GHz, against 40.9 ps at sign-off (``runs/``,
+The committed views are those of release 1.4, which its release runs rebuilt
+byte for byte, and ten of the twelve runs pass on them. The final revision's
+FF view fails output hold on ``rsp*`` by 3.54 ps at both grades, while
+sign-off reads the block's output hold at FF at +41.6 ps: counting from the
+latest sink is pessimistic for output hold and for input setup (``runs/``,
 reset margin and spare cells for release 1.4). CI runs the SS views of both
-revisions at both grades. For release 1.3's base SS view the check and
-sign-off (``make signoff`` and ``make signoff-1120`` on ``448c6b8``) gave
-these slacks.
-Hold is the same at both grades. Sign-off lists each endpoint's worst path
-only, so an input group's figure is the worst of the paths that it lists from
-that group.
+revisions at both grades. For the base's SS view the check and sign-off at SS
+(``make signoff`` and ``make signoff-1120`` with ``--release`` on
+``e28d73a``) give these slacks. Hold is the same at both grades. Sign-off
+lists each endpoint's worst path only, so an input group's figure is the worst
+of the paths that it lists from that group.
 
 .. list-table::
    :header-rows: 1
@@ -677,96 +677,96 @@ that group.
      - Setup on the view, 1.12 GHz
      - Setup at sign-off, 1.12 GHz
    * - ``req0_*``, ``req1_*``
-     - 166.7 ps
-     - 102.7 ps
-     - 183.3 ps
-     - 37.0 ps
-     - 136.8 ps
-     - 153.4 ps
+     - 133.4 ps
+     - 124.9 ps
+     - 157.3 ps
+     - 52.9 ps
+     - 103.5 ps
+     - 127.4 ps
    * - ``evt_valid``, ``evt_port``, ``evt_up``
-     - 164.5 ps
-     - 128.9 ps
-     - 170.9 ps
-     - 62.2 ps
-     - 139.3 ps
-     - 145.7 ps
+     - 114.4 ps
+     - 131.9 ps
+     - 133.3 ps
+     - 60.8 ps
+     - 89.2 ps
+     - 108.1 ps
    * - ``hv_in``
-     - 134.7 ps
-     - 148.6 ps
-     - 150.8 ps
-     - 68.3 ps
-     - 111.6 ps
-     - 127.7 ps
+     - 125.4 ps
+     - 157.7 ps
+     - 153.0 ps
+     - 66.2 ps
+     - 102.3 ps
+     - 129.9 ps
    * - ``rst_n``
-     - 49.8 ps
-     - 57.4 ps
-     - 52.6 ps
-     - 56.9 ps
-     - -0.2 ps
-     - 2.6 ps
+     - 65.4 ps
+     - 57.0 ps
+     - 66.1 ps
+     - 49.6 ps
+     - 15.8 ps
+     - 32.4 ps
    * - ``scan_in``
-     - 115.0 ps
-     - 106.6 ps
-     - 118.7 ps
-     - 27.0 ps
-     - 89.8 ps
-     - 93.5 ps
+     - 76.6 ps
+     - 118.6 ps
+     - 95.0 ps
+     - 21.1 ps
+     - 51.4 ps
+     - 69.8 ps
    * - ``s_axi_*`` inputs
-     - 309.8 ps
-     - 77.7 ps
-     - 317.2 ps
-     - 47.0 ps
-     - 259.4 ps
-     - 266.8 ps
+     - 228.7 ps
+     - 85.3 ps
+     - 239.6 ps
+     - 48.5 ps
+     - 178.3 ps
+     - 189.2 ps
    * - ``axi_rst_n``
-     - 280.9 ps
-     - 100.2 ps
-     - 273.1 ps
-     - 65.2 ps
-     - 230.9 ps
-     - 223.1 ps
+     - 280.6 ps
+     - 159.4 ps
+     - 265.4 ps
+     - 132.2 ps
+     - 230.6 ps
+     - 215.4 ps
    * - ``rsp0_*``, ``rsp1_*``
-     - 177.7 ps
-     - 54.7 ps
-     - 186.2 ps
-     - 117.4 ps
-     - 152.5 ps
-     - 161.0 ps
+     - 210.6 ps
+     - 38.2 ps
+     - 206.1 ps
+     - 109.3 ps
+     - 185.4 ps
+     - 180.9 ps
    * - ``evt_ready``
-     - 65.0 ps
-     - 57.4 ps
-     - 65.7 ps
-     - 56.9 ps
-     - 39.8 ps
-     - 40.5 ps
+     - 65.4 ps
+     - 57.0 ps
+     - 66.1 ps
+     - 56.3 ps
+     - 40.2 ps
+     - 40.9 ps
    * - ``hv_out``
-     - 123.3 ps
-     - 124.1 ps
-     - 124.7 ps
-     - 192.0 ps
-     - 100.2 ps
-     - 101.6 ps
+     - 111.4 ps
+     - 112.0 ps
+     - 103.0 ps
+     - 188.5 ps
+     - 88.3 ps
+     - 79.9 ps
    * - ``scan_out``
-     - 154.8 ps
-     - 60.6 ps
-     - 127.8 ps
-     - 123.0 ps
-     - 129.6 ps
-     - 102.6 ps
+     - 176.9 ps
+     - 45.3 ps
+     - 144.5 ps
+     - 119.8 ps
+     - 151.7 ps
+     - 119.3 ps
    * - ``s_axi_*`` outputs
-     - 668.5 ps
-     - 102.5 ps
-     - 684.6 ps
-     - 133.1 ps
-     - 618.1 ps
-     - 634.2 ps
+     - 699.4 ps
+     - 91.6 ps
+     - 714.5 ps
+     - 125.6 ps
+     - 649.0 ps
+     - 664.1 ps
 
 The worst paths of ``evt_ready`` at sign-off and on the view are the through
 path. Four things separate the other figures, at either grade:
 
-* The counting point. The check counts from the view's latest sink, 387.6 ps
-  on ``clk`` and 358.2 ps on ``axi_clk``. Sign-off counts from its reference
-  register near the mean (352.0 and 347.9 ps), at that register's late
+* The counting point. The check counts from the view's latest sink, 397.3 ps
+  on ``clk`` and 347.2 ps on ``axi_clk``. Sign-off counts from its reference
+  register near the mean (349.8 and 335.8 ps), at that register's late
   arrival for setup and its early arrival for hold. The view's inputs on
   ``clk`` therefore read less setup and much more hold than sign-off, and its
   outputs the reverse. The through path counts from the same point at both
@@ -778,18 +778,19 @@ path. Four things separate the other figures, at either grade:
 * The model. The view stands for the routed netlist with the block's SDC,
   and its arcs carry the netlist's delays to within a few picoseconds.
 
-In the base's SS view the worst setup from ``rst_n`` is on the pin's own setup
-arc, which stands for the paths from the pin to the group selector's clock
-gates. Sign-off gives the worst of them 52.6 ps at 1.06 GHz and 2.6 ps at
-1.12 GHz, and the view 49.8 and -0.2 ps. **A chip that times the base with
-the view at 1.12 GHz sees** ``rst_n`` **0.2 ps short**, because the view counts
-from a later point than the block's constraints do. The block's own sign-off,
-counted from the mean as the specification says, passes. Take the mean
-arrival from the table in Port timing to check the reset's budget.
+In the base's SS view the worst setup from ``rst_n`` at 1.12 GHz is on the
+pin's own setup arc, which stands for the paths from the pin to the clock
+gates' enables and the registers' resets. Sign-off gives the worst of them
+32.4 ps, on the enable of a lane clock gate, and the view 15.8 ps, because the
+view counts from a later point than the block's constraints do. Release 1.3's
+base view read -0.2 ps there, so a chip that timed it at 1.12 GHz saw
+``rst_n`` short, and the view check failed on it. At 1.06 GHz the through
+path is the worst from ``rst_n`` on the view too. Take the mean arrival from
+the table in Port timing to check the reset's budget.
 
 In the final revision's SS view the worst setup from ``rst_n`` is the through
-path, 52.6 ps on the view against 54.5 ps at sign-off at 1.06 GHz, and 27.4
-against 29.3 ps at 1.12 GHz.
+path, 51.8 ps on the view against 52.3 ps at sign-off at 1.06 GHz, and 26.6
+against 27.1 ps at 1.12 GHz.
 
 Checks left to the chip
 -----------------------

@@ -148,6 +148,12 @@ same four kinds of ``rst_n`` endpoint at SS at 1.12 GHz as the record runs:
      - 64.5 ps
      - 53.4 ps
 
+Sign-off's own listing at 1.12 GHz reads the endpoints inside the block 0.3
+ps (base) to 1.4 ps (final) tighter than the timing by class, which times the
+same netlist and parasitics in a session of its own, and the through path the
+same: 40.9, 82.5, 32.4 and 38.7 ps in the base, and 27.1, 75.0, 63.1 and 52.0
+ps in the final revision, in the order of the table.
+
 Views
 -----
 
