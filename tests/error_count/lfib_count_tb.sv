@@ -66,6 +66,7 @@ module lfib_count_tb;
   localparam int UNCORRECTABLE_GROUP = 24;
 
   string test_name;
+  bit checking;  // responses are judged once reset has acted
   int errors;
   longint cycle;
   int sent[2];
@@ -223,8 +224,8 @@ module lfib_count_tb;
   endtask
 
   always @(negedge clk) begin
-    if (rsp0_valid === 1'b1) check_response(0, rsp0_op);
-    if (rsp1_valid === 1'b1) check_response(1, rsp1_op);
+    if (checking && rsp0_valid === 1'b1) check_response(0, rsp0_op);
+    if (checking && rsp1_valid === 1'b1) check_response(1, rsp1_op);
   end
 
   function automatic void check_response(int lane, logic [1:0] op);
@@ -312,6 +313,7 @@ module lfib_count_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "carry";
     errors = 0;
+    checking = 0;
     cycle = 0;
     rst_n = 0;
     axi_rst_n = 0;
@@ -346,6 +348,7 @@ module lfib_count_tb;
     rst_n = 1;
     axi_rst_n = 1;
     repeat (6) @(negedge clk);
+    checking = 1;
     expect_reg("ID", REG_ID, ID_VALUE);
     setup_tables();
 
