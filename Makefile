@@ -177,12 +177,16 @@ ci-error-count:
 # and each SS timing view, read with a wrapper and timed with the port budgets of each grade, has a
 # timed path with no negative setup or hold slack for every port group and the rst_n to evt_ready arc.
 ci-views-check:
-	cmp views/base/lfib.lef views/final/lfib.lef
-	cmp views/base/lfib_pins.txt views/final/lfib_pins.txt
+	@failed=0; \
+	cmp views/base/lfib.lef views/final/lfib.lef || failed=1; \
+	cmp views/base/lfib_pins.txt views/final/lfib_pins.txt || failed=1; \
 	for grade in 1060 1120; do \
-		tests/liberty_check/run.sh views/base --grade $$grade --work $(CI_DIR)/liberty_base || exit 1; \
-		tests/liberty_check/run.sh views/final --grade $$grade --work $(CI_DIR)/liberty_final || exit 1; \
-	done
+		for revision in base final; do \
+			tests/liberty_check/run.sh views/$$revision --grade $$grade --work $(CI_DIR)/liberty_$$revision \
+				|| { echo "views-check: views/$$revision at $$grade MHz failed"; failed=1; }; \
+		done; \
+	done; \
+	test $$failed -eq 0
 
 ci-synth: synth
 
