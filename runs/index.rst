@@ -177,6 +177,26 @@ the typical-only fakeram models, so every slack here is an estimate.
      - 7
      - 0
      - 5,714
+   * - Base, selector clear register and spare cells, 1.06 and 1.12 GHz
+       (reset margin and spare cells for release 1.4)
+     - ``391a3f0``
+     - GDS, sign-off at both grades
+     - +66.1, +23.7 at 1.12 GHz
+     - 0
+     - +2.9 (FF)
+     - 18
+     - 0
+     - 5,244, spares included
+   * - Final revision, spare cells, 1.06 and 1.12 GHz (reset margin and spare
+       cells for release 1.4)
+     - ``391a3f0``
+     - GDS, sign-off at both grades
+     - +52.3, +27.1 at 1.12 GHz
+     - 0
+     - +2.1 (FF)
+     - 21
+     - 0
+     - 5,719, spares included
 
 The records beside this table are "First synthesis and the group count",
 "Trial placement at 1.06 GHz", "First routed base and whole sign-off run",
