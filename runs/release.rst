@@ -36,8 +36,8 @@ ones just built (rebuilt).
    * - ``make revert-signoff-1120 SIGNOFF_FLAGS=--release``
      - 14 min 47 s
      - own checks 6 passed, 0 failed; SIGNOFF PASS, 31 checks
-   * - ``make timing-classes``, on the base's runs and on the final
-       revision's
+   * - ``make timing-classes``, on the base's runs beside the third step,
+       and on the final revision's after the last
      - about 2 min each
      - the four kinds of ``rst_n`` endpoint, as in the record runs
 
