@@ -257,8 +257,8 @@ block keeps a state (up or down) and a pending-walk bit for each of the 64
 ports. After ``rst_n`` every port is up and no walk is pending.
 
 A port event is accepted in every cycle in which ``evt_valid`` and
-``evt_ready`` are 1. Its effect is visible in ``PORT_STATE`` and ``PENDING``
-at most 2 cycles later.
+``evt_ready`` are 1. Its effect is visible in ``PORT_STATE``, ``PENDING`` and
+``WALK_STATUS.busy`` at most 2 cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +300,8 @@ damaged list cannot hold the walker:
    * - Cause code
      - Condition
    * - 1
-     - The link of a group whose last flag is 0 is not below ``NUM_GROUPS``
+     - The list head, or the link of a group whose last flag is 0, is not
+       below ``NUM_GROUPS``
    * - 2
      - ``NUM_GROUPS`` groups were read and none had its last flag set
    * - 3
@@ -311,7 +312,10 @@ in that cycle, else to the lane-1 copy when lane 1 does not, else it waits.
 A read that finds an uncorrectable entry is repeated in the other copy. With
 the banks free, each read starts 3 cycles after the previous one, and a
 walk that waits never waits longer than the lanes hold the bank in both
-copies. Traffic that reads one group bank in both lanes in every cycle holds
+copies. With the walker idle and the bank free, the first group of a down
+walk is set for requests presented from 4 cycles after its event is
+accepted, and in the final revision the first group of a revert from 4
+cycles after it is queued. Traffic that reads one group bank in both lanes in every cycle holds
 walks for as long as it lasts.
 
 Two rules keep the selectors right when software edits a list around a port
@@ -352,8 +356,9 @@ table access engine. The engine handles one access at a time.
   word (the kept half) is checked. If it is uncorrectable, the word is read
   again from the other copy. If the kept half is uncorrectable in both, it
   is written back with its check bits unchanged, so that the error stays
-  visible. The new word then commits to both copies in one cycle in which
-  neither lane nor the walker uses that bank in either copy.
+  visible. A kept half with a single-bit error is written back corrected.
+  The new word then commits to both copies in one cycle in which neither
+  lane nor the walker uses that bank in either copy.
 * A table read returns the corrected entry from a free copy, reading the
   other copy if the first is uncorrectable.
 
@@ -364,7 +369,10 @@ after the write's B response sees the new entry, and the two lanes give the
 same result for the same label in every cycle.
 
 An access that has not finished 1,024 ``clk`` cycles after it started is
-cancelled, commits nothing, and is answered with SLVERR. This keeps the
+cancelled, commits nothing, and is answered with SLVERR. With the slave idle,
+an access starts at the ``clk`` edge 5 cycles after the edge of the request's
+last handshake, and ``bvalid`` or ``rvalid`` of a cancelled one rises at the
+edge 1,032 cycles after it. This keeps the
 register interface usable under traffic that holds a bank.
 
 Each table macro is clocked through a clock gate of its own, which is open
@@ -383,7 +391,7 @@ testbench can make single- and double-bit errors through the ports. Each of
 the two positions, when enabled, flips that bit of the written codeword in
 the copies that the copy mask selects. For a group write the positions count
 within the written entry's 64-bit codeword. Positions 39 to 63 flip nothing on
-a label write. The register clears itself when the write commits, and keeps
+a label write. Two enabled positions that are equal flip nothing. The register clears itself when the write commits, and keeps
 its value when the write is cancelled.
 
 Error counters count lookups. Each lane's lookup that corrects a single-bit
@@ -442,7 +450,9 @@ and are ignored on writes. Reset values are set by ``rst_n``.
      - RO, W1C
      - 0
      - [0] busy (a walk is running or pending, and in the final revision
-       also a revert walk that is queued, running or preempted), [1] error,
+       also a revert walk that is queued, running or preempted; a down
+       event on a port that is already down can also set it for one
+       cycle), [1] error,
        sticky, write 1 to clear, [3:2] cause of the last error, [9:4] its
        port, [25:16] the group being read when it ended
    * - 0x0018
@@ -512,7 +522,7 @@ and are ignored on writes. Reset values are set by ``rst_n``.
      - RO
      - 0
      - selectors of groups 32w to 32w + 31, bit i for group 32w + i, for w
-       below ``NUM_GROUPS`` / 32
+       below 32. Bits of groups not below ``NUM_GROUPS`` read 0.
    * - 0x0800 + 4p
      - ``HOLDOFF[p]``
      - RW
@@ -537,8 +547,9 @@ and are ignored on writes. Reset values are set by ``rst_n``.
      - table
      - label entry i, i = label - ``WIN_BASE``
 
-The staged low word is one register, shared by every group. A high-word
-write to group g commits it with whatever low word was staged last. The
+The staged low word is one register, shared by every group. ``rst_n`` clears
+it to 0. A high-word write to group g commits it with whatever low word was
+staged last. The
 tables are not cleared by any reset.
 
 AXI4-Lite behaviour
@@ -552,7 +563,9 @@ is held until its ready. When a write and a read are both waiting, they are
 served in turn, so neither waits behind more than one access of the other
 kind. The order between a write and a read that are outstanding together is
 therefore free, and software must wait for the B response before it reads
-what it wrote.
+what it wrote. A holder is freed at the ``axi_clk`` edge at which its access
+passes to the core, which waits until the previous access is answered and
+the previous response of the same kind has been taken.
 
 SLVERR is returned, with nothing written and ``rdata`` 0, for:
 
@@ -591,7 +604,9 @@ while the logic behind it is in reset.
   return to 1, that is for up to 2 ``clk`` cycles after it. Because the
   ready outputs are registers on ``axi_clk``, a transfer can still be taken
   at the ``axi_clk`` edge at which ``rst_n`` is first seen at 0. It is
-  answered with SLVERR and has no effect.
+  answered with SLVERR and has no effect. A transfer taken before that edge
+  that has not yet passed to the core is either answered with SLVERR and has
+  no effect, or carried out after the reset and answered normally.
 
 ``axi_rst_n`` alone:
 
