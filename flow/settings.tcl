@@ -304,9 +304,12 @@ set grade_column_window 42              ;# ps
 
 # CHECKS
 # Utilization is standard-cell area with taps, no fill or decap, over the row area. The targets are
-# the routed layout's. The clock trees, hold repair and the repairs on global routes add 1.7 to 2.4
-# points after placement, so a placed layout is held to the band 2 points lower.
+# the routed layout's, 2 points either way, and the final revision's 54% is also its ceiling. The
+# clock trees, hold repair and the repairs on global routes add 1.7 to 2.4 points after placement, so
+# a placed layout is held to the band 2 points lower.
 set utilization_target(base) 0.50
 set utilization_target(final) 0.54
 set utilization_tolerance 0.02
+set utilization_ceiling(base) 0.52
+set utilization_ceiling(final) 0.54
 set utilization_growth 0.02

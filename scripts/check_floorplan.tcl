@@ -101,18 +101,20 @@ foreach inst [$block getInsts] {
     }
 }
 # A placed layout is held to the band less what the later stages add.
-set target $utilization_target($revision)
+set floor [expr {$utilization_target($revision) - $utilization_tolerance}]
+set ceiling [expr {min($utilization_target($revision) + $utilization_tolerance, $utilization_ceiling($revision))}]
 if {$stage eq "placed"} {
-    set target [expr {$target - $utilization_growth}]
+    set floor [expr {$floor - $utilization_growth}]
+    set ceiling [expr {$ceiling - $utilization_growth}]
 }
 if {$row_area <= 0} {
     verdict utilization 0 "no rows"
 } else {
     set utilization [expr {$cell_area / $row_area}]
-    verdict utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
-        [format "%.2f%% of %.0f um2 of rows (%s %s target %.0f%% +- %.0f), %d cells, %d without spares, %d spares of %.1f um2" \
-             [expr {100 * $utilization}] [expr {$row_area / $dbu / $dbu}] $revision $stage [expr {100 * $target}] \
-             [expr {100 * $utilization_tolerance}] $cells [expr {$cells - [llength $spares]}] [llength $spares] \
+    verdict utilization [expr {$utilization >= $floor && $utilization <= $ceiling}] \
+        [format "%.2f%% of %.0f um2 of rows (%s %s band %.1f%% to %.1f%%), %d cells, %d without spares, %d spares of %.1f um2" \
+             [expr {100 * $utilization}] [expr {$row_area / $dbu / $dbu}] $revision $stage [expr {100 * $floor}] \
+             [expr {100 * $ceiling}] $cells [expr {$cells - [llength $spares]}] [llength $spares] \
              [expr {$spare_area / $dbu / $dbu}]]
 }
 
