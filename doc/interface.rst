@@ -284,12 +284,16 @@ In the final revision an up event on a down port also starts the port's
 hold-off timer, and the walker also runs revert walks (section Revertive
 switchback).
 
-The walker serves pending ports one at a time, lowest port number first.
-Starting a walk clears the port's pending bit. A walk reads the port's list
-head. If the list is empty the walk ends at once. Otherwise it reads the head
-group and then each linked group in turn. For each group read whose valid bit
-is 1 and whose primary port is the walked port, it sets the selector to
-backup. The walk ends normally after the group whose last flag is 1.
+The walker serves pending ports one at a time, in round-robin order. After a
+walk of port p it starts the lowest pending port above p, or the lowest
+pending port if none is above, and after ``rst_n`` the lowest pending port.
+Every pending port is therefore walked before any port is walked a second
+time, also a port that fails again during its own walk. Starting a walk clears
+the port's pending bit. A walk reads the port's list head. If the list is
+empty the walk ends at once. Otherwise it reads the head group and then each
+linked group in turn. For each group read whose valid bit is 1 and whose
+primary port is the walked port, it sets the selector to backup. The walk ends
+normally after the group whose last flag is 1.
 
 A walk ends early with an error (``WALK_STATUS``) in these cases, so that a
 damaged list cannot hold the walker:
@@ -307,16 +311,16 @@ damaged list cannot hold the walker:
    * - 3
      - The group entry is uncorrectable in both copies
 
-Each group read goes to the lane-0 copy when lane 0 does not read that bank
-in that cycle, else to the lane-1 copy when lane 1 does not, else it waits.
-A read that finds an uncorrectable entry is repeated in the other copy. With
-the banks free, each read starts 3 cycles after the previous one, and a
-walk that waits never waits longer than the lanes hold the bank in both
-copies. With the walker idle and the bank free, the first group of a down
-walk is set for requests presented from 4 cycles after its event is
-accepted, and in the final revision the first group of a revert from 4
-cycles after it is queued. Traffic that reads one group bank in both lanes in every cycle holds
-walks for as long as it lasts.
+Each group read goes to the lane-0 copy when lane 0 does not read that bank in
+that cycle, else to the lane-1 copy when lane 1 does not, else it waits. A
+read that finds an uncorrectable entry is repeated in the other copy. With the
+banks free, each read starts 3 cycles after the previous one, and a walk that
+waits never waits longer than the lanes hold the bank in both copies. With the
+walker idle and the bank free, the first group of a down walk is set for
+requests presented from 4 cycles after its event is accepted, and in the final
+revision the first group of a revert from 4 cycles after it is queued. Traffic
+that reads one group bank in both lanes in every cycle holds walks for as long
+as it lasts.
 
 Two rules keep the selectors right when software edits a list around a port
 failure:
@@ -358,7 +362,9 @@ table access engine. The engine handles one access at a time.
   is written back with its check bits unchanged, so that the error stays
   visible. A kept half with a single-bit error is written back corrected.
   The new word then commits to both copies in one cycle in which neither
-  lane nor the walker uses that bank in either copy.
+  lane nor the walker uses that bank in either copy. In the final revision
+  the word is read once more before that, from either copy, for the primary
+  port of the entry being replaced (section Revertive switchback).
 * A table read returns the corrected entry from a free copy, reading the
   other copy if the first is uncorrectable.
 
@@ -388,11 +394,12 @@ Error injection
 
 ``ERR_INJECT`` flips chosen codeword bits of the next table write, so that the
 testbench can make single- and double-bit errors through the ports. Each of
-the two positions, when enabled, flips that bit of the written codeword in
-the copies that the copy mask selects. For a group write the positions count
+the two positions, when enabled, flips that bit of the written codeword in the
+copies that the copy mask selects. For a group write the positions count
 within the written entry's 64-bit codeword. Positions 39 to 63 flip nothing on
-a label write. Two enabled positions that are equal flip nothing. The register clears itself when the write commits, and keeps
-its value when the write is cancelled.
+a label write. Two enabled positions that are equal flip nothing. The register
+clears itself when the write commits, and keeps its value when the write is
+cancelled.
 
 Error counters count lookups. Each lane's lookup that corrects a single-bit
 error adds 1 to the table's corrected count, and each lookup that finds an
@@ -598,15 +605,18 @@ while the logic behind it is in reset.
   every lookup punts until software programs ``WIN_SIZE``;
 * ends any walk and clears the port state and pending bits;
 * cancels a table access in progress without committing it. The transaction
-  that started it is answered with SLVERR;
+  that started it is answered with SLVERR. An access that committed, or was
+  answered by the core, before the first ``clk`` edge at which ``rst_n`` is
+  sampled at 0 is answered as without the reset;
 * holds ``evt_ready`` at 0 during the reset and for the first cycle after it;
 * holds the AXI ready outputs at 0 until the AXI side has seen ``rst_n``
   return to 1, that is for up to 2 ``clk`` cycles after it. Because the
   ready outputs are registers on ``axi_clk``, a transfer can still be taken
   at the ``axi_clk`` edge at which ``rst_n`` is first seen at 0. It is
-  answered with SLVERR and has no effect. A transfer taken before that edge
-  that has not yet passed to the core is either answered with SLVERR and has
-  no effect, or carried out after the reset and answered normally.
+  answered with SLVERR and has no effect, however long it waits for an
+  earlier access or response. A transfer taken before that edge that has not
+  yet passed to the core is either answered with SLVERR and has no effect,
+  or carried out after the reset and answered normally.
 
 ``axi_rst_n`` alone:
 
@@ -664,11 +674,13 @@ Order of walks:
   walk. The walker chooses from the reverts queued by the cycle before its
   choice, so a revert queued just as the walker chooses may wait behind a
   higher port's.
-* Every group commit, whatever its group, and every ``LIST_HEAD`` write,
-  whatever its port, restarts a revert that runs or is preempted. Its saved
-  group is dropped, and it is queued again with the other reverts and then
-  walks its list from the head. A list edited under a revert is therefore
-  walked again in full.
+* A group commit whose old or new entry has the revert's port as its
+  primary port, or whose old entry is uncorrectable, and a ``LIST_HEAD``
+  write of the revert's port restart a revert that runs or is preempted.
+  Its saved group is dropped, and it is queued again with the other reverts
+  and then walks its list from the head. A list edited under a revert is
+  therefore walked again in full. Other group commits and list-head writes
+  cannot change its list and leave it running.
 
 Group commits and bit 8:
 
@@ -723,7 +735,7 @@ Status registers:
 * A revert walk that meets a damaged list ends with an error in
   ``WALK_STATUS``, with its own port, as a down walk does.
 
-The start of a revert is not seen at the ports. When its port's down event,
-a group commit or a ``LIST_HEAD`` write comes as the revert is about to
-start, whether it had already started is free, and with it whether
+The start of a revert is not seen at the ports. When its port's down event, or
+a group commit or ``LIST_HEAD`` write that restarts it, comes as the revert is
+about to start, whether it had already started is free, and with it whether
 ``WALK_COUNT`` counts one revert more.

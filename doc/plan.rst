@@ -161,8 +161,10 @@ Fast-reroute walker
 
 Port state and pending bits are flip-flops, so an event is taken in the cycle
 it arrives and ``evt_ready`` is low only around reset. The walker serves
-pending ports lowest number first. A walk reads the port's list head from the
-list-head registers and then runs a three-cycle loop:
+pending ports in round-robin order, from the lowest pending port above the
+last one walked, so a port that keeps failing cannot hold the others off. A
+walk reads the port's list head from the list-head registers and then runs a
+three-cycle loop:
 
 * W0 sends the group read to a copy whose bank is free.
 * W1 captures the 64-bit entry and selects its half of the word.
@@ -227,7 +229,9 @@ at a time.
   The merged word commits to both copies in a cycle in which neither lane nor
   the walker uses the bank in either copy, about one cycle in four with random
   traffic. In the final revision it also waits out the cycle after each group
-  that the walker decides on.
+  that the walker decides on, and it first reads the entry that it replaces,
+  in a read of its own, for the primary port that the revert restart rule
+  compares.
 * A table read returns the corrected entry from a free copy, or from the other
   copy if the first is uncorrectable.
 
@@ -336,7 +340,14 @@ reset or none, since the ASAP7 scan flip-flops have no asynchronous reset.
 sure that the AXI side samples ``rst_n`` at least once. The handshake
 registers between the two domains are cleared by either reset, so that
 neither side keeps a request or an answer that the other has forgotten
-(Design review, R6).
+(Design review, R6). The one exception is an answer that the core gave, or a
+table commit that ended, before ``rst_n``: the register file holds it through
+the reset until the AXI side drops its request, so a write that landed is
+never answered SLVERR. Each AXI holder that is full while the AXI side sees
+the core in reset is marked, and its transfer is answered SLVERR when it
+leaves the holder, however long it waited there. That covers a transfer taken
+at the edge that first samples ``rst_n`` at 0, and it keeps the mark off the
+``rst_n`` input, whose tree is the through path to ``evt_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -783,8 +794,10 @@ As built, the final revision adds the following to the base:
 * Walker. A revert runs the down walk's loop with the selector value turned
   to primary. Before each group read (W0) it checks for a pending down walk,
   and when it gives way it keeps its port, group and read count in one saved
-  slot. Any group commit or list-head write drops a running or saved revert
-  and queues it again. The next revert and the check for a waiting down walk
+  slot. A group commit whose old or new primary port is the revert's, or
+  whose old entry is uncorrectable, and a list-head write of the revert's
+  port drop a running or saved revert and queue it again. Other edits cannot
+  change its list. The next revert and the check for a waiting down walk
   come from flip-flops, so the loop keeps its logic depth.
 * Selector write port. The walker and group commits share one write port
   into the selector array. The walker claims it in the cycle after each group

@@ -27,7 +27,27 @@ diff -ruN a/rtl/lfib_core.sv b/rtl/lfib_core.sv
        end
      end
    end
-@@ -420,6 +424,7 @@
+@@ -210,6 +214,8 @@
+   logic [31:0]      commit_word_select;
+   logic [31:0]      commit_bit_select;
+   logic [5:0]       commit_port;
++  logic [5:0]       commit_old_port;
++  logic             commit_old_unknown;
+ 
+   lfib_engine u_engine (
+     .clk                (clk),
+@@ -245,7 +251,9 @@
+     .commit_group       (commit_group),
+     .commit_word_select (commit_word_select),
+     .commit_bit_select  (commit_bit_select),
+-    .commit_port        (commit_port)
++    .commit_port        (commit_port),
++    .commit_old_port    (commit_old_port),
++    .commit_old_unknown (commit_old_unknown)
+   );
+ 
+   // LABEL MACRO PORTS
+@@ -422,6 +430,7 @@
  
    // SELECTORS
    logic        selector_write;
@@ -35,7 +55,7 @@ diff -ruN a/rtl/lfib_core.sv b/rtl/lfib_core.sv
    logic [31:0] selector_word_select;
    logic [31:0] selector_bit_select;
    logic        commit_selector;
-@@ -441,10 +446,9 @@
+@@ -443,10 +452,9 @@
      .walker_write       (selector_write),
      .walker_word_select (selector_word_select),
      .walker_bit_select  (selector_bit_select),
@@ -47,7 +67,7 @@ diff -ruN a/rtl/lfib_core.sv b/rtl/lfib_core.sv
      .commit_value       (commit_selector)
    );
  
-@@ -454,6 +458,12 @@
+@@ -456,6 +464,12 @@
    logic [10:0] head_data;
    logic [10:0] head_read_data;
    logic [63:0] head_read_select;
@@ -60,7 +80,7 @@ diff -ruN a/rtl/lfib_core.sv b/rtl/lfib_core.sv
    logic        clear_walk_error;
    logic [63:0] port_up;
    logic [63:0] pending;
-@@ -479,10 +489,17 @@
+@@ -481,10 +495,19 @@
      .head_data            (head_data),
      .head_read_select     (head_read_select),
      .head_read_data       (head_read_data),
@@ -74,11 +94,13 @@ diff -ruN a/rtl/lfib_core.sv b/rtl/lfib_core.sv
      .commit_armed         (commit_armed),
      .commit_group         (commit_group),
      .commit_port          (commit_port),
++    .commit_old_port      (commit_old_port),
++    .commit_old_unknown   (commit_old_unknown),
 +    .commit_bit_select    (commit_bit_select),
      .commit_selector      (commit_selector),
      .lane_group_busy      (lane_group_busy),
      .walk_request         (walk_request),
-@@ -491,7 +508,9 @@
+@@ -493,7 +516,9 @@
      .walk_bank            (walk_bank),
      .walk_word            (walk_word),
      .group_rdata          (group_rdata),
@@ -88,7 +110,7 @@ diff -ruN a/rtl/lfib_core.sv b/rtl/lfib_core.sv
      .selector_word_select (selector_word_select),
      .selector_bit_select  (selector_bit_select),
      .clear_error          (clear_walk_error),
-@@ -540,6 +559,12 @@
+@@ -543,6 +568,12 @@
      .head_data           (head_data),
      .head_read_select    (head_read_select),
      .head_read_data      (head_read_data),
@@ -101,10 +123,121 @@ diff -ruN a/rtl/lfib_core.sv b/rtl/lfib_core.sv
      .clear_walk_error    (clear_walk_error),
      .walk_busy           (walk_busy),
      .walk_error          (walk_error),
+diff -ruN a/rtl/lfib_engine.sv b/rtl/lfib_engine.sv
+--- a/rtl/lfib_engine.sv
++++ b/rtl/lfib_engine.sv
+@@ -43,7 +43,9 @@
+   output logic [9:0]             commit_group,
+   output logic [31:0]            commit_word_select,   // one-hot, group[9:5]
+   output logic [31:0]            commit_bit_select,    // one-hot, group[4:0]
+-  output logic [5:0]             commit_port
++  output logic [5:0]             commit_port,
++  output logic [5:0]             commit_old_port,      // primary port of the entry replaced
++  output logic                   commit_old_unknown    // that entry was uncorrectable
+ );
+ 
+   localparam logic [10:0] ACCESS_LIMIT = 11'd1023;
+@@ -63,6 +65,7 @@
+   logic        alive;
+   logic        read_copy;
+   logic        retry;
++  logic        old_pass;      // a group write's first read, of the entry it replaces
+   logic [10:0] elapsed;
+ 
+   assign alive = rst_n & axi_rst_n;
+@@ -155,11 +158,20 @@
+   assign label_raw      = label_rdata[read_copy][index[1:0]];
+   assign group_raw_word = group_rdata[read_copy][index[0]];
+ 
+-  // A group write checks the kept half, a group read the addressed one.
++  // A group write first reads the entry it replaces, for the walker's revert
++  // restart, and then checks the kept half. A group read checks the
++  // addressed half. The half is registered, since its sources hold through
++  // READ, which keeps the select of the 64 capture muxes short.
++  logic capture_high;
++
++  always_ff @(posedge clk) begin
++    capture_high <= index[1] ^ is_write ^ old_pass;
++  end
++
+   always_ff @(posedge clk) begin
+     if (state == CAPTURE) begin
+       if (is_group) begin
+-        raw <= (index[1] ^ is_write) ? group_raw_word[127:64] : group_raw_word[63:0];
++        raw <= capture_high ? group_raw_word[127:64] : group_raw_word[63:0];
+       end else begin
+         raw <= {25'd0, label_raw};
+       end
+@@ -243,6 +255,13 @@
+     end
+   end
+ 
++  always_ff @(posedge clk) begin
++    if (deciding && old_pass) begin
++      commit_old_port    <= corrected[29:24];
++      commit_old_unknown <= uncorrectable;
++    end
++  end
++
+   assign done_data = kept[56:0];
+ 
+   // NEW CODEWORD
+@@ -325,6 +344,7 @@
+       state     <= IDLE;
+       read_copy <= 1'b0;
+       retry     <= 1'b0;
++      old_pass  <= 1'b0;
+       elapsed   <= 11'd0;
+     end else begin
+       if (state != IDLE) begin
+@@ -335,8 +355,9 @@
+       end else begin
+         case (state)
+           IDLE: begin
+-            elapsed <= 11'd0;
+-            retry   <= 1'b0;
++            elapsed  <= 11'd0;
++            retry    <= 1'b0;
++            old_pass <= start_group & start_write;
+             if (start) begin
+               state <= (start_write && !start_group) ? PREPARE : READ;
+             end
+@@ -354,7 +375,10 @@
+             state <= VERDICT;
+           end
+           VERDICT: begin
+-            if (uncorrectable && !retry) begin
++            if (old_pass) begin
++              old_pass <= 1'b0;
++              state    <= READ;
++            end else if (uncorrectable && !retry) begin
+               retry <= 1'b1;
+               state <= READ;
+             end else if (is_write) begin
+@@ -432,8 +456,8 @@
+                                        & (index[1:0] == 2'(bank)) & (read_copy != 1'(copy));
+       end
+       for (int bank = 0; bank < 2; bank++) begin
+-        group_retry_claim[copy][bank] <= (state == CHECK) & ~retry & is_group
+-                                       & (index[0] == 1'(bank)) & (read_copy != 1'(copy));
++        group_retry_claim[copy][bank] <= (state == CHECK) & is_group & (index[0] == 1'(bank))
++                                       & (old_pass | (~retry & (read_copy != 1'(copy))));
+       end
+     end
+   end
+@@ -466,7 +490,7 @@
+       for (int bank = 0; bank < 2; bank++) begin
+         for (int copy = 0; copy < 2; copy++) begin
+           group_read_request[copy][bank] <= (read_first & start_group & (start_index[0] == 1'(bank)))
+-                                          | (group_retry_claim[copy][bank] & retry_now & uncorrectable)
++                                          | (group_retry_claim[copy][bank] & retry_now & (uncorrectable | old_pass))
+                                           | (group_read_request[copy][bank] & ~group_served[bank] & ~at_limit);
+         end
+         group_commit_request[bank] <= (commit_next & is_group & (index[0] == 1'(bank)))
 diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
 --- a/rtl/lfib_regs.sv
 +++ b/rtl/lfib_regs.sv
-@@ -43,6 +43,12 @@
+@@ -44,6 +44,12 @@
    output logic [10:0]      head_data,
    output logic [63:0]      head_read_select,  // one-hot port of a LIST_HEAD read
    input  logic [10:0]      head_read_data,
@@ -117,7 +250,7 @@ diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
    output logic             clear_walk_error,
    input  logic             walk_busy,
    input  logic             walk_error,
-@@ -67,7 +73,7 @@
+@@ -68,7 +74,7 @@
  );
  
    localparam logic [31:0] BLOCK_ID       = 32'h4C46_4942;
@@ -126,7 +259,7 @@ diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
    localparam logic [10:0] GROUP_LIMIT    = 11'(NUM_GROUPS);
  
    typedef enum logic [4:0] {
-@@ -90,6 +96,7 @@
+@@ -91,6 +97,7 @@
      SELECT_PENDING_LOW,
      SELECT_PENDING_HIGH,
      SELECT_NUM_GROUPS,
@@ -134,15 +267,15 @@ diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
      SELECT_LIST_HEAD,
      SELECT_SELECTOR,
      SELECT_HOLDOFF,
-@@ -110,6 +117,7 @@
+@@ -111,6 +118,7 @@
    register_select_t decoded;
    register_select_t target;
    logic             target_label;       // target is SELECT_LABEL, for the wide request muxes
 +  logic             target_holdoff;
    logic             target_read_only;
-   logic             answered;           // copy of cfg_ack that holds the answer flops
-   logic             rejecting;
-@@ -180,6 +188,7 @@
+   logic             acked;              // the answer of this access, cleared by rst_n
+   logic             answered;           // copy of acked that holds the answer flops
+@@ -183,6 +191,7 @@
            decoded   = SELECT_NUM_GROUPS;
            read_only = 1'b1;
          end
@@ -150,7 +283,7 @@ diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
          default: decoded = SELECT_NONE;
        endcase
      end
-@@ -197,7 +206,8 @@
+@@ -200,7 +209,8 @@
    assign table_access = (target == SELECT_LABEL)
                        | (target == SELECT_GROUP_HIGH)
                        | ((target == SELECT_GROUP_LOW) & ~cfg_write);
@@ -160,15 +293,15 @@ diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
                        | ((state == TABLE) & engine_done);
  
    // The address is decoded on the way into DECODE, and the access checks
-@@ -223,6 +233,7 @@
+@@ -226,6 +236,7 @@
        state            <= IDLE;
        target           <= SELECT_NONE;
        target_label     <= 1'b0;
 +      target_holdoff   <= 1'b0;
        target_read_only <= 1'b0;
        rejected         <= 1'b0;
-       cfg_ack          <= 1'b0;
-@@ -233,6 +244,7 @@
+       acked            <= 1'b0;
+@@ -236,6 +247,7 @@
            if (cfg_req && !cfg_ack) begin
              target           <= decoded;
              target_label     <= (decoded == SELECT_LABEL);
@@ -176,7 +309,7 @@ diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
              target_read_only <= read_only;
              state            <= DECODE;
            end
-@@ -419,6 +431,22 @@
+@@ -440,6 +452,22 @@
  
    assign clear_walk_error = write_access & (target == SELECT_WALK_STATUS) & cfg_wdata[1];
  
@@ -199,7 +332,7 @@ diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
    // ERROR COUNTERS
    logic [15:0] label_corrected_count;
    logic [15:0] label_uncorrectable_count;
-@@ -526,11 +554,11 @@
+@@ -547,11 +575,11 @@
    // The read mux is an AND-OR on a one-hot copy of the target, registered a
    // cycle after it. The answer is first taken in ACCESS, when the copy is
    // already valid, and the deep decode of the target stays off cfg_rdata.
@@ -214,7 +347,7 @@ diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
    end
  
    always_comb begin
-@@ -555,6 +583,8 @@
+@@ -576,6 +604,8 @@
      sources[SELECT_NUM_GROUPS]          = {20'd0, 12'(NUM_GROUPS)};
      sources[SELECT_LIST_HEAD]           = {15'd0, head_read_registered[10], 6'd0, head_read_registered[9:0]};
      sources[SELECT_SELECTOR]            = selector_registered;
@@ -223,7 +356,7 @@ diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
      sources[SELECT_GROUP_LOW]           = engine_read_data[31:0];
      sources[SELECT_GROUP_HIGH]          = {7'd0, engine_read_data[56:32]};
      sources[SELECT_LABEL]               = engine_read_data[31:0];
-@@ -562,7 +592,7 @@
+@@ -583,7 +613,7 @@
  
    always_comb begin
      register_rdata = 32'd0;
@@ -322,7 +455,7 @@ diff -ruN a/rtl/lfib_selector.sv b/rtl/lfib_selector.sv
 diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 --- a/rtl/lfib_walker.sv
 +++ b/rtl/lfib_walker.sv
-@@ -19,12 +19,21 @@
+@@ -19,12 +19,23 @@
    input  logic [63:0]            head_read_select,   // one-hot port of a LIST_HEAD read
    output logic [10:0]            head_read_data,
  
@@ -340,12 +473,14 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    input  logic [9:0]             commit_group,
    input  logic [5:0]             commit_port,        // primary port of the new entry
 -  output logic                   commit_selector,    // 1 if that port is down
++  input  logic [5:0]             commit_old_port,    // primary port of the entry it replaces
++  input  logic                   commit_old_unknown, // the replaced entry was uncorrectable
 +  input  logic [31:0]            commit_bit_select,  // one-hot, commit_group[4:0]
 +  output logic                   commit_selector,    // 1 if that port is down or its timer runs
  
    // GROUP TABLE
    input  logic [1:0][1:0]        lane_group_busy,    // [copy][bank]
-@@ -36,9 +45,11 @@
+@@ -36,9 +47,11 @@
    input  logic [1:0][1:0][127:0] group_rdata,        // [copy][bank]
  
    // SELECTOR WRITE
@@ -359,7 +494,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
  
    // STATUS
    input  logic                   clear_error,
-@@ -70,6 +81,29 @@
+@@ -70,6 +83,29 @@
    walk_state_t state;
    logic [5:0]  walk_port;
    logic [63:0] walk_port_select;
@@ -389,7 +524,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
  
    assign walk_port_select = 64'd1 << walk_port;
  
-@@ -123,8 +157,12 @@
+@@ -123,8 +159,12 @@
    logic        commit_late;     // group commit of the last cycle
    logic [5:0]  commit_late_port;
    logic [63:0] commit_select;
@@ -401,8 +536,8 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 +  logic        pick_revert;     // in PICK for a revert
    logic        walk_start;
    logic [5:0]  lowest_pending;
- 
-@@ -178,40 +216,41 @@
+   logic [5:0]  last_walked;     // port of the last walk
+@@ -181,13 +221,39 @@
    assign commit_select   = commit_late ? (64'd1 << commit_late_port) : 64'd0;
    assign head_select     = head_write ? (64'd1 << head_port) : 64'd0;
    assign walk_start      = (state == IDLE) & (|pending);
@@ -414,17 +549,9 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    // head write or commit in the start cycle is then absorbed by that walk,
    // which reads the head and every group after it.
 -  assign start_select = (state == PICK) ? walk_port_select : 64'd0;
--
--  // The lowest pending port is found per row of eight in parallel, and the
--  // lowest busy row then picks one of them, which is shallower than one
--  // priority chain over 64 ports.
--  logic [7:0]      row_pending;
--  logic [7:0][2:0] row_lowest;
--  logic [2:0]      lowest_row;
 +  assign start_select        = pick_down ? walk_port_select : 64'd0;
 +  assign revert_start_select = pick_revert ? walk_port_select : 64'd0;
- 
--  always_comb begin
++
 +  // The lowest port is found per row of eight in parallel, and the lowest
 +  // busy row then picks one of them, which is shallower than one priority
 +  // chain over 64 ports.
@@ -432,35 +559,37 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 +    logic [7:0]      row_set;
 +    logic [7:0][2:0] row_lowest;
 +    logic [2:0]      lowest_row;
-     for (int row = 0; row < 8; row++) begin
--      row_pending[row] = |pending[8 * row +: 8];
--      row_lowest[row]  = 3'd0;
++    for (int row = 0; row < 8; row++) begin
 +      row_set[row]    = |ports[8 * row +: 8];
 +      row_lowest[row] = 3'd0;
-       for (int column = 7; column >= 0; column--) begin
--        if (pending[8 * row + column]) begin
++      for (int column = 7; column >= 0; column--) begin
 +        if (ports[8 * row + column]) begin
-           row_lowest[row] = 3'(column);
-         end
-       end
-     end
-     lowest_row = 3'd0;
-     for (int row = 7; row >= 0; row--) begin
--      if (row_pending[row]) begin
++          row_lowest[row] = 3'(column);
++        end
++      end
++    end
++    lowest_row = 3'd0;
++    for (int row = 7; row >= 0; row--) begin
 +      if (row_set[row]) begin
-         lowest_row = 3'(row);
-       end
-     end
--  end
++        lowest_row = 3'(row);
++      end
++    end
 +    return {lowest_row, row_lowest[lowest_row]};
 +  endfunction
  
--  assign lowest_pending = {lowest_row, row_lowest[lowest_row]};
-+  assign lowest_pending = lowest_port(pending);
- 
-   // An up event clears the pending bit last, so a commit or list-head write
-   // in the same cycle cannot leave a walk pending for a port that is up.
-@@ -239,6 +278,252 @@
+   // ROUND ROBIN
+   // After a walk of port p the next is the lowest pending port above p, or
+@@ -196,7 +262,8 @@
+   // by rows of eight: the rest of p's row, then the lowest busy row above
+   // it, then the lowest busy row of all, and the last two share their
+   // searches within the rows. walk_port still holds p in IDLE, and it is
+-  // 63 after rst_n so that the first pick is the lowest.
++  // 63 after rst_n so that the first pick is the lowest. A revert in
++  // between moves p, but none starts while a down walk is pending.
+   logic [7:0]      row_set;         // a port of the row is pending
+   logic [7:0][2:0] row_lowest;      // its lowest pending column
+   logic [7:0]      last_row;        // p's row
+@@ -269,6 +336,252 @@
      end
    end
  
@@ -713,7 +842,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    // WALK DATA PATH
    logic [9:0]   walk_group;
    logic [10:0]  group_count;     // groups read in this walk
-@@ -258,6 +543,7 @@
+@@ -288,6 +601,7 @@
    logic         commit_hit;
    logic         next_in_range;
    logic         mark;
@@ -721,7 +850,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
  
    // The list head is fetched into a register in PICK, because the 64-way
    // mux on walk_port is too long to share a cycle with the HEAD decisions.
-@@ -272,16 +558,75 @@
+@@ -302,16 +616,95 @@
      end
    end
  
@@ -743,11 +872,31 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 +  // A revert gives way in READ, before its next read. It is saved for a
 +  // pending down walk and dropped once its port goes down. A resumed revert
 +  // passes PICK and HEAD like a new walk, which leaves the loop's own
-+  // next-state logic as it is. A group commit or list-head write restarts a
-+  // revert: a running one is queued again at once and dropped at its next
-+  // boundary, and a saved one through a pass of PICK, for the port decode.
++  // next-state logic as it is. A group commit whose old or new primary port
++  // is the revert's, or whose old entry was uncorrectable, and a list-head
++  // write of the revert's port restart it: a running revert is queued again
++  // at once and dropped at its next boundary, and a saved one through a pass
++  // of PICK, for the port decode. Other edits cannot change its list. The
++  // commit is compared with the revert's port in its own cycle and applied a
++  // cycle later, as its pending bit is. A revert that starts in between
++  // reads its list after the commit anyway. The new port is taken from the
++  // registered copy, which equals it in a commit cycle, since the request
++  // holds from its start, to keep the compare off the commit's selector path.
++  logic [5:0] revert_port;       // the saved revert's, or the running one's
++  logic       commit_touch;      // commit of the last cycle that can change the revert's list
 +
-+  assign restart        = commit_late | head_write;
++  assign revert_port = saved ? saved_port : walk_port;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      commit_touch <= 1'b0;
++    end else begin
++      commit_touch <= commit_valid
++                    & ((commit_late_port == revert_port) | (commit_old_port == revert_port) | commit_old_unknown);
++    end
++  end
++
++  assign restart        = commit_touch | (head_write & (head_port == revert_port));
 +  assign resume         = (state == IDLE) & ~walk_start & ~requeue_waiting & saved & ~restart;
 +  assign claim_live     = (state == PICK) ? (walk_resumed ? saved_live : picked_live) : revert_live;
 +  assign requeue        = ((state != IDLE) & walk_revert & ~walk_requeue & claim_live & restart)
@@ -799,7 +948,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    always_comb begin
      if (retry) begin
        next_copy = ~read_copy;
-@@ -304,6 +649,14 @@
+@@ -334,6 +727,14 @@
      .double_error (entry_double)
    );
  
@@ -814,7 +963,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    // Outside READ the walker holds no bank, so a commit of walk_group happens
    // exactly when the engine is armed and neither lane reads that bank. This
    // keeps the engine's bank check, which reads the walker state, out of the
-@@ -311,23 +664,35 @@
+@@ -341,23 +742,35 @@
    assign commit_hit    = commit_armed
                         & ~lane_group_busy[0][walk_group[0]]
                         & ~lane_group_busy[1][walk_group[0]]
@@ -856,7 +1005,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    end
  
    // WALK SEQUENCE
-@@ -339,8 +704,9 @@
+@@ -369,8 +782,9 @@
      walk_end   = 1'b0;
      walk_fail  = 1'b0;
      fail_cause = 2'd0;
@@ -867,7 +1016,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
          walk_end = 1'b1;
        end else if ({1'b0, head_entry[9:0]} >= GROUP_LIMIT) begin
          walk_fail  = 1'b1;
-@@ -371,34 +737,76 @@
+@@ -401,34 +815,79 @@
      if (!rst_n) begin
        walk_request <= 1'b0;
      end else begin
@@ -883,8 +1032,15 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 +  // was chosen, or a pass that queues a dropped revert again.
 +  logic pick_cancel;
 +
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      state       <= IDLE;
+-      walk_port   <= 6'd63;
+-      walk_group  <= 10'd0;
+-      read_copy   <= 1'b0;
+-      group_count <= 11'd0;
+-      retry       <= 1'b0;
+-      stale       <= 1'b0;
 +      pick_down   <= 1'b0;
 +      pick_revert <= 1'b0;
 +      pick_cancel <= 1'b0;
@@ -896,17 +1052,10 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 +    end
 +  end
 +
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
--      state       <= IDLE;
--      walk_port   <= 6'd0;
--      walk_group  <= 10'd0;
--      read_copy   <= 1'b0;
--      group_count <= 11'd0;
--      retry       <= 1'b0;
--      stale       <= 1'b0;
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
 +      state        <= IDLE;
-+      walk_port    <= 6'd0;
++      walk_port    <= 6'd63;
 +      walk_revert  <= 1'b0;
 +      walk_resumed <= 1'b0;
 +      walk_requeue <= 1'b0;
@@ -919,23 +1068,26 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
        case (state)
          IDLE: begin
 +          walk_requeue <= 1'b0;
-+          walk_port <= walk_start ? lowest_pending : ((requeue_waiting || saved) ? saved_port : revert_next);
            if (walk_start) begin
 -            walk_port <= lowest_pending;
 -            state     <= PICK;
++            walk_port    <= lowest_pending;
 +            walk_revert  <= 1'b0;
 +            walk_resumed <= 1'b0;
 +            state        <= PICK;
 +          end else if (requeue_waiting) begin
++            walk_port    <= saved_port;
 +            walk_revert  <= 1'b1;
 +            walk_resumed <= 1'b0;
 +            walk_requeue <= 1'b1;
 +            state        <= PICK;
 +          end else if (resume) begin
++            walk_port    <= saved_port;
 +            walk_revert  <= 1'b1;
 +            walk_resumed <= 1'b1;
 +            state        <= PICK;
 +          end else if (revert_ready && !saved) begin
++            walk_port    <= revert_next;
 +            walk_revert  <= 1'b1;
 +            walk_resumed <= 1'b0;
 +            state        <= PICK;
@@ -956,7 +1108,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
            retry       <= 1'b0;
            if (walk_end || walk_fail) begin
              state <= IDLE;
-@@ -408,7 +816,9 @@
+@@ -438,7 +897,9 @@
          end
          READ: begin
            stale <= 1'b0;
@@ -967,7 +1119,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
              read_copy <= next_copy;
              state     <= CAPTURE;
            end
-@@ -458,6 +868,7 @@
+@@ -488,6 +949,7 @@
    // busy covers that cycle. walk_port still holds the ended walk's port then,
    // since the next walk loads it at that same edge at the earliest.
    logic        finished;
@@ -975,7 +1127,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    logic        failed;
    logic [6:0]  count_low;
    logic [9:0]  count_high;
-@@ -474,9 +885,12 @@
+@@ -504,9 +966,12 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        finished <= 1'b0;
@@ -989,7 +1141,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
        failed   <= walk_fail;
      end
    end
-@@ -503,19 +917,22 @@
+@@ -533,19 +998,22 @@
          walk_error_port  <= walk_port;
          walk_error_group <= failed_group;
        end

@@ -57,6 +57,8 @@ module lfib_axi (
   logic        ar_full;
   logic [15:0] ar_addr;
   logic        read_first;       // a tie goes to the read
+  logic        write_cancelled;  // a write holder was full while the core was seen in reset
+  logic        read_cancelled;
 
   logic aw_take;
   logic w_take;
@@ -81,11 +83,22 @@ module lfib_axi (
   assign access_free   = ~cfg_req & ~cfg_ack;
   assign take_read     = access_free & read_waiting & (read_first | ~write_waiting);
   assign take_write    = access_free & write_waiting & ~take_read;
-  assign start_access  = (take_write | take_read) & core_rst_n_seen;
+
+  // A holder that is full while the core is seen in reset is answered with
+  // SLVERR when it leaves, however long it waits for an earlier access or
+  // response. That covers a transfer taken at the edge that first samples
+  // rst_n at 0, since the core is seen in reset from that edge on.
+  logic write_cancel;
+  logic read_cancel;
+
+  assign write_cancel  = ~core_rst_n_seen | write_cancelled;
+  assign read_cancel   = ~core_rst_n_seen | read_cancelled;
+  assign start_access  = (take_write & ~write_cancel) | (take_read & ~read_cancel);
 
   // COMPLETION
   // While the core is seen in reset, a request in flight is dropped and a
-  // held access is answered at once, both with SLVERR.
+  // held access is answered at once, both with SLVERR. An answer that the
+  // core gave before it went into reset stands.
   logic finish;
   logic answer_okay;
   logic write_answer;
@@ -93,8 +106,8 @@ module lfib_axi (
 
   assign finish       = cfg_req & (cfg_ack | ~core_rst_n_seen);
   assign answer_okay  = cfg_req & cfg_ack & ~cfg_error;
-  assign write_answer = (finish & cfg_write) | (take_write & ~core_rst_n_seen);
-  assign read_answer  = (finish & ~cfg_write) | (take_read & ~core_rst_n_seen);
+  assign write_answer = (finish & cfg_write) | (take_write & write_cancel);
+  assign read_answer  = (finish & ~cfg_write) | (take_read & read_cancel);
 
   // HOLDER STATE
   logic aw_full_next;
@@ -111,6 +124,8 @@ module lfib_axi (
       aw_full         <= 1'b0;
       w_full          <= 1'b0;
       ar_full         <= 1'b0;
+      write_cancelled <= 1'b0;
+      read_cancelled  <= 1'b0;
       s_axi_awready   <= 1'b0;
       s_axi_wready    <= 1'b0;
       s_axi_arready   <= 1'b0;
@@ -120,6 +135,8 @@ module lfib_axi (
       aw_full         <= aw_full_next;
       w_full          <= w_full_next;
       ar_full         <= ar_full_next;
+      write_cancelled <= (aw_full | w_full) & ~take_write & (write_cancelled | ~core_rst_n_seen);
+      read_cancelled  <= ar_full & ~take_read & (read_cancelled | ~core_rst_n_seen);
       // The ready flops sample rst_n at the same edge as core_rst_n_seen, so
       // they are never high while the core is seen in reset.
       s_axi_awready   <= rst_n & ~aw_full_next;

@@ -188,6 +188,7 @@ module lfib_core #(
   logic             engine_write;
   logic [12:0]      engine_index;
   logic [56:0]      engine_data;
+  logic [5:0]       engine_port;
   logic [15:0]      inject;
   logic             engine_done;
   logic             engine_error;
@@ -219,6 +220,7 @@ module lfib_core #(
     .start_write        (engine_write),
     .start_index        (engine_index),
     .start_data         (engine_data),
+    .start_port         (engine_port),
     .inject             (inject),
     .done               (engine_done),
     .done_error         (engine_error),
@@ -530,6 +532,7 @@ module lfib_core #(
     .engine_write        (engine_write),
     .engine_index        (engine_index),
     .engine_data         (engine_data),
+    .engine_port         (engine_port),
     .inject              (inject),
     .engine_done         (engine_done),
     .engine_error        (engine_error),

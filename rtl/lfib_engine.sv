@@ -10,6 +10,7 @@ module lfib_engine (
   input  logic                   start_write,
   input  logic [12:0]            start_index,
   input  logic [56:0]            start_data,
+  input  logic [5:0]             start_port,       // primary port of a group write
   input  logic [15:0]            inject,           // copy mask, enable B, position B, enable A, position A
   output logic                   done,
   output logic                   done_error,
@@ -299,7 +300,7 @@ module lfib_engine (
   assign group_commit = |group_commit_enable;
   assign commit_armed = (|group_commit_request) & axi_rst_n;
   assign commit_group = index[9:0];
-  assign commit_port  = write_data[29:24];
+  assign commit_port  = start_port;
   assign committed    = commit;
 
   // TIMEOUT
@@ -481,7 +482,7 @@ module lfib_engine (
   // in that cycle.
 `ifndef SYNTHESIS
   held_request: assert property (@(posedge clk)
-    (alive && state != IDLE) |-> $stable({start_group, start_write, start_index, start_data, inject}))
+    (alive && state != IDLE) |-> $stable({start_group, start_write, start_index, start_data, start_port, inject}))
     else $error("engine request or injection value changed while busy");
 `endif
 

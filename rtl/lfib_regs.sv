@@ -31,6 +31,7 @@ module lfib_regs #(
   output logic             engine_write,
   output logic [12:0]      engine_index,
   output logic [56:0]      engine_data,
+  output logic [5:0]       engine_port,        // primary port of a group write
   output logic [15:0]      inject,
   input  logic             engine_done,
   input  logic             engine_error,
@@ -111,7 +112,9 @@ module lfib_regs #(
   register_select_t target;
   logic             target_label;       // target is SELECT_LABEL, for the wide request muxes
   logic             target_read_only;
-  logic             answered;           // copy of cfg_ack that holds the answer flops
+  logic             acked;              // the answer of this access, cleared by rst_n
+  logic             answered;           // copy of acked that holds the answer flops
+  logic             answer_kept;        // an answer that outlives rst_n
   logic             rejecting;
   logic             read_only;
   logic             rejected;
@@ -225,7 +228,7 @@ module lfib_regs #(
       target_label     <= 1'b0;
       target_read_only <= 1'b0;
       rejected         <= 1'b0;
-      cfg_ack          <= 1'b0;
+      acked            <= 1'b0;
       answered         <= 1'b0;
     end else begin
       case (state)
@@ -250,7 +253,7 @@ module lfib_regs #(
         end
         HOLD: begin
           if (!cfg_req) begin
-            cfg_ack  <= 1'b0;
+            acked    <= 1'b0;
             answered <= 1'b0;
             state    <= IDLE;
           end
@@ -260,17 +263,30 @@ module lfib_regs #(
         end
       endcase
       if (respond) begin
-        cfg_ack  <= 1'b1;
+        acked    <= 1'b1;
         answered <= 1'b1;
         state    <= HOLD;
       end
     end
   end
 
+  // KEPT ANSWER
+  // An answer given before rst_n stands until the AXI side takes it, and so
+  // does the answer of a table access that the engine ends as rst_n comes.
+  // Its write has landed, so a reset must not turn it into SLVERR. rst_n
+  // meets this flop at its last gates, away from the access sequence.
+  always_ff @(posedge clk) begin
+    answer_kept <= axi_rst_n & cfg_req
+                 & (answer_kept | (~rst_n & (acked | ((state == TABLE) & engine_done))));
+  end
+
+  assign cfg_ack = acked | answer_kept;
+
   // The answer follows its sources until cfg_ack rises and freezes with it,
   // because the AXI side only reads it while cfg_ack is 1. So neither the
-  // answer decode nor a reset has to reach these 33 flops. Their enable is a
-  // copy of cfg_ack, which keeps the AXI side's load on cfg_ack small.
+  // answer decode nor a reset has to reach these 33 flops. Their enable is
+  // made from a copy of acked, which keeps the AXI side's load on cfg_ack
+  // small.
   // engine_done only pulses in TABLE, which tells a table answer from a
   // direct one.
   logic answer_error;
@@ -278,7 +294,7 @@ module lfib_regs #(
   assign answer_error = engine_done ? engine_error : rejected;
 
   always_ff @(posedge clk) begin
-    if (!answered) begin
+    if (!answered && !answer_kept) begin
       cfg_error <= answer_error;
       cfg_rdata <= (answer_error || cfg_write) ? 32'd0 : register_rdata;
     end
@@ -291,6 +307,11 @@ module lfib_regs #(
   assign engine_write = cfg_write;
   assign engine_index = target_label ? cfg_addr[14:2] : {3'd0, cfg_addr[12:3]};
   assign engine_data  = target_label ? {25'd0, cfg_wdata} : {cfg_wdata[24:0], staged_low};
+
+  // A group write's primary port lies in the staged low word. Taken from
+  // there, it keeps the label write's data off the selector inputs, which
+  // a group commit alone writes.
+  assign engine_port  = staged_low[29:24];
 
   // CONFIGURATION REGISTERS
   logic        win_base_write;

@@ -127,6 +127,9 @@ module lfib_walker #(
   logic [63:0] start_select;
   logic        walk_start;
   logic [5:0]  lowest_pending;
+  logic [5:0]  last_walked;     // port of the last walk
+
+  assign last_walked = walk_port;
 
   assign evt_ready = ready & rst_n;
 
@@ -186,32 +189,59 @@ module lfib_walker #(
   // which reads the head and every group after it.
   assign start_select = (state == PICK) ? walk_port_select : 64'd0;
 
-  // The lowest pending port is found per row of eight in parallel, and the
-  // lowest busy row then picks one of them, which is shallower than one
-  // priority chain over 64 ports.
-  logic [7:0]      row_pending;
-  logic [7:0][2:0] row_lowest;
-  logic [2:0]      lowest_row;
+  // ROUND ROBIN
+  // After a walk of port p the next is the lowest pending port above p, or
+  // the lowest pending port if none is above, so a port that fails again
+  // during its own walk waits for every other pending port. The search runs
+  // by rows of eight: the rest of p's row, then the lowest busy row above
+  // it, then the lowest busy row of all, and the last two share their
+  // searches within the rows. walk_port still holds p in IDLE, and it is
+  // 63 after rst_n so that the first pick is the lowest.
+  logic [7:0]      row_set;         // a port of the row is pending
+  logic [7:0][2:0] row_lowest;      // its lowest pending column
+  logic [7:0]      last_row;        // p's row
+  logic [7:0]      rows_above;      // rows past p's row
+  logic [7:0]      columns_above;   // columns past p's column
+  logic [7:0]      rest_of_row;     // pending ports of p's row past p
+  logic [7:0]      rows_up;         // busy rows past p's row
+  logic [2:0]      higher_row;      // the lowest of rows_up
+  logic [2:0]      first_row;       // the lowest busy row
+
+  function automatic logic [2:0] lowest_set(input logic [7:0] bits);
+    lowest_set = 3'd0;
+    for (int index = 7; index >= 0; index--) begin
+      if (bits[index]) begin
+        lowest_set = 3'(index);
+      end
+    end
+  endfunction
 
   always_comb begin
     for (int row = 0; row < 8; row++) begin
-      row_pending[row] = |pending[8 * row +: 8];
-      row_lowest[row]  = 3'd0;
-      for (int column = 7; column >= 0; column--) begin
-        if (pending[8 * row + column]) begin
-          row_lowest[row] = 3'(column);
-        end
-      end
+      row_set[row]    = |pending[8 * row +: 8];
+      row_lowest[row] = lowest_set(pending[8 * row +: 8]);
+      last_row[row]   = (3'(row) == last_walked[5:3]);
+      rows_above[row] = (3'(row) > last_walked[5:3]);
     end
-    lowest_row = 3'd0;
-    for (int row = 7; row >= 0; row--) begin
-      if (row_pending[row]) begin
-        lowest_row = 3'(row);
+    for (int column = 0; column < 8; column++) begin
+      columns_above[column] = (3'(column) > last_walked[2:0]);
+      rest_of_row[column]   = 1'b0;
+      for (int row = 0; row < 8; row++) begin
+        rest_of_row[column] = rest_of_row[column] | (last_row[row] & pending[8 * row + column]);
       end
+      rest_of_row[column] = rest_of_row[column] & columns_above[column];
+    end
+    rows_up    = row_set & rows_above;
+    higher_row = lowest_set(rows_up);
+    first_row  = lowest_set(row_set);
+    if (|rest_of_row) begin
+      lowest_pending = {last_walked[5:3], lowest_set(rest_of_row)};
+    end else if (|rows_up) begin
+      lowest_pending = {higher_row, row_lowest[higher_row]};
+    end else begin
+      lowest_pending = {first_row, row_lowest[first_row]};
     end
   end
-
-  assign lowest_pending = {lowest_row, row_lowest[lowest_row]};
 
   // An up event clears the pending bit last, so a commit or list-head write
   // in the same cycle cannot leave a walk pending for a port that is up.
@@ -379,7 +409,7 @@ module lfib_walker #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= IDLE;
-      walk_port   <= 6'd0;
+      walk_port   <= 6'd63;
       walk_group  <= 10'd0;
       read_copy   <= 1'b0;
       group_count <= 11'd0;
