@@ -130,7 +130,7 @@ views-update: views
 # Every step runs, even after a failure, so that one log shows all that is broken. The flow stops at
 # global placement, and equivalence takes the netlist that placement wrote.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := function revert-function bench-4state walk-gap engine-hold error-count views-check synth place check-floorplan equivalence early early-1120 scan-shift slvt-share reset-x
+CI_STEPS := function revert-function bench-4state walk-gap engine-hold error-count faults views-check synth place check-floorplan equivalence early early-1120 scan-shift slvt-share reset-x
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -172,6 +172,11 @@ ci-engine-hold:
 # the carry out of its lower six bits.
 ci-error-count:
 	tests/error_count/run.sh $(CI_DIR)/error_count
+
+# The reset answer and walk order benches pass on both revisions, and fail on copies with each of their
+# faults put back.
+ci-faults: $(REVERT_DIR)/design.json
+	tests/faults/run.sh --work $(CI_DIR)/faults
 
 # The committed views as an integrator reads them: both revisions' LEF and pin order are the same,
 # and each SS timing view, read with a wrapper and timed with the port budgets of each grade, has a

@@ -129,8 +129,8 @@ Each run is one plusargs entry and prints ``FIGURE latency_cycles``.
    * - ``test=events``
      - Two events for one port, events during a walk, and list edits around
        a port failure
-     - ``PORT_STATE``, ``PENDING``, lowest port first, ``evt_ready``, and the
-       two list-editing rules
+     - ``PORT_STATE``, ``PENDING``, order of service from an idle walker,
+       ``evt_ready``, and the two list-editing rules
      -
    * - ``test=hv``
      - Random header vector each cycle, through both resets
@@ -350,6 +350,53 @@ Error counters (``tests/error_count``)
    which inverts bit 0 of that counter's upper increment, as the mutant
    does, and passes only if the bench fails on that counter's value.
 
+Reset answers (``tests/reset_answer``)
+   A second bench, ``lfib_reset_tb``, times ``rst_n`` against single AXI
+   transfers. ``test=label_sweep`` and ``test=group_sweep`` write a label
+   entry, or a group's high word after its low word, and start a 4-cycle
+   reset 0 to 25 ``clk`` cycles after the write's handshake. After each
+   reset the entry is read back and looked up, and the answer must be
+   SLVERR with the old entry or OKAY with the new one. ``test=held_write_edge``
+   holds a label write in the engine with a lookup on its bank in every
+   cycle, and ``test=held_response_edge`` holds a B or R response with its
+   ready at 0. In both, a second label write, group high word or read is
+   taken at the ``axi_clk`` edge that first samples ``rst_n`` at 0, which
+   the bench's own monitor confirms, with resets of 4 to 9 cycles. That
+   transfer must be answered SLVERR with ``rdata`` 0 and leave the tables as
+   they were.
+
+Walk order (``tests/walk_order``)
+   A third bench, ``lfib_order_tb``, checks the round-robin order of down
+   walks. In ``test=flap_starve`` port 0 (60 groups) goes down and up again
+   every 150 cycles while port 40 (10 groups) waits, and port 40 must be
+   walked within 1,000 cycles. In ``test=rewalk_order`` a low port fails again
+   10, 60 or 110 cycles into its own walk, and the high port that was pending
+   with it must be walked before the low port's second walk. In the final
+   revision five more runs time a 300-group revert: ``test=revert_unrelated``
+   rewrites a group of another port every 600 cycles and expects the revert to
+   end within 1,920 cycles and count once, and ``test=revert_edit``,
+   ``test=revert_new_primary``, ``test=revert_list_head`` and
+   ``test=revert_old_primary`` make the edits that must restart it (the
+   preempted list relinked with one group made invalid, a new entry of the
+   revert's port, a list-head write of that port, an entry moved off that
+   port) and expect the whole list back on primary and ``WALK_COUNT`` to count
+   the restart. No run makes an old entry uncorrectable, so the rule that such
+   a commit restarts a revert has no test. Both benches first write the other
+   entry of every group word they use, with the lanes idle, because a group
+   write under traffic that merges an unwritten entry reads X in the
+   four-state simulator, where the chip reads some value.
+
+Fault benches (``tests/faults``)
+   Runs both benches on both revisions, where they must pass, and on copies
+   of the sources with each fault put back, where they must fail with the
+   fault's message: ``reset_answer_dropped.patch`` (the register file drops
+   an answer as ``rst_n`` comes), ``reset_transfer_carried.patch`` (a
+   transfer taken at the reset edge is carried out after it) and
+   ``walk_lowest_first.patch`` (lowest pending port first) on the base, and
+   ``revert_restart_any.patch`` (every commit and list-head write restarts a
+   revert) on the final revision. All four sign-off configurations list both
+   benches as extra benches.
+
 Macro clock gates
    Each table macro's wrapper asserts, in simulation only, that every cycle
    with the macro's chip enable also has its clock gate's enable. The gate's
@@ -363,7 +410,10 @@ Macro clock gates
 
 Row utilization (``scripts/check_floorplan.tcl``)
    Part of the floorplan check, with the halos, pin sides, macro order and
-   orientation, chains and routing layers.
+   orientation, chains and routing layers. A routed layout must lie within
+   2 points of its revision's target and at or below its ceiling, 52% for
+   the base and 54% for the final revision, and a placed one 2 points lower
+   at both ends.
 
 Equivalence
    The synthesized netlist is proved equal to the RTL by the equivalence
@@ -421,8 +471,9 @@ at the end of ``test=reset_axi``. The other runs change as follows:
      - No selector returns to primary before U x ``HOLDOFF`` cycles or on a
        port that is down (Design review, R4), and each revert is queued by
        U x (``HOLDOFF`` + 1) + 80. Groups of other primaries stay on backup.
-       A preempted revert resumes before a lower port's. A commit restarts
-       a preempted revert and a ``LIST_HEAD`` write a running one.
+       A preempted revert resumes before a lower port's. A commit of a group
+       of the revert's port restarts a preempted revert and a ``LIST_HEAD``
+       write of its port a running one.
        ``WALK_COUNT`` exactly in six cases of cancel, preemption and
        restart, ``PENDING`` showing down walks only, the old or new value
        after a cut write. Order of service, ``WALK_STATUS.busy``, the

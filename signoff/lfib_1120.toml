@@ -33,3 +33,16 @@ output_pct = [0.0, 49.85]
 top = "lfib_count_tb"
 files = ["tb/lfib_model_pkg.sv", "tests/error_count/lfib_count_tb.sv"]
 plusargs = ["+test=carry", "+test=saturate"]
+
+# Answers around rst_n: writes that commit just before it, and transfers taken at the edge that first
+# samples it.
+[[extra_bench]]
+top = "lfib_reset_tb"
+files = ["tb/lfib_model_pkg.sv", "tests/reset_answer/lfib_reset_tb.sv"]
+plusargs = ["+test=label_sweep", "+test=group_sweep", "+test=held_write_edge", "+test=held_response_edge"]
+
+# The walker's round-robin order.
+[[extra_bench]]
+top = "lfib_order_tb"
+files = ["tb/lfib_model_pkg.sv", "tests/walk_order/lfib_order_tb.sv"]
+plusargs = ["+test=flap_starve", "+test=rewalk_order"]
