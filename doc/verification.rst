@@ -353,17 +353,20 @@ Error counters (``tests/error_count``)
 Reset answers (``tests/reset_answer``)
    A second bench, ``lfib_reset_tb``, times ``rst_n`` against single AXI
    transfers. ``test=label_sweep`` and ``test=group_sweep`` write a label
-   entry, or a group's high word after its low word, and start a 4-cycle
-   reset 0 to 25 ``clk`` cycles after the write's handshake. After each
-   reset the entry is read back and looked up, and the answer must be
-   SLVERR with the old entry or OKAY with the new one. ``test=held_write_edge``
-   holds a label write in the engine with a lookup on its bank in every
-   cycle, and ``test=held_response_edge`` holds a B or R response with its
-   ready at 0. In both, a second label write, group high word or read is
-   taken at the ``axi_clk`` edge that first samples ``rst_n`` at 0, which
-   the bench's own monitor confirms, with resets of 4 to 9 cycles. That
-   transfer must be answered SLVERR with ``rdata`` 0 and leave the tables as
-   they were.
+   entry, or a group's high word after its low word, and start a 4-cycle reset
+   0 to 25 ``clk`` cycles after the write's handshake. After each reset the
+   entry is read back and looked up, and the answer must be SLVERR with the
+   old entry or OKAY with the new one. ``test=answer_sweep`` does the same for
+   a label read, a ``WIN_SIZE`` read, a read of a label entry that is
+   uncorrectable in both copies and a write to ``ID``: a read must give SLVERR
+   with ``rdata`` 0 or OKAY with its data, and the last two must be answered
+   SLVERR at every offset. ``test=held_write_edge`` holds a label write in the
+   engine with a lookup on its bank in every cycle, and
+   ``test=held_response_edge`` holds a B or R response with its ready at 0. In
+   both, a second label write, group high word or read is taken at the
+   ``axi_clk`` edge that first samples ``rst_n`` at 0, which the bench's own
+   monitor confirms, with resets of 4 to 9 cycles. That transfer must be
+   answered SLVERR with ``rdata`` 0 and leave the tables as they were.
 
 Walk order (``tests/walk_order``)
    A third bench, ``lfib_order_tb``, checks the round-robin order of down
@@ -371,20 +374,23 @@ Walk order (``tests/walk_order``)
    every 150 cycles while port 40 (10 groups) waits, and port 40 must be
    walked within 1,000 cycles. In ``test=rewalk_order`` a low port fails again
    10, 60 or 110 cycles into its own walk, and the high port that was pending
-   with it must be walked before the low port's second walk. In the final
-   revision five more runs time a 300-group revert: ``test=revert_unrelated``
-   rewrites a group of another port every 600 cycles and expects the revert to
-   end within 1,920 cycles and count once, and ``test=revert_edit``,
-   ``test=revert_new_primary``, ``test=revert_list_head`` and
-   ``test=revert_old_primary`` make the edits that must restart it (the
-   preempted list relinked with one group made invalid, a new entry of the
-   revert's port, a list-head write of that port, an entry moved off that
-   port) and expect the whole list back on primary and ``WALK_COUNT`` to count
-   the restart. No run makes an old entry uncorrectable, so the rule that such
-   a commit restarts a revert has no test. Both benches first write the other
-   entry of every group word they use, with the lanes idle, because a group
-   write under traffic that merges an unwritten entry reads X in the
-   four-state simulator, where the chip reads some value.
+   with it must be walked before the low port's second walk. There are four
+   such pairs, each high port in a higher row of eight (row 5 in three, row 4
+   in one), so that a search that takes a port from the wrong row is seen. In
+   the final revision five more runs time a 300-group revert:
+   ``test=revert_unrelated`` rewrites a group of another port every 600 cycles
+   and expects the revert to end within 1,920 cycles and count once, and
+   ``test=revert_edit``, ``test=revert_new_primary``,
+   ``test=revert_list_head`` and ``test=revert_old_primary`` make the edits
+   that must restart it (the preempted list relinked with one group made
+   invalid, a new entry of the revert's port, a list-head write of that port,
+   an entry moved off that port) and expect the whole list back on primary and
+   ``WALK_COUNT`` to count the restart. No run makes an old entry
+   uncorrectable, so the rule that such a commit restarts a revert has no
+   test. Both benches first write the other entry of every group word they
+   use, with the lanes idle, because a group write under traffic that merges
+   an unwritten entry reads X in the four-state simulator, where the chip
+   reads some value.
 
 Fault benches (``tests/faults``)
    Runs both benches on both revisions, where they must pass, and on copies

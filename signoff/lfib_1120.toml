@@ -39,7 +39,8 @@ plusargs = ["+test=carry", "+test=saturate"]
 [[extra_bench]]
 top = "lfib_reset_tb"
 files = ["tb/lfib_model_pkg.sv", "tests/reset_answer/lfib_reset_tb.sv"]
-plusargs = ["+test=label_sweep", "+test=group_sweep", "+test=held_write_edge", "+test=held_response_edge"]
+plusargs = ["+test=label_sweep", "+test=group_sweep", "+test=answer_sweep", "+test=held_write_edge",
+            "+test=held_response_edge"]
 
 # The walker's round-robin order.
 [[extra_bench]]

@@ -33,7 +33,8 @@ plusargs = ["+test=carry", "+test=saturate"]
 [[extra_bench]]
 top = "lfib_reset_tb"
 files = ["$build/revert/src/tb/lfib_model_pkg.sv", "tests/reset_answer/lfib_reset_tb.sv"]
-plusargs = ["+test=label_sweep", "+test=group_sweep", "+test=held_write_edge", "+test=held_response_edge"]
+plusargs = ["+test=label_sweep", "+test=group_sweep", "+test=answer_sweep", "+test=held_write_edge",
+            "+test=held_response_edge"]
 
 # The walker's round-robin order and the ports whose edits restart a revert.
 [[extra_bench]]

@@ -61,6 +61,7 @@ module lfib_reset_tb;
   localparam int LABEL_INDEX = 5;  // LABEL[i], the write under test or the held write
   localparam int OTHER_INDEX = 6;  // LABEL[j], the write taken at the reset edge
   localparam int GROUP_LABEL_INDEX = 7;  // points at the group under test
+  localparam int BROKEN_INDEX = 8;  // uncorrectable in both copies
   localparam int FORWARD_GROUP = 20;
   localparam int TEST_GROUP = 40;
   localparam bit [31:0] LABEL_OLD = label_entry(1'b1, 20'h11111, 1'b0, 10'(FORWARD_GROUP));
@@ -389,6 +390,55 @@ module lfib_reset_tb;
     write_reg(label_addr(GROUP_LABEL_INDEX), label_entry(1'b1, 20'h55555, 1'b0, 10'(TEST_GROUP)));
   endtask
 
+  // ANSWER SWEEPS
+  // A read answered as rst_n comes keeps its data, and an error answer its SLVERR. A read
+  // cut off by the reset is refused with rdata 0.
+  task automatic answer_sweep();
+    string kinds[4] = '{"LABEL read", "WIN_SIZE read", "read of an uncorrectable LABEL", "write to ID"};
+    write_reg(REG_ERR_INJECT, inject_word(2, 30, 2'b00));
+    write_reg(label_addr(BROKEN_INDEX), LABEL_OLD);
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int offset = 0; offset <= SWEEP_LAST; offset++) begin
+        string what = $sformatf("%s, rst_n %0d cycles after its handshake", kinds[kind], offset);
+        bit [15:0] address = kind == 0 ? label_addr(LABEL_INDEX) : kind == 1 ? REG_WIN_SIZE : label_addr(BROKEN_INDEX);
+        bit [31:0] want = kind == 0 ? LABEL_OLD : WINDOW_SIZE;
+        bit [1:0] response;
+        bit [31:0] data;
+        longint handshake;
+
+        axi_tick();
+        handshake = cycle + 1;
+        if (kind == 3) begin
+          if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1) fail($sformatf("%s: slave not ready", what));
+          fork
+            send_write(REG_ID, 32'h1234_5678);
+            core_reset(handshake + offset, 4);
+          join
+          if (address_edge != handshake || data_edge != handshake)
+            fail($sformatf("%s: taken at edges %0d and %0d, planned for %0d", what, address_edge, data_edge, handshake));
+          take_write_answer(what, response);
+          if (response !== RESP_SLVERR) fail($sformatf("%s: answered %s, expected SLVERR", what, answer_name(response)));
+        end else begin
+          if (s_axi_arready !== 1'b1) fail($sformatf("%s: slave not ready", what));
+          fork
+            send_read(address);
+            core_reset(handshake + offset, 4);
+          join
+          if (read_edge != handshake) fail($sformatf("%s: taken at edge %0d, planned for %0d", what, read_edge, handshake));
+          take_read_answer(what, response, data);
+          if (kind == 2 && !(response === RESP_SLVERR && data === 32'd0))
+            fail($sformatf("%s: answered %s with rdata %h, expected SLVERR with 0", what, answer_name(response), data));
+          else if (kind < 2 && !(response === RESP_SLVERR && data === 32'd0) && !(response === RESP_OKAY && data === want))
+            fail($sformatf("%s: answered %s with rdata %h, expected SLVERR with 0 or OKAY with %h", what,
+                           answer_name(response), data, want));
+        end
+        $display("%s: %s", what, answer_name(response));
+        restore_window();
+        expect_quiet(what);
+      end
+    end
+  endtask
+
   // COMMIT SWEEPS
   // Each write is taken at edge E, and rst_n is first sampled 0 at E + offset for 4 cycles.
   task automatic sweep(bit group_write);
@@ -592,6 +642,7 @@ module lfib_reset_tb;
     case (test_name)
       "label_sweep": sweep(0);
       "group_sweep": sweep(1);
+      "answer_sweep": answer_sweep();
       "held_write_edge": begin
         held_write_edge(0, 0, 4);
         held_write_edge(0, 1, 5);

@@ -42,7 +42,7 @@ mkdir -p "$work"
 
 # RUNS
 failed=0
-for test in label_sweep group_sweep held_write_edge held_response_edge; do
+for test in label_sweep group_sweep answer_sweep held_write_edge held_response_edge; do
   log=$work/$test.log
   status=0
   start=$SECONDS

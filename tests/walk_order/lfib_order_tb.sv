@@ -626,6 +626,7 @@ module lfib_order_tb;
     rewalk_round(3, 40, 100, 10);
     rewalk_round(4, 41, 310, 60);
     rewalk_round(5, 42, 520, 110);
+    rewalk_round(2, 36, 730, 60);
   endtask
 
   // REVERTS
