@@ -377,20 +377,25 @@ Walk order (``tests/walk_order``)
    with it must be walked before the low port's second walk. There are four
    such pairs, each high port in a higher row of eight (row 5 in three, row 4
    in one), so that a search that takes a port from the wrong row is seen. In
-   the final revision five more runs time a 300-group revert:
-   ``test=revert_unrelated`` rewrites a group of another port every 600 cycles
-   and expects the revert to end within 1,920 cycles and count once, and
-   ``test=revert_edit``, ``test=revert_new_primary``,
-   ``test=revert_list_head`` and ``test=revert_old_primary`` make the edits
-   that must restart it (the preempted list relinked with one group made
-   invalid, a new entry of the revert's port, a list-head write of that port,
-   an entry moved off that port) and expect the whole list back on primary and
-   ``WALK_COUNT`` to count the restart. No run makes an old entry
-   uncorrectable, so the rule that such a commit restarts a revert has no
-   test. Both benches first write the other entry of every group word they
-   use, with the lanes idle, because a group write under traffic that merges
-   an unwritten entry reads X in the four-state simulator, where the chip
-   reads some value.
+   ``test=order_sweep`` port x walks a 120-group list while the fourteen ports
+   of columns 1 to 7 of two other rows go down, and they must then be walked
+   once each in round-robin order from x, which the head of each list shows as
+   it goes to backup. Its four trials put every port outside column 0 behind
+   an x of another row. On copies that let one port of any row into the search
+   of the last port's row, 32 of 32 fail. In the final revision five more runs
+   time a 300-group revert: ``test=revert_unrelated`` rewrites a group of
+   another port every 600 cycles and expects the revert to end within 1,920
+   cycles and count once, and ``test=revert_edit``,
+   ``test=revert_new_primary``, ``test=revert_list_head`` and
+   ``test=revert_old_primary`` make the edits that must restart it (the
+   preempted list relinked with one group made invalid, a new entry of the
+   revert's port, a list-head write of that port, an entry moved off that
+   port) and expect the whole list back on primary and ``WALK_COUNT`` to count
+   the restart. No run makes an old entry uncorrectable, so the rule that such
+   a commit restarts a revert has no test. Both benches first write the other
+   entry of every group word they use, with the lanes idle, because a group
+   write under traffic that merges an unwritten entry reads X in the
+   four-state simulator, where the chip reads some value.
 
 Fault benches (``tests/faults``)
    Runs both benches on both revisions, where they must pass, and on copies

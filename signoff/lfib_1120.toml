@@ -46,4 +46,4 @@ plusargs = ["+test=label_sweep", "+test=group_sweep", "+test=answer_sweep", "+te
 [[extra_bench]]
 top = "lfib_order_tb"
 files = ["tb/lfib_model_pkg.sv", "tests/walk_order/lfib_order_tb.sv"]
-plusargs = ["+test=flap_starve", "+test=rewalk_order"]
+plusargs = ["+test=flap_starve", "+test=rewalk_order", "+test=order_sweep"]

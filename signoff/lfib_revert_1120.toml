@@ -43,5 +43,5 @@ plusargs = ["+test=label_sweep", "+test=group_sweep", "+test=answer_sweep", "+te
 [[extra_bench]]
 top = "lfib_order_tb"
 files = ["$build/revert/src/tb/lfib_model_pkg.sv", "tests/walk_order/lfib_order_tb.sv"]
-plusargs = ["+test=flap_starve", "+test=rewalk_order", "+test=revert_unrelated", "+test=revert_edit",
-            "+test=revert_new_primary", "+test=revert_list_head", "+test=revert_old_primary"]
+plusargs = ["+test=flap_starve", "+test=rewalk_order", "+test=order_sweep", "+test=revert_unrelated",
+            "+test=revert_edit", "+test=revert_new_primary", "+test=revert_list_head", "+test=revert_old_primary"]

@@ -629,6 +629,86 @@ module lfib_order_tb;
     rewalk_round(2, 36, 730, 60);
   endtask
 
+  // ORDER FROM EVERY ROW
+  // Port x walks a long list while other ports go down, so that all of them are pending when
+  // it ends. They must then be walked in round-robin order from x, which the head of each list
+  // shows as it goes to backup, and each exactly once. x stands in column 0 of its row, and
+  // over the four trials every port outside column 0 is pending behind an x of another row,
+  // so a search that takes a port from the wrong row or column is seen.
+  function automatic string port_list(int ports[$]);
+    string text = "";
+    foreach (ports[k]) text = {text, k ? ", " : "", $sformatf("%0d", ports[k])};
+    return text;
+  endfunction
+
+  task automatic order_trial(int x, int ports[$], int first_group);
+    string name = $sformatf("ports %s pending behind port %0d", port_list(ports), x);
+    int long_groups[$];
+    int heads[$];
+    int above[$];
+    int below[$];
+    int want[$];
+    int seen[$];
+    longint accepted;
+    longint done;
+    int count_before;
+    int count_after;
+
+    stop_probes();
+    list_groups(first_group, 120, long_groups);
+    build_list(x, long_groups);
+    foreach (ports[k]) begin
+      int groups[$];
+      list_groups(first_group + 120 + 6 * k, 6, groups);
+      build_list(ports[k], groups);
+      heads.push_back(groups[0]);
+    end
+    hold_reverts('{x});
+    hold_reverts(ports);
+    read_walk_count(count_before);
+    start_probes(heads, 0, 1);
+    port_event(x, 0, accepted);
+    repeat (12) @(negedge clk);
+    foreach (ports[k]) port_event(ports[k], 0, accepted);
+    wait_idle(name, 2 * walk_cycles(120 + 6 * ports.size()), done);
+    probes_after(done);
+
+    // Lowest above x first, then round to the lowest below it
+    foreach (ports[k]) begin
+      if (ports[k] > x) above.push_back(ports[k]);
+      else below.push_back(ports[k]);
+    end
+    above.sort();
+    below.sort();
+    want = {above, below};
+    seen = ports;
+    seen.sort() with (first_backup[heads[ports.find_first_index(port) with (port == item)[0]]]);
+    foreach (ports[k]) begin
+      if (first_backup[heads[k]] == NOT_SEEN) fail($sformatf("%s: port %0d not walked", name, ports[k]));
+    end
+    if (seen != want) fail($sformatf("%s: walked in the order %s, expected %s", name, port_list(seen), port_list(want)));
+    else $display("%s: walked in the order %s", name, port_list(seen));
+    read_walk_count(count_after);
+    if (count_after != count_before + 1 + ports.size())
+      fail($sformatf("%s: WALK_COUNT rose by %0d, expected %0d", name, count_after - count_before, 1 + ports.size()));
+
+    port_event(x, 1, accepted);
+    foreach (ports[k]) port_event(ports[k], 1, accepted);
+    repeat (4) @(negedge clk);
+  endtask
+
+  // Trial t has x in row t and the ports of two other rows pending, columns 1 to 7
+  task automatic test_order_sweep();
+    int rows[4][2] = '{'{1, 2}, '{0, 3}, '{4, 5}, '{6, 7}};
+    for (int trial = 0; trial < 4; trial++) begin
+      int ports[$];
+      foreach (rows[trial][k]) begin
+        for (int column = 1; column < 8; column++) ports.push_back(8 * rows[trial][k] + column);
+      end
+      order_trial(8 * trial, ports, 100 + 204 * trial);
+    end
+  endtask
+
   // REVERTS
   localparam int REVERT_PORT = 8;
   localparam int REVERT_GROUPS = 300;
@@ -886,6 +966,7 @@ module lfib_order_tb;
     case (test_name)
       "flap_starve": test_flap_starve();
       "rewalk_order": test_rewalk_order();
+      "order_sweep": test_order_sweep();
       "revert_unrelated": test_revert_unrelated();
       "revert_edit": test_revert_edit();
       "revert_new_primary": test_revert_restart("new_primary");

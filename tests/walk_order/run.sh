@@ -63,7 +63,7 @@ run_test() {
 }
 
 # DOWN WALKS
-for test in flap_starve rewalk_order; do
+for test in flap_starve rewalk_order order_sweep; do
   run_test "$test"
 done
 
