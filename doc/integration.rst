@@ -653,17 +653,19 @@ evt_ready`` untimed, and release 1.3's base SS view failed at 1.12 GHz with
 committed view at SS, TT and FF at both grades and tables the worst slack of
 each.
 
-The committed views are those of release 1.4, which its release runs rebuilt
-byte for byte, and ten of the twelve runs pass on them. The final revision's
-FF view fails output hold on ``rsp*`` by 3.54 ps at both grades, while
-sign-off reads the block's output hold at FF at +41.6 ps: counting from the
-latest sink is pessimistic for output hold and for input setup (``runs/``,
-reset margin and spare cells for release 1.4). CI runs the SS views of both
-revisions at both grades. For the base's SS view the check and sign-off at SS
-(``make signoff`` and ``make signoff-1120`` with ``--release`` on
-``e28d73a``) give these slacks. Hold is the same at both grades. Sign-off
-lists each endpoint's worst path only, so an input group's figure is the worst
-of the paths that it lists from that group.
+The committed views are those of the layouts on ``88f04ff`` (``runs/``, reset
+answers, walk order and revert restarts), and all twelve runs pass on them.
+The least margins are the final revision's, 1.55 ps of output hold on ``rsp*``
+in its FF view and 1.43 ps of setup on ``rst_n`` in its SS view at 1.12 GHz:
+counting from the latest sink is pessimistic for output hold and for input
+setup. Release 1.4's final FF view failed that hold by 3.54 ps. CI runs the SS
+views of both revisions at both grades. The table below and the other measured
+figures of this note are release 1.4's and were not measured again on the new
+layouts. For release 1.4's base SS view the check and sign-off at SS (``make
+signoff`` and ``make signoff-1120`` with ``--release`` on ``e28d73a``) gave
+these slacks. Hold is the same at both grades. Sign-off lists each endpoint's
+worst path only, so an input group's figure is the worst of the paths that it
+lists from that group.
 
 .. list-table::
    :header-rows: 1

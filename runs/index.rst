@@ -197,6 +197,26 @@ the typical-only fakeram models, so every slack here is an estimate.
      - 21
      - 0
      - 5,719, spares included
+   * - Base, reset answers and round-robin walks, 1.06 and 1.12 GHz (reset
+       answers, walk order and revert restarts)
+     - ``88f04ff``
+     - GDS, sign-off at both grades
+     - +66.3, +20.4 at 1.12 GHz
+     - 0
+     - +5.6 (FF)
+     - 43
+     - 0
+     - 5,245, spares included
+   * - Final revision, the same and the revert restart rule, 1.06 and 1.12 GHz
+       (reset answers, walk order and revert restarts)
+     - ``88f04ff``
+     - GDS, sign-off at both grades; floorplan check fails on utilization
+     - +63.0, +13.0 at 1.12 GHz
+     - 0
+     - +10.5 (FF)
+     - 20
+     - 0
+     - 5,772, spares included (54.31% of the rows)
 
 The records beside this table are "First synthesis and the group count",
 "Trial placement at 1.06 GHz", "First routed base and whole sign-off run",
@@ -204,14 +224,15 @@ The records beside this table are "First synthesis and the group count",
 "Final revision: second cut, layout and sign-off", "Closure of both
 revisions", "Release 1.0", "Area recovery for release 1.1", "Speed grade
 1.12 GHz for release 1.2", "Power recovery for release 1.3", "Reset margin
-and spare cells for release 1.4" and the releases.
+and spare cells for release 1.4", "Reset answers, walk order and revert
+restarts" and the releases.
 ``layout_route.png`` and ``layout_final_revision.png`` are the routed base and
-final revision of the release 1.4 record runs on ``391a3f0``, with the spare
-groups ringed, and
+final revision of the record runs on ``88f04ff``, with the spare groups
+ringed, and
 ``congestion_route.png`` the base's
 congestion at the routing stage of the closure runs. ``layout_place.png`` is
 the placed base of ``2f12d3b``. ``signoff.csv`` holds the figures that the
-sign-off command recorded on the release 1.4 record runs of all four levels,
+sign-off command recorded on the record runs on ``88f04ff`` of all four levels,
 against which its record check compares later runs.
 
 RTL freeze

@@ -7,18 +7,18 @@ lfib,bench_walk_cycles_per_group,3.311
 lfib,bench_walk_idle_cycles_per_group,3.047
 lfib,bench_walk_read_gap_cycles,3
 lfib,bench_walk_skew_cycles_per_group,384.5
-lfib,cell_area_um2,4979.83
+lfib,cell_area_um2,4980.94
 lfib,core_area_um2,46162.7
 lfib,die_area_um2,48067.2
 lfib,excepted_endpoints,0
 lfib,exceptions,2
-lfib,hold_slack_ns,0.002865
+lfib,hold_slack_ns,0.00556
 lfib,period_ns,0.943
-lfib,power_mw,128.821
-lfib,setup_slack_ns,0.066138
-lfib,synth_cells,23524
-lfib,timed_endpoints,32544
-lfib,wire_length_um,651917
+lfib,power_mw,128.753
+lfib,setup_slack_ns,0.066293
+lfib,synth_cells,23638
+lfib,timed_endpoints,32558
+lfib,wire_length_um,636040
 lfib_1120,bench_activity_end_ns,28364
 lfib_1120,bench_activity_start_ns,24797
 lfib_1120,bench_latency_cycles,8
@@ -27,59 +27,59 @@ lfib_1120,bench_walk_cycles_per_group,3.311
 lfib_1120,bench_walk_idle_cycles_per_group,3.047
 lfib_1120,bench_walk_read_gap_cycles,3
 lfib_1120,bench_walk_skew_cycles_per_group,384.5
-lfib_1120,cell_area_um2,4979.83
+lfib_1120,cell_area_um2,4980.94
 lfib_1120,core_area_um2,46162.7
 lfib_1120,die_area_um2,48067.2
 lfib_1120,excepted_endpoints,0
 lfib_1120,exceptions,2
-lfib_1120,hold_slack_ns,0.002865
+lfib_1120,hold_slack_ns,0.00556
 lfib_1120,period_ns,0.893
-lfib_1120,power_mw,136.159
-lfib_1120,setup_slack_ns,0.023714
-lfib_1120,synth_cells,23524
-lfib_1120,timed_endpoints,32544
-lfib_1120,wire_length_um,651917
-lfib_revert,bench_activity_end_ns,29950
-lfib_revert,bench_activity_start_ns,26184
+lfib_1120,power_mw,136.088
+lfib_1120,setup_slack_ns,0.020431
+lfib_1120,synth_cells,23638
+lfib_1120,timed_endpoints,32558
+lfib_1120,wire_length_um,636040
+lfib_revert,bench_activity_end_ns,33836
+lfib_revert,bench_activity_start_ns,30050
 lfib_revert,bench_latency_cycles,8
 lfib_revert,bench_lookups_per_cycle,2
 lfib_revert,bench_revert_idle_cycles_per_group,4.188
-lfib_revert,bench_revert_walk_cycles_per_group,3.318
-lfib_revert,bench_walk_cycles_per_group,3.311
+lfib_revert,bench_revert_walk_cycles_per_group,3.309
+lfib_revert,bench_walk_cycles_per_group,3.33
 lfib_revert,bench_walk_idle_cycles_per_group,3.047
 lfib_revert,bench_walk_read_gap_cycles,3
 lfib_revert,bench_walk_skew_cycles_per_group,384.5
-lfib_revert,cell_area_um2,5454.86
+lfib_revert,cell_area_um2,5506.81
 lfib_revert,core_area_um2,46162.7
 lfib_revert,die_area_um2,48067.2
 lfib_revert,excepted_endpoints,0
 lfib_revert,exceptions,2
-lfib_revert,hold_slack_ns,0.002123
+lfib_revert,hold_slack_ns,0.010514
 lfib_revert,period_ns,0.943
-lfib_revert,power_mw,131.007
-lfib_revert,setup_slack_ns,0.052297
-lfib_revert,synth_cells,25658
-lfib_revert,timed_endpoints,38432
-lfib_revert,wire_length_um,666070
-lfib_revert_1120,bench_activity_end_ns,28364
-lfib_revert_1120,bench_activity_start_ns,24797
+lfib_revert,power_mw,130.988
+lfib_revert,setup_slack_ns,0.063042
+lfib_revert,synth_cells,25890
+lfib_revert,timed_endpoints,38484
+lfib_revert,wire_length_um,678335
+lfib_revert_1120,bench_activity_end_ns,32044
+lfib_revert_1120,bench_activity_start_ns,28459
 lfib_revert_1120,bench_latency_cycles,8
 lfib_revert_1120,bench_lookups_per_cycle,2
 lfib_revert_1120,bench_revert_idle_cycles_per_group,4.188
-lfib_revert_1120,bench_revert_walk_cycles_per_group,3.318
-lfib_revert_1120,bench_walk_cycles_per_group,3.311
+lfib_revert_1120,bench_revert_walk_cycles_per_group,3.309
+lfib_revert_1120,bench_walk_cycles_per_group,3.33
 lfib_revert_1120,bench_walk_idle_cycles_per_group,3.047
 lfib_revert_1120,bench_walk_read_gap_cycles,3
 lfib_revert_1120,bench_walk_skew_cycles_per_group,384.5
-lfib_revert_1120,cell_area_um2,5454.86
+lfib_revert_1120,cell_area_um2,5506.81
 lfib_revert_1120,core_area_um2,46162.7
 lfib_revert_1120,die_area_um2,48067.2
 lfib_revert_1120,excepted_endpoints,0
 lfib_revert_1120,exceptions,2
-lfib_revert_1120,hold_slack_ns,0.002123
+lfib_revert_1120,hold_slack_ns,0.010514
 lfib_revert_1120,period_ns,0.893
-lfib_revert_1120,power_mw,138.465
-lfib_revert_1120,setup_slack_ns,0.027096
-lfib_revert_1120,synth_cells,25658
-lfib_revert_1120,timed_endpoints,38432
-lfib_revert_1120,wire_length_um,666070
+lfib_revert_1120,power_mw,138.448
+lfib_revert_1120,setup_slack_ns,0.013042
+lfib_revert_1120,synth_cells,25890
+lfib_revert_1120,timed_endpoints,38484
+lfib_revert_1120,wire_length_um,678335
