@@ -125,16 +125,17 @@ The final revision fills 54.31% of its rows on the signed database, over the
    FAIL  utilization: 54.31% of 10627 um2 of rows (final routed band 52.0% to 54.0%),
          34061 cells, 33885 without spares, 176 spares of 13.1 um2
 
-Against release 1.4 laid out again, the new logic adds 26.3 um2 in
-synthesis and 20.0 um2 at placement (51.85% to 52.03%), and the stages
-after placement added 240 um2 where release 1.4's added 209. Those stages
-repaired far more at the clock tree stage (264 endpoints under the margin,
-worst -240 ps into the engine's codeword registers on the estimate, against
-53 and -109 ps), and the routing stage's slew repair put 875 buffers on
-global routes, against 741. Across the five final layouts of the mended
-RTL the routed figure ran from 54.14% to 54.34%. Without its 16 spare groups
-(13.1 um2) the final revision would still fill 54.19%. The miss stands with
-its figure in ``signoff/pending``.
+Against release 1.4 laid out again, the new logic adds 26.3 um2 in synthesis
+and 20.0 um2 at placement (51.85% to 52.03%), and the stages after placement
+added 242 um2 where release 1.4's added 210. Most of the difference is at the
+clock tree stage, which added 632 cells against 295: its setup repair found
+264 endpoints under the margin, the worst at -240 ps into the engine's
+codeword registers on the estimate (53 and -109 ps in release 1.4), and its
+hold repair put in 368 buffers against 291. The routing stage's slew repair
+put 758 buffers on global routes, against 741. Across the five final layouts
+as the RTL was trimmed the routed figure ran from 54.14% to 54.34%. Without
+its 16 spare groups (13.1 um2) the final revision would still fill 54.19%. The
+miss stands with its figure in ``signoff/pending``.
 
 Sign-off
 --------
@@ -210,7 +211,9 @@ fails on a copy with the second mutant. It also added a pair of ports in row
 search, but CI's draw on ``cceb32a`` put the mutant on another column and it
 survived. ``7cb536c`` adds ``order_sweep``, which puts every port outside
 column 0 behind a last port of another row: 32 of 32 copies that let one
-such port into the search fail it.
+such port into the search fail it. CI from a clean checkout of ``bd30f02``
+passed 17 steps of 17, and its mutant draws, with these benches, caught 30 of
+30 and 20 of 20 in both revisions.
 
 Committed views: every one of the twelve runs of
 ``tests/liberty_check/all_views.sh`` passes, the least margins being the
