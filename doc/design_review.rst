@@ -175,9 +175,10 @@ release 1.3 (``2f6e417``).
        resumes at b, follows its old link and never reads c, which stays on
        backup with port 5 up.
      - High
-     - A group commit or a ``LIST_HEAD`` write while a revert runs or is
-       preempted restarts that revert from its list head. Every commit and
-       every ``LIST_HEAD`` write counts, whatever its group or port.
+     - A group commit or a ``LIST_HEAD`` write that can change the list of a
+       revert that runs or is preempted restarts that revert from its list
+       head. The specification (Interface, section Revertive switchback)
+       gives the edits that count.
      - ``test=revert`` (final revision), with a commit during a preempted
        revert and a ``LIST_HEAD`` write during a running one
    * - F3 Preempted revert against a lower queued one

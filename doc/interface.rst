@@ -195,6 +195,11 @@ The label is ``shim[31:12]``. The result is decided in this order:
    next hop is the group's primary next hop if its selector bit is 0, and
    its backup next hop if the bit is 1.
 
+A ``WIN_BASE`` or ``WIN_SIZE`` write may come while lookups run. Each lookup
+is decided by the old window or the new one, never by the new base with the
+old size or the reverse, and both lanes use the same window in every cycle.
+Lookups presented after the write's B response use the new window.
+
 For PUNT and DROP, ``rspN_label`` and ``rspN_nhop`` are 0. For POP and SWAP,
 ``rspN_label`` is the entry's outgoing label (3 for POP). ``rspN_ctx`` is the
 request's context in every case. Single-bit errors in either entry are
@@ -670,17 +675,23 @@ Order of walks:
   elsewhere delays a revert but cannot cancel it. A preempted revert resumes
   before any other revert starts, so at most one revert is preempted at a
   time.
-* Queued reverts are served lowest port first, after every pending down
-  walk. The walker chooses from the reverts queued by the cycle before its
-  choice, so a revert queued just as the walker chooses may wait behind a
-  higher port's.
-* A group commit whose old or new entry has the revert's port as its
-  primary port, or whose old entry is uncorrectable, and a ``LIST_HEAD``
-  write of the revert's port restart a revert that runs or is preempted.
-  Its saved group is dropped, and it is queued again with the other reverts
-  and then walks its list from the head. A list edited under a revert is
-  therefore walked again in full. Other group commits and list-head writes
-  cannot change its list and leave it running.
+* Queued reverts are served round robin, after every pending down walk.
+  After a revert of port p the next is the lowest queued revert above p, or
+  the lowest queued revert if none is above. The first revert after
+  ``rst_n`` is the lowest queued one. The walker chooses from the reverts
+  queued by the cycle before its choice, so a revert queued just as the
+  walker chooses may wait behind another port's.
+* These edits restart a revert that runs or is preempted: a group commit
+  whose old or new entry has the revert's port as its primary port, a group
+  commit that changes the group's next link or last flag, whatever its
+  primary port, a group commit whose old entry is uncorrectable, and a
+  ``LIST_HEAD`` write of the revert's port. The revert's saved group is
+  dropped, and it is queued again with the other reverts and then walks its
+  list from the head. A list edited under a revert is therefore walked again
+  in full. A group commit that changes only other fields (next hops, backup
+  port, valid or reserved bits) of a group whose old and new primary port is
+  another port, and a ``LIST_HEAD`` write of another port, leave it
+  running.
 
 Group commits and bit 8:
 

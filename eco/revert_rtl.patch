@@ -32,7 +32,7 @@ diff -ruN a/rtl/lfib_core.sv b/rtl/lfib_core.sv
    logic [31:0]      commit_bit_select;
    logic [5:0]       commit_port;
 +  logic [5:0]       commit_old_port;
-+  logic             commit_old_unknown;
++  logic             commit_relink;
  
    lfib_engine u_engine (
      .clk                (clk),
@@ -43,7 +43,7 @@ diff -ruN a/rtl/lfib_core.sv b/rtl/lfib_core.sv
 -    .commit_port        (commit_port)
 +    .commit_port        (commit_port),
 +    .commit_old_port    (commit_old_port),
-+    .commit_old_unknown (commit_old_unknown)
++    .commit_relink      (commit_relink)
    );
  
    // LABEL MACRO PORTS
@@ -95,7 +95,7 @@ diff -ruN a/rtl/lfib_core.sv b/rtl/lfib_core.sv
      .commit_group         (commit_group),
      .commit_port          (commit_port),
 +    .commit_old_port      (commit_old_port),
-+    .commit_old_unknown   (commit_old_unknown),
++    .commit_relink        (commit_relink),
 +    .commit_bit_select    (commit_bit_select),
      .commit_selector      (commit_selector),
      .lane_group_busy      (lane_group_busy),
@@ -133,7 +133,7 @@ diff -ruN a/rtl/lfib_engine.sv b/rtl/lfib_engine.sv
 -  output logic [5:0]             commit_port
 +  output logic [5:0]             commit_port,
 +  output logic [5:0]             commit_old_port,      // primary port of the entry replaced
-+  output logic                   commit_old_unknown    // that entry was uncorrectable
++  output logic                   commit_relink         // that entry was uncorrectable, or its link or last flag differs
  );
  
    localparam logic [10:0] ACCESS_LIMIT = 11'd1023;
@@ -175,7 +175,7 @@ diff -ruN a/rtl/lfib_engine.sv b/rtl/lfib_engine.sv
 +  always_ff @(posedge clk) begin
 +    if (deciding && old_pass) begin
 +      commit_old_port    <= corrected[29:24];
-+      commit_old_unknown <= uncorrectable;
++      commit_relink      <= uncorrectable | (corrected[46:36] != write_data[46:36]);
 +    end
 +  end
 +
@@ -309,7 +309,7 @@ diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
              target_read_only <= read_only;
              state            <= DECODE;
            end
-@@ -440,6 +452,22 @@
+@@ -446,6 +458,22 @@
  
    assign clear_walk_error = write_access & (target == SELECT_WALK_STATUS) & cfg_wdata[1];
  
@@ -332,7 +332,7 @@ diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
    // ERROR COUNTERS
    logic [15:0] label_corrected_count;
    logic [15:0] label_uncorrectable_count;
-@@ -547,11 +575,11 @@
+@@ -553,11 +581,11 @@
    // The read mux is an AND-OR on a one-hot copy of the target, registered a
    // cycle after it. The answer is first taken in ACCESS, when the copy is
    // already valid, and the deep decode of the target stays off cfg_rdata.
@@ -347,7 +347,7 @@ diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
    end
  
    always_comb begin
-@@ -576,6 +604,8 @@
+@@ -582,6 +610,8 @@
      sources[SELECT_NUM_GROUPS]          = {20'd0, 12'(NUM_GROUPS)};
      sources[SELECT_LIST_HEAD]           = {15'd0, head_read_registered[10], 6'd0, head_read_registered[9:0]};
      sources[SELECT_SELECTOR]            = selector_registered;
@@ -356,7 +356,7 @@ diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
      sources[SELECT_GROUP_LOW]           = engine_read_data[31:0];
      sources[SELECT_GROUP_HIGH]          = {7'd0, engine_read_data[56:32]};
      sources[SELECT_LABEL]               = engine_read_data[31:0];
-@@ -583,7 +613,7 @@
+@@ -589,7 +619,7 @@
  
    always_comb begin
      register_rdata = 32'd0;
@@ -474,7 +474,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    input  logic [5:0]             commit_port,        // primary port of the new entry
 -  output logic                   commit_selector,    // 1 if that port is down
 +  input  logic [5:0]             commit_old_port,    // primary port of the entry it replaces
-+  input  logic                   commit_old_unknown, // the replaced entry was uncorrectable
++  input  logic                   commit_relink,      // the replaced entry was uncorrectable, or its link or last flag differs
 +  input  logic [31:0]            commit_bit_select,  // one-hot, commit_group[4:0]
 +  output logic                   commit_selector,    // 1 if that port is down or its timer runs
  
@@ -537,7 +537,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    logic        walk_start;
    logic [5:0]  lowest_pending;
    logic [5:0]  last_walked;     // port of the last walk
-@@ -181,13 +221,39 @@
+@@ -181,13 +221,14 @@
    assign commit_select   = commit_late ? (64'd1 << commit_late_port) : 64'd0;
    assign head_select     = head_write ? (64'd1 << head_port) : 64'd0;
    assign walk_start      = (state == IDLE) & (|pending);
@@ -551,45 +551,21 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 -  assign start_select = (state == PICK) ? walk_port_select : 64'd0;
 +  assign start_select        = pick_down ? walk_port_select : 64'd0;
 +  assign revert_start_select = pick_revert ? walk_port_select : 64'd0;
-+
-+  // The lowest port is found per row of eight in parallel, and the lowest
-+  // busy row then picks one of them, which is shallower than one priority
-+  // chain over 64 ports.
-+  function automatic logic [5:0] lowest_port(input logic [63:0] ports);
-+    logic [7:0]      row_set;
-+    logic [7:0][2:0] row_lowest;
-+    logic [2:0]      lowest_row;
-+    for (int row = 0; row < 8; row++) begin
-+      row_set[row]    = |ports[8 * row +: 8];
-+      row_lowest[row] = 3'd0;
-+      for (int column = 7; column >= 0; column--) begin
-+        if (ports[8 * row + column]) begin
-+          row_lowest[row] = 3'(column);
-+        end
-+      end
-+    end
-+    lowest_row = 3'd0;
-+    for (int row = 7; row >= 0; row--) begin
-+      if (row_set[row]) begin
-+        lowest_row = 3'(row);
-+      end
-+    end
-+    return {lowest_row, row_lowest[lowest_row]};
-+  endfunction
  
    // ROUND ROBIN
    // After a walk of port p the next is the lowest pending port above p, or
-@@ -196,7 +262,8 @@
+@@ -196,7 +237,9 @@
    // by rows of eight: the rest of p's row, then the lowest busy row above
    // it, then the lowest busy row of all, and the last two share their
    // searches within the rows. walk_port still holds p in IDLE, and it is
 -  // 63 after rst_n so that the first pick is the lowest.
 +  // 63 after rst_n so that the first pick is the lowest. A revert in
-+  // between moves p, but none starts while a down walk is pending.
-   logic [7:0]      row_set;         // a port of the row is pending
-   logic [7:0][2:0] row_lowest;      // its lowest pending column
-   logic [7:0]      last_row;        // p's row
-@@ -269,6 +336,252 @@
++  // between moves p, but none starts while a down walk is pending. Queued
++  // reverts are chosen by the same search, after the last revert's port.
+   function automatic logic [2:0] lowest_set(input logic [7:0] bits);
+     lowest_set = 3'd0;
+     for (int index = 7; index >= 0; index--) begin
+@@ -270,6 +313,267 @@
      end
    end
  
@@ -797,11 +773,18 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 +  end
 +
 +  // Revert choice
-+  // The walker takes it from flops, which keeps the 64-port reductions out
-+  // of its own cycle.
++  // After a revert of port r the next is the lowest queued revert above r, or
++  // the lowest queued revert if none is above, so a port that keeps failing
++  // cannot hold another port's revert off. last_revert holds r from the
++  // revert's PICK cycle, whether it then runs or is cancelled, and it is 63
++  // after rst_n, from the timers' clear, so that the first choice is the
++  // lowest. A resumed revert, and the pass of PICK that queues a restarted
++  // one again, do not move it. The walker takes the choice from flops, which
++  // keeps the 64-port reductions out of its own cycle.
 +  logic       down_waiting;
 +  logic       revert_ready;
 +  logic [5:0] revert_next;
++  logic [5:0] last_revert;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -814,7 +797,15 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    revert_next <= lowest_port(reverts);
++    if (timer_clear) begin
++      last_revert <= 6'd63;
++    end else if (pick_revert) begin
++      last_revert <= walk_port;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    revert_next <= round_robin(reverts, last_revert);
 +  end
 +
 +  // revert_next lags the queue, so PICK drops a revert whose port had a
@@ -842,7 +833,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    // WALK DATA PATH
    logic [9:0]   walk_group;
    logic [10:0]  group_count;     // groups read in this walk
-@@ -288,6 +601,7 @@
+@@ -289,6 +593,7 @@
    logic         commit_hit;
    logic         next_in_range;
    logic         mark;
@@ -850,7 +841,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
  
    // The list head is fetched into a register in PICK, because the 64-way
    // mux on walk_port is too long to share a cycle with the HEAD decisions.
-@@ -302,16 +616,95 @@
+@@ -303,16 +608,96 @@
      end
    end
  
@@ -873,11 +864,12 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 +  // pending down walk and dropped once its port goes down. A resumed revert
 +  // passes PICK and HEAD like a new walk, which leaves the loop's own
 +  // next-state logic as it is. A group commit whose old or new primary port
-+  // is the revert's, or whose old entry was uncorrectable, and a list-head
-+  // write of the revert's port restart it: a running revert is queued again
-+  // at once and dropped at its next boundary, and a saved one through a pass
-+  // of PICK, for the port decode. Other edits cannot change its list. The
-+  // commit is compared with the revert's port in its own cycle and applied a
++  // is the revert's, that changes the group's link or last flag, or whose
++  // old entry was uncorrectable, and a list-head write of the revert's port
++  // restart it: a running revert is queued again at once and dropped at its
++  // next boundary, and a saved one through a pass of PICK, for the port
++  // decode. A commit that changes only other fields of another port's group
++  // leaves it running. The commit is compared with the revert's port in its own cycle and applied a
 +  // cycle later, as its pending bit is. A revert that starts in between
 +  // reads its list after the commit anyway. The new port is taken from the
 +  // registered copy, which equals it in a commit cycle, since the request
@@ -892,7 +884,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 +      commit_touch <= 1'b0;
 +    end else begin
 +      commit_touch <= commit_valid
-+                    & ((commit_late_port == revert_port) | (commit_old_port == revert_port) | commit_old_unknown);
++                    & ((commit_late_port == revert_port) | (commit_old_port == revert_port) | commit_relink);
 +    end
 +  end
 +
@@ -948,7 +940,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    always_comb begin
      if (retry) begin
        next_copy = ~read_copy;
-@@ -334,6 +727,14 @@
+@@ -335,6 +720,14 @@
      .double_error (entry_double)
    );
  
@@ -963,7 +955,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    // Outside READ the walker holds no bank, so a commit of walk_group happens
    // exactly when the engine is armed and neither lane reads that bank. This
    // keeps the engine's bank check, which reads the walker state, out of the
-@@ -341,23 +742,35 @@
+@@ -342,23 +735,35 @@
    assign commit_hit    = commit_armed
                         & ~lane_group_busy[0][walk_group[0]]
                         & ~lane_group_busy[1][walk_group[0]]
@@ -1005,7 +997,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    end
  
    // WALK SEQUENCE
-@@ -369,8 +782,9 @@
+@@ -370,8 +775,9 @@
      walk_end   = 1'b0;
      walk_fail  = 1'b0;
      fail_cause = 2'd0;
@@ -1016,7 +1008,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
          walk_end = 1'b1;
        end else if ({1'b0, head_entry[9:0]} >= GROUP_LIMIT) begin
          walk_fail  = 1'b1;
-@@ -401,34 +815,79 @@
+@@ -402,34 +808,79 @@
      if (!rst_n) begin
        walk_request <= 1'b0;
      end else begin
@@ -1032,15 +1024,8 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 +  // was chosen, or a pass that queues a dropped revert again.
 +  logic pick_cancel;
 +
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
--      state       <= IDLE;
--      walk_port   <= 6'd63;
--      walk_group  <= 10'd0;
--      read_copy   <= 1'b0;
--      group_count <= 11'd0;
--      retry       <= 1'b0;
--      stale       <= 1'b0;
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
 +      pick_down   <= 1'b0;
 +      pick_revert <= 1'b0;
 +      pick_cancel <= 1'b0;
@@ -1052,8 +1037,15 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 +    end
 +  end
 +
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      state       <= IDLE;
+-      walk_port   <= 6'd63;
+-      walk_group  <= 10'd0;
+-      read_copy   <= 1'b0;
+-      group_count <= 11'd0;
+-      retry       <= 1'b0;
+-      stale       <= 1'b0;
 +      state        <= IDLE;
 +      walk_port    <= 6'd63;
 +      walk_revert  <= 1'b0;
@@ -1108,7 +1100,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
            retry       <= 1'b0;
            if (walk_end || walk_fail) begin
              state <= IDLE;
-@@ -438,7 +897,9 @@
+@@ -439,7 +890,9 @@
          end
          READ: begin
            stale <= 1'b0;
@@ -1119,7 +1111,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
              read_copy <= next_copy;
              state     <= CAPTURE;
            end
-@@ -488,6 +949,7 @@
+@@ -489,6 +942,7 @@
    // busy covers that cycle. walk_port still holds the ended walk's port then,
    // since the next walk loads it at that same edge at the earliest.
    logic        finished;
@@ -1127,7 +1119,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    logic        failed;
    logic [6:0]  count_low;
    logic [9:0]  count_high;
-@@ -504,9 +966,12 @@
+@@ -505,9 +959,12 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        finished <= 1'b0;
@@ -1141,7 +1133,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
        failed   <= walk_fail;
      end
    end
-@@ -533,19 +998,22 @@
+@@ -534,19 +991,22 @@
          walk_error_port  <= walk_port;
          walk_error_group <= failed_group;
        end

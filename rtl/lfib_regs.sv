@@ -392,12 +392,18 @@ module lfib_regs #(
   end
 
   // The window bounds are kept in flops so that the lanes compare against
-  // registers. They follow a write within two cycles, long before the write
-  // response reaches the AXI pins.
+  // registers. A WIN_BASE write loads them from the written base at the edge
+  // that loads win_base, so the lanes see the new base and the new end in
+  // the same cycle. A WIN_SIZE write reaches them two cycles after the write,
+  // with the base unchanged, long before the write response reaches the AXI
+  // pins. Either way a lookup meets the old window or the new one, never a
+  // mix.
   logic [13:0] win_limit;
+  logic [19:0] win_end_base;
   logic [13:0] win_end_sum;
 
-  assign win_end_sum = {1'b0, win_base[12:0]} + win_limit;
+  assign win_end_base = win_base_write ? cfg_wdata[19:0] : win_base;
+  assign win_end_sum  = {1'b0, win_end_base[12:0]} + win_limit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -407,7 +413,7 @@ module lfib_regs #(
       win_end_wraps <= 1'b0;
     end else begin
       win_limit     <= (win_size > 14'd8192) ? 14'd8192 : win_size;
-      win_next_high <= {1'b0, win_base[19:13]} + 8'd1;
+      win_next_high <= {1'b0, win_end_base[19:13]} + 8'd1;
       win_end_low   <= win_end_sum[12:0];
       win_end_wraps <= win_end_sum[13];
     end

@@ -197,16 +197,6 @@ module lfib_walker #(
   // it, then the lowest busy row of all, and the last two share their
   // searches within the rows. walk_port still holds p in IDLE, and it is
   // 63 after rst_n so that the first pick is the lowest.
-  logic [7:0]      row_set;         // a port of the row is pending
-  logic [7:0][2:0] row_lowest;      // its lowest pending column
-  logic [7:0]      last_row;        // p's row
-  logic [7:0]      rows_above;      // rows past p's row
-  logic [7:0]      columns_above;   // columns past p's column
-  logic [7:0]      rest_of_row;     // pending ports of p's row past p
-  logic [7:0]      rows_up;         // busy rows past p's row
-  logic [2:0]      higher_row;      // the lowest of rows_up
-  logic [2:0]      first_row;       // the lowest busy row
-
   function automatic logic [2:0] lowest_set(input logic [7:0] bits);
     lowest_set = 3'd0;
     for (int index = 7; index >= 0; index--) begin
@@ -216,18 +206,27 @@ module lfib_walker #(
     end
   endfunction
 
-  always_comb begin
+  function automatic logic [5:0] round_robin(input logic [63:0] ports, input logic [5:0] last);
+    logic [7:0]      row_set;         // a port of the row is set
+    logic [7:0][2:0] row_lowest;      // its lowest set column
+    logic [7:0]      last_row;        // p's row
+    logic [7:0]      rows_above;      // rows past p's row
+    logic [7:0]      columns_above;   // columns past p's column
+    logic [7:0]      rest_of_row;     // set ports of p's row past p
+    logic [7:0]      rows_up;         // busy rows past p's row
+    logic [2:0]      higher_row;      // the lowest of rows_up
+    logic [2:0]      first_row;       // the lowest busy row
     for (int row = 0; row < 8; row++) begin
-      row_set[row]    = |pending[8 * row +: 8];
-      row_lowest[row] = lowest_set(pending[8 * row +: 8]);
-      last_row[row]   = (3'(row) == last_walked[5:3]);
-      rows_above[row] = (3'(row) > last_walked[5:3]);
+      row_set[row]    = |ports[8 * row +: 8];
+      row_lowest[row] = lowest_set(ports[8 * row +: 8]);
+      last_row[row]   = (3'(row) == last[5:3]);
+      rows_above[row] = (3'(row) > last[5:3]);
     end
     for (int column = 0; column < 8; column++) begin
-      columns_above[column] = (3'(column) > last_walked[2:0]);
+      columns_above[column] = (3'(column) > last[2:0]);
       rest_of_row[column]   = 1'b0;
       for (int row = 0; row < 8; row++) begin
-        rest_of_row[column] = rest_of_row[column] | (last_row[row] & pending[8 * row + column]);
+        rest_of_row[column] = rest_of_row[column] | (last_row[row] & ports[8 * row + column]);
       end
       rest_of_row[column] = rest_of_row[column] & columns_above[column];
     end
@@ -235,13 +234,15 @@ module lfib_walker #(
     higher_row = lowest_set(rows_up);
     first_row  = lowest_set(row_set);
     if (|rest_of_row) begin
-      lowest_pending = {last_walked[5:3], lowest_set(rest_of_row)};
+      round_robin = {last[5:3], lowest_set(rest_of_row)};
     end else if (|rows_up) begin
-      lowest_pending = {higher_row, row_lowest[higher_row]};
+      round_robin = {higher_row, row_lowest[higher_row]};
     end else begin
-      lowest_pending = {first_row, row_lowest[first_row]};
+      round_robin = {first_row, row_lowest[first_row]};
     end
-  end
+  endfunction
+
+  assign lowest_pending = round_robin(pending, last_walked);
 
   // An up event clears the pending bit last, so a commit or list-head write
   // in the same cycle cannot leave a walk pending for a port that is up.
