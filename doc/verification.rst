@@ -391,22 +391,50 @@ Walk order (``tests/walk_order``)
    preempted list relinked with one group made invalid, a new entry of the
    revert's port, a list-head write of that port, an entry moved off that
    port) and expect the whole list back on primary and ``WALK_COUNT`` to count
-   the restart. No run makes an old entry uncorrectable, so the rule that such
-   a commit restarts a revert has no test. Both benches first write the other
+   the restart. ``test=revert_round_robin`` queues port 40's revert (30
+   groups, hold-off 0) while port 0 (100 groups, hold-off 0) goes down every
+   400 cycles and comes up 100 cycles later, inside its own walk, for 40
+   rounds. Port 40's groups must all be back on primary within 1,650 cycles
+   of its up event, which round-robin reverts give after port 0's second
+   down walk and a preemption at most. ``WALK_COUNT`` must rise by 80 or 81,
+   since whether one revert of port 0 starts just before its next down event
+   is free. ``test=revert_relink`` writes group D of port 11, on no list,
+   under port 11's hold-off, and once the revert has passed the ninth group
+   relinks group X, whose primary port is 12, to D. D must be on primary once
+   the revert ends, and ``WALK_COUNT`` must count the restart. No run makes an
+   old entry uncorrectable, so the rule that such a commit restarts a revert
+   has no test. The benches first write the other
    entry of every group word they use, with the lanes idle, because a group
    write under traffic that merges an unwritten entry reads X in the
    four-state simulator, where the chip reads some value.
 
+Window writes (``tests/window``)
+   A fourth bench, ``lfib_window_tb``, looks up labels around both ends of
+   two windows on both lanes in every cycle while the window moves. The label
+   table holds entries 0 to 47 and 8,144 to 8,191, entry i with outgoing
+   label 0x10000 + i, so every SWAP names its entry. ``test=base_down`` moves
+   ``WIN_BASE`` from 0x313 to 0x300 and back 24 times with ``WIN_SIZE`` 8,192,
+   ``test=base_up`` from 0x1 to 0xF with ``WIN_SIZE`` 16,383, and
+   ``test=size_change`` writes ``WIN_SIZE`` 32 times with the base at 0x1F00.
+   Each answer must match the old window or the new one, both lanes of a
+   request cycle must use the same one, no old-window answer may follow a
+   new-window one, and a request presented after the write's B response must
+   use the new window.
+
 Fault benches (``tests/faults``)
-   Runs both benches on both revisions, where they must pass, and on copies
-   of the sources with each fault put back, where they must fail with the
-   fault's message: ``reset_answer_dropped.patch`` (the register file drops
-   an answer as ``rst_n`` comes), ``reset_transfer_carried.patch`` (a
-   transfer taken at the reset edge is carried out after it) and
-   ``walk_lowest_first.patch`` (lowest pending port first) on the base, and
-   ``revert_restart_any.patch`` (every commit and list-head write restarts a
-   revert) on the final revision. All four sign-off configurations list both
-   benches as extra benches.
+   Runs the three benches above on both revisions, where they must pass, and
+   on copies of the sources with each fault put back, where they must fail
+   with the fault's message: ``reset_answer_dropped.patch`` (the register
+   file drops an answer as ``rst_n`` comes), ``reset_transfer_carried.patch``
+   (a transfer taken at the reset edge is carried out after it) and
+   ``walk_lowest_first.patch`` (lowest pending port first) on the base,
+   ``window_end_late.patch`` (the window end registers follow a ``WIN_BASE``
+   write a cycle late) on both, and ``revert_restart_any.patch`` (every
+   commit and list-head write restarts a revert),
+   ``revert_lowest_first.patch`` (queued reverts lowest port first) and
+   ``revert_relink_ignored.patch`` (a relink of another port's group leaves a
+   revert running) on the final revision. All four sign-off configurations
+   list the three benches as extra benches.
 
 Macro clock gates
    Each table macro's wrapper asserts, in simulation only, that every cycle

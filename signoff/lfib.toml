@@ -41,3 +41,9 @@ plusargs = ["+test=label_sweep", "+test=group_sweep", "+test=answer_sweep", "+te
 top = "lfib_order_tb"
 files = ["tb/lfib_model_pkg.sv", "tests/walk_order/lfib_order_tb.sv"]
 plusargs = ["+test=flap_starve", "+test=rewalk_order", "+test=order_sweep"]
+
+# Lookups while WIN_BASE and WIN_SIZE are written: each decided by the old window or the new one.
+[[extra_bench]]
+top = "lfib_window_tb"
+files = ["tb/lfib_model_pkg.sv", "tests/window/lfib_window_tb.sv"]
+plusargs = ["+test=base_down", "+test=base_up", "+test=size_change"]

@@ -36,9 +36,16 @@ files = ["$build/revert/src/tb/lfib_model_pkg.sv", "tests/reset_answer/lfib_rese
 plusargs = ["+test=label_sweep", "+test=group_sweep", "+test=answer_sweep", "+test=held_write_edge",
             "+test=held_response_edge"]
 
-# The walker's round-robin order and the ports whose edits restart a revert.
+# The walker's round-robin order of down walks and reverts, and the edits that restart a revert.
 [[extra_bench]]
 top = "lfib_order_tb"
 files = ["$build/revert/src/tb/lfib_model_pkg.sv", "tests/walk_order/lfib_order_tb.sv"]
 plusargs = ["+test=flap_starve", "+test=rewalk_order", "+test=order_sweep", "+test=revert_unrelated",
-            "+test=revert_edit", "+test=revert_new_primary", "+test=revert_list_head", "+test=revert_old_primary"]
+            "+test=revert_edit", "+test=revert_new_primary", "+test=revert_list_head", "+test=revert_old_primary",
+            "+test=revert_round_robin", "+test=revert_relink"]
+
+# Lookups while WIN_BASE and WIN_SIZE are written: each decided by the old window or the new one.
+[[extra_bench]]
+top = "lfib_window_tb"
+files = ["$build/revert/src/tb/lfib_model_pkg.sv", "tests/window/lfib_window_tb.sv"]
+plusargs = ["+test=base_down", "+test=base_up", "+test=size_change"]

@@ -31,10 +31,16 @@ cases=(
   "reset_answer|$final||"
   "walk_order|$root||"
   "walk_order|$final||"
+  "window|$root||"
+  "window|$final||"
   "reset_answer|$root|reset_answer_dropped.patch|cycles after its handshake: answered SLVERR"
   "reset_answer|$root|reset_transfer_carried.patch|answered OKAY, expected SLVERR"
   "walk_order|$root|walk_lowest_first.patch|not walked"
   "walk_order|$final|revert_restart_any.patch|still busy"
+  "walk_order|$final|revert_lowest_first.patch|revert of port 40 not done"
+  "walk_order|$final|revert_relink_ignored.patch|group D still on backup"
+  "window|$root|window_end_late.patch|ERROR window mixed"
+  "window|$final|window_end_late.patch|ERROR window mixed"
 )
 
 rm -rf "$work"

@@ -908,6 +908,207 @@ module lfib_order_tb;
     if (kind == "old_primary") expect_selectors("group moved off the port", '{OLD_PRIMARY_GROUP}, 0);
   endtask
 
+  // REVERTS IN TURN
+  // Port 0 fails again every round, before its own revert can end, and its revert is queued
+  // again within each of its down walks. Port 40's revert must still get its turn.
+  localparam int ROUND_CYCLES = 400;
+  localparam int ROUNDS = 40;
+  localparam int UP_DELAY = 100;  // port 0's up event after its down event
+
+  task automatic expect_final_revision();
+    if (revision != 2) begin
+      fail($sformatf("revert tests need the final revision, REVISION reads %0d", revision));
+      finish_run();
+    end
+  endtask
+
+  task automatic count_backup(int groups[$], output int backup);
+    bit [31:0] words[int];
+    backup = 0;
+    foreach (groups[k]) begin
+      int word = groups[k] / 32;
+      if (!words.exists(word)) read_reg(REG_SELECTOR + 16'(4 * word), words[word]);
+      if (words[word][groups[k] % 32] !== 1'b0) backup++;
+    end
+  endtask
+
+  // The first revert chosen is port 0's, the lowest after reset, and port 0's next down event
+  // cancels it. The choice after the second down walk is port 40's, and at most the third
+  // down walk preempts it, so it ends by the bound below.
+  task automatic test_revert_round_robin();
+    int low_groups[$];
+    int high_groups[$];
+    int low_downs = 1;
+    int downs_before = 0;  // port 0's down events before port 40's revert ended
+    int backup;
+    int count_before;
+    int count;
+    longint low_down;
+    longint high_up = NOT_SEEN;
+    longint accepted;
+    longint done;
+    longint bound;
+    longint reverted = NOT_SEEN;
+    bit rounds_over = 0;
+    bit late = 0;
+
+    expect_final_revision();
+    list_groups(100, 100, low_groups);
+    list_groups(200, 30, high_groups);
+    build_list(0, low_groups);
+    build_list(40, high_groups);
+    write_reg(REG_HOLDOFF_UNIT, 0);
+    write_reg(REG_HOLDOFF, 0);
+    write_reg(REG_HOLDOFF + 16'(4 * 40), 0);
+
+    port_event(40, 0, accepted);
+    wait_idle("port 40 down walk", 2 * walk_cycles(30), done);
+    expect_selectors("port 40 list after its down walk", high_groups, 1);
+    start_probes('{high_groups[$]}, 0, 2);
+    read_walk_count(count_before);
+    repeat (20) @(negedge clk);
+
+    port_event(0, 0, low_down);
+    bound = low_down + 2 * ROUND_CYCLES + walk_cycles(100) + walk_cycles(30);
+    fork
+      begin
+        wait_until(low_down + 10);
+        port_event(40, 1, high_up);
+        for (int round = 0; round < ROUNDS; round++) begin
+          if (round > 0) begin
+            wait_until(low_down + ROUND_CYCLES * round);
+            port_event(0, 0, accepted);
+            low_downs++;
+          end
+          wait_until(low_down + ROUND_CYCLES * round + UP_DELAY);
+          port_event(0, 1, accepted);
+        end
+        rounds_over = 1;
+      end
+      begin
+        while (reverted == NOT_SEEN && !rounds_over) begin
+          count_backup(high_groups, backup);
+          if (backup == 0) begin
+            reverted = cycle;
+            downs_before = low_downs;
+          end else if (!late && cycle > bound) begin
+            late = 1;
+            fail($sformatf({"revert of port 40 not done %0d cycles after its up event, bound %0d: %0d of %0d ",
+                            "groups on backup, through %0d down events of port 0"}, cycle - high_up,
+                           bound - high_up, backup, high_groups.size(), low_downs));
+          end
+        end
+        if (reverted != NOT_SEEN) expect_lookups("port 40 tail after its revert", '{high_groups[$]}, 0, 0);
+      end
+    join
+
+    // Port 0 stays up
+    wait_idle("after the rounds", 2 * (TIMER_CYCLES + walk_cycles(100) + walk_cycles(30)), done);
+    if (reverted != NOT_SEEN) begin
+      $display("port 40's revert done %0d cycles after its up event, bound %0d, %0d down events of port 0",
+               reverted - high_up, bound - high_up, downs_before);
+    end else begin
+      count_backup(high_groups, backup);
+      if (backup == 0)
+        $display("port 40's revert done only after port 0 stayed up, %0d cycles after its up event", cycle - high_up);
+    end
+    expect_selectors("port 0 list after the rounds", low_groups, 0);
+    expect_selectors("port 40 list after the rounds", high_groups, 0);
+    expect_lookups("port 40 tail after the rounds", '{high_groups[$]}, 0, 0);
+
+    // Each round counts port 0's down walk and one revert: port 0's in the first, port 40's in
+    // the second and port 0's in each later one. Port 0's revert of the second round is due as
+    // port 40's ends, close to port 0's next down event, so whether it counts is free.
+    read_walk_count(count);
+    if (count - count_before < 2 * ROUNDS || count - count_before > 2 * ROUNDS + 1)
+      fail($sformatf("WALK_COUNT rose by %0d over %0d rounds, expected %0d or %0d", count - count_before, ROUNDS,
+                     2 * ROUNDS, 2 * ROUNDS + 1));
+    else
+      $display("WALK_COUNT rose by %0d over %0d rounds", count - count_before, ROUNDS);
+  endtask
+
+  // RELINK UNDER A REVERT
+  // Group D is written for port 11 under its hold-off, off the list, and so goes to backup.
+  // The revert then passes the list's second group X, whose primary is another port, and X
+  // is relinked to D. Only a walk of the edited list from its head returns D to primary.
+  localparam int RELINK_PORT = 11;
+  localparam int RELINK_FIRST = 300;
+  localparam int RELINK_GROUPS = 100;
+  localparam int RELINK_HOLDOFF = 4;
+  localparam int X_PORT = 12;  // primary port of X
+  localparam int D_GROUP = 450;
+
+  task automatic test_revert_relink();
+    int groups[$];
+    int on_port[$];
+    int x;
+    int backup;
+    int count_before;
+    int count;
+    longint accepted;
+    longint up;
+    longint done;
+    bit selector;
+    bit [63:0] pending;
+
+    expect_final_revision();
+    list_groups(RELINK_FIRST, RELINK_GROUPS, groups);
+    build_list(RELINK_PORT, groups);
+    x = groups[1];
+    write_group(x, member(x, X_PORT, groups[2], 1'b0, 1'b1, 1'b0));
+    write_reg(label_addr(D_GROUP), label_entry(1'b1, 20'(1000 + D_GROUP), 1'b0, 10'(D_GROUP)));
+    write_reg(REG_HOLDOFF_UNIT, 0);
+    write_reg(REG_HOLDOFF + 16'(4 * RELINK_PORT), RELINK_HOLDOFF);
+    on_port = groups;
+    on_port.delete(1);
+
+    port_event(RELINK_PORT, 0, accepted);
+    wait_idle("port 11 down walk", 2 * walk_cycles(RELINK_GROUPS), done);
+    expect_selectors("port 11 list after its down walk", on_port, 1);
+    expect_selectors("group X after the down walk", '{x}, 0);
+    read_walk_count(count_before);
+
+    // Group D under the hold-off
+    port_event(RELINK_PORT, 1, up);
+    wait_until(up + 50);
+    write_group(D_GROUP, member(D_GROUP, RELINK_PORT, groups[2], 1'b0, 1'b1, 1'b0));
+    if (cycle - up >= 64 * RELINK_HOLDOFF)
+      fail($sformatf("group D written %0d cycles after the up event, past the hold-off", cycle - up));
+    read_selector(D_GROUP, selector);
+    if (selector !== 1'b1) fail("group D written under port 11's hold-off is not on backup");
+    read_pending(pending);
+    if (pending[RELINK_PORT] !== 1'b0) fail($sformatf("group D written under the hold-off set PENDING %h", pending));
+
+    // Relink once the revert is past X
+    do begin
+      read_selector(groups[8], selector);
+      if (cycle - up > 64 * (RELINK_HOLDOFF + 1) + TIMER_CYCLES + walk_cycles(RELINK_GROUPS)) begin
+        fail("revert of port 11 did not reach the ninth group");
+        break;
+      end
+    end while (selector !== 1'b0);
+    write_group(x, member(x, X_PORT, D_GROUP, 1'b0, 1'b1, 1'b0));
+    count_backup(on_port, backup);
+    read_selector(groups[$], selector);
+    if (selector !== 1'b1) fail("the revert of port 11 had ended before the relink");
+    else $display("X relinked %0d cycles after the up event, %0d of %0d groups still on backup", cycle - up, backup,
+                  on_port.size());
+
+    wait_idle("relink under the revert", 2 * revert_bound(), done);
+    read_selector(D_GROUP, selector);
+    if (selector !== 1'b0)
+      fail($sformatf("group D still on backup %0d cycles after port 11's up event, the revert over and D on the list",
+                     cycle - up));
+    on_port.push_back(D_GROUP);
+    expect_selectors("port 11 list after the revert", on_port, 0);
+    expect_selectors("group X after the revert", '{x}, 0);
+    read_walk_count(count);
+    if (count != count_before + 2)
+      fail($sformatf("WALK_COUNT rose by %0d, expected 2 (revert, restart)", count - count_before));
+    start_probes('{D_GROUP, groups[0], groups[$]}, 0, 2);
+    expect_lookups("lookups after the revert", '{D_GROUP, groups[0], groups[$]}, 0, 0);
+  endtask
+
   // RUNS
   initial begin
     bit [31:0] value;
@@ -972,6 +1173,8 @@ module lfib_order_tb;
       "revert_new_primary": test_revert_restart("new_primary");
       "revert_list_head": test_revert_restart("list_head");
       "revert_old_primary": test_revert_restart("old_primary");
+      "revert_round_robin": test_revert_round_robin();
+      "revert_relink": test_revert_relink();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -71,7 +71,8 @@ done
 # Revert walks exist in the final revision only. The revision is the one the design reports,
 # and a tree whose bench runs reverts must report the final one.
 revision=$(sed -n 's/^design revision \([0-9]*\)$/\1/p' "$work/flap_starve.log" | head -n 1)
-reverts="revert_unrelated revert_edit revert_new_primary revert_list_head revert_old_primary"
+reverts="revert_unrelated revert_edit revert_new_primary revert_list_head revert_old_primary revert_round_robin
+  revert_relink"
 case "$revision" in
   2)
     for test in $reverts; do
