@@ -309,7 +309,7 @@ diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
              target_read_only <= read_only;
              state            <= DECODE;
            end
-@@ -446,6 +458,22 @@
+@@ -458,6 +470,22 @@
  
    assign clear_walk_error = write_access & (target == SELECT_WALK_STATUS) & cfg_wdata[1];
  
@@ -332,7 +332,7 @@ diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
    // ERROR COUNTERS
    logic [15:0] label_corrected_count;
    logic [15:0] label_uncorrectable_count;
-@@ -553,11 +581,11 @@
+@@ -565,11 +593,11 @@
    // The read mux is an AND-OR on a one-hot copy of the target, registered a
    // cycle after it. The answer is first taken in ACCESS, when the copy is
    // already valid, and the deep decode of the target stays off cfg_rdata.
@@ -347,7 +347,7 @@ diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
    end
  
    always_comb begin
-@@ -582,6 +610,8 @@
+@@ -594,6 +622,8 @@
      sources[SELECT_NUM_GROUPS]          = {20'd0, 12'(NUM_GROUPS)};
      sources[SELECT_LIST_HEAD]           = {15'd0, head_read_registered[10], 6'd0, head_read_registered[9:0]};
      sources[SELECT_SELECTOR]            = selector_registered;
@@ -356,7 +356,7 @@ diff -ruN a/rtl/lfib_regs.sv b/rtl/lfib_regs.sv
      sources[SELECT_GROUP_LOW]           = engine_read_data[31:0];
      sources[SELECT_GROUP_HIGH]          = {7'd0, engine_read_data[56:32]};
      sources[SELECT_LABEL]               = engine_read_data[31:0];
-@@ -589,7 +619,7 @@
+@@ -601,7 +631,7 @@
  
    always_comb begin
      register_rdata = 32'd0;

@@ -397,12 +397,24 @@ module lfib_regs #(
   // the same cycle. A WIN_SIZE write reaches them two cycles after the write,
   // with the base unchanged, long before the write response reaches the AXI
   // pins. Either way a lookup meets the old window or the new one, never a
-  // mix.
+  // mix. The base write is known in DECODE, and a flop set there selects
+  // the written base in ACCESS, as engine_start does, which keeps the AXI
+  // side's request decode off the end adder. With axi_rst_n it equals
+  // win_base_write.
+  logic        win_base_loading;
   logic [13:0] win_limit;
   logic [19:0] win_end_base;
   logic [13:0] win_end_sum;
 
-  assign win_end_base = win_base_write ? cfg_wdata[19:0] : win_base;
+  always_ff @(posedge clk) begin
+    if (!alive) begin
+      win_base_loading <= 1'b0;
+    end else begin
+      win_base_loading <= (state == DECODE) & ~rejecting & cfg_write & (target == SELECT_WIN_BASE);
+    end
+  end
+
+  assign win_end_base = (win_base_loading & axi_rst_n) ? cfg_wdata[19:0] : win_base;
   assign win_end_sum  = {1'b0, win_end_base[12:0]} + win_limit;
 
   always_ff @(posedge clk) begin
