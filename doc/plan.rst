@@ -162,7 +162,9 @@ Fast-reroute walker
 Port state and pending bits are flip-flops, so an event is taken in the cycle
 it arrives and ``evt_ready`` is low only around reset. The walker serves
 pending ports in round-robin order, from the lowest pending port above the
-last one walked, so a port that keeps failing cannot hold the others off. A
+last one walked, so a port that keeps failing cannot hold the others off. In
+the final revision queued reverts are chosen by the same search, from the
+port of the last revert. A
 walk reads the port's list head from the list-head registers and then runs a
 three-cycle loop:
 
@@ -230,8 +232,8 @@ at a time.
   the walker uses the bank in either copy, about one cycle in four with random
   traffic. In the final revision it also waits out the cycle after each group
   that the walker decides on, and it first reads the entry that it replaces,
-  in a read of its own, for the primary port that the revert restart rule
-  compares.
+  in a read of its own, for the primary port, link and last flag that the
+  revert restart rule compares.
 * A table read returns the corrected entry from a free copy, or from the other
   copy if the first is uncorrectable.
 
@@ -587,7 +589,7 @@ mean register clock arrival. A register on a port path therefore needs hold
 delay for the hold uncertainty and for the 5% derates, which make the port's
 reference clock early and the register's clock late. At FF that is about 45
 ps on ``hv_in``, whose flops capture the port directly. Each ``hv_in`` bit
-gets two delay cells in series (HB4 and HB2, about 55 ps at FF), fixed beside
+gets two delay cells in series (HB4 and HB1, about 53 ps at FF), fixed beside
 its flop in the west column, so that no hold repair is needed there. The
 ``hv_out`` ports take an HB2 delay cell as their port buffer for the same
 reason on the output side. The request data ports (``req*_shim``,
@@ -701,9 +703,16 @@ layouts met 893 ps before the speed grade stage made any setup swap (runs,
 speed grade 1.12 GHz for release 1.2).
 
 The router's timer reads the ``rst_n`` to ``evt_ready`` path about 55 ps
-worse than sign-off. The ECO stage and the speed grade stage leave that path
-out of their setup repair, and closure at both grades is judged by the
-sign-off command's timing.
+worse than sign-off. The clock tree, routing, ECO and speed grade stages
+leave that path out of their setup repair, and closure at both grades is
+judged by the sign-off command's timing.
+
+``rst_n`` keeps its 300 ps outside the block at 1.12 GHz, so every path from
+it loses the whole 50 ps there, and each kind of ``rst_n`` endpoint is to
+keep 20 ps at SS at that grade. The ECO stage, which times the 1.06 GHz
+grade, gives ``rst_n`` 50 ps more input delay in its session, so that its
+sizing of paths under 30 ps reaches the reset paths with their 1.12 GHz
+slack, and the speed grade stage's threshold swaps see ``rst_n`` 10 ps late.
 
 Power recovery
 --------------
@@ -821,7 +830,12 @@ second cut). The clock branches of the header vector columns, the scan order
 by clock leaf and the removal of the engine's request copies took it to
 55.7% routed (runs, closure of both revisions), and the fixed header vector
 repeaters, the clock branches trimmed after the tree and the delay cells at
-the request data ports to 53.8% (runs, area recovery for release 1.1).
+the request data ports to 53.8% (runs, area recovery for release 1.1). After
+the window, revert order and reset margin work it fills 53.9% as routed,
+since the placer no longer keeps the buffers of its own early repair passes,
+the header vector's first stage drives its wire without a buffer and each
+``hv_in`` bit takes a smaller second delay cell (runs, window, revert order
+and reset margin).
 
 The final revision keeps the outline, all pin positions and the macro
 placement of the base. The frozen base stays as it is:

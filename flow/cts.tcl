@@ -310,6 +310,12 @@ source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# The router's timer reads the rst_n to evt_ready through path about 64 ps worse than sign-off does,
+# for the reason given in the ECO stage, and in one run this repair put 709 buffers on the rst_n tree
+# for it. The path is left out of the setup repair and reports of this stage and the routing stage,
+# not out of sign-off.
+set_false_path -setup -from [get_ports rst_n] -to [get_ports evt_ready]
+
 # Repair runs on global routes, as at the routing stage. The placement estimate takes every clock
 # wire as M5, while the long wires of the header vector branches are routed higher and came out
 # about 40 ps faster, so hold repair on the estimate padded the hv_in paths against a late clock.

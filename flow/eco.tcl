@@ -15,6 +15,12 @@ prepare_routed_timing
 # sign-off.
 set_false_path -setup -from [get_ports rst_n] -to [get_ports evt_ready]
 
+# RESET PATHS
+# rst_n keeps its 300 ps outside the block at the 1.12 GHz grade, so its paths lose the whole 50 ps
+# there, and the speed grade stage can only swap thresholds. Here they are timed with the input delay
+# that gives them their 1.12 GHz slack, so that the sizing below reaches the cells of the reset tree.
+set_input_delay {*}[at_mean_arrival clk] -max [expr {300 + $eco_grade_period_cut}] [get_ports rst_n]
+
 set block [ord::get_db_block]
 file delete -force $pnr_dir/5_eco_drc.rpt
 

@@ -26,6 +26,12 @@ foreach corner {ss ff} {
 # its hold guard and its worst slacks, not out of sign-off.
 set_false_path -from [get_ports rst_n] -to [get_ports evt_ready]
 
+# RESET MARGIN
+# rst_n keeps its 300 ps outside the block at both grades, so its paths lose the whole 50 ps of the
+# shorter period, and every kind of them is to keep 20 ps at SS. The swaps see rst_n later by
+# grade_reset_extra, so that its paths are repaired to the margin plus that.
+set_input_delay {*}[at_mean_arrival clk] -max [expr {300 + $grade_reset_extra}] [get_ports rst_n]
+
 set block [ord::get_db_block]
 proc layout_state {} {
     set state {}
@@ -280,8 +286,8 @@ lassign [dict get $column_after west] early early_pin early_corner
 lassign [dict get $column_after east] late late_pin late_corner
 puts $summary [format "hv_column_window_ps      west earliest %.1f at %s, east latest %.1f at %s, window %.1f" \
                    $early $early_corner $late $late_corner $grade_column_window]
-puts $summary [format "worst_setup_slack_ss_ps  %.1f before, %.1f after (1.12 GHz, rst_n to evt_ready left out)" \
-                   $setup_before [worst_slack -max -corner ss]]
+puts $summary [format "worst_setup_slack_ss_ps  %.1f before, %.1f after (1.12 GHz, rst_n to evt_ready left out, rst_n %.0f ps late)" \
+                   $setup_before [worst_slack -max -corner ss] $grade_reset_extra]
 puts $summary [format "worst_hold_slack_ps      %.1f before, %.1f after" $hold_before [worst_hold]]
 
 # The ECO stage's delay cells, and the least setup slack at 1.12 GHz through any of them

@@ -160,6 +160,7 @@ foreach stage {u_hv_stage1 u_hv_stage2} side {west east} {
         set pin [[lindex [$bterm getBPins] 0] getBBox]
         set delay_cells {}
         if {$side eq "west"} {
+            $inst swapMaster [[ord::get_db] findMaster $hv_first_stage_cell]
             set net [$bterm getNet]
             foreach cell $hv_in_delay_cells {
                 set buffer [insert_buffer -buffer_cell $cell -net [$net getName] \
@@ -230,7 +231,7 @@ foreach stage {u_hv_stage1 u_hv_stage2} side {west east} {
         $inst setOrient [$row getOrient]
         $inst setLocation $start [[$row getBBox] yMin]
         $inst setPlacementStatus FIRM
-        lset spans $span 0 [expr {$start + $width}]
+        lset spans $span 0 [expr {$start + [[$inst getMaster] getWidth]}]
         lset rows $index 2 $spans
     }
 

@@ -75,11 +75,15 @@ foreach bterm [$block getBTerms] {
 puts "$port_buffers ports buffered"
 
 # GLOBAL PLACEMENT
-# Timing-driven at the real clock. The fences hold the header vector stages at the core edges.
+# Timing-driven at the real clock. The fences hold the header vector stages at the core edges. The
+# placer's own repair passes run at overflows of 0.3 and 0.18, on cells that are still far from their
+# places, and kept 183 um2 of buffers in the final revision, 1.7 points of its rows. They are left
+# out, so that the net weights alone steer placement and the repairs below size and buffer the
+# placed netlist.
 if {[info exists ::env(PRE_PLACE_TCL)]} {
     source $::env(PRE_PLACE_TCL)
 }
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # The placer pulls an input's buffer toward its loads, up to 180 um from the pin for some AXI data
 # ports, and the wire from the port is kept from repair. Each goes back to the core's edge beside

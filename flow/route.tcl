@@ -8,6 +8,8 @@ read_db $pnr_dir/3_cts.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+# As at the clock tree stage, the rst_n to evt_ready path is left out of setup repair and reports.
+set_false_path -setup -from [get_ports rst_n] -to [get_ports evt_ready]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells

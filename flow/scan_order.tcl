@@ -74,6 +74,23 @@ proc hop {from to} {
     return [expr {abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}]
 }
 
+# The flops from the chain's end on, each the nearest to the one before, and the new end.
+proc nearest_first {end flops} {
+    set order {}
+    while {[llength $flops]} {
+        set best 0
+        for {set index 1} {$index < [llength $flops]} {incr index} {
+            if {[hop $end [lindex $flops $index]] < [hop $end [lindex $flops $best]]} {
+                set best $index
+            }
+        }
+        set end [lindex $flops $best]
+        lappend order $end
+        set flops [lreplace $flops $best $best]
+    }
+    return [list $order $end]
+}
+
 set wire_before 0
 set wire_after 0
 set leaf_changes_before 0
@@ -99,8 +116,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
     # ORDER BY CLOCK LEAF
     # Flops on one leaf net are clocked within a few picoseconds of each other, so a hop between them
-    # needs no hold cell. Within each part the flops are gathered by leaf, in the order in which the
-    # leaves first appear. The first and last flops stay, so the ports and latches keep their nets.
+    # needs no hold cell. Within each part the flops are gathered by leaf. The first and last flops
+    # stay, so the ports and latches keep their nets. Each hop also loads a functional output, so the
+    # next leaf is the one with a flop nearest to the chain's end so far, and each leaf's flops follow
+    # nearest first. Leaves taken in the order in which they first appeared left hops of up to 177 um,
+    # which put 33 fF on an AXI data register and cost the clock tree stage's repair 240 ps there.
     set lines {}
     set position 0
     set flop_count 0
@@ -123,7 +143,33 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                 set tail [dict get $groups [leaf_of $last]]
                 dict unset groups [leaf_of $last]
             }
-            set order [list $first {*}[concat {*}[dict values $groups]] {*}$tail $last]
+            set order [list $first]
+            set end $first
+            set leaves {}
+            dict for {leaf members} $groups {
+                if {[llength $members]} {
+                    lappend leaves $leaf
+                }
+            }
+            while {[llength $leaves]} {
+                set best ""
+                foreach leaf $leaves {
+                    foreach inst [dict get $groups $leaf] {
+                        set distance [hop $end $inst]
+                        if {$best eq "" || $distance < [lindex $best 0]} {
+                            set best [list $distance $leaf]
+                        }
+                    }
+                }
+                set leaf [lindex $best 1]
+                set leaves [lsearch -all -inline -not -exact $leaves $leaf]
+                lassign [nearest_first $end [dict get $groups $leaf]] members end
+                lappend order {*}$members
+            }
+            if {[llength $tail]} {
+                lappend order {*}[lindex [nearest_first $end $tail] 0]
+            }
+            lappend order $last
             for {set index 1} {$index < [llength $part]} {incr index} {
                 incr wire_before [hop [lindex $part [expr {$index - 1}]] [lindex $part $index]]
                 incr wire_after [hop [lindex $order [expr {$index - 1}]] [lindex $order $index]]

@@ -69,10 +69,11 @@ set macro_south_band 8.64               ;# core edge to the macro row
 set macro_halo 1.08                     ;# rows kept back from every macro edge
 set label_channel 6.48                  ;# pin edge to pin edge of a label pair
 set hv_column 4.86                      ;# header vector fence at each side
-# Each hv_in port is buffered by two delay cells in series, about 55 ps at FF, because its flop
+# Each hv_in port is buffered by two delay cells in series, about 53 ps at FF, because its flop
 # captures a port with no minimum input delay. The derates on the port's reference clock and the
-# flop's clock, the hold uncertainty and the repair margin ask for 45 to 55 ps there.
-set hv_in_delay_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+# flop's clock, the hold uncertainty and the repair margin ask for 45 to 55 ps there. An HB2 in place
+# of the HB1 gave 62 ps for 15 um2 more.
+set hv_in_delay_cells {HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 
 # Each column's clock branch: a root under the clk pin, offset toward its column, a chain of buffers
 # at the column's top, a driver at the column's middle, four trunk buffers and sixteen leaves of 64
@@ -95,6 +96,10 @@ set hv_clock_offset_limit {west -8 east 46}   ;# ps, late at SS
 # edge.
 set hv_repeater_channel {u_core.u_label_l0_b2.u_macro u_core.u_label_l0_b3.u_macro}
 set hv_repeater_cell INVx4_ASAP7_75t_R
+# The first stage drives the wire to its repeater, about 72 um. As an SDFHx1 it took a BUFx2 on about
+# 600 bits in the repair on global routes, which read it at 220 to 360 ps of slew. The x2 flop costs a
+# fifth of that buffer's area.
+set hv_first_stage_cell SDFHx2_ASAP7_75t_R
 set hv_repeater_offset 1.62             ;# um from the west macro to the first lane
 set hv_repeater_lanes 4
 set hv_repeater_step 0.81               ;# um
@@ -299,6 +304,7 @@ set eco_grade_period_cut 50             ;# ps, 943 less 893
 # SPEED GRADE
 # Threshold swaps aim for this much setup slack at 1.12 GHz on the router's extraction.
 set grade_setup_margin 12               ;# ps
+set grade_reset_extra 10                ;# ps more for the paths from rst_n
 # Sign-off's window for port registers is 44.65 ps at 1.12 GHz. The columns are held a little inside.
 set grade_column_window 42              ;# ps
 
