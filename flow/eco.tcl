@@ -22,6 +22,7 @@ set_false_path -setup -from [get_ports rst_n] -to [get_ports evt_ready]
 set_input_delay {*}[at_mean_arrival clk] -max [expr {300 + $eco_grade_period_cut}] [get_ports rst_n]
 
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 file delete -force $pnr_dir/5_eco_drc.rpt
 
 # TIMING ON THE ROUTED WIRES
@@ -59,6 +60,58 @@ foreach corner {ss ff} {
 set hold_pins [dict keys $hold_pins]
 set setup_fix [expr {$setup_before < $eco_setup_margin}]
 
+# THROUGH PATH
+# rst_n reaches evt_ready through one gate between the two port buffers. The earlier stages leave the
+# path out of setup repair, but their hold repair, which reads it about 33 ps worse than sign-off
+# does, can still put a delay cell on it, and the gate keeps the size that placement gave it. Here
+# any buffer or delay cell between the gate and the evt_ready port buffer comes out, and the gate
+# becomes the SLVT AND2x4 that release 1.4's layouts had. The rst_n port buffer also drives the wire
+# to the reset tree, 8 fF in these layouts against 2 fF in release 1.4's, so the tree's loads move
+# behind a buffer of their own beside it, and the port buffer drives the gate and that buffer alone.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+set ready_buffer [[net_driver [[$block findBTerm evt_ready] getNet]] getInst]
+set through_cells {}
+set through_gate [[net_driver [[$ready_buffer findITerm A] getNet]] getInst]
+while {[regexp {^(BUF|HB)} [[$through_gate getMaster] getName]]} {
+    lappend through_cells $through_gate
+    set through_gate [[net_driver [[$through_gate findITerm A] getNet]] getInst]
+}
+if {![string match AND2x* [[$through_gate getMaster] getName]]} {
+    error "evt_ready is driven through [$through_gate getName] ([[$through_gate getMaster] getName]), not an AND2"
+}
+set reset_buffer ""
+foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
+    set reset_buffer [$iterm getInst]
+}
+if {$reset_buffer eq "" || [llength [[[$block findBTerm rst_n] getNet] getITerms]] != 1} {
+    error "rst_n does not meet one port buffer"
+}
+set reset_net [[$reset_buffer findITerm Y] getNet]
+set tree_pins {}
+foreach iterm [$reset_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $through_gate} {
+        lappend tree_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+if {[lsearch -exact [lmap iterm [$through_gate getITerms] {$iterm getNet}] $reset_net] < 0} {
+    error "the evt_ready gate [$through_gate getName] does not take rst_n from its port buffer"
+}
+set split_tree [expr {[llength $tree_pins] > 1 || ([llength $tree_pins] == 1
+                      && [[[$block findInst [file dirname [lindex $tree_pins 0]]] getMaster] getName] ne $reset_tree_cell)}]
+set through_fix [expr {[llength $through_cells] || [[$through_gate getMaster] getName] ne $through_gate_cell
+                       || $split_tree}]
+# The root buffer adds a stage to every reset path, so the sizing below runs after it.
+if {$split_tree} {
+    set setup_fix 1
+}
+
 # Design repair leaves the nets of a port under case analysis alone, so the case on scan_en is
 # lifted while its tree is counted and repaired.
 proc limit_faults {} {
@@ -74,7 +127,7 @@ puts "[llength $hold_pins] pins to fix for hold, $limit_faults slew and load fau
 # Fill comes out first, so that the new cells find room. Every net whose pins changed or moved loses
 # its wires and is routed again.
 set hold_fixes 0
-set edits [expr {[llength $hold_pins] || $setup_fix || $limit_faults}]
+set edits [expr {[llength $hold_pins] || $setup_fix || $limit_faults || $through_fix}]
 if {$edits} {
     remove_fillers
     set places {}
@@ -82,6 +135,34 @@ if {$edits} {
         dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
     global_route -start_incremental
+    set rewired {}
+    if {$through_fix} {
+        $ready_buffer setDoNotTouch 0
+        set gate_output [[$through_gate findITerm Y] getNet]
+        foreach cell $through_cells {
+            set output [[$cell findITerm Y] getNet]
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output
+        }
+        [$ready_buffer findITerm A] connect $gate_output
+        $ready_buffer setDoNotTouch 1
+        lappend rewired $gate_output
+        $through_gate swapMaster [[ord::get_db] findMaster $through_gate_cell]
+        # Outside setup repair the gate reads as all slack, which the repairs would give back for area,
+        # and setup repair put a buffer ahead of it to speed the reset tree, so the gate and both its
+        # nets are kept from them.
+        $through_gate setDoNotTouch 1
+        $gate_output setDoNotTouch 1
+        if {$split_tree} {
+            set box [$reset_buffer getBBox]
+            set root [insert_buffer -buffer_cell $reset_tree_cell -load_pins $tree_pins \
+                          -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+                          -buffer_name reset_tree_root -net_name reset_tree_root]
+            set root [$block findInst [get_full_name $root]]
+            lappend rewired $reset_net [[$root findITerm Y] getNet]
+        }
+        $reset_net setDoNotTouch 1
+    }
     foreach name $hold_pins {
         insert_buffer -buffer_cell [lindex $hold_cells end] -load_pins [list $name] \
             -buffer_name eco_hold -net_name eco_hold
@@ -108,6 +189,9 @@ if {$edits} {
                 dict set changed [[$iterm getNet] getName] [$iterm getNet]
             }
         }
+    }
+    foreach net $rewired {
+        dict set changed [$net getName] $net
     }
     foreach net [dict values $changed] {
         if {[$net getWire] ne "NULL"} {
@@ -141,6 +225,8 @@ if {$edits} {
     extract_and_time
 }
 set summary [open $pnr_dir/5_eco_summary.txt w]
+puts $summary [format "through_path             %d cells taken out, gate %s, %d reset tree pins behind a root buffer" \
+                   [llength $through_cells] $through_gate_cell [expr {$split_tree ? [llength $tree_pins] : 0}]]
 puts $summary [format "hold_fixes               %d" $hold_fixes]
 puts $summary [format "setup_repair_run         %d" $setup_fix]
 puts $summary [format "limit_faults             %d before, %d after" $limit_faults [limit_faults]]

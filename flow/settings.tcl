@@ -300,6 +300,8 @@ set eco_setup_margin 30                 ;# ps
 # the reserve above 50 ps.
 set eco_hold_setup_reserve 130          ;# ps of setup slack for a delay cell within the margin
 set eco_grade_period_cut 50             ;# ps, 943 less 893
+set through_gate_cell AND2x4_ASAP7_75t_SL
+set reset_tree_cell BUFx6f_ASAP7_75t_SL
 
 # SPEED GRADE
 # Threshold swaps aim for this much setup slack at 1.12 GHz on the router's extraction.
