@@ -38,6 +38,60 @@ set setup_before [worst_slack -max -corner ss]
 set hold_before [expr {min([worst_slack -min -corner ss], [worst_slack -min -corner ff])}]
 puts [format "before: setup %.1f ps at SS, hold %.1f ps" $setup_before $hold_before]
 
+# CLOCK OFFSET
+# The project's clock report holds the mean register arrivals of clk and axi_clk within 20 ps of each
+# other at SS on the extracted wires. The clock tree stage balances them by whole buffers on global
+# routes, and the base's extracted trees came out 24.9 ps apart. Here the balance buffers take a
+# slower or a faster flavour, one at a time, until the gap at SS is within clock_offset_window. That
+# comes ahead of the hold fixes below, since a later axi_clk takes hold from the paths into it.
+set clock_offset_window 16              ;# ps
+proc clock_offset {} {
+    set means {}
+    foreach clock {clk axi_clk} {
+        dict set means $clock [::clock_arrival::mean [dict get [::clock_arrival::sinks $clock] ss]]
+    }
+    return [expr {[dict get $means axi_clk] - [dict get $means clk]}]
+}
+set balance_buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_balance_(clk|axi_clk)} [$inst getName] -> balanced_port]} {
+        lappend balance_buffers $inst
+    }
+}
+if {![llength $balance_buffers]} {
+    set balanced_port none
+}
+set offset_before [clock_offset]
+set offset_swaps {}
+for {set step 0} {$step < 40} {incr step} {
+    set offset [clock_offset]
+    puts [format "clock offset: axi_clk %.1f ps against clk" $offset]
+    if {abs($offset) <= $clock_offset_window} {
+        break
+    }
+    # The buffers delay their own port's tree: slow them to move that tree later, speed them to move it
+    # earlier.
+    set later [expr {($offset < 0) == ($balanced_port eq "axi_clk")}]
+    set step_map [expr {$later ? {SL L L R} : {R L L SL}}]
+    set swapped 0
+    foreach buffer $balance_buffers {
+        set master [[$buffer getMaster] getName]
+        regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavour
+        if {![dict exists $step_map $flavour]} {
+            continue
+        }
+        set target $base[dict get $step_map $flavour]
+        replace_cell [get_cells [$buffer getName]] [get_lib_cells */$target]
+        lappend offset_swaps "[$buffer getName] $master>$target"
+        set swapped 1
+        break
+    }
+    if {!$swapped} {
+        error [format "clk and axi_clk still %.1f ps apart with every balance buffer swapped" $offset]
+    }
+}
+set offset_after [clock_offset]
+
 # ENDPOINTS TO FIX
 # An endpoint that misses hold at either corner gets a delay cell in front of its own pin, so that
 # nothing else on the net is slowed. So does one within the ECO's hold margin that has setup slack
@@ -225,6 +279,8 @@ if {$edits} {
     extract_and_time
 }
 set summary [open $pnr_dir/5_eco_summary.txt w]
+puts $summary [format "clock_offset_ps          %.1f before, %.1f after, %d swaps %s" $offset_before $offset_after \
+                   [llength $offset_swaps] [join $offset_swaps {, }]]
 puts $summary [format "through_path             %d cells taken out, gate %s, %d reset tree pins behind a root buffer" \
                    [llength $through_cells] $through_gate_cell [expr {$split_tree ? [llength $tree_pins] : 0}]]
 puts $summary [format "hold_fixes               %d" $hold_fixes]
