@@ -217,6 +217,26 @@ the typical-only fakeram models, so every slack here is an estimate.
      - 20
      - 0
      - 5,772, spares included (54.31% of the rows)
+   * - Base, window select flop and reset paths repaired at the ECO stage,
+       1.06 and 1.12 GHz (window writes, revert order and reset margin)
+     - ``bdca314``
+     - GDS, sign-off at both grades
+     - +62.5, +19.4 at 1.12 GHz
+     - 0
+     - +8.3 (FF)
+     - 5
+     - 0
+     - 5,258, spares included (49.48% of the rows)
+   * - Final revision, the same with round-robin reverts and relink restarts,
+       1.06 and 1.12 GHz (window writes, revert order and reset margin)
+     - ``bdca314``
+     - GDS, sign-off at both grades
+     - +60.4, +24.6 at 1.12 GHz
+     - 0
+     - +6.5 (FF)
+     - 10
+     - 0
+     - 5,727, spares included (53.89% of the rows)
 
 The records beside this table are "First synthesis and the group count",
 "Trial placement at 1.06 GHz", "First routed base and whole sign-off run",
@@ -225,14 +245,14 @@ The records beside this table are "First synthesis and the group count",
 revisions", "Release 1.0", "Area recovery for release 1.1", "Speed grade
 1.12 GHz for release 1.2", "Power recovery for release 1.3", "Reset margin
 and spare cells for release 1.4", "Reset answers, walk order and revert
-restarts" and the releases.
+restarts", "Window writes, revert order and reset margin" and the releases.
 ``layout_route.png`` and ``layout_final_revision.png`` are the routed base and
-final revision of the record runs on ``88f04ff``, with the spare groups
+final revision of the record runs on ``bdca314``, with the spare groups
 ringed, and
 ``congestion_route.png`` the base's
 congestion at the routing stage of the closure runs. ``layout_place.png`` is
 the placed base of ``2f12d3b``. ``signoff.csv`` holds the figures that the
-sign-off command recorded on the record runs on ``88f04ff`` of all four levels,
+sign-off command recorded on the record runs on ``bdca314`` of all four levels,
 against which its record check compares later runs.
 
 RTL freeze

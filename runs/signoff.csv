@@ -7,18 +7,18 @@ lfib,bench_walk_cycles_per_group,3.311
 lfib,bench_walk_idle_cycles_per_group,3.047
 lfib,bench_walk_read_gap_cycles,3
 lfib,bench_walk_skew_cycles_per_group,384.5
-lfib,cell_area_um2,4980.94
+lfib,cell_area_um2,4992.86
 lfib,core_area_um2,46162.7
 lfib,die_area_um2,48067.2
 lfib,excepted_endpoints,0
 lfib,exceptions,2
-lfib,hold_slack_ns,0.00556
+lfib,hold_slack_ns,0.008257
 lfib,period_ns,0.943
-lfib,power_mw,128.753
-lfib,setup_slack_ns,0.066293
-lfib,synth_cells,23638
-lfib,timed_endpoints,32558
-lfib,wire_length_um,636040
+lfib,power_mw,128.831
+lfib,setup_slack_ns,0.062535
+lfib,synth_cells,23656
+lfib,timed_endpoints,32562
+lfib,wire_length_um,661620
 lfib_1120,bench_activity_end_ns,28364
 lfib_1120,bench_activity_start_ns,24797
 lfib_1120,bench_latency_cycles,8
@@ -27,18 +27,18 @@ lfib_1120,bench_walk_cycles_per_group,3.311
 lfib_1120,bench_walk_idle_cycles_per_group,3.047
 lfib_1120,bench_walk_read_gap_cycles,3
 lfib_1120,bench_walk_skew_cycles_per_group,384.5
-lfib_1120,cell_area_um2,4980.94
+lfib_1120,cell_area_um2,4992.86
 lfib_1120,core_area_um2,46162.7
 lfib_1120,die_area_um2,48067.2
 lfib_1120,excepted_endpoints,0
 lfib_1120,exceptions,2
-lfib_1120,hold_slack_ns,0.00556
+lfib_1120,hold_slack_ns,0.008257
 lfib_1120,period_ns,0.893
-lfib_1120,power_mw,136.088
-lfib_1120,setup_slack_ns,0.020431
-lfib_1120,synth_cells,23638
-lfib_1120,timed_endpoints,32558
-lfib_1120,wire_length_um,636040
+lfib_1120,power_mw,136.17
+lfib_1120,setup_slack_ns,0.019425
+lfib_1120,synth_cells,23656
+lfib_1120,timed_endpoints,32562
+lfib_1120,wire_length_um,661620
 lfib_revert,bench_activity_end_ns,33836
 lfib_revert,bench_activity_start_ns,30050
 lfib_revert,bench_latency_cycles,8
@@ -49,18 +49,18 @@ lfib_revert,bench_walk_cycles_per_group,3.33
 lfib_revert,bench_walk_idle_cycles_per_group,3.047
 lfib_revert,bench_walk_read_gap_cycles,3
 lfib_revert,bench_walk_skew_cycles_per_group,384.5
-lfib_revert,cell_area_um2,5506.81
+lfib_revert,cell_area_um2,5462.02
 lfib_revert,core_area_um2,46162.7
 lfib_revert,die_area_um2,48067.2
 lfib_revert,excepted_endpoints,0
 lfib_revert,exceptions,2
-lfib_revert,hold_slack_ns,0.010514
+lfib_revert,hold_slack_ns,0.006472
 lfib_revert,period_ns,0.943
-lfib_revert,power_mw,130.988
-lfib_revert,setup_slack_ns,0.063042
-lfib_revert,synth_cells,25890
-lfib_revert,timed_endpoints,38484
-lfib_revert,wire_length_um,678335
+lfib_revert,power_mw,131.043
+lfib_revert,setup_slack_ns,0.0604
+lfib_revert,synth_cells,26022
+lfib_revert,timed_endpoints,38514
+lfib_revert,wire_length_um,656148
 lfib_revert_1120,bench_activity_end_ns,32044
 lfib_revert_1120,bench_activity_start_ns,28459
 lfib_revert_1120,bench_latency_cycles,8
@@ -71,15 +71,15 @@ lfib_revert_1120,bench_walk_cycles_per_group,3.33
 lfib_revert_1120,bench_walk_idle_cycles_per_group,3.047
 lfib_revert_1120,bench_walk_read_gap_cycles,3
 lfib_revert_1120,bench_walk_skew_cycles_per_group,384.5
-lfib_revert_1120,cell_area_um2,5506.81
+lfib_revert_1120,cell_area_um2,5462.02
 lfib_revert_1120,core_area_um2,46162.7
 lfib_revert_1120,die_area_um2,48067.2
 lfib_revert_1120,excepted_endpoints,0
 lfib_revert_1120,exceptions,2
-lfib_revert_1120,hold_slack_ns,0.010514
+lfib_revert_1120,hold_slack_ns,0.006472
 lfib_revert_1120,period_ns,0.893
-lfib_revert_1120,power_mw,138.448
-lfib_revert_1120,setup_slack_ns,0.013042
-lfib_revert_1120,synth_cells,25890
-lfib_revert_1120,timed_endpoints,38484
-lfib_revert_1120,wire_length_um,678335
+lfib_revert_1120,power_mw,138.507
+lfib_revert_1120,setup_slack_ns,0.024566
+lfib_revert_1120,synth_cells,26022
+lfib_revert_1120,timed_endpoints,38514
+lfib_revert_1120,wire_length_um,656148
