@@ -169,13 +169,13 @@ routed block's clock tree, rather than these figures.
 
 Sign-off measured these mean arrivals over the registers of each clock, with
 the port's driver and midway between the early and late derates (``make
-signoff`` and ``make revert-signoff`` with ``--release`` on ``e28d73a``,
-release 1.4). Both grades time the same clock trees on the same parasitics, so
-the means do not depend on the grade, and the 1.12 GHz runs (``make
-signoff-1120`` and ``make revert-signoff-1120`` of the same release) measured
-the same figures. The block's SDC takes the register
-nearest the mean as its reference, at that register's late arrival for setup
-and its early arrival for hold.
+signoff`` and ``make revert-signoff`` with ``--record`` on ``bdca314``, the
+commit that the layouts and views come from). Both grades time the same clock
+trees on the same parasitics, so the means do not depend on the grade, and the
+1.12 GHz runs (``make signoff-1120`` and ``make revert-signoff-1120`` with
+``--record`` on ``bdca314``) measured the same figures. The block's SDC takes
+the register nearest the mean as its reference, at that register's late
+arrival for setup and its early arrival for hold.
 
 .. list-table::
    :header-rows: 1
@@ -188,36 +188,36 @@ and its early arrival for hold.
      - FF
    * - ``clk``
      - base
-     - 349.8 ps
-     - 257.8 ps
-     - 207.4 ps
+     - 361.4 ps
+     - 265.5 ps
+     - 213.3 ps
    * - ``axi_clk``
      - base
-     - 335.8 ps
-     - 254.0 ps
-     - 207.4 ps
+     - 349.5 ps
+     - 263.2 ps
+     - 214.2 ps
    * - ``clk``
      - final
-     - 356.5 ps
-     - 261.6 ps
-     - 209.5 ps
+     - 354.8 ps
+     - 262.3 ps
+     - 211.9 ps
    * - ``axi_clk``
      - final
-     - 352.1 ps
-     - 265.7 ps
-     - 217.4 ps
+     - 341.6 ps
+     - 257.1 ps
+     - 209.5 ps
 
 Paths through the block
 -----------------------
 
 One input reaches an output without passing a register. ``rst_n`` gates
 ``evt_ready``, so that ``evt_ready`` is low while the block is in reset. The
-routed netlists of both revisions of release 1.4 (``make views`` and ``make
-revert-views`` on ``e28d73a``) were searched for others by ``make
-through-paths``, which traces the timer's arcs back from every output to the
-inputs other than the clocks, with no constraints at all. There are none. The
-same search found a path that was added to a copy of the base's netlist, an
-AND gate from ``hv_in[0]`` into the port buffer of ``hv_out[0]``.
+routed netlists of both revisions (``make views`` and ``make revert-views`` on
+``bdca314``) were searched for others by ``make through-paths``, which traces
+the timer's arcs back from every output to the inputs other than the clocks,
+with no constraints at all. There are none. The same search found a path that
+was added to a copy of the base's netlist, an AND gate from ``hv_in[0]`` into
+the port buffer of ``hv_out[0]``.
 
 The path is timed against both budgets, 300 ps before ``rst_n`` and the event
 ports' budget after ``evt_ready``, both counted from the mean clock arrival. A
@@ -237,20 +237,20 @@ delays of 0 leave at FF, at either grade.
      - Delay at FF
      - Hold margin at FF
    * - base
-     - 60 to 74 ps
-     - 37 to 42 ps
-     - 30 ps
+     - 61 to 77 ps
+     - 37 to 43 ps
+     - 31 ps
    * - final
-     - 71 to 86 ps
-     - 42 to 48 ps
-     - 37 ps
+     - 64 to 80 ps
+     - 39 to 45 ps
+     - 33 ps
 
 Either side may take the spare time while the other keeps to its budget. The
 next table gives the side's limit in that case. The limits follow from the
 sign-off setup slack at SS of the paths from ``rst_n`` and of the paths to
 ``evt_ready`` (``make signoff``, ``make signoff-1120``, ``make
-revert-signoff`` and ``make revert-signoff-1120`` with ``--release`` on
-``e28d73a``). Limits and margins are rounded down. Before ``rst_n`` counts up
+revert-signoff`` and ``make revert-signoff-1120`` with ``--record`` on
+``bdca314``). Limits and margins are rounded down. Before ``rst_n`` counts up
 to the driver's input, and after ``evt_ready`` counts from the pin.
 
 .. list-table::
@@ -263,29 +263,31 @@ to the driver's input, and after ``evt_ready`` counts from the pin.
      - After ``evt_ready``
    * - base
      - 1.06 GHz
-     - 366 ps
-     - 536 ps
+     - 362 ps
+     - 532 ps
    * - base
      - 1.12 GHz
-     - 332 ps
-     - 486 ps
+     - 337 ps
+     - 482 ps
    * - final
      - 1.06 GHz
-     - 352 ps
-     - 522 ps
+     - 360 ps
+     - 530 ps
    * - final
      - 1.12 GHz
-     - 327 ps
-     - 472 ps
+     - 332 ps
+     - 480 ps
 
-In the base at 1.06 GHz the through path is the tightest path from ``rst_n``,
-with 66.1 ps, and sets both limits. At 1.12 GHz the paths from ``rst_n`` to
-registers and gates lose the whole 50 ps, while the through path loses 25.2
-ps, since the budget of ``evt_ready`` gives back 24.8 ps. The enable of a
-lane clock gate then has 32.4 ps against 40.9 ps on the through path, so it
-sets the limit before ``rst_n`` and the through path the limit after
-``evt_ready``. In the final revision the through path is the tightest from
-``rst_n`` at both grades, with 52.3 and 27.1 ps, and sets both limits.
+In the base the through path is the tightest path from ``rst_n`` at both
+grades, with 62.5 and 37.3 ps, and sets both limits. At 1.12 GHz the paths
+from ``rst_n`` to registers, gates and macros lose the whole 50 ps, while the
+through path loses 25.2 ps, since the budget of ``evt_ready`` gives back 24.8
+ps. In the base the enable of a register file clock gate then comes next, with
+38.5 ps. In the final revision the through path is the tightest from
+``rst_n`` at 1.06 GHz, with 60.4 ps, and sets both limits. At 1.12 GHz the
+write strobe of a group macro has 32.9 ps against 35.2 ps on the through
+path, so it sets the limit before ``rst_n`` and the through path the limit
+after ``evt_ready``.
 
 Pins
 ----
@@ -335,11 +337,11 @@ resets.
 
 Each column has a clock branch of its own, built at the floorplan and left
 alone by the clock tree builder, and stages come off each branch once the tree
-is built. At SS the west column is clocked 28.3 ps before the registers' mean
-arrival in the base and 33.1 ps before it in the final revision, and the east
-column 19.6 and 31.5 ps after it (the project's clock report on the router's
-parasitics, ``make signoff`` and ``make revert-signoff`` with ``--release``
-on ``e28d73a``). Each ``hv_in`` pin passes two delay cells fixed beside its
+is built. At SS the west column is clocked 27.0 ps before the registers' mean
+arrival in the base and 21.2 ps before it in the final revision, and the east
+column 21.9 and 32.0 ps after it (the project's clock report on the router's
+parasitics, ``make signoff`` and ``make revert-signoff`` with ``--record`` on
+``bdca314``). Each ``hv_in`` pin passes two delay cells fixed beside its
 flop, and each ``hv_out`` pin is driven by a delay cell (``HB2xp67_ASAP7_75t_R``) in place of a buffer.
 Both give the hold that a minimum outside delay of 0 needs. The delay cell is a
 weaker driver than the other ports' buffers, so a load above 4 fF costs
@@ -372,7 +374,7 @@ idle lanes, so an average over the whole run would read lower.
 
 Each table macro is clocked through its own clock gate, which is open only in
 cycles with a claim on that macro. Over the window a label macro is clocked in
-22 to 24% of the cycles and a group macro in 47 to 59%. The sign-off figures
+22 to 24% of the cycles and a group macro in 46 to 60%. The sign-off figures
 take the macros' clock energy from the fakeram models, 1.345 pJ on each edge.
 A compiled memory draws less clock energy when deselected, so the saving on
 silicon is smaller than these figures show.
@@ -391,38 +393,37 @@ silicon is smaller than these figures show.
    * - base
      - 1.06 GHz
      - 128.8 mW
-     - 109.6 mW
+     - 109.5 mW
      - 3.6 mW
-     - 8.3 mW
-     - 7.4 mW
+     - 9.3 mW
+     - 6.5 mW
    * - base
      - 1.12 GHz
      - 136.2 mW
      - 115.8 mW
      - 3.8 mW
-     - 8.8 mW
-     - 7.8 mW
+     - 9.8 mW
+     - 6.8 mW
    * - final
      - 1.06 GHz
      - 131.0 mW
-     - 109.5 mW
-     - 4.1 mW
-     - 9.7 mW
-     - 7.6 mW
+     - 109.4 mW
+     - 4.2 mW
+     - 10.8 mW
+     - 6.6 mW
    * - final
      - 1.12 GHz
      - 138.5 mW
-     - 115.8 mW
-     - 4.4 mW
-     - 10.3 mW
-     - 8.0 mW
+     - 115.7 mW
+     - 4.5 mW
+     - 11.4 mW
+     - 7.0 mW
 
 The block's own drop at SS over the window, with the specification's macro
 power and fed only at the feed points, is given below. The power and drop
 figures come from ``make signoff``, ``make signoff-1120``, ``make
-revert-signoff`` and ``make revert-signoff-1120`` with ``--release`` on
-``e28d73a``, which equal those of the record runs on ``391a3f0``. They are
-estimates, because the macro models are typical only.
+revert-signoff`` and ``make revert-signoff-1120`` with ``--record`` on
+``bdca314``. They are estimates, because the macro models are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -434,31 +435,31 @@ estimates, because the macro models are typical only.
      - VSS
    * - base
      - 1.06 GHz
-     - 0.88% (5.54 mV)
-     - 1.36% (8.56 mV)
+     - 0.95% (5.99 mV)
+     - 1.37% (8.61 mV)
    * - base
      - 1.12 GHz
-     - 0.93% (5.85 mV)
-     - 1.43% (9.04 mV)
+     - 1.00% (6.32 mV)
+     - 1.44% (9.10 mV)
    * - final
      - 1.06 GHz
-     - 0.94% (5.89 mV)
-     - 1.38% (8.66 mV)
+     - 1.06% (6.68 mV)
+     - 1.36% (8.59 mV)
    * - final
      - 1.12 GHz
-     - 0.99% (6.22 mV)
-     - 1.45% (9.15 mV)
+     - 1.12% (7.05 mV)
+     - 1.44% (9.07 mV)
 
 **The chip's drop from the bumps to the feed points must stay within 3% less
-the block's drop**, that is 2.06% on VDD and 1.62% on VSS at 1.06 GHz, and
-2.01% and 1.54% at 1.12 GHz. Each figure is taken from the revision with the
+the block's drop**, that is 1.94% on VDD and 1.63% on VSS at 1.06 GHz, and
+1.88% and 1.55% at 1.12 GHz. Each figure is taken from the revision with the
 larger drop and rounded down, so it covers both revisions.
 
 Scan
 ----
 
 * Eight chains, from ``scan_in[i]`` to ``scan_out[i]``, whose lengths differ
-  by one flip-flop at most (868 and 869 in the base, 1,052 and 1,053 in the
+  by one flip-flop at most (869 and 870 in the base, 1,055 and 1,056 in the
   final revision).
 * ``scan_en`` must be held at 0 in functional mode. It is 1 in shift mode.
 * Shift runs at 100 MHz (10 ns) on both clock ports, in phase, at either
@@ -540,14 +541,15 @@ The timing models hold no period and no port budget, and one set serves both
 grades. ``make grade-models`` and ``make revert-grade-models`` write each
 revision's models at both grades and at SS, TT and FF, from the same layout in
 a folder of their own, and fail unless each corner's two files are the same.
-On ``e28d73a`` (release 1.4) all six pairs were byte-identical.
+On ``e28d73a`` (release 1.4) all six pairs were byte-identical. The check was
+not run again on the layouts of ``bdca314``.
 
 The LEF and the pin order file are identical in both revisions, and CI
 compares them. Sign-off's rebuilt check compares every committed view with the
 one that ``make views`` or ``make revert-views`` has just built, so a layout
 that changes a view fails sign-off until the new view is committed. ``make
 signoff``, ``make signoff-1120``, ``make revert-signoff`` and ``make
-revert-signoff-1120`` with ``--release`` on ``e28d73a`` passed it, the SDC of
+revert-signoff-1120`` with ``--record`` on ``bdca314`` passed it, the SDC of
 the 1.12 GHz grade included. The GDS, netlist and SPEF are not compared there.
 
 Liberty views
@@ -557,16 +559,16 @@ Each view gives every delay arc twice, with the early delays in the group
 that has an ``sdf_cond`` and the late delays in the other. The delays are
 underated, so the chip's derates apply to the block as to any cell. Derated by
 0.95 and 1.05, the through arc gives the delays of the routed netlist on the
-router's parasitics within 0.2 ps at SS and FF in both revisions, the view
-being the slower (both timed with the port driver and load below, release
-1.4's views).
+router's parasitics within 0.5 ps at SS and FF in both revisions, the view
+being the slower (both timed with the port driver and load below, the views
+of ``bdca314``).
 
 The through arc from ``rst_n`` to ``evt_ready`` is the only combinational arc
 in every view. The table gives its delay at a ``BUFx2_ASAP7_75t_R`` driver and
 a 4 fF load, early to late and underated, and the slack of the through path
 when the view is timed as described below, against the sign-off slack
 (``make signoff``, ``make signoff-1120``, ``make revert-signoff`` and ``make
-revert-signoff-1120`` with ``--release`` on ``e28d73a``). The 1.12 GHz figures on the view
+revert-signoff-1120`` with ``--record`` on ``bdca314``). The 1.12 GHz figures on the view
 come from the check below with ``--grade 1120``. Hold does not depend on the grade, and the
 1.12 GHz runs give the same hold as the 1.06 GHz ones.
 
@@ -583,54 +585,54 @@ come from the check below with ``--grade 1120``. Hold does not depend on the gra
      - Setup at sign-off, 1.12 GHz
    * - base
      - SS
-     - 63.9 to 71.4 ps
-     - 65.4 and 57.0 ps
-     - 66.1 and 56.3 ps
-     - 40.2 ps
-     - 40.9 ps
+     - 64.8 to 74.2 ps
+     - 62.0 and 58.2 ps
+     - 62.5 and 57.9 ps
+     - 36.8 ps
+     - 37.3 ps
    * - base
      - TT
-     - 48.1 to 51.1 ps
-     - 88.3 and 40.6 ps
-     - 88.8 and 40.2 ps
-     - 63.1 ps
-     - 63.6 ps
+     - 48.8 to 52.7 ps
+     - 86.3 and 41.5 ps
+     - 86.6 and 41.3 ps
+     - 61.1 ps
+     - 61.4 ps
    * - base
      - FF
-     - 39.1 to 40.4 ps
-     - 100.2 and 31.1 ps
-     - 100.5 and 30.8 ps
-     - 75.0 ps
-     - 75.3 ps
+     - 39.7 to 41.6 ps
+     - 98.7 and 31.8 ps
+     - 99.0 and 31.7 ps
+     - 73.5 ps
+     - 73.8 ps
    * - final
      - SS
-     - 75.4 to 82.5 ps
-     - 51.8 and 69.9 ps
-     - 52.3 and 69.4 ps
-     - 26.6 ps
-     - 27.1 ps
+     - 67.8 to 77.1 ps
+     - 59.5 and 60.6 ps
+     - 60.4 and 59.9 ps
+     - 34.3 ps
+     - 35.2 ps
    * - final
      - TT
-     - 55.7 to 59.0 ps
-     - 78.7 and 49.1 ps
-     - 79.2 and 48.8 ps
-     - 53.5 ps
-     - 54.0 ps
+     - 51.1 to 55.1 ps
+     - 84.2 and 43.3 ps
+     - 84.8 and 42.9 ps
+     - 59.0 ps
+     - 59.6 ps
    * - final
      - FF
-     - 44.7 to 45.9 ps
-     - 93.6 and 37.3 ps
-     - 94.0 and 37.0 ps
-     - 68.4 ps
-     - 68.8 ps
+     - 41.6 to 43.6 ps
+     - 96.9 and 33.4 ps
+     - 97.3 and 33.1 ps
+     - 71.7 ps
+     - 72.1 ps
 
 The clock pins carry the clock tree's latency as its earliest and latest sink,
 not as the mean that the budgets count from. On ``clk`` the earliest sink is
 an SRAM macro, whose clock is hung ahead of the registers. The latest is a
 flop of the second header vector stage, whose column is clocked late (Header
-vector). The range is therefore wide at SS (194.6 to 397.3 ps in the base and
-195.8 to 404.0 ps in the final revision, port driver included). Its midpoint
-lies 53.9 ps before the registers' mean in the base and 56.6 ps in the final
+vector). The range is therefore wide at SS (191.0 to 401.2 ps in the base and
+187.0 to 401.4 ps in the final revision, port driver included). Its midpoint
+lies 65.3 ps before the registers' mean in the base and 60.6 ps in the final
 revision. To check the budgets on a view, take the mean arrival from the table
 in Port timing.
 
@@ -653,17 +655,16 @@ evt_ready`` untimed, and release 1.3's base SS view failed at 1.12 GHz with
 committed view at SS, TT and FF at both grades and tables the worst slack of
 each.
 
-The committed views are those of the layouts on ``88f04ff`` (``runs/``, reset
-answers, walk order and revert restarts), and all twelve runs pass on them.
-The least margins are the final revision's, 1.55 ps of output hold on ``rsp*``
-in its FF view and 1.43 ps of setup on ``rst_n`` in its SS view at 1.12 GHz:
-counting from the latest sink is pessimistic for output hold and for input
-setup. Release 1.4's final FF view failed that hold by 3.54 ps. CI runs the SS
-views of both revisions at both grades. The table below and the other measured
-figures of this note are release 1.4's and were not measured again on the new
-layouts. For release 1.4's base SS view the check and sign-off at SS (``make
-signoff`` and ``make signoff-1120`` with ``--release`` on ``e28d73a``) gave
-these slacks. Hold is the same at both grades. Sign-off lists each endpoint's
+The committed views are those of the layouts on ``bdca314``, which the record
+runs rebuilt and compared, and all twelve runs pass on them. The least
+margins are the final revision's, 0.15 ps of output hold on ``scan_out`` in
+its FF view, against 42.6 ps at sign-off at FF, and 20.9 ps of setup on
+``rst_n`` in its SS view at 1.12 GHz: counting from the latest sink is
+pessimistic for output hold and for input setup. Release 1.4's final FF view
+failed output hold on ``rsp*`` by 3.54 ps. CI runs the SS views of both
+revisions at both grades. For the base SS view the check and sign-off at SS
+(``make signoff`` and ``make signoff-1120`` with ``--record`` on ``bdca314``)
+gave these slacks. Hold is the same at both grades. Sign-off lists each endpoint's
 worst path only, so an input group's figure is the worst of the paths that it
 lists from that group.
 
@@ -679,100 +680,101 @@ lists from that group.
      - Setup on the view, 1.12 GHz
      - Setup at sign-off, 1.12 GHz
    * - ``req0_*``, ``req1_*``
-     - 133.4 ps
-     - 124.9 ps
-     - 157.3 ps
-     - 52.9 ps
-     - 103.5 ps
-     - 127.4 ps
+     - 143.2 ps
+     - 107.0 ps
+     - 148.6 ps
+     - 40.5 ps
+     - 113.3 ps
+     - 118.7 ps
    * - ``evt_valid``, ``evt_port``, ``evt_up``
-     - 114.4 ps
-     - 131.9 ps
-     - 133.3 ps
-     - 60.8 ps
-     - 89.2 ps
-     - 108.1 ps
+     - 81.1 ps
+     - 88.6 ps
+     - 86.7 ps
+     - 23.4 ps
+     - 55.9 ps
+     - 61.5 ps
    * - ``hv_in``
-     - 125.4 ps
-     - 157.7 ps
-     - 153.0 ps
-     - 66.2 ps
-     - 102.3 ps
-     - 129.9 ps
+     - 161.4 ps
+     - 128.3 ps
+     - 173.3 ps
+     - 51.6 ps
+     - 138.3 ps
+     - 150.2 ps
    * - ``rst_n``
-     - 65.4 ps
-     - 57.0 ps
-     - 66.1 ps
-     - 49.6 ps
-     - 15.8 ps
-     - 32.4 ps
+     - 62.0 ps
+     - 58.2 ps
+     - 62.5 ps
+     - 43.0 ps
+     - 32.9 ps
+     - 37.3 ps
    * - ``scan_in``
-     - 76.6 ps
-     - 118.6 ps
-     - 95.0 ps
-     - 21.1 ps
-     - 51.4 ps
-     - 69.8 ps
+     - 87.6 ps
+     - 102.6 ps
+     - 98.3 ps
+     - 37.1 ps
+     - 62.4 ps
+     - 73.1 ps
    * - ``s_axi_*`` inputs
-     - 228.7 ps
-     - 85.3 ps
-     - 239.6 ps
-     - 48.5 ps
-     - 178.3 ps
-     - 189.2 ps
+     - 364.6 ps
+     - 74.7 ps
+     - 368.7 ps
+     - 33.7 ps
+     - 314.2 ps
+     - 318.3 ps
    * - ``axi_rst_n``
-     - 280.6 ps
-     - 159.4 ps
-     - 265.4 ps
-     - 132.2 ps
-     - 230.6 ps
-     - 215.4 ps
+     - 299.5 ps
+     - 104.9 ps
+     - 286.3 ps
+     - 74.1 ps
+     - 249.5 ps
+     - 236.3 ps
    * - ``rsp0_*``, ``rsp1_*``
-     - 210.6 ps
-     - 38.2 ps
-     - 206.1 ps
-     - 109.3 ps
-     - 185.4 ps
-     - 180.9 ps
+     - 174.4 ps
+     - 73.3 ps
+     - 182.0 ps
+     - 136.5 ps
+     - 149.2 ps
+     - 156.8 ps
    * - ``evt_ready``
-     - 65.4 ps
-     - 57.0 ps
-     - 66.1 ps
-     - 56.3 ps
-     - 40.2 ps
-     - 40.9 ps
+     - 62.0 ps
+     - 58.2 ps
+     - 62.5 ps
+     - 57.9 ps
+     - 36.8 ps
+     - 37.3 ps
    * - ``hv_out``
-     - 111.4 ps
-     - 112.0 ps
-     - 103.0 ps
-     - 188.5 ps
-     - 88.3 ps
-     - 79.9 ps
+     - 132.8 ps
+     - 121.2 ps
+     - 129.9 ps
+     - 191.5 ps
+     - 109.7 ps
+     - 106.8 ps
    * - ``scan_out``
-     - 176.9 ps
-     - 45.3 ps
-     - 144.5 ps
-     - 119.8 ps
-     - 151.7 ps
-     - 119.3 ps
+     - 191.1 ps
+     - 58.4 ps
+     - 189.6 ps
+     - 128.7 ps
+     - 165.9 ps
+     - 164.4 ps
    * - ``s_axi_*`` outputs
-     - 699.4 ps
-     - 91.6 ps
-     - 714.5 ps
-     - 125.6 ps
-     - 649.0 ps
-     - 664.1 ps
+     - 719.0 ps
+     - 90.5 ps
+     - 734.3 ps
+     - 126.2 ps
+     - 668.6 ps
+     - 683.9 ps
 
 The worst paths of ``evt_ready`` at sign-off and on the view are the through
 path. Four things separate the other figures, at either grade:
 
-* The counting point. The check counts from the view's latest sink, 397.3 ps
-  on ``clk`` and 347.2 ps on ``axi_clk``. Sign-off counts from its reference
-  register near the mean (349.8 and 335.8 ps), at that register's late
+* The counting point. The check counts from the view's latest sink, 401.2 ps
+  on ``clk`` and 362.9 ps on ``axi_clk``. Sign-off counts from its reference
+  register near the mean (361.4 and 349.6 ps), at that register's late
   arrival for setup and its early arrival for hold. The view's inputs on
   ``clk`` therefore read less setup and much more hold than sign-off, and its
-  outputs the reverse. The through path counts from the same point at both
-  ends and is not moved.
+  outputs on ``clk`` much less hold, while their setup stays within 8 ps of
+  sign-off's. The through path counts from the same point at both ends and
+  is not moved.
 * The listing. Sign-off lists each endpoint's worst path only, so a group's
   worst path can hide behind another group's at the same endpoint.
 * Extraction. The views are written from the router's parasitics, and
@@ -782,17 +784,20 @@ path. Four things separate the other figures, at either grade:
 
 In the base's SS view the worst setup from ``rst_n`` at 1.12 GHz is on the
 pin's own setup arc, which stands for the paths from the pin to the clock
-gates' enables and the registers' resets. Sign-off gives the worst of them
-32.4 ps, on the enable of a lane clock gate, and the view 15.8 ps, because the
-view counts from a later point than the block's constraints do. Release 1.3's
+gates' enables, the macros' write strobes and the registers' resets.
+Sign-off gives the worst of them 38.5 ps, on the enable of a register file
+clock gate, and the view 32.9 ps, because the view counts from a later point
+than the block's constraints do. Release 1.3's
 base view read -0.2 ps there, so a chip that timed it at 1.12 GHz saw
 ``rst_n`` short, and the view check failed on it. At 1.06 GHz the through
 path is the worst from ``rst_n`` on the view too. Take the mean arrival from
 the table in Port timing to check the reset's budget.
 
-In the final revision's SS view the worst setup from ``rst_n`` is the through
-path, 51.8 ps on the view against 52.3 ps at sign-off at 1.06 GHz, and 26.6
-against 27.1 ps at 1.12 GHz.
+In the final revision's SS view the worst setup from ``rst_n`` at 1.06 GHz is
+the through path, 59.5 ps on the view against 60.4 ps at sign-off. At 1.12
+GHz it is the pin's own setup arc, 20.9 ps on the view against 32.9 ps at
+sign-off on the write strobe of a group macro, and the through path reads
+34.3 against 35.2 ps.
 
 Checks left to the chip
 -----------------------
