@@ -214,7 +214,9 @@ Timing by class at SS at 1.12 GHz on the 1.06 GHz runs' netlists and
 parasitics (``make timing-classes``) gives the ``rst_n`` kinds as 37.3 ps
 (``evt_ready`` through path), 41.2 ps (macro write strobes), 40.5 ps (clock
 gate enables) and 50.7 ps (register resets) in the base, and 35.2, 35.1, 40.2
-and 39.6 ps in the final revision: every kind keeps the 20 ps goal. The least
+and 39.6 ps in the final revision: every kind keeps the 20 ps goal. The
+1.12 GHz sign-off run of the final revision reads its macro write strobe at
+32.9 ps. The least
 setup at 1.12 GHz is on ``axi_rst_n_registered`` into ``win_end_wraps``, 19.4
 ps in the base and 24.6 ps in the final revision, through the window end
 select that the window mend added.
