@@ -176,9 +176,10 @@ release 1.3 (``2f6e417``).
        backup with port 5 up.
      - High
      - A group commit or a ``LIST_HEAD`` write that can change the list of a
-       revert that runs or is preempted restarts that revert from its list
-       head. The specification (Interface, section Revertive switchback)
-       gives the edits that count.
+       revert that runs or is preempted restarts that revert: it goes on and
+       is queued again, so that it walks its list once more from the head
+       after it ends. The specification (Interface, section Revertive
+       switchback) gives the edits that count.
      - ``test=revert`` (final revision), with a commit during a preempted
        revert and a ``LIST_HEAD`` write during a running one
    * - F3 Preempted revert against a lower queued one

@@ -685,13 +685,17 @@ Order of walks:
   whose old or new entry has the revert's port as its primary port, a group
   commit that changes the group's next link or last flag, whatever its
   primary port, a group commit whose old entry is uncorrectable, and a
-  ``LIST_HEAD`` write of the revert's port. The revert's saved group is
-  dropped, and it is queued again with the other reverts and then walks its
-  list from the head. A list edited under a revert is therefore walked again
-  in full. A group commit that changes only other fields (next hops, backup
-  port, valid or reserved bits) of a group whose old and new primary port is
-  another port, and a ``LIST_HEAD`` write of another port, leave it
-  running.
+  ``LIST_HEAD`` write of the revert's port. A restart queues the revert again
+  and leaves it going: a running revert goes on with its next group and a
+  preempted one keeps its saved group, so an edit holds back none of the
+  groups that the revert still reaches. Once it ends, the queued pass walks
+  the list from the head, in its turn with the other queued reverts. A list
+  edited under a revert is therefore walked again in full after the edit,
+  and edits that come more often than a revert lasts keep queueing passes
+  but do not delay the groups' return to primary. A group commit that
+  changes only other fields (next hops, backup port, valid or reserved bits)
+  of a group whose old and new primary port is another port, and a
+  ``LIST_HEAD`` write of another port, restart nothing.
 
 Group commits and bit 8:
 
@@ -738,15 +742,17 @@ Status registers:
   preempted, as well as down walks. A running timer alone does not set it.
   An up event on a port whose ``HOLDOFF[p]`` is 0 sets it within 2 cycles,
   because that revert is due at once.
-* ``WALK_COUNT`` counts each revert walk once when it starts, including one
-  that is later cancelled or ends with an error. A restarted revert counts
-  again when it starts again, and a resumed one does not. A revert cancelled
-  while it is queued is not counted.
+* ``WALK_COUNT`` counts each pass of a revert walk once when it starts from
+  the list head, including one that is later cancelled or ends with an error.
+  The pass that a restart queues counts when it starts, and a resumed revert
+  does not count again. A revert cancelled while it is queued is not
+  counted.
 * ``PENDING`` shows down walks only.
 * A revert walk that meets a damaged list ends with an error in
   ``WALK_STATUS``, with its own port, as a down walk does.
 
-The start of a revert is not seen at the ports. When its port's down event, or
-a group commit or ``LIST_HEAD`` write that restarts it, comes as the revert is
-about to start, whether it had already started is free, and with it whether
-``WALK_COUNT`` counts one revert more.
+The start and end of a revert are not seen at the ports. When its port's down
+event comes as the revert is about to start, or a group commit or
+``LIST_HEAD`` write that restarts it comes as the revert is about to start or
+has just read its last group, whether the revert had already started or ended
+is free, and with it whether ``WALK_COUNT`` counts one pass more.

@@ -494,23 +494,22 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
  
    // STATUS
    input  logic                   clear_error,
-@@ -70,6 +83,29 @@
+@@ -70,6 +83,28 @@
    walk_state_t state;
    logic [5:0]  walk_port;
    logic [63:0] walk_port_select;
 +  logic        walk_revert;     // the walk sets selectors back to primary
 +  logic        walk_resumed;    // the revert continues from its saved group
-+  logic        walk_requeue;    // a pass of PICK that queues a dropped revert again
 +
 +  // REVERT STATE
-+  logic        revert_live;       // its port has stayed up since it was claimed, and no restart
++  logic        revert_live;       // its port has stayed up since it was claimed
 +  logic        claim_live;
 +  logic        restart;
 +  logic        resume;            // a saved revert leaves IDLE
 +  logic        requeue;
-+  logic        requeued;          // requeue a cycle later, for the 64 revert flags, with walk_port unchanged
++  logic        requeued;          // requeue a cycle later, for the 64 revert flags
++  logic [5:0]  requeue_port;
 +  logic [63:0] requeue_select;
-+  logic        requeue_waiting;   // a saved revert that a restart dropped
 +  logic        walk_yield;
 +  logic        head_drop;
 +  logic        read_drop;
@@ -524,7 +523,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
  
    assign walk_port_select = 64'd1 << walk_port;
  
-@@ -123,8 +159,12 @@
+@@ -123,8 +158,12 @@
    logic        commit_late;     // group commit of the last cycle
    logic [5:0]  commit_late_port;
    logic [63:0] commit_select;
@@ -537,7 +536,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    logic        walk_start;
    logic [5:0]  lowest_pending;
    logic [5:0]  last_walked;     // port of the last walk
-@@ -181,13 +221,14 @@
+@@ -181,13 +220,14 @@
    assign commit_select   = commit_late ? (64'd1 << commit_late_port) : 64'd0;
    assign head_select     = head_write ? (64'd1 << head_port) : 64'd0;
    assign walk_start      = (state == IDLE) & (|pending);
@@ -554,7 +553,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
  
    // ROUND ROBIN
    // After a walk of port p the next is the lowest pending port above p, or
-@@ -196,7 +237,9 @@
+@@ -196,7 +236,9 @@
    // by rows of eight: the rest of p's row, then the lowest busy row above
    // it, then the lowest busy row of all, and the last two share their
    // searches within the rows. walk_port still holds p in IDLE, and it is
@@ -565,7 +564,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    function automatic logic [2:0] lowest_set(input logic [7:0] bits);
      lowest_set = 3'd0;
      for (int index = 7; index >= 0; index--) begin
-@@ -270,6 +313,267 @@
+@@ -270,6 +312,266 @@
      end
    end
  
@@ -778,9 +777,8 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 +  // cannot hold another port's revert off. last_revert holds r from the
 +  // revert's PICK cycle, whether it then runs or is cancelled, and it is 63
 +  // after rst_n, from the timers' clear, so that the first choice is the
-+  // lowest. A resumed revert, and the pass of PICK that queues a restarted
-+  // one again, do not move it. The walker takes the choice from flops, which
-+  // keeps the 64-port reductions out of its own cycle.
++  // lowest. A resumed revert does not move it. The walker takes the choice
++  // from flops, which keeps the 64-port reductions out of its own cycle.
 +  logic       down_waiting;
 +  logic       revert_ready;
 +  logic [5:0] revert_next;
@@ -833,7 +831,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    // WALK DATA PATH
    logic [9:0]   walk_group;
    logic [10:0]  group_count;     // groups read in this walk
-@@ -289,6 +593,7 @@
+@@ -289,6 +591,7 @@
    logic         commit_hit;
    logic         next_in_range;
    logic         mark;
@@ -841,7 +839,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
  
    // The list head is fetched into a register in PICK, because the 64-way
    // mux on walk_port is too long to share a cycle with the HEAD decisions.
-@@ -303,16 +608,96 @@
+@@ -303,16 +606,101 @@
      end
    end
  
@@ -866,16 +864,20 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 +  // next-state logic as it is. A group commit whose old or new primary port
 +  // is the revert's, that changes the group's link or last flag, or whose
 +  // old entry was uncorrectable, and a list-head write of the revert's port
-+  // restart it: a running revert is queued again at once and dropped at its
-+  // next boundary, and a saved one through a pass of PICK, for the port
-+  // decode. A commit that changes only other fields of another port's group
-+  // leaves it running. The commit is compared with the revert's port in its own cycle and applied a
-+  // cycle later, as its pending bit is. A revert that starts in between
-+  // reads its list after the commit anyway. The new port is taken from the
-+  // registered copy, which equals it in a commit cycle, since the request
-+  // holds from its start, to keep the compare off the commit's selector path.
++  // restart it: a revert that runs, is saved, or has ended in the last
++  // cycle is queued again, and a running or saved one goes on, so that the
++  // queued pass walks the edited list from its head once this one ends. A
++  // commit that changes only other fields of another port's group does
++  // not. The commit is compared with the revert's port in its own cycle and
++  // applied a cycle later, as its pending bit is. A revert that starts in
++  // between reads its list after the commit anyway. The new port is taken
++  // from the registered copy, which equals it in a commit cycle, since the
++  // request holds from its start, to keep the compare off the commit's
++  // selector path. The port to queue is registered with the request, since
++  // walk_port can move at the end of a walk's last cycle.
 +  logic [5:0] revert_port;       // the saved revert's, or the running one's
 +  logic       commit_touch;      // commit of the last cycle that can change the revert's list
++  logic       finished;          // a walk ended in the last cycle
 +
 +  assign revert_port = saved ? saved_port : walk_port;
 +
@@ -889,32 +891,33 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 +  end
 +
 +  assign restart        = commit_touch | (head_write & (head_port == revert_port));
-+  assign resume         = (state == IDLE) & ~walk_start & ~requeue_waiting & saved & ~restart;
++  assign resume         = (state == IDLE) & ~walk_start & saved;
 +  assign claim_live     = (state == PICK) ? (walk_resumed ? saved_live : picked_live) : revert_live;
-+  assign requeue        = ((state != IDLE) & walk_revert & ~walk_requeue & claim_live & restart)
-+                        | ((state == PICK) & walk_requeue & saved_live);
-+  assign requeue_select = requeued ? walk_port_select : 64'd0;
++  assign requeue        = restart & (saved ? saved_live : (walk_revert & claim_live & ((state != IDLE) | finished)));
++  assign requeue_select = requeued ? (64'd1 << requeue_port) : 64'd0;
 +  assign walk_port_down = event_down & (event_port == walk_port);
 +  assign walk_yield     = walk_revert & (down_waiting | ~revert_live);
 +  assign head_drop      = (state == HEAD) & walk_revert & ~revert_live;
 +  assign read_drop      = (state == READ) & walk_revert & ~revert_live;
-+  assign save           = (state == READ) & walk_revert & revert_live & down_waiting & ~restart;
++  assign save           = (state == READ) & walk_revert & revert_live & down_waiting;
 +  assign revert_allowed = ~walk_revert | (revert_live & ~walk_port_down);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      revert_live     <= 1'b0;
-+      saved           <= 1'b0;
-+      saved_live      <= 1'b0;
-+      requeue_waiting <= 1'b0;
-+      requeued        <= 1'b0;
++      revert_live <= 1'b0;
++      saved       <= 1'b0;
++      saved_live  <= 1'b0;
++      requeued    <= 1'b0;
 +    end else begin
-+      requeued        <= requeue;
-+      revert_live     <= walk_revert & ~walk_requeue & claim_live & ~walk_port_down & ~restart;
-+      saved           <= save | (saved & ~restart & ~resume);
-+      saved_live      <= save ? ~walk_port_down : (saved_live & ~(event_down & (event_port == saved_port)));
-+      requeue_waiting <= (saved & restart & saved_live) | (requeue_waiting & ~((state == IDLE) & ~walk_start));
++      requeued    <= requeue;
++      revert_live <= walk_revert & claim_live & ~walk_port_down;
++      saved       <= save | (saved & ~resume);
++      saved_live  <= save ? ~walk_port_down : (saved_live & ~(event_down & (event_port == saved_port)));
 +    end
++  end
++
++  always_ff @(posedge clk) begin
++    requeue_port <= revert_port;
 +  end
 +
 +  // Saved revert
@@ -940,7 +943,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    always_comb begin
      if (retry) begin
        next_copy = ~read_copy;
-@@ -335,6 +720,14 @@
+@@ -335,6 +723,14 @@
      .double_error (entry_double)
    );
  
@@ -955,7 +958,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    // Outside READ the walker holds no bank, so a commit of walk_group happens
    // exactly when the engine is armed and neither lane reads that bank. This
    // keeps the engine's bank check, which reads the walker state, out of the
-@@ -342,23 +735,35 @@
+@@ -342,23 +738,35 @@
    assign commit_hit    = commit_armed
                         & ~lane_group_busy[0][walk_group[0]]
                         & ~lane_group_busy[1][walk_group[0]]
@@ -997,7 +1000,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
    end
  
    // WALK SEQUENCE
-@@ -370,8 +775,9 @@
+@@ -370,8 +778,9 @@
      walk_end   = 1'b0;
      walk_fail  = 1'b0;
      fail_cause = 2'd0;
@@ -1008,7 +1011,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
          walk_end = 1'b1;
        end else if ({1'b0, head_entry[9:0]} >= GROUP_LIMIT) begin
          walk_fail  = 1'b1;
-@@ -402,34 +808,79 @@
+@@ -402,34 +811,70 @@
      if (!rst_n) begin
        walk_request <= 1'b0;
      end else begin
@@ -1021,21 +1024,8 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 +  // PICK is also kept in two flops by the kind of walk, so that the state
 +  // decode does not fan out to the 64 pending and revert bits. A third flop
 +  // tells a PICK that goes back to IDLE: a queued revert cancelled since it
-+  // was chosen, or a pass that queues a dropped revert again.
++  // was chosen.
 +  logic pick_cancel;
-+
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      pick_down   <= 1'b0;
-+      pick_revert <= 1'b0;
-+      pick_cancel <= 1'b0;
-+    end else begin
-+      pick_down   <= walk_start;
-+      pick_revert <= (state == IDLE) & ~walk_start & ~requeue_waiting & ~saved & revert_ready;
-+      pick_cancel <= (state == IDLE) & ~walk_start
-+                   & (requeue_waiting | (~saved & revert_ready & ~picked_live_next));
-+    end
-+  end
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -1046,11 +1036,22 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 -      group_count <= 11'd0;
 -      retry       <= 1'b0;
 -      stale       <= 1'b0;
++      pick_down   <= 1'b0;
++      pick_revert <= 1'b0;
++      pick_cancel <= 1'b0;
++    end else begin
++      pick_down   <= walk_start;
++      pick_revert <= (state == IDLE) & ~walk_start & ~saved & revert_ready;
++      pick_cancel <= (state == IDLE) & ~walk_start & ~saved & revert_ready & ~picked_live_next;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
 +      state        <= IDLE;
 +      walk_port    <= 6'd63;
 +      walk_revert  <= 1'b0;
 +      walk_resumed <= 1'b0;
-+      walk_requeue <= 1'b0;
 +      walk_group   <= 10'd0;
 +      read_copy    <= 1'b0;
 +      group_count  <= 11'd0;
@@ -1059,19 +1060,12 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
      end else begin
        case (state)
          IDLE: begin
-+          walk_requeue <= 1'b0;
            if (walk_start) begin
 -            walk_port <= lowest_pending;
 -            state     <= PICK;
 +            walk_port    <= lowest_pending;
 +            walk_revert  <= 1'b0;
 +            walk_resumed <= 1'b0;
-+            state        <= PICK;
-+          end else if (requeue_waiting) begin
-+            walk_port    <= saved_port;
-+            walk_revert  <= 1'b1;
-+            walk_resumed <= 1'b0;
-+            walk_requeue <= 1'b1;
 +            state        <= PICK;
 +          end else if (resume) begin
 +            walk_port    <= saved_port;
@@ -1100,7 +1094,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
            retry       <= 1'b0;
            if (walk_end || walk_fail) begin
              state <= IDLE;
-@@ -439,7 +890,9 @@
+@@ -439,7 +884,9 @@
          end
          READ: begin
            stale <= 1'b0;
@@ -1111,15 +1105,16 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
              read_copy <= next_copy;
              state     <= CAPTURE;
            end
-@@ -489,6 +942,7 @@
+@@ -488,7 +935,7 @@
+   // The end of a walk is registered before the status registers take it, and
    // busy covers that cycle. walk_port still holds the ended walk's port then,
    // since the next walk loads it at that same edge at the earliest.
-   logic        finished;
-+  logic        counted;         // a down walk ended or a revert started
+-  logic        finished;
++  logic        counted;         // a down walk ended or a revert started from its head
    logic        failed;
    logic [6:0]  count_low;
    logic [9:0]  count_high;
-@@ -505,9 +959,12 @@
+@@ -505,9 +952,12 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        finished <= 1'b0;
@@ -1129,11 +1124,11 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
 -      finished <= walk_end | walk_fail;
 +      finished <= walk_end | walk_fail | read_drop;
 +      counted  <= ((walk_end | walk_fail) & ~walk_revert)
-+                | ((state == PICK) & walk_revert & ~walk_resumed & ~walk_requeue & picked_live);
++                | ((state == PICK) & walk_revert & ~walk_resumed & picked_live);
        failed   <= walk_fail;
      end
    end
-@@ -534,19 +991,22 @@
+@@ -534,19 +984,22 @@
          walk_error_port  <= walk_port;
          walk_error_group <= failed_group;
        end
@@ -1155,7 +1150,7 @@ diff -ruN a/rtl/lfib_walker.sv b/rtl/lfib_walker.sv
      end else begin
 -      walk_busy <= (state != IDLE) | (|pending) | event_down | selector_write | finished;
 +      walk_busy <= (state != IDLE) | (|pending) | event_down | selector_write | finished
-+                 | (|reverts) | saved | requeue_waiting | requeued | (|(armed & holdoff_zero));
++                 | (|reverts) | saved | requeued | (|(armed & holdoff_zero));
      end
    end
  
