@@ -45,7 +45,7 @@ top = "lfib_order_tb"
 files = ["$build/revert/src/tb/lfib_model_pkg.sv", "tests/walk_order/lfib_order_tb.sv"]
 plusargs = ["+test=flap_starve", "+test=rewalk_order", "+test=order_sweep", "+test=revert_unrelated",
             "+test=revert_edit", "+test=revert_new_primary", "+test=revert_list_head", "+test=revert_old_primary",
-            "+test=revert_round_robin", "+test=revert_relink"]
+            "+test=revert_round_robin", "+test=revert_relink", "+test=revert_edits_relink", "+test=revert_edits_own"]
 
 # Lookups while WIN_BASE and WIN_SIZE are written: each decided by the old window or the new one.
 [[extra_bench]]

@@ -37,6 +37,7 @@ cases=(
   "reset_answer|$root|reset_transfer_carried.patch|answered OKAY, expected SLVERR"
   "walk_order|$root|walk_lowest_first.patch|not walked"
   "walk_order|$final|revert_restart_any.patch|still busy"
+  "walk_order|$final|revert_restart_drops.patch|still on backup"
   "walk_order|$final|revert_lowest_first.patch|revert of port 40 not done"
   "walk_order|$final|revert_relink_ignored.patch|group D still on backup"
   "window|$root|window_end_late.patch|ERROR window mixed"

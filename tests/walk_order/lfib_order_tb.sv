@@ -1109,6 +1109,87 @@ module lfib_order_tb;
     expect_lookups("lookups after the revert", '{D_GROUP, groups[0], groups[$]}, 0, 0);
   endtask
 
+  // EDITS UNDER A REVERT
+  // Lane 0 looks up port 8's last group every other cycle while, from 300 cycles after its up
+  // event and then every 600 cycles, either group A of port 9 is relinked between B and C,
+  // which changes port 9's list, or the primary next hop of port 8's first group is
+  // rewritten with its link, last flag and ports unchanged. Each edit restarts the revert,
+  // which must still bring the whole list back within one pass while the edits go on, and
+  // end once they stop.
+  localparam int EDIT_FIRST = 300;       // cycles from the up event to the first edit
+  localparam int EDIT_PERIOD = 600;
+  localparam int EDIT_CYCLES = 20000;    // edits go on for this long after the up event
+
+  task automatic test_revert_edits(string kind);
+    int other_groups[$];
+    int first;
+    int writes = 0;
+    int count_before;
+    int count;
+    longint next_write;
+    longint reverted = NOT_SEEN;
+    longint done;
+    bit selector;
+
+    revert_setup();
+    list_groups(OTHER_GROUP, 4, other_groups);
+    build_list(OTHER_PORT, other_groups);
+    first = revert_groups[0];
+    start_probes('{revert_groups[$]}, 0, 2);
+    revert_down_walk();
+    read_walk_count(count_before);
+    port_event(REVERT_PORT, 1, revert_up);
+    next_write = revert_up + EDIT_FIRST;
+    while (cycle - revert_up < EDIT_CYCLES) begin
+      if (cycle >= next_write) begin
+        writes++;
+        case (kind)
+          "relink":
+            write_group(other_groups[0], member(other_groups[0], OTHER_PORT, other_groups[writes[0] ? 2 : 1], 1'b0,
+                                                1'b1, 1'b0));
+          "own": write_group(first, group_entry(hop(first, 0, writes[0]), hop(first, 1, 1'b0), 6'(REVERT_PORT),
+                                                6'(SPARE_PORT), 10'(revert_groups[1]), 1'b0, 1'b1, 9'd0));
+          default: fail($sformatf("unknown edit %s", kind));
+        endcase
+        next_write += EDIT_PERIOD;
+      end else if (reverted == NOT_SEEN) begin
+        read_selector(revert_groups[$], selector);
+        if (selector === 1'b0) begin
+          reverted = cycle;
+          if (writes == 0) fail($sformatf("%s: the revert ended before the first edit", kind));
+          expect_selectors($sformatf("%s: port %0d list once its last group is back", kind, REVERT_PORT),
+                           revert_groups, 0);
+        end
+      end else begin
+        @(negedge clk);
+      end
+    end
+    read_walk_count(count);
+    if (reverted == NOT_SEEN)
+      fail($sformatf({"%s: port %0d's last group still on backup %0d cycles after the up event, after %0d edits; ",
+                      "WALK_COUNT counts %0d reverts"}, kind, REVERT_PORT, cycle - revert_up, writes,
+                     count - count_before));
+    else if (reverted - revert_up > revert_bound())
+      fail($sformatf("%s: port %0d's last group back on primary %0d cycles after the up event, bound %0d", kind,
+                     REVERT_PORT, reverted - revert_up, revert_bound()));
+    else
+      $display("%s: port %0d's last group back on primary %0d cycles after the up event, bound %0d, %0d edits",
+               kind, REVERT_PORT, reverted - revert_up, revert_bound(), writes);
+
+    // Each edit queues at most one more pass
+    wait_idle($sformatf("%s: after the edits", kind), 2 * revert_bound(), done);
+    read_walk_count(count);
+    if (count - count_before < 1 || count - count_before > 1 + writes)
+      fail($sformatf("%s: WALK_COUNT rose by %0d over %0d edits, expected 1 to %0d", kind, count - count_before,
+                     writes, 1 + writes));
+    else
+      $display("%s: WALK_COUNT rose by %0d over %0d edits", kind, count - count_before, writes);
+    expect_selectors($sformatf("%s: port %0d list after the edits", kind, REVERT_PORT), revert_groups, 0);
+    expect_selectors($sformatf("%s: port %0d list after the edits", kind, OTHER_PORT), other_groups, 0);
+    expect_lookups($sformatf("%s: port %0d's last group after the edits", kind, REVERT_PORT), '{revert_groups[$]},
+                   0, 0);
+  endtask
+
   // RUNS
   initial begin
     bit [31:0] value;
@@ -1175,6 +1256,8 @@ module lfib_order_tb;
       "revert_old_primary": test_revert_restart("old_primary");
       "revert_round_robin": test_revert_round_robin();
       "revert_relink": test_revert_relink();
+      "revert_edits_relink": test_revert_edits("relink");
+      "revert_edits_own": test_revert_edits("own");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -72,7 +72,7 @@ done
 # and a tree whose bench runs reverts must report the final one.
 revision=$(sed -n 's/^design revision \([0-9]*\)$/\1/p' "$work/flap_starve.log" | head -n 1)
 reverts="revert_unrelated revert_edit revert_new_primary revert_list_head revert_old_primary revert_round_robin
-  revert_relink"
+  revert_relink revert_edits_relink revert_edits_own"
 case "$revision" in
   2)
     for test in $reverts; do
