@@ -108,6 +108,8 @@ foreach corner {ss ff} {
         }
         if {[get_property $path_end slack] < 0 || [get_property $pin slack_max] - $eco_grade_period_cut >= $eco_hold_setup_reserve} {
             dict set hold_pins [get_full_name $pin] 1
+            puts [format "hold fix %s at %s: hold %.1f ps, setup %.1f ps" [get_full_name $pin] $corner \
+                      [get_property $path_end slack] [get_property $pin slack_max]]
         }
     }
 }
@@ -181,6 +183,7 @@ puts "[llength $hold_pins] pins to fix for hold, $limit_faults slew and load fau
 # Fill comes out first, so that the new cells find room. Every net whose pins changed or moved loses
 # its wires and is routed again.
 set hold_fixes 0
+set hold_sizes {}
 set edits [expr {[llength $hold_pins] || $setup_fix || $limit_faults || $through_fix}]
 if {$edits} {
     remove_fillers
@@ -217,9 +220,18 @@ if {$edits} {
         }
         $reset_net setDoNotTouch 1
     }
+    # Each delay cell starts as the smallest and grows only until its endpoint clears the margin,
+    # since most ends lie within a few ps of it and the largest cell gives about 40 ps at FF.
     foreach name $hold_pins {
-        insert_buffer -buffer_cell [lindex $hold_cells end] -load_pins [list $name] \
-            -buffer_name eco_hold -net_name eco_hold
+        set delay_cell [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $name] \
+                            -buffer_name eco_hold -net_name eco_hold]
+        foreach cell [lrange $hold_cells 1 end] {
+            if {[get_property [get_pins $name] slack_min] >= $eco_hold_margin} {
+                break
+            }
+            replace_cell $delay_cell $cell
+        }
+        dict incr hold_sizes [get_property [get_property $delay_cell liberty_cell] name]
         incr hold_fixes
     }
     if {$limit_faults} {
@@ -283,7 +295,8 @@ puts $summary [format "clock_offset_ps          %.1f before, %.1f after, %d swap
                    [llength $offset_swaps] [join $offset_swaps {, }]]
 puts $summary [format "through_path             %d cells taken out, gate %s, %d reset tree pins behind a root buffer" \
                    [llength $through_cells] $through_gate_cell [expr {$split_tree ? [llength $tree_pins] : 0}]]
-puts $summary [format "hold_fixes               %d" $hold_fixes]
+puts $summary [format "hold_fixes               %d%s" $hold_fixes \
+                   [expr {$hold_fixes ? " ([join [lmap {cell count} $hold_sizes {format "%d %s" $count $cell}] {, }])" : ""}]]
 puts $summary [format "setup_repair_run         %d" $setup_fix]
 puts $summary [format "limit_faults             %d before, %d after" $limit_faults [limit_faults]]
 puts $summary [format "router_violations        %d" $drc_count]
