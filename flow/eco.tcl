@@ -95,9 +95,11 @@ set offset_after [clock_offset]
 # ENDPOINTS TO FIX
 # An endpoint that misses hold at either corner gets a delay cell in front of its own pin, so that
 # nothing else on the net is slowed. So does one within the ECO's hold margin that has setup slack
-# to spare, since sign-off's extraction reads the long wires of the header vector clock branches
-# slower than the router's does, by up to 11 ps at FF. Output ports are left out, since a cell there
-# would stand between the port and its buffer.
+# to spare. Sign-off's extraction reads the long wires of the header vector clock branches slower
+# than the router's does, by up to 11 ps at FF, and its port budgets put the AXI registers up to 8 ps
+# lower, so those ends keep the whole margin. Other ends read at most 4.4 ps lower there, and keep a
+# smaller one. Output ports are left out, since a cell there would stand between the port and its
+# buffer.
 set hold_pins {}
 foreach corner {ss ff} {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
@@ -106,14 +108,16 @@ foreach corner {ss ff} {
         if {[get_property $pin is_port]} {
             continue
         }
-        if {[get_property $path_end slack] < 0 || [get_property $pin slack_max] - $eco_grade_period_cut >= $eco_hold_setup_reserve} {
-            dict set hold_pins [get_full_name $pin] 1
-            puts [format "hold fix %s at %s: hold %.1f ps, setup %.1f ps" [get_full_name $pin] $corner \
-                      [get_property $path_end slack] [get_property $pin slack_max]]
+        set name [get_full_name $pin]
+        set margin [expr {[regexp {^u_(hv_stage|axi)} $name] ? $eco_hold_margin : $eco_hold_margin_core}]
+        set slack [get_property $path_end slack]
+        if {$slack < 0 || ($slack < $margin && [get_property $pin slack_max] - $eco_grade_period_cut >= $eco_hold_setup_reserve)} {
+            dict set hold_pins $name $margin
+            puts [format "hold fix %s at %s: hold %.1f ps, setup %.1f ps" $name $corner $slack \
+                      [get_property $pin slack_max]]
         }
     }
 }
-set hold_pins [dict keys $hold_pins]
 set setup_fix [expr {$setup_before < $eco_setup_margin}]
 
 # THROUGH PATH
@@ -156,13 +160,35 @@ foreach iterm [$reset_net getITerms] {
         lappend tree_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
 }
-if {[lsearch -exact [lmap iterm [$through_gate getITerms] {$iterm getNet}] $reset_net] < 0} {
+# Repair can put the gate's rst_n input behind buffers or inverter pairs of the reset net. The input
+# then moves onto the port buffer's net, so that the path keeps its one gate between the port buffers.
+set gate_reset_input ""
+foreach iterm [$through_gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set net [$iterm getNet]
+    set inversions 0
+    while {$net ne $reset_net} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
+            break
+        }
+        incr inversions [expr {$kind eq "INV"}]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net eq $reset_net && $inversions % 2 == 0} {
+        set gate_reset_input $iterm
+    }
+}
+if {$gate_reset_input eq ""} {
     error "the evt_ready gate [$through_gate getName] does not take rst_n from its port buffer"
 }
+set gate_reset_moved [expr {[$gate_reset_input getNet] ne $reset_net}]
 set split_tree [expr {[llength $tree_pins] > 1 || ([llength $tree_pins] == 1
                       && [[[$block findInst [file dirname [lindex $tree_pins 0]]] getMaster] getName] ne $reset_tree_cell)}]
 set through_fix [expr {[llength $through_cells] || [[$through_gate getMaster] getName] ne $through_gate_cell
-                       || $split_tree}]
+                       || $split_tree || $gate_reset_moved}]
 # The root buffer adds a stage to every reset path, so the sizing below runs after it.
 if {$split_tree} {
     set setup_fix 1
@@ -177,14 +203,14 @@ proc limit_faults {} {
     return $count
 }
 set limit_faults [limit_faults]
-puts "[llength $hold_pins] pins to fix for hold, $limit_faults slew and load faults, setup repair [expr {$setup_fix ? "needed" : "not needed"}]"
+puts "[dict size $hold_pins] pins to fix for hold, $limit_faults slew and load faults, setup repair [expr {$setup_fix ? "needed" : "not needed"}]"
 
 # EDITS
 # Fill comes out first, so that the new cells find room. Every net whose pins changed or moved loses
 # its wires and is routed again.
 set hold_fixes 0
 set hold_sizes {}
-set edits [expr {[llength $hold_pins] || $setup_fix || $limit_faults || $through_fix}]
+set edits [expr {[dict size $hold_pins] || $setup_fix || $limit_faults || $through_fix}]
 if {$edits} {
     remove_fillers
     set places {}
@@ -204,6 +230,12 @@ if {$edits} {
         [$ready_buffer findITerm A] connect $gate_output
         $ready_buffer setDoNotTouch 1
         lappend rewired $gate_output
+        if {$gate_reset_moved} {
+            set gate_reset_net [$gate_reset_input getNet]
+            $gate_reset_input disconnect
+            $gate_reset_input connect $reset_net
+            lappend rewired $gate_reset_net $reset_net
+        }
         $through_gate swapMaster [[ord::get_db] findMaster $through_gate_cell]
         # Outside setup repair the gate reads as all slack, which the repairs would give back for area,
         # and setup repair put a buffer ahead of it to speed the reset tree, so the gate and both its
@@ -222,11 +254,11 @@ if {$edits} {
     }
     # Each delay cell starts as the smallest and grows only until its endpoint clears the margin,
     # since most ends lie within a few ps of it and the largest cell gives about 40 ps at FF.
-    foreach name $hold_pins {
+    dict for {name margin} $hold_pins {
         set delay_cell [insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $name] \
                             -buffer_name eco_hold -net_name eco_hold]
         foreach cell [lrange $hold_cells 1 end] {
-            if {[get_property [get_pins $name] slack_min] >= $eco_hold_margin} {
+            if {[get_property [get_pins $name] slack_min] >= $margin} {
                 break
             }
             replace_cell $delay_cell $cell
@@ -293,8 +325,9 @@ if {$edits} {
 set summary [open $pnr_dir/5_eco_summary.txt w]
 puts $summary [format "clock_offset_ps          %.1f before, %.1f after, %d swaps %s" $offset_before $offset_after \
                    [llength $offset_swaps] [join $offset_swaps {, }]]
-puts $summary [format "through_path             %d cells taken out, gate %s, %d reset tree pins behind a root buffer" \
-                   [llength $through_cells] $through_gate_cell [expr {$split_tree ? [llength $tree_pins] : 0}]]
+puts $summary [format "through_path             %d cells taken out, gate %s, %d reset tree pins behind a root buffer%s" \
+                   [llength $through_cells] $through_gate_cell [expr {$split_tree ? [llength $tree_pins] : 0}] \
+                   [expr {$gate_reset_moved ? ", gate input moved onto the port buffer's net" : ""}]]
 puts $summary [format "hold_fixes               %d%s" $hold_fixes \
                    [expr {$hold_fixes ? " ([join [lmap {cell count} $hold_sizes {format "%d %s" $count $cell}] {, }])" : ""}]]
 puts $summary [format "setup_repair_run         %d" $setup_fix]

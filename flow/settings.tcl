@@ -82,6 +82,9 @@ set hv_in_delay_cells {HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 # its limit, on global routes. There, hv_in took a hold cell a bit with the west column 10 ps late
 # and none at 1 ps, and hv_out took one a bit with the east column 21 ps late and none at 27. A stage
 # moved a column by 4 to 26 ps there, as the long wires of the branch are routed anew each time.
+# Sign-off reads the wire from the root to the west chain about 11 ps slower at FF than the router.
+# A final revision layout with its west column at -9.3 ps missed hv_in hold at FF by 8.3 ps at
+# sign-off, so the west limit is one stage below the -8 ps that had served before.
 set hv_clock_root_cell BUFx12f_ASAP7_75t_L
 set hv_clock_trunk_cell BUFx8_ASAP7_75t_L
 set hv_clock_leaf_cell BUFx8_ASAP7_75t_L
@@ -90,7 +93,7 @@ set hv_clock_leaves 16
 set hv_clock_root_reach 20              ;# um either side of the clk pin
 set hv_clock_root_offset 3              ;# um
 set hv_clock_root_stages {west 10 east 13}
-set hv_clock_offset_limit {west -8 east 46}   ;# ps, late at SS
+set hv_clock_offset_limit {west -24 east 46}  ;# ps, late at SS
 
 # One inverter a bit between the stages, fixed in lanes of the given step from the channel's west
 # edge.
@@ -289,7 +292,8 @@ foreach tag {R L SL} {
 
 # ECO
 set eco_slew_margin 5                   ;# percent, on extracted wires
-set eco_hold_margin 12                  ;# ps
+set eco_hold_margin 12                  ;# ps, header vector and AXI registers
+set eco_hold_margin_core 5              ;# ps, every other end
 # Cells on paths under this setup slack are sized up. Sign-off read the reset path into a lane's C8
 # clock gate 3 ps worse than the router, at +17 ps, and about two endpoints sit under it.
 set eco_setup_margin 30                 ;# ps
