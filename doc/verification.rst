@@ -268,6 +268,11 @@ Sign-off checks on function
   ``mutants_percent`` = 85 and ``control_mutants_percent`` = 70, which no
   limit of either revision changes. A survivor is answered with a better test.
 
+In the final revision ``test=revert`` fails one case of the specification's
+bench, and coverage and mutants are not measured there, because both need
+every run to pass first. The case is listed in ``tb/pending`` and described
+under Final revision below.
+
 CI runs the bench at every landing, with mutants from the first landing whose
 bench passes and coverage from RTL freeze on.
 
@@ -382,7 +387,7 @@ Walk order (``tests/walk_order``)
    once each in round-robin order from x, which the head of each list shows as
    it goes to backup. Its four trials put every port outside column 0 behind
    an x of another row. On copies that let one port of any row into the search
-   of the last port's row, 32 of 32 fail. In the final revision five more runs
+   of the last port's row, 32 of 32 fail. In the final revision seven more runs
    time a 300-group revert: ``test=revert_unrelated`` rewrites a group of
    another port every 600 cycles and expects the revert to end within 1,920
    cycles and count once, and ``test=revert_edit``,
@@ -391,7 +396,7 @@ Walk order (``tests/walk_order``)
    preempted list relinked with one group made invalid, a new entry of the
    revert's port, a list-head write of that port, an entry moved off that
    port) and expect the whole list back on primary and ``WALK_COUNT`` to count
-   the restart. ``test=revert_round_robin`` queues port 40's revert (30
+   the pass that the restart queues. ``test=revert_round_robin`` queues port 40's revert (30
    groups, hold-off 0) while port 0 (100 groups, hold-off 0) goes down every
    400 cycles and comes up 100 cycles later, inside its own walk, for 40
    rounds. Port 40's groups must all be back on primary within 1,650 cycles
@@ -401,9 +406,16 @@ Walk order (``tests/walk_order``)
    is free. ``test=revert_relink`` writes group D of port 11, on no list,
    under port 11's hold-off, and once the revert has passed the ninth group
    relinks group X, whose primary port is 12, to D. D must be on primary once
-   the revert ends, and ``WALK_COUNT`` must count the restart. No run makes an
-   old entry uncorrectable, so the rule that such a commit restarts a revert
-   has no test. The benches first write the other
+   the revert ends, and ``WALK_COUNT`` must count the queued pass.
+   ``test=revert_edits_relink`` and ``test=revert_edits_own`` edit the list
+   every 600 cycles for 20,000 cycles from 300 cycles after port 8's up event,
+   the first by relinking group A of port 9's four-group list between B and
+   C, the second by rewriting the primary next hop of port 8's first group.
+   Port 8's 300 groups must all be on primary within the revert bound of
+   1,920 cycles while the edits go on, and once they stop the walker must go
+   idle with ``WALK_COUNT`` up by 1 to one more than the edits. No run makes
+   an old entry uncorrectable, so the rule that such a commit restarts a
+   revert has no test. The benches first write the other
    entry of every group word they use, with the lanes idle, because a group
    write under traffic that merges an unwritten entry reads X in the
    four-state simulator, where the chip reads some value.
@@ -431,6 +443,8 @@ Fault benches (``tests/faults``)
    ``window_end_late.patch`` (the window end registers follow a ``WIN_BASE``
    write a cycle late) on both, and ``revert_restart_any.patch`` (every
    commit and list-head write restarts a revert),
+   ``revert_restart_drops.patch`` (a restart drops the running or saved
+   revert),
    ``revert_lowest_first.patch`` (queued reverts lowest port first) and
    ``revert_relink_ignored.patch`` (a relink of another port's group leaves a
    revert running) on the final revision. All four sign-off configurations
@@ -512,7 +526,9 @@ at the end of ``test=reset_axi``. The other runs change as follows:
        U x (``HOLDOFF`` + 1) + 80. Groups of other primaries stay on backup.
        A preempted revert resumes before a lower port's. A commit of a group
        of the revert's port restarts a preempted revert and a ``LIST_HEAD``
-       write of its port a running one.
+       write of its port a running one. The first case expects the restart
+       to drop the saved revert, which the specification no longer asks for
+       (see below).
        ``WALK_COUNT`` exactly in six cases of cancel, preemption and
        restart, ``PENDING`` showing down walks only, the old or new value
        after a cut write. Order of service, ``WALK_STATUS.busy``, the
@@ -524,6 +540,19 @@ the final revision's sign-off both hold to 6.0. The revert run prints
 includes the wait for the port's turn among the hold-off timers. The revert
 run also prints ``walk_read_gap_cycles`` (Walker read gaps). The figures of
 the final revision are in ``runs/``.
+
+The bench's case "commit restarts a preempted revert" was written for a
+restart that drops the revert's saved group and walks the list again from
+the head, where the commit has made group 481 uncorrectable, so that the
+groups from list position 5 on stay on backup. Under the restart rule of the
+specification the preempted revert goes on from group 480 and restores them,
+and the pass that the commit queued then ends at group 481 with the error.
+The run fails on those five selectors alone: each later read of
+``SELECTOR[15]`` differs in the same five bits, 23 reads in all. The bench is
+locked, so the item stands in ``tb/pending`` with coverage and mutants of
+the final revision, which cannot run while it fails. The rule that stands is
+checked by ``test=revert_edit``, ``test=revert_edits_relink`` and
+``test=revert_edits_own`` of the walk order bench.
 
 Review findings
 ---------------
