@@ -608,12 +608,15 @@ leaves of 64 flops. The tree builder's latency differs from one layout to the
 next by up to 30 ps, so the chains are laid out with spare stages, and once
 the tree is built, stages are taken off each chain until its column is no
 later against the mean than its limit on global routes, where hold is
-repaired: 8 ps early for the west column and 46 ps late for the east one. The
+repaired: 24 ps early for the west column and 46 ps late for the east one. The
 ``hv_in`` paths took a hold cell a bit with the west column 10 ps late there,
 and the ``hv_out`` paths with the east column 21 ps late (runs, area recovery
-for release 1.1). The two columns therefore stand 54 to 68 ps apart at SS, and
-the project's clock skew limit of 60 ps covers the registers of the tree
-alone. Sign-off holds every register on a port path, the columns included,
+for release 1.1). The west limit was 8 ps early until a final revision layout
+with its column at 9 ps early missed ``hv_in`` hold at FF at sign-off, which
+reads the branch's long wire about 11 ps slower than the router (runs, revert
+restarts that queue a pass). The two columns therefore stand 54 to 69 ps apart
+at SS, and the project's clock skew limit of 60 ps covers the registers of the
+tree alone. Sign-off holds every register on a port path, the columns included,
 within 5% of the period of the mean, 47.15 ps at 943 ps and 44.65 ps at 893
 ps. The speed grade stage (below) holds the columns' latest and earliest
 registers within 42 ps.

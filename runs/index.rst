@@ -237,6 +237,19 @@ the typical-only fakeram models, so every slack here is an estimate.
      - 10
      - 0
      - 5,727, spares included (53.89% of the rows)
+   * - Both revisions, restarts that queue a pass, west column a stage
+       earlier and ECO hold margin by class, 1.06 and 1.12 GHz (revert
+       restarts that queue a pass)
+     - ``32de0f4``
+     - GDS, sign-off at both grades (final revision OPEN on the pending
+       list)
+     - base +59.4, +34.2 at 1.12 GHz; final +53.4, +21.1 at 1.12 GHz
+     - 0
+     - base +5.6 (FF), final +3.9 (FF)
+     - base 7, final 18
+     - 0
+     - base 5,256, final 5,738, spares included (49.46% and 53.99% of the
+       rows)
 
 The records beside this table are "First synthesis and the group count",
 "Trial placement at 1.06 GHz", "First routed base and whole sign-off run",
@@ -245,14 +258,15 @@ The records beside this table are "First synthesis and the group count",
 revisions", "Release 1.0", "Area recovery for release 1.1", "Speed grade
 1.12 GHz for release 1.2", "Power recovery for release 1.3", "Reset margin
 and spare cells for release 1.4", "Reset answers, walk order and revert
-restarts", "Window writes, revert order and reset margin" and the releases.
+restarts", "Window writes, revert order and reset margin", "Revert restarts that queue
+a pass" and the releases.
 ``layout_route.png`` and ``layout_final_revision.png`` are the routed base and
-final revision of the record runs on ``bdca314``, with the spare groups
+final revision of the record runs on ``32de0f4``, with the spare groups
 ringed, and
 ``congestion_route.png`` the base's
 congestion at the routing stage of the closure runs. ``layout_place.png`` is
 the placed base of ``2f12d3b``. ``signoff.csv`` holds the figures that the
-sign-off command recorded on the record runs on ``bdca314`` of all four levels,
+sign-off command recorded on the record runs on ``32de0f4`` of all four levels,
 against which its record check compares later runs.
 
 RTL freeze
