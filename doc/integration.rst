@@ -7,8 +7,11 @@ table of one packet pipeline. The chip places eight of them. It has two clocks
 lanes, a port event input, an AXI4-Lite slave and a 1,024-bit header vector
 that passes straight through from the west edge to the east edge. The block
 comes in two speed grades, with ``clk`` at 1.06 GHz or 1.12 GHz. Each
-revision has one layout, which is signed off at both grades, so the two grades
-share the layout and its views and differ only in their constraints. Its die
+revision has one layout, timed by sign-off at both grades, so the two grades
+share the layout and its views and differ only in their constraints. The base
+is signed off at both grades. The final revision passes every sign-off check
+but the items that its specification bench's one outdated case holds open
+(Verification plan, section Final revision). Its die
 is 261.036 x 184.140 um, with a core of 256.716 x 179.820 um, and this outline
 was frozen with the RTL. The LEF gives the same one. The base revision
 (``lfib``) and the final revision (``lfib_revert``) have the same outline and
@@ -169,11 +172,11 @@ routed block's clock tree, rather than these figures.
 
 Sign-off measured these mean arrivals over the registers of each clock, with
 the port's driver and midway between the early and late derates (``make
-signoff`` and ``make revert-signoff`` with ``--record`` on ``bdca314``, the
+signoff`` and ``make revert-signoff`` with ``--record`` on ``32de0f4``, the
 commit that the layouts and views come from). Both grades time the same clock
 trees on the same parasitics, so the means do not depend on the grade, and the
 1.12 GHz runs (``make signoff-1120`` and ``make revert-signoff-1120`` with
-``--record`` on ``bdca314``) measured the same figures. The block's SDC takes
+``--record`` on ``32de0f4``) measured the same figures. The block's SDC takes
 the register nearest the mean as its reference, at that register's late
 arrival for setup and its early arrival for hold.
 
@@ -188,24 +191,24 @@ arrival for setup and its early arrival for hold.
      - FF
    * - ``clk``
      - base
-     - 361.4 ps
-     - 265.5 ps
-     - 213.3 ps
+     - 355.1 ps
+     - 258.4 ps
+     - 205.4 ps
    * - ``axi_clk``
      - base
-     - 349.5 ps
-     - 263.2 ps
-     - 214.2 ps
+     - 342.9 ps
+     - 260.4 ps
+     - 213.5 ps
    * - ``clk``
      - final
-     - 354.8 ps
-     - 262.3 ps
-     - 211.9 ps
+     - 352.2 ps
+     - 257.4 ps
+     - 205.4 ps
    * - ``axi_clk``
      - final
-     - 341.6 ps
-     - 257.1 ps
-     - 209.5 ps
+     - 337.5 ps
+     - 253.0 ps
+     - 205.5 ps
 
 Paths through the block
 -----------------------
@@ -213,7 +216,7 @@ Paths through the block
 One input reaches an output without passing a register. ``rst_n`` gates
 ``evt_ready``, so that ``evt_ready`` is low while the block is in reset. The
 routed netlists of both revisions (``make views`` and ``make revert-views`` on
-``bdca314``) were searched for others by ``make through-paths``, which traces
+``32de0f4``) were searched for others by ``make through-paths``, which traces
 the timer's arcs back from every output to the inputs other than the clocks,
 with no constraints at all. There are none. The same search found a path that
 was added to a copy of the base's netlist, an AND gate from ``hv_in[0]`` into
@@ -237,20 +240,20 @@ delays of 0 leave at FF, at either grade.
      - Delay at FF
      - Hold margin at FF
    * - base
-     - 61 to 77 ps
-     - 37 to 43 ps
-     - 31 ps
-   * - final
-     - 64 to 80 ps
+     - 63 to 80 ps
      - 39 to 45 ps
      - 33 ps
+   * - final
+     - 69 to 86 ps
+     - 41 to 47 ps
+     - 35 ps
 
 Either side may take the spare time while the other keeps to its budget. The
 next table gives the side's limit in that case. The limits follow from the
 sign-off setup slack at SS of the paths from ``rst_n`` and of the paths to
 ``evt_ready`` (``make signoff``, ``make signoff-1120``, ``make
 revert-signoff`` and ``make revert-signoff-1120`` with ``--record`` on
-``bdca314``). Limits and margins are rounded down. Before ``rst_n`` counts up
+``32de0f4``). Limits and margins are rounded down. Before ``rst_n`` counts up
 to the driver's input, and after ``evt_ready`` counts from the pin.
 
 .. list-table::
@@ -263,31 +266,29 @@ to the driver's input, and after ``evt_ready`` counts from the pin.
      - After ``evt_ready``
    * - base
      - 1.06 GHz
-     - 362 ps
-     - 532 ps
+     - 359 ps
+     - 529 ps
    * - base
      - 1.12 GHz
-     - 337 ps
-     - 482 ps
+     - 334 ps
+     - 479 ps
    * - final
      - 1.06 GHz
-     - 360 ps
-     - 530 ps
+     - 353 ps
+     - 523 ps
    * - final
      - 1.12 GHz
-     - 332 ps
-     - 480 ps
+     - 328 ps
+     - 473 ps
 
-In the base the through path is the tightest path from ``rst_n`` at both
-grades, with 62.5 and 37.3 ps, and sets both limits. At 1.12 GHz the paths
-from ``rst_n`` to registers, gates and macros lose the whole 50 ps, while the
-through path loses 25.2 ps, since the budget of ``evt_ready`` gives back 24.8
-ps. In the base the enable of a register file clock gate then comes next, with
-38.5 ps. In the final revision the through path is the tightest from
-``rst_n`` at 1.06 GHz, with 60.4 ps, and sets both limits. At 1.12 GHz the
-write strobe of a group macro has 32.9 ps against 35.2 ps on the through
-path, so it sets the limit before ``rst_n`` and the through path the limit
-after ``evt_ready``.
+In both revisions the through path is the tightest path from ``rst_n`` at
+both grades, and it sets both limits. It has 59.4 and 34.2 ps in the base and
+53.4 and 28.2 ps in the final revision. At 1.12 GHz the paths from ``rst_n``
+to registers, gates and macros lose the whole 50 ps, while the through path
+loses 25.2 ps, since the budget of ``evt_ready`` gives back 24.8 ps. The next
+path from ``rst_n`` at 1.12 GHz is the enable of a register file clock gate in
+the base, with 54.1 ps, and the synchronous reset of a lane register in the
+final revision, with 42.1 ps.
 
 Pins
 ----
@@ -337,11 +338,11 @@ resets.
 
 Each column has a clock branch of its own, built at the floorplan and left
 alone by the clock tree builder, and stages come off each branch once the tree
-is built. At SS the west column is clocked 27.0 ps before the registers' mean
-arrival in the base and 21.2 ps before it in the final revision, and the east
-column 21.9 and 32.0 ps after it (the project's clock report on the router's
+is built. At SS the west column is clocked 39.1 ps before the registers' mean
+arrival in the base and 34.4 ps before it in the final revision, and the east
+column 29.7 and 21.2 ps after it (the project's clock report on the router's
 parasitics, ``make signoff`` and ``make revert-signoff`` with ``--record`` on
-``bdca314``). Each ``hv_in`` pin passes two delay cells fixed beside its
+``32de0f4``). Each ``hv_in`` pin passes two delay cells fixed beside its
 flop, and each ``hv_out`` pin is driven by a delay cell (``HB2xp67_ASAP7_75t_R``) in place of a buffer.
 Both give the hold that a minimum outside delay of 0 needs. The delay cell is a
 weaker driver than the other ports' buffers, so a load above 4 fF costs
@@ -392,38 +393,38 @@ silicon is smaller than these figures show.
      - Logic
    * - base
      - 1.06 GHz
-     - 128.8 mW
+     - 128.9 mW
      - 109.5 mW
-     - 3.6 mW
+     - 3.5 mW
      - 9.3 mW
      - 6.5 mW
    * - base
      - 1.12 GHz
      - 136.2 mW
      - 115.8 mW
-     - 3.8 mW
-     - 9.8 mW
+     - 3.7 mW
+     - 9.9 mW
      - 6.8 mW
    * - final
      - 1.06 GHz
      - 131.0 mW
-     - 109.4 mW
+     - 109.5 mW
      - 4.2 mW
      - 10.8 mW
      - 6.6 mW
    * - final
      - 1.12 GHz
      - 138.5 mW
-     - 115.7 mW
-     - 4.5 mW
+     - 115.8 mW
+     - 4.4 mW
      - 11.4 mW
-     - 7.0 mW
+     - 6.9 mW
 
 The block's own drop at SS over the window, with the specification's macro
 power and fed only at the feed points, is given below. The power and drop
 figures come from ``make signoff``, ``make signoff-1120``, ``make
 revert-signoff`` and ``make revert-signoff-1120`` with ``--record`` on
-``bdca314``. They are estimates, because the macro models are typical only.
+``32de0f4``. They are estimates, because the macro models are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -435,24 +436,24 @@ revert-signoff`` and ``make revert-signoff-1120`` with ``--record`` on
      - VSS
    * - base
      - 1.06 GHz
-     - 0.95% (5.99 mV)
-     - 1.37% (8.61 mV)
+     - 0.95% (5.97 mV)
+     - 1.37% (8.62 mV)
    * - base
      - 1.12 GHz
-     - 1.00% (6.32 mV)
+     - 1.00% (6.30 mV)
      - 1.44% (9.10 mV)
    * - final
      - 1.06 GHz
-     - 1.06% (6.68 mV)
-     - 1.36% (8.59 mV)
+     - 0.97% (6.12 mV)
+     - 1.36% (8.57 mV)
    * - final
      - 1.12 GHz
-     - 1.12% (7.05 mV)
-     - 1.44% (9.07 mV)
+     - 1.03% (6.46 mV)
+     - 1.44% (9.05 mV)
 
 **The chip's drop from the bumps to the feed points must stay within 3% less
-the block's drop**, that is 1.94% on VDD and 1.63% on VSS at 1.06 GHz, and
-1.88% and 1.55% at 1.12 GHz. Each figure is taken from the revision with the
+the block's drop**, that is 2.02% on VDD and 1.63% on VSS at 1.06 GHz, and
+1.97% and 1.55% at 1.12 GHz. Each figure is taken from the revision with the
 larger drop and rounded down, so it covers both revisions.
 
 Scan
@@ -542,14 +543,14 @@ grades. ``make grade-models`` and ``make revert-grade-models`` write each
 revision's models at both grades and at SS, TT and FF, from the same layout in
 a folder of their own, and fail unless each corner's two files are the same.
 On ``e28d73a`` (release 1.4) all six pairs were byte-identical. The check was
-not run again on the layouts of ``bdca314``.
+not run again on the layouts of ``32de0f4``.
 
 The LEF and the pin order file are identical in both revisions, and CI
 compares them. Sign-off's rebuilt check compares every committed view with the
 one that ``make views`` or ``make revert-views`` has just built, so a layout
 that changes a view fails sign-off until the new view is committed. ``make
 signoff``, ``make signoff-1120``, ``make revert-signoff`` and ``make
-revert-signoff-1120`` with ``--record`` on ``bdca314`` passed it, the SDC of
+revert-signoff-1120`` with ``--record`` on ``32de0f4`` passed it, the SDC of
 the 1.12 GHz grade included. The GDS, netlist and SPEF are not compared there.
 
 Liberty views
@@ -561,14 +562,14 @@ underated, so the chip's derates apply to the block as to any cell. Derated by
 0.95 and 1.05, the through arc gives the delays of the routed netlist on the
 router's parasitics within 0.5 ps at SS and FF in both revisions, the view
 being the slower (both timed with the port driver and load below, the views
-of ``bdca314``).
+of ``32de0f4``).
 
 The through arc from ``rst_n`` to ``evt_ready`` is the only combinational arc
 in every view. The table gives its delay at a ``BUFx2_ASAP7_75t_R`` driver and
 a 4 fF load, early to late and underated, and the slack of the through path
 when the view is timed as described below, against the sign-off slack
 (``make signoff``, ``make signoff-1120``, ``make revert-signoff`` and ``make
-revert-signoff-1120`` with ``--record`` on ``bdca314``). The 1.12 GHz figures on the view
+revert-signoff-1120`` with ``--record`` on ``32de0f4``). The 1.12 GHz figures on the view
 come from the check below with ``--grade 1120``. Hold does not depend on the grade, and the
 1.12 GHz runs give the same hold as the 1.06 GHz ones.
 
@@ -585,56 +586,56 @@ come from the check below with ``--grade 1120``. Hold does not depend on the gra
      - Setup at sign-off, 1.12 GHz
    * - base
      - SS
-     - 64.8 to 74.2 ps
-     - 62.0 and 58.2 ps
-     - 62.5 and 57.9 ps
-     - 36.8 ps
-     - 37.3 ps
+     - 67.3 to 76.7 ps
+     - 58.4 and 61.6 ps
+     - 59.4 and 60.8 ps
+     - 33.2 ps
+     - 34.2 ps
    * - base
      - TT
-     - 48.8 to 52.7 ps
-     - 86.3 and 41.5 ps
-     - 86.6 and 41.3 ps
-     - 61.1 ps
-     - 61.4 ps
+     - 50.6 to 54.6 ps
+     - 83.7 and 43.8 ps
+     - 84.3 and 43.3 ps
+     - 58.5 ps
+     - 59.1 ps
    * - base
      - FF
-     - 39.7 to 41.6 ps
-     - 98.7 and 31.8 ps
-     - 99.0 and 31.7 ps
-     - 73.5 ps
-     - 73.8 ps
+     - 41.1 to 43.1 ps
+     - 96.7 and 33.5 ps
+     - 97.2 and 33.2 ps
+     - 71.5 ps
+     - 72.0 ps
    * - final
      - SS
-     - 67.8 to 77.1 ps
-     - 59.5 and 60.6 ps
-     - 60.4 and 59.9 ps
-     - 34.3 ps
-     - 35.2 ps
+     - 73.5 to 82.5 ps
+     - 52.2 and 67.8 ps
+     - 53.4 and 66.7 ps
+     - 27.0 ps
+     - 28.2 ps
    * - final
      - TT
-     - 51.1 to 55.1 ps
-     - 84.2 and 43.3 ps
-     - 84.8 and 42.9 ps
-     - 59.0 ps
-     - 59.6 ps
+     - 54.4 to 58.5 ps
+     - 79.5 and 47.6 ps
+     - 80.4 and 46.9 ps
+     - 54.3 ps
+     - 55.2 ps
    * - final
      - FF
-     - 41.6 to 43.6 ps
-     - 96.9 and 33.4 ps
-     - 97.3 and 33.1 ps
-     - 71.7 ps
-     - 72.1 ps
+     - 43.7 to 45.4 ps
+     - 94.2 and 36.1 ps
+     - 94.8 and 35.6 ps
+     - 69.0 ps
+     - 69.6 ps
 
 The clock pins carry the clock tree's latency as its earliest and latest sink,
 not as the mean that the budgets count from. On ``clk`` the earliest sink is
-an SRAM macro, whose clock is hung ahead of the registers. The latest is a
-flop of the second header vector stage, whose column is clocked late (Header
-vector). The range is therefore wide at SS (191.0 to 401.2 ps in the base and
-187.0 to 401.4 ps in the final revision, port driver included). Its midpoint
-lies 65.3 ps before the registers' mean in the base and 60.6 ps in the final
-revision. To check the budgets on a view, take the mean arrival from the table
-in Port timing.
+an SRAM macro, whose clock is hung ahead of the registers. In the base the
+latest is a flop of the second header vector stage, whose column is clocked
+late (Header vector), and in the final revision it is a selector flop. The
+range is therefore wide at SS (189.1 to 400.9 ps in the base and 194.4 to 391.6 ps in
+the final revision, port driver included). Its midpoint lies 60.1 ps before
+the registers' mean in the base and 59.2 ps in the final revision. To check
+the budgets on a view, take the mean arrival from the table in Port timing.
 
 Checking a Liberty view
 -----------------------
@@ -655,15 +656,15 @@ evt_ready`` untimed, and release 1.3's base SS view failed at 1.12 GHz with
 committed view at SS, TT and FF at both grades and tables the worst slack of
 each.
 
-The committed views are those of the layouts on ``bdca314``, which the record
+The committed views are those of the layouts on ``32de0f4``, which the record
 runs rebuilt and compared, and all twelve runs pass on them. The least
-margins are the final revision's, 0.15 ps of output hold on ``scan_out`` in
-its FF view, against 42.6 ps at sign-off at FF, and 20.9 ps of setup on
-``rst_n`` in its SS view at 1.12 GHz: counting from the latest sink is
-pessimistic for output hold and for input setup. Release 1.4's final FF view
-failed output hold on ``rsp*`` by 3.54 ps. CI runs the SS views of both
+margins are the final revision's. Its FF view has 7.14 ps of output hold on
+``rsp*``, against 46.4 ps at sign-off at FF, since counting from the latest
+sink is pessimistic for output hold. Its SS view has 27.0 ps of setup on the
+through path at 1.12 GHz, against 28.2 ps at sign-off. Release 1.4's final FF
+view failed output hold on ``rsp*`` by 3.54 ps. CI runs the SS views of both
 revisions at both grades. For the base SS view the check and sign-off at SS
-(``make signoff`` and ``make signoff-1120`` with ``--record`` on ``bdca314``)
+(``make signoff`` and ``make signoff-1120`` with ``--record`` on ``32de0f4``)
 gave these slacks. Hold is the same at both grades. Sign-off lists each endpoint's
 worst path only, so an input group's figure is the worst of the paths that it
 lists from that group.
@@ -680,99 +681,99 @@ lists from that group.
      - Setup on the view, 1.12 GHz
      - Setup at sign-off, 1.12 GHz
    * - ``req0_*``, ``req1_*``
-     - 143.2 ps
-     - 107.0 ps
-     - 148.6 ps
-     - 40.5 ps
-     - 113.3 ps
-     - 118.7 ps
+     - 132.3 ps
+     - 129.6 ps
+     - 146.3 ps
+     - 56.1 ps
+     - 102.4 ps
+     - 116.4 ps
    * - ``evt_valid``, ``evt_port``, ``evt_up``
-     - 81.1 ps
-     - 88.6 ps
-     - 86.7 ps
-     - 23.4 ps
-     - 55.9 ps
-     - 61.5 ps
-   * - ``hv_in``
-     - 161.4 ps
-     - 128.3 ps
-     - 173.3 ps
-     - 51.6 ps
-     - 138.3 ps
-     - 150.2 ps
-   * - ``rst_n``
-     - 62.0 ps
-     - 58.2 ps
-     - 62.5 ps
-     - 43.0 ps
-     - 32.9 ps
-     - 37.3 ps
-   * - ``scan_in``
-     - 87.6 ps
-     - 102.6 ps
-     - 98.3 ps
-     - 37.1 ps
+     - 102.4 ps
+     - 137.4 ps
+     - 118.6 ps
      - 62.4 ps
-     - 73.1 ps
-   * - ``s_axi_*`` inputs
-     - 364.6 ps
-     - 74.7 ps
-     - 368.7 ps
-     - 33.7 ps
-     - 314.2 ps
-     - 318.3 ps
-   * - ``axi_rst_n``
-     - 299.5 ps
-     - 104.9 ps
-     - 286.3 ps
-     - 74.1 ps
-     - 249.5 ps
-     - 236.3 ps
-   * - ``rsp0_*``, ``rsp1_*``
-     - 174.4 ps
-     - 73.3 ps
-     - 182.0 ps
-     - 136.5 ps
-     - 149.2 ps
-     - 156.8 ps
-   * - ``evt_ready``
-     - 62.0 ps
-     - 58.2 ps
-     - 62.5 ps
-     - 57.9 ps
-     - 36.8 ps
-     - 37.3 ps
-   * - ``hv_out``
-     - 132.8 ps
-     - 121.2 ps
-     - 129.9 ps
-     - 191.5 ps
-     - 109.7 ps
-     - 106.8 ps
-   * - ``scan_out``
-     - 191.1 ps
+     - 77.2 ps
+     - 93.4 ps
+   * - ``hv_in``
+     - 142.6 ps
+     - 149.3 ps
+     - 163.8 ps
+     - 65.9 ps
+     - 119.5 ps
+     - 140.7 ps
+   * - ``rst_n``
      - 58.4 ps
-     - 189.6 ps
-     - 128.7 ps
-     - 165.9 ps
-     - 164.4 ps
+     - 61.6 ps
+     - 59.4 ps
+     - 25.3 ps
+     - 33.2 ps
+     - 34.2 ps
+   * - ``scan_in``
+     - 83.4 ps
+     - 121.7 ps
+     - 94.6 ps
+     - 41.8 ps
+     - 58.2 ps
+     - 69.4 ps
+   * - ``s_axi_*`` inputs
+     - 369.3 ps
+     - 79.8 ps
+     - 371.4 ps
+     - 40.1 ps
+     - 318.9 ps
+     - 321.0 ps
+   * - ``axi_rst_n``
+     - 301.4 ps
+     - 104.3 ps
+     - 290.2 ps
+     - 72.7 ps
+     - 251.4 ps
+     - 240.2 ps
+   * - ``rsp0_*``, ``rsp1_*``
+     - 177.3 ps
+     - 64.1 ps
+     - 174.8 ps
+     - 132.8 ps
+     - 152.1 ps
+     - 149.6 ps
+   * - ``evt_ready``
+     - 58.4 ps
+     - 61.6 ps
+     - 59.4 ps
+     - 60.8 ps
+     - 33.2 ps
+     - 34.2 ps
+   * - ``hv_out``
+     - 134.4 ps
+     - 121.6 ps
+     - 126.0 ps
+     - 197.4 ps
+     - 111.3 ps
+     - 102.9 ps
+   * - ``scan_out``
+     - 174.6 ps
+     - 52.6 ps
+     - 161.1 ps
+     - 129.6 ps
+     - 149.4 ps
+     - 135.9 ps
    * - ``s_axi_*`` outputs
-     - 719.0 ps
-     - 90.5 ps
-     - 734.3 ps
-     - 126.2 ps
-     - 668.6 ps
-     - 683.9 ps
+     - 717.6 ps
+     - 90.1 ps
+     - 731.9 ps
+     - 126.3 ps
+     - 667.2 ps
+     - 681.5 ps
 
 The worst paths of ``evt_ready`` at sign-off and on the view are the through
 path. Four things separate the other figures, at either grade:
 
-* The counting point. The check counts from the view's latest sink, 401.2 ps
-  on ``clk`` and 362.9 ps on ``axi_clk``. Sign-off counts from its reference
-  register near the mean (361.4 and 349.6 ps), at that register's late
+* The counting point. The check counts from the view's latest sink, 400.9 ps
+  on ``clk`` and 355.3 ps on ``axi_clk``. Sign-off counts from its reference
+  register near the mean (355.1 and 342.9 ps), at that register's late
   arrival for setup and its early arrival for hold. The view's inputs on
   ``clk`` therefore read less setup and much more hold than sign-off, and its
-  outputs on ``clk`` much less hold, while their setup stays within 8 ps of
+  outputs on ``clk`` much less hold, while their setup stays within 14 ps of
   sign-off's. The through path counts from the same point at both ends and
   is not moved.
 * The listing. Sign-off lists each endpoint's worst path only, so a group's
@@ -782,22 +783,21 @@ path. Four things separate the other figures, at either grade:
 * The model. The view stands for the routed netlist with the block's SDC,
   and its arcs carry the netlist's delays to within a few picoseconds.
 
-In the base's SS view the worst setup from ``rst_n`` at 1.12 GHz is on the
-pin's own setup arc, which stands for the paths from the pin to the clock
-gates' enables, the macros' write strobes and the registers' resets.
-Sign-off gives the worst of them 38.5 ps, on the enable of a register file
-clock gate, and the view 32.9 ps, because the view counts from a later point
-than the block's constraints do. Release 1.3's
+In the base's SS view the worst setup from ``rst_n`` is the through path at
+both grades, as at sign-off. The pin's own setup arc stands for the paths from
+the pin to the clock gates' enables, the macros' write strobes and the
+registers' resets. At 1.12 GHz sign-off gives the worst of them 54.1 ps, on
+the enable of a register file clock gate, and the view 40.1 ps, because the
+view counts from a later point than the block's constraints do. Release 1.3's
 base view read -0.2 ps there, so a chip that timed it at 1.12 GHz saw
-``rst_n`` short, and the view check failed on it. At 1.06 GHz the through
-path is the worst from ``rst_n`` on the view too. Take the mean arrival from
+``rst_n`` short, and the view check failed on it. Take the mean arrival from
 the table in Port timing to check the reset's budget.
 
-In the final revision's SS view the worst setup from ``rst_n`` at 1.06 GHz is
-the through path, 59.5 ps on the view against 60.4 ps at sign-off. At 1.12
-GHz it is the pin's own setup arc, 20.9 ps on the view against 32.9 ps at
-sign-off on the write strobe of a group macro, and the through path reads
-34.3 against 35.2 ps.
+In the final revision's SS view the worst setup from ``rst_n`` is the through
+path at both grades, 52.2 ps on the view against 53.4 ps at sign-off at
+1.06 GHz, and 27.0 against 28.2 ps at 1.12 GHz. At 1.12 GHz the pin's own
+setup arc reads 31.0 ps on the view, against 42.1 ps at sign-off on the
+synchronous reset of a lane register.
 
 Checks left to the chip
 -----------------------
